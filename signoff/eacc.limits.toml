@@ -1,0 +1,98 @@
+# Mauchline-EACC, the specification's limits
+
+kind = "block"
+kit = "asap7"
+# twice the planned 85,000 placed cells
+cells = 170000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+# IR drop is a target at the slow corner; 3 mW for each SRAM
+corner = "SS"
+macro_mw.fakeregfile_128x64 = 3.0
+
+# Clocks, functional mode
+
+[[timing.clock]]
+name = "smp_clk"
+modes = ["func"]
+period_ns = 0.6667
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "rd_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Clocks, scan shift at 100 MHz
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Port drivers and loads, every mode
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Port budgets, functional mode, from the mean clock arrival
+
+[[timing.port]]
+name = ["smp_*", "dec_*"]
+modes = ["func"]
+input_ns = [0.0, 0.433]
+output_ns = [0.0, 0.433]
+
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Port budgets, scan shift
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Throughput and latency from the testbench's workload run
+
+[[goal]]
+figure = "bench_lane_points_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_decided_ui_fraction"
+min = 1.0
+
+[[goal]]
+figure = "bench_decision_latency_cycles"
+max = 4
+
+[[goal]]
+figure = "bench_threshold_latency_cycles"
+max = 7
