@@ -307,7 +307,10 @@ cycles after the samples behind it (the specification allows seven).
 
 The LOAD_LEVELS command sets ``L0`` to ``L3`` to ``LEVEL_INIT0`` to
 ``LEVEL_INIT3`` times 64. It takes effect at one cycle boundary for all four
-levels, and the thresholds follow on the same schedule as an update. Software
+levels, and the thresholds follow on the same schedule as an update. While the
+channel is disabled the load is held and takes effect when the channel is
+enabled again, before decisions resume. Its write is acknowledged once the
+sample domain has taken the command, whether or not the load has acted yet. Software
 uses it when the signal is much smaller than full scale: with fixed reset
 levels the tracker can settle with two levels never decided (for example
 levels 360, 460, 560 and 660 against the reset values). The capture range is
@@ -806,7 +809,12 @@ Where requests meet
 Scan
 ----
 
-In the RTL ``scan_out`` is zero and ``scan_in`` and ``scan_en`` drive only the
-test enables of the clock gates. Eight chains are stitched in layout: six on
-``smp_clk``, one on ``rd_clk`` and one on ``cfg_clk``. ``scan_en`` = 1 opens
-every clock gate. Functional operation requires ``scan_en`` = 0.
+In the RTL ``scan_out`` is zero, ``scan_in`` is unconnected, and ``scan_en``
+drives only the test enables of the clock gates. Eight chains are stitched in
+layout, each inside one clock domain: chains 0 to 5 on ``smp_clk``, chain 6 on
+``rd_clk`` and chain 7 on ``cfg_clk``, chain ``n`` from ``scan_in[n]`` to
+``scan_out[n]``. ``scan_en`` = 1 opens every clock gate and shifts every chain
+by one flop per rising edge of its clock. The kit's scan flop has only an
+inverted output, so a chain may invert data between flops; the chain order and
+the polarity of each flop are given with the stitched netlist. Functional
+operation requires ``scan_en`` = 0.

@@ -1,0 +1,196 @@
+Mauchline-EACC design review
+============================
+
+The plan was reviewed before any design work, against the requirements alone,
+by working concrete cases through it and recomputing its budgets. Findings R1
+to R10 come from that review. A second review of the changed plan together
+with "Mauchline-EACC interface" found six more cases, S1 to S6. Every case
+below was fixed in the plan or the specification. High severity means that a
+requirement fails or the design cannot be built as planned, and medium means a
+target at risk or a large cost. The last column names the run that must show
+the case closed. Bench runs are the testbench's ``+test=`` names. None of
+these runs exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At the estimated 28,361 um\ :sup:`2` the core is 137.5 by 206 um. Lane
+       tiles with three macros stacked in a north and a south row take 201.6 um
+       and leave 4.6 um for the middle band, which had to hold the three
+       histogram macros (33.6 um tall), the gates, control and the trunk.
+     - high
+     - Four lane macro columns of six, flush north and south, pins west to a
+       12 um logic band. Histogram macros in a half column beside the front
+       band. Width sum 127 of 138 um ("Mauchline-EACC plan", section
+       Floorplan).
+     - floorplan run at 62% with the macros placed by script, the CI floorplan
+       check, and the early sign-off run on its DEF (not yet run)
+   * - R2
+     - ``UI_STEP`` = ``0xAAAB`` and ``smp_phase`` = 32760 put slot 31 on a
+       center, and the next measured phase 54605 puts slot 0 on the center of
+       the same UI. At 100 ppm of offset about 0.2% of cycles lose or double a
+       UI, with a wrong class and a double vote each time.
+     - high
+     - The center sample is the first of its UI at or past
+       0.5 - ``UI_STEP``/2, and a phase wrap starts a new UI, with sample 31's
+       phase carried into the next cycle ("Mauchline-EACC interface", section
+       Sample path).
+     - bench run ``ui_boundary`` with phases from a model of true sample times
+       (2/3 with both step roundings, 1/2 at +-100 ppm, 1/16, -5,000 ppm),
+       ``decided_ui_fraction`` = 1 (not yet run)
+   * - R3
+     - Every sample is sliced in every state, so FRONT's enable (function or
+       reset) is constant 1. Synthesis ties or removes the gate, the timer
+       passes no edge through it, and the port registers and level loop go
+       untimed. Counted as ungated, FRONT and the classifier make 20 to 24% of
+       the flops against 15%.
+     - high
+     - FRONT's enable is ``CHAN_EN`` or reset, registered. The classifier gets
+       its own gate (CLASS). The flow's constraints leave ``scan_en`` free.
+     - CI gate check on the netlist, unclocked check after synthesis and after
+       the tree, bench run ``chan_disable`` (not yet run)
+   * - R4
+     - At ``UI_STEP`` = ``0x1000`` and phase 0 only slots 8 and 24 are
+       decided, so a slot pointer stepping once a cycle finds a decision in 2
+       of 32 cycles. The crossing histogram, tied to the lanes' window, loses
+       one cycle in four on random data.
+     - high
+     - The level histogram takes the first decided slot at or after its
+       pointer. The crossing histogram makes its own choice among windows with
+       a transition (changed again by S4).
+     - bench run ``workload``, updates per cycle of each histogram at
+       ``UI_STEP`` 1/16, 1/2 and 2/3 against the model (not yet run)
+   * - R5
+     - Without a reset on the sample domain's register copies, a four-state
+       run from X makes ``dec_valid`` unknown three cycles after reset, and
+       the levels stay unknown after ``LOOP_GAIN`` is written. After a sample
+       reset alone the copies differ from the register file.
+     - medium
+     - Register-file registers have defaults. The copies carry a valid bit,
+       cleared by the sample reset and set by a completed refresh, and flags,
+       decisions, level updates and accumulation wait for it. ``rd_last`` is
+       qualified by ``rd_valid``.
+     - four-state simulation from all X with no register write
+       (``dec_valid``, ``rd_valid``, ``rd_last``, ``cfg_ack`` known), bench
+       run ``resets`` (not yet run)
+   * - R6
+     - The macros' 50 ps hold applies at every corner. A 25 ps clock advance
+       at SS is about 14 ps at FF, which leaves -16 to -30 ps of hold slack at
+       every macro input, and a larger advance breaks the 60 ps skew. Over two
+       thousand input nets need padding that the cell estimate left out.
+     - medium
+     - Macro clock pins on their region's tree at most about 10 ps early, hold
+       met by padding at the inputs, registers beside the pins, write data one
+       32-bit value and the mask from two flops, room for 2,000 to 6,000
+       padding cells, delay cells allowed.
+     - trial clock tree with the macros attached, hold at FF into the macro
+       pins, padding count in the run table (not yet run)
+   * - R7
+     - With one register per tile the depth to the FIFO falls by one per
+       column towards the east. The last read of one column and the first of
+       the next meet in one register, so a word is lost at each of the six
+       column changes and every later word is one address off.
+     - medium
+     - Every macro's data reaches the FIFO after the same number of cycles,
+       and the room check counts that depth.
+     - bench run ``readout``, all 3,456 words and the position of ``rd_last``
+       against the model, with ``rd_ready`` high and with random backpressure
+       (not yet run)
+   * - R8
+     - At ``UI_STEP`` = ``0x1000`` and a fixed phase, the pattern 0, 1, 2, 3,
+       3, 2, 1, 0 repeats every four cycles, as does the eight-lane bin order,
+       so bins 0 to 7 only ever see class 0-1. With a 0, 3 pattern one of the
+       two edges is never counted.
+     - medium
+     - A 15-bit LFSR chooses among the candidate windows.
+     - bench run ``periodic``, both patterns at ``UI_STEP`` 1/16 and 1/2,
+       class counts per time bin against the pattern (not yet run)
+   * - R9
+     - The plan judged IR drop at TT, while the targets are at SS. A macro's
+       3 mW is 4.29 mA at TT but 4.76 mA at SS, and 3% is 21 mV at TT but
+       18.9 mV at SS, so a grid at 2.9% at TT reads about 3.3 to 3.5% at SS.
+     - medium
+     - IR judged at SS (in the locked limits). M9 feed pitch derived from the
+       SS current, about 30 um or less, with points over each macro column.
+     - sign-off power and IR groups on the first routed database, drop map
+       read and the pitch recorded in the plan (not yet run)
+   * - R10
+     - With the 5% derate applied to the latency itself, the 320 to 360 ps
+       window leaves 336.8 to 342.9 ps nominal, which a 30 ps spread of
+       register arrivals breaks by 11 to 13 ps.
+     - high if derated (decided)
+     - Insertion and skew are read on nominal propagated arrivals at SS. The
+       derate stays in the checks that use them, and the trunk report lists
+       the derated arrivals beside them.
+     - trunk report after the first clock tree (not yet run)
+   * - S1
+     - ``smp_acc`` was not tied to any window. With ``smp_acc`` rising at
+       cycle c, the lanes in cycle c may choose a window whose first center
+       lies in cycle c-1 and count samples that the trigger excluded.
+     - high
+     - A window belongs to the cycle of its first center and is qualified by
+       that cycle's ``smp_acc``. Only qualified windows are chosen
+       ("Mauchline-EACC interface", section Accumulation).
+     - bench run ``qualifier``, ``smp_acc`` edges at random cycles, counts
+       against the model (not yet run)
+   * - S2
+     - With ``smp_acc`` high one cycle in four and the lanes' bin position
+       stepping every cycle, every qualified cycle at eight lanes sees the same
+       position, so three quarters of the time bins stay empty. The level
+       histogram's pointer likewise visits one slot in four.
+     - high
+     - The lanes' bin position advances only in cycles in which they update,
+       and the level histogram's pointer only in qualified RUN cycles.
+     - bench run ``qualifier`` with ``smp_acc`` high one cycle in two, three
+       and four, every time bin filled (not yet run)
+   * - S3
+     - A small signal with levels 360, 460, 560 and 660 against the reset
+       levels (thresholds 256, 512, 768) is never decided 0 or 3. L0 and L3
+       never move, the votes on L1 and L2 cancel, and the tracker rests with
+       two levels never decided.
+     - medium
+     - ``LEVEL_INIT0`` to ``LEVEL_INIT3`` and the LOAD_LEVELS command, with
+       the capture range stated ("Mauchline-EACC interface", section Level
+       tracker).
+     - bench run ``load_levels``, a small signal loaded near its true levels,
+       all four decisions seen and the levels settled (not yet run)
+   * - S4
+     - On the pattern 0, 1, 2, 3, 3, 2, 1, 0 at ``UI_STEP`` 1/2 the latest
+       window with a transition is always a 1-0 window, so most classes are
+       never counted. A window of the previous cycle that is still the latest
+       is counted a second time.
+     - high
+     - Only windows that complete in the current cycle and hold a transition
+       are candidates, one is chosen by the LFSR, and a cycle without one
+       makes no update.
+     - bench run ``periodic``, crossing counts per class and time bin against
+       the model (not yet run)
+   * - S5
+     - Disabling the channel closed FRONT at once. Its output and flag
+       registers froze, so ``dec_valid`` stayed high with stale decisions and
+       the classifier, still clocked in RUN, accumulated the frozen samples
+       every cycle.
+     - high
+     - Center flags are forced to zero first, and FRONT closes only after the
+       zero ``dec_valid`` has reached the output registers. The first two
+       cycles after it reopens are not decided.
+     - bench run ``chan_disable``, disable and enable during RUN, outputs zero
+       and no counts added while disabled (not yet run)
+   * - S6
+     - A ``cfg_clk`` reset alone returned the register file to its defaults,
+       while the sample domain kept its valid copies of the old values. Reads
+       showed the defaults while the decisions used the old ``UI_STEP``, and
+       the next write silently replaced every copy.
+     - medium
+     - The ``cfg_clk`` reset clears the copies' valid bit, a full refresh
+       follows when it ends, and no register access is acknowledged until the
+       refresh has completed.
+     - bench run ``resets``, a ``cfg_clk`` reset alone after non-default
+       writes and an access in the first cycle after it (not yet run)

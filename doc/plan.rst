@@ -1,0 +1,539 @@
+Mauchline-EACC plan
+===================
+
+Mauchline-EACC (level ``eacc``) builds the eye diagram of one PAM4 channel of
+the oscilloscope's acquisition ASIC. Every cycle of the 1.5 GHz ``smp_clk`` it
+takes 32 ten-bit samples from the ADC, decides the PAM4 level at each UI
+center, tracks the four levels and three thresholds, and adds one eye point per
+lane to 32-bit counters held in 27 SRAM macros. With accumulation stopped the
+counters stream out on a 64-bit valid/ready port on ``rd_clk``. The block is
+hardened flat in ASAP7, on a planned trunk for ``smp_clk`` with 12 regional
+clock gates. What is seen at the ports and registers is specified in
+"Mauchline-EACC interface".
+
+Cell and macro figures below are read from the kit's Liberty and LEF files,
+and the cell, view and table point are named where they are used. Every other
+figure is an estimate with its basis, because no synthesis or layout run has
+been made yet. The first synthesis replaces the area and cell estimates, and
+the first clock tree and routed database replace the clock and power
+estimates. Where the plan was changed by review, the case is named in
+parentheses (R1 to R10, S1 to S6, as listed in "Mauchline-EACC design
+review").
+
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+     - Clock region
+     - Placed in
+   * - slicer
+     - port registers, phase of each sample, UI-center flags, 96 threshold
+       comparators, decision outputs
+     - FRONT
+     - front band, each slot beside its pins
+   * - level tracker
+     - sign-error votes, four levels, thresholds at the midpoints, four copies
+       of the thresholds (one per group of eight slots)
+     - FRONT
+     - front band, each copy beside its group
+   * - classifier
+     - 64-sample buffer, transition classes, plane masks, window choice, the
+       aligned 20-sample window for the lanes
+     - CLASS
+     - south of the histogram macros
+   * - lane (x ``LANES``)
+     - 4-tap interpolator at the lane's time bin, amplitude bin, bank engines
+     - LANEk
+     - logic band west of its macro column
+   * - histograms
+     - crossing time per class and amplitude per level, three bank engines
+     - HIST
+     - beside the histogram half column
+   * - readout
+     - read sequencer, read-data pipeline of equal depth, FIFO write side
+     - READ
+     - readout strip on the east edge
+   * - control
+     - state machine, gate enables, reset synchronizers, sample side of the
+       register crossing
+     - ungated ``smp_clk``
+     - north of the histogram macros, beside the gates
+   * - register file
+     - register port, registers, commands, status
+     - ``cfg_clk``
+     - north of the histogram macros, under the north pins
+   * - FIFO read side
+     - read pointer, readout port registers
+     - ``rd_clk``
+     - readout strip
+
+Samples enter on the west edge and are decided in the front band. The front
+band hands the registered samples, their slice values and center flags to the
+classifier, which picks one window per cycle and broadcasts it eastwards to
+every lane. Each lane interpolates its point and updates up to three counters
+in its own macros. The crossing and level histograms take their updates from
+the classifier too. The rules for centers, windows, bins and counters are in
+"Mauchline-EACC interface", sections Sample path, Level tracker and
+Accumulation. For readout, the sequencer reads every macro in frame order and
+the words travel east to the FIFO in the readout strip.
+
+The window broadcast (about 220 bits) crosses the four macro columns on M6 and
+M7, over the macros. Where the wire does not fit in a cycle, a pipeline
+register is added at every second column. The eastern lanes then update one
+cycle later than the western ones, which changes no count because lanes never
+share a counter, and the readout's equal depth counts the same registers.
+
+
+Pipeline schedules
+------------------
+
+Decision path and level loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E0 is the edge that captures the samples in the port registers.
+
+====  ==============================================  ================================================
+Edge  Decision path                                   Level loop
+====  ==============================================  ================================================
+E0    port registers (samples, phase, ``smp_acc``)
+E1    phase of every sample, 96 comparisons           level of each sample's slice value selected
+E2    center flags and decisions                      sign-error votes, kept only at centers
+E3    ``dec_data``, ``dec_valid`` registers           up and down counts per group of eight slots
+E4                                                    totals per level
+E5                                                    four levels updated (step ``2^LOOP_GAIN``)
+E6                                                    midpoints written into the four threshold copies
+====  ==============================================  ================================================
+
+A decision leaves three cycles after its samples were captured, against the
+four that the specification allows. Samples captured at E6 are compared at E7
+against thresholds that already include the votes of the samples captured at
+E0, so the loop is six cycles against the allowed seven. The testbench's
+workload run measures both latencies. The spare cycle of
+each path is left unused. Each threshold copy drives only the 24 comparators
+of its group of eight slots, where a single copy would have to drive all 96
+across the 320-bit bus, and that is what lets the write at E6 fit in one
+cycle.
+
+Bank engine
+~~~~~~~~~~~
+
+Every macro has one bank engine that does one read-modify-write per cycle. For
+an update issued at edge c:
+
+=====  ======  ==========================================================
+Stage  Edge    Work
+=====  ======  ==========================================================
+B0     c       word address and half registered
+B1     c+1     macro read (data about 240 ps after the edge)
+B2     c+2     read data registered
+B3     c+3     incremented counter registered (saturating, with forwarding)
+B4     c+4     macro write of one half (mask from two flops)
+=====  ======  ==========================================================
+
+The read at c+1 sees every write made at edge c or earlier, and a write at the
+same edge as the read is not seen, because the macro returns the old word.
+The updates issued at c-1, c-2 and c-3 write at c+3, c+2 and c+1, all too late
+for this read. Their new values sit in B3 and in two history registers behind
+it, so the increment at B3 chooses among those three and the macro data,
+newest first, on a match of word and half. An update issued at c-4 writes at
+c exactly and is seen by the read. Three forwarding stages are therefore both
+needed and enough. For example, updates of one counter at c, c+1 and c+2 all
+read the same stale word, and they are counted as three because each takes
+the value that the previous one is about to write.
+
+The increment and the four-way select form the only one-cycle loop of the
+bank. Clear writes ``CLEAR_VALUE`` into all 128 words of every macro in
+parallel (128 cycles), and readout uses B0 to B2 with the update path idle.
+Control keeps the three apart by state, so the bank needs no arbitration.
+
+Readout pipeline
+~~~~~~~~~~~~~~~~
+
+Every macro's read data reaches the FIFO after the same number of cycles D,
+whichever column it comes from (R7). A column nearer the readout strip holds
+its word in one extra register for each chain stage that the words of the
+westernmost column pass before reaching it. Words therefore arrive in the
+order in which they were read, one per cycle, and two reads never meet in one
+chain register. The sequencer issues a read only when the free entries of the
+FIFO, as seen on the write side, exceed the reads in flight. At most D reads
+are in flight, and the write side sees the read pointer two or three cycles
+late, which only makes the rule more cautious. The RTL fixes D.
+For example, with D = 8 the round trip from a word leaving the FIFO to its
+replacement arriving is about D + 3 = 11 ``smp_clk`` cycles, in which
+``rd_clk`` takes about seven words, so the 16-word FIFO keeps the port busy.
+A frame of 3,456 words then takes 3,456 ``rd_clk`` cycles (3.5 us) with
+``rd_ready`` held high.
+
+
+Memories
+--------
+
+All 27 memories are the kit's ``fakeregfile_128x64``: 128 words of 64 bits, one
+read and one write port with their own clocks, a bit write mask, 8.36 by
+33.6 um. All 210 signal pins are on the west side on M4, and the power pins
+are M4 stripes across the macro. The kit has no usable simulation model for
+it, so the project has its own, written from the LEF and Liberty pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Counters
+     - Macros
+   * - eye planes (3 planes x 32 time bins x 64 amplitude bins)
+     - 6,144
+     - 24 (one per lane and plane at eight lanes, two at four lanes)
+   * - crossing time per class (16 x 32)
+     - 512
+     - 2
+   * - amplitude per level (4 x 64)
+     - 256
+     - 1
+
+The macro has only a typical view: read data 218 ps after ``rclk``, setup and
+hold of 50 ps on every input. Sign-off derates an instance that has only a
+typical view by 10%, so we plan with 240 ps for a read. Every figure that rests
+on this view is an estimate. Both clock pins of a macro are tied to its
+region's gated clock. The macros keep their native orientation (DEF orientation
+``N``), so the pins stay on the west side on the horizontal layer M4. Write
+data is one 32-bit value driven onto both halves, and the write mask comes from
+two flops (one per half).
+
+
+Clocks and modes
+----------------
+
+=============  ==================  ==================  ==============================================
+Clock          Frequency           Port                Clocks
+=============  ==================  ==================  ==============================================
+``smp_clk``    1.5 GHz (666.7 ps)  west edge, middle   everything but the two below, through 12 gates
+``rd_clk``     1.0 GHz             east edge, middle   FIFO read side, readout port
+``cfg_clk``    100 MHz             north edge          register file and register port
+=============  ==================  ==================  ==============================================
+
+The clocks are asynchronous to each other. Resets and the crossings are
+described in "Mauchline-EACC interface", section Clocks and resets. There are
+two modes, named ``func`` and ``shift`` in the constraints and in sign-off. In
+``shift`` all three clock ports run at 100 MHz, ``scan_en`` is 1 and every
+gate is open. The flow's own constraints leave ``scan_en`` free, because the
+timer passes no clock edge through an ASAP7 clock gate whose enable is held at
+1. The sign-off modes set it by case analysis.
+
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The core is sized for 62% utilization at the start of placement:
+
+``core area = (cell area + macro area) / 0.62``
+
+where the cell area is the synthesized netlist with scan flops and taps. The
+macros take 27 x 8.36 x 33.6 = 7,584 um\ :sup:`2`. For the cells we use the
+estimate of about 10,000 um\ :sup:`2` (85,000 cells at about 0.12
+um\ :sup:`2` each) until the first synthesis gives the real figure. That gives
+28,361 um\ :sup:`2`, and at 3:2 with the long edges west and east the core is
+about 137.5 um wide and 206.3 um tall.
+
+.. code-block:: text
+
+                          north: cfg_*, scan_*
+      +-------+---------+--------+--------+--------+--------+------+
+      |       | regfile,| lane   | lane   | lane   | lane   |      |
+      |       | control | logic|M| logic|M| logic|M| logic|M|      |
+      |       +---------+ LANE0|M| LANE1|M| LANE2|M| LANE3|M|      |
+    W | FRONT | HIST    |      |M|      |M|      |M|      |M| READ | E
+      | slots | logic |H+------+-+------+-+------+-+------+-+ FIFO |
+      |       | gates |H| LANE4|M| LANE5|M| LANE6|M| LANE7|M|      |
+      |       +---------+      |M|      |M|      |M|      |M|      |
+      |       | CLASS   |      |M|      |M|      |M|      |M|      |
+      +-------+---------+--------+--------+--------+--------+------+
+                        M = lane macro column, H = histogram macros
+
+The 24 lane macros stand in four columns of six, flush with the north and
+south edges of the core. At eight lanes the north three macros of column j
+belong to lane j and the south three to lane j+4. At four lanes a whole column
+is one lane. Each column's pins face west to a logic band that holds the
+resamplers, the bank engines and the pin-side channel. The three histogram
+macros stand in a half column at mid-height, east of the histogram logic and
+the clock gates. The register file and control sit north of them, the
+classifier south. The readout strip runs along the east edge.
+
+Sums against the core (at the estimate):
+
+==========================  ===============================================  ==========
+Direction                   Items                                            Sum
+==========================  ===============================================  ==========
+height, lane column         6 x 33.6 um                                      201.6 um
+height, histogram column    3 x 33.6 um, centered                            100.8 um
+width                       front 17, histogram band 18 (9.6 logic and a     127 um
+                            macro), 4 lane columns of 21 (12 logic, 8.36
+                            macro, halos), readout 8
+core                        at 62%                                           137.5 x 206.3 um
+==========================  ===============================================  ==========
+
+The 10.5 um left over in the width goes to whichever bands the first synthesis
+shows fullest. The classifier's area (18 by about 53 um) is the first
+candidate, then the front band.
+
+The columns need 201.6 um, and we keep about 2.4 um (nine rows) so that each
+macro can sit on the M4 track grid. A core under about 204 um tall therefore
+no longer holds six-high columns. At 62% and 3:2 that happens when the cells
+take less than
+
+``204^2 / 1.5 x 0.62 - 7,584 = 9,617 um^2``
+
+so a first synthesis a few percent under the estimate (or the four-lane choice)
+already breaks it (R1). In that case the macro arrangement is derived again
+from the same rules (columns flush north and south, pins west to a logic band,
+trunk over the macros) before any placement run.
+
+The logic bands between two columns are about 12 um wide. The stock tap step
+leaves rows shorter than 14 um beside a macro without taps, so the floorplan
+script places the taps in those bands itself and counts them.
+
+Macro positions, halos, pin-side channels and placement regions are set by
+script from this plan, finding the macros by their master. A CI script
+(planned) holds the placed design to them (utilization, keep-outs, pin sides,
+macro orientation, routing layers).
+
+Pins
+~~~~
+
+=====  =====  ==========  ======  =========================  ==================
+Edge   Pins   Layers      Length  Tracks (first / second)    Length per pin
+=====  =====  ==========  ======  =========================  ==================
+west   435    M4, M6      206 um  4,297 / 3,223              0.47 um
+east   69     M4, M6      206 um  4,297 / 3,223              3.0 um
+north  94     M5, M7      138 um  2,864 / 2,148              1.5 um
+=====  =====  ==========  ======  =========================  ==================
+
+The west pins are grouped by slot: ten sample bits, two decision bits and the
+``dec_valid`` bit of one slot together (13 pins), slots 0 to 15 north of the
+middle and 16 to 31 south of it. ``smp_clk``, ``smp_rst_n``, ``smp_phase`` and
+``smp_acc`` sit at the middle. A slot gets about 6.3 um of edge, 0.49 um a pin,
+so alternating M4 and M6 leaves each pin about 20 M4 or 15 M6 tracks. The east
+pins are centered on ``rd_clk``. The north pins sit over the register file and
+control, between the front band and the first lane column (18 um, about
+0.19 um a pin, which M5 and M7 together hold easily).
+
+
+Clock trunk and regional gates
+------------------------------
+
+The trunk runs from the ``smp_clk`` pin eastwards on M6 and M7, at double
+width and spacing, to the 12 regional gates near its root. They stand in the
+histogram band, west of the histogram macros. Each gate is the kit's ICG cell
+behind the clock-gate wrapper and drives the tree of its region. The ungated
+branch clocks only the control region (gate-enable flops, reset
+synchronizers, the sample side of the crossings, the state machine), about 3%
+of the ``smp_clk`` flops against the allowed 15%. At four lanes only LANE0 to
+LANE3 exist, eight gates in all.
+
+==========  =================================================================
+Gate        Enable (each ORed with the sample-domain reset, then registered)
+==========  =================================================================
+FRONT       ``CHAN_EN``, with the disable sequence below
+CLASS       state RUN, DRAIN, CLEAR or READ
+LANE0-7     state RUN, DRAIN, CLEAR or READ
+HIST        state RUN, DRAIN, CLEAR or READ
+READ        state READ, or the synchronized readout reset
+==========  =================================================================
+
+The test enable of every gate is ``scan_en``, which has its own buffer tree.
+Every gate has a real enable, so none is tied off by synthesis or left untimed
+in the flow (R3). Because the reset is part of every enable, all gates pass
+clock while the sample domain is in reset, which the synchronous resets need.
+On a disable the control first forces the center flags to zero, and FRONT
+closes only after the zero ``dec_valid`` has reached the output registers. The
+ports then read zero, and the classifier sees no frozen flags (S5, and
+"Mauchline-EACC interface", section Sample path). A CI script (planned) counts
+the flops behind each gate in the netlist and fails on a gate whose enable is
+constant.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Every region is balanced to 340 ps, the insertion that the neighbors are
+balanced to. The trunk reaches the gates at about 120 ps, which leaves about
+220 ps to reach the far corner of the lane columns (about 200 um of wire from
+the gates). Both figures are estimates until the first clock tree. The FRONT
+tree is short in wire, so most of its 340 ps is buffer delay that the tree
+builder adds to match the lane trees.
+
+====================  ==============  =================  ==================
+Point                 Target at SS    Plan, nominal      Derated (-5%/+5%)
+====================  ==============  =================  ==================
+port registers        320 to 360 ps   340 ps, +-15 ps    323 / 357 ps
+any sink              380 ps at most  340 ps, +-20 ps    323 / 357 ps
+gate clock pins                       about 120 ps       114 / 126 ps
+skew of ``smp_clk``   60 ps at most   40 ps at most
+====================  ==============  =================  ==================
+
+Insertion and skew are read on the propagated arrivals at SS without the OCV
+derate, because the 5% derate belongs to the checks that use those arrivals
+(port budgets, setup and hold). Applied to the latency itself, it would narrow
+the window to 320 / 0.95 = 336.8 to 360 / 1.05 = 342.9 ps, which no tree with
+a 30 ps spread meets (R10). The trunk report lists the derated early and late
+arrivals beside the nominal ones.
+
+Gate enable timing
+~~~~~~~~~~~~~~~~~~
+
+An enable is launched by a flop of the control region at leaf latency and
+captured by a gate that sees the clock near the root. With ICGx1 (LVT, SS,
+ENA setup 52 ps at 20 ps enable slew and 40 ps clock slew):
+
+``666.7 + 0.95 x 120 - 1.05 x 340 - 20 - 52 = 352 ps``
+
+for the flop and its wire. After the flop's clock-to-Q (80 ps, see Budgets)
+about 270 ps remain for the wire, so the enable flops sit beside their gates.
+
+Hold at the macros
+~~~~~~~~~~~~~~~~~~
+
+The macro asks for 50 ps of hold at every corner, because its view is typical
+only. Clocking the macros early cannot cover that. At FF the tree is about 0.58
+of SS, and an advance large enough would break the skew target. The macro clock
+pins are therefore taken off the tree builder's macro tree and hung on their
+region's tree, at most about 10 ps before their bank's registers, and hold is
+met by padding at the macro inputs (R6).
+
+A worst input at FF needs 50 ps of hold, 8 ps of uncertainty and up to 20 ps
+of clock derate, less the 6 ps advance and the flop's 37 ps clock-to-Q (LVT,
+FF, derated), so up to about 35 ps of padding. That is one to three of the
+kit's delay cells (14 to 31 ps each at FF). At SS the same cells add about
+60 ps to the write path, which has about 470 ps of room. Each macro has about
+50 driven nets (addresses, enables, 32 write-data nets and two mask nets) on
+144 pins, so the 27 macros have about 1,350 nets on 3,888 pins. The pin-side
+channel keeps room for 2,000 to 6,000 padding cells, and the cell estimate
+includes them. The bank's address and data registers sit beside the pins.
+
+
+Power
+-----
+
+==========  ==========================================================
+Layer       Use
+==========  ==========================================================
+M1, M2      rails along the rows
+M5          straps, and the macro grid over each SRAM's M4 power pins
+M6          straps
+M7          straps (also the top signal layer)
+M8, M9      straps, feed points on M9
+==========  ==========================================================
+
+Signal routing stops at M7. The block is fed at an array of points on its M9
+straps, not along every strap, so that the analysis sees a realistic grid. IR
+drop is judged at SS on the workload's activity against 3% per rail (R9).
+
+Each macro is taken at 3 mW, which is 3 / 0.63 = 4.76 mA at SS, or 128.6 mA
+and 81 mW for the 27 (2.86 W/mm\ :sup:`2` over the core). For the logic we
+estimate about 40 mW until the workload's activity replaces it. About 15 mW of
+that is the clock (about 25 pF of clock pins, wires and tree at 1.5 GHz and
+0.63 V), and the rest is data switching and leakage at SS. Together that is
+about 121 mW, or 4.3 W/mm\ :sup:`2`. The budget is 3% of 0.63 V, 18.9 mV per
+rail.
+
+For the feed pitch we scale a reference figure for this kit with a grid up to
+M9, taken from the sign-off command's closing notes (section asap7). There a
+grid at 1.6 W/mm\ :sup:`2` with feed points 50 um apart on each rail dropped
+2.7%. The drop grows with the power density and the square of the pitch, so
+
+``pitch <= 50 x sqrt((3 / 2.7) x (1.6 / 4.3)) = 32 um``
+
+(39 um for the macros alone). We plan rows of feed points 30 um apart (seven
+rows), and in each row one point over the front band, one over each of the
+five macro columns and one over the readout strip, which puts a point within
+about 15 um of every macro. At 30 um the scaled estimate is 2.6%. The first
+routed database's IR run replaces this, and the pitch is recorded here then.
+
+
+Scan
+----
+
+There are eight chains, each inside one clock domain, so no chain crosses
+clocks and none needs a lockup latch.
+
+=========  ============  =====================================================
+Chains     Clock         Flops
+=========  ============  =====================================================
+0 to 5     ``smp_clk``   all sample-domain flops, stitched by location, equal
+                         lengths
+6          ``rd_clk``    FIFO read side and readout port
+7          ``cfg_clk``   register file and register port
+=========  ============  =====================================================
+
+ASAP7's scan flop (SDFHx1) has only the QN output, so every stage inverts and a
+chain returns its data inverted when its length is odd. Synthesis maps plain
+flops only to types that have a scan twin, and the flops are swapped after the
+floorplan and stitched by location after the first global placement. No chain
+ends on a synchronizer's first stage. In ``shift`` every gate is open and the
+clocks run at 100 MHz. The project's scan shift simulation flushes every
+chain of the routed netlist (not yet run).
+
+
+Budgets
+-------
+
+Port paths
+~~~~~~~~~~
+
+The external delays of 433 ps count from the mean clock arrival at the port
+registers, which leaves 666.7 - 433 - 20 = 214 ps for each path from pin to
+register or register to pin. The flop figures are DFFHQNx1, LVT, SS (0.63 V,
+100 C), at 40 ps clock slew, 20 ps data slew and 2.88 fF of load.
+
+============================================  ========  ========
+Item                                          Input     Output
+============================================  ========  ========
+period less external delay and uncertainty    213.7 ps  213.7 ps
+OCV on the port register's clock (5% of 340)  -17       -17
+OCV on the mean arrival (5% of 340)           -17       -17
+register spread about the mean                -15       -15
+setup (8.1 ps)                                -8
+clock-to-Q (75.9 ps, +5%)                               -80
+left for wire and port buffer, derated        157 ps    85 ps
+the same, nominal                             149 ps    81 ps
+============================================  ========  ========
+
+After the scan swap the port registers are SDFHx1 (clock-to-Q 77.5 ps, setup
+23.0 ps at the same point), which leaves 135 ps in and 79 ps out, nominal. We
+take no credit for pessimism removal on the shared trunk, which would give
+back part of the 34 ps.
+
+Other budgets
+~~~~~~~~~~~~~
+
+=====================  =================================================================
+Budget                 Figure
+=====================  =================================================================
+decision latency       3 cycles of the allowed 4
+threshold loop         6 cycles of the allowed 7
+macro read             666.7 - 20 - 240 - 34 (OCV) - 8 (setup) = 365 ps to the B2 register
+increment and forward  one 32-bit saturating increment and a four-way select in a cycle
+macro write            about 470 ps after clock-to-Q, setup, OCV and the 10 ps advance
+gate enable            about 270 ps of wire after the flop
+SLVT                   at most 28% of cells, LVT elsewhere
+cells                  about 85,000 placed, flat
+=====================  =================================================================
+
+
+Cells and lane count
+--------------------
+
+We estimate about 85,000 placed cells with the scan flops, the clock tree,
+timing repair and the hold padding. The specification's bar is 170,000, and
+sign-off on this machine fits about 110,000 synthesized cells in one flat
+level. ``LANES`` is 8 as planned, and 4 is accepted. The first synthesis
+decides: at eight lanes it must leave room for the additions within what
+sign-off fits, and its area sets the core. At four lanes each lane owns six
+macros (two per plane), the macro count and columns stay as they are, and the
+cell area falls, which makes a core under 204 um tall more likely.
