@@ -274,7 +274,8 @@ sample.
 
 Disabling the channel (``CHAN_EN`` written to 0) first forces every UI-center
 flag to zero. The FRONT clock gate closes only after the zero ``dec_valid`` has
-reached the output registers, so the outputs read ``dec_valid`` = 0 and
+reached the output registers and the last votes have reached the levels, so
+the outputs read ``dec_valid`` = 0 and
 ``dec_data`` = 0 for as long as the channel is disabled, and no point is
 accumulated from the frozen samples. Enabling it opens the gate, and decisions
 resume as above.
@@ -292,7 +293,9 @@ ten bits:
 ``Tk = (L(k) + L(k+1)) >> 7`` for ``k`` = 0, 1, 2
 
 Each decided sample ``x`` with decision ``d`` votes on its own level: up when
-``x > (Ld >> 6)``, down when ``x < (Ld >> 6)``, no vote when equal. With
+``x > (Ld >> 6)``, down when ``x < (Ld >> 6)``, no vote when equal. ``Ld`` is
+the level whose midpoints sliced the sample, that is, the level including the
+votes of every sample captured up to six edges before it. With
 ``U(k)`` and ``D(k)`` the numbers of up and down votes for level ``k`` among
 the 32 slots of one cycle, the level moves once per cycle:
 
