@@ -70,8 +70,8 @@ Minimum reset lengths, with every clock running:
 
 What a reset of one domain alone does:
 
-* ``smp_rst_n``: the sample domain returns to IDLE, its register copies become
-  invalid, levels and thresholds return to their reset values, and all
+* ``smp_rst_n``: the sample domain returns to IDLE, its register copies return
+  to the register defaults and become invalid, levels and thresholds return to their reset values, and all
   pipeline valid bits clear. ``dec_valid`` and ``dec_data`` are zero from the
   first edge at which the synchronized reset acts until decisions resume. A
   readout under way is abandoned and the FIFO is emptied on both sides. After
@@ -345,7 +345,8 @@ Sample-domain states
      - itself after 32 cycles (to IDLE)
    * - CLEAR
      - every counter is written with ``CLEAR_VALUE``
-     - itself after 128 cycles (to IDLE)
+     - itself after 136 cycles, 128 word writes and the banks' write latency
+       (to IDLE)
    * - READ
      - one frame is read into the FIFO
      - itself after the frame's last word has entered the FIFO, or a reset
