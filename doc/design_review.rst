@@ -109,7 +109,11 @@ these runs exists yet.
        so bins 0 to 7 only ever see class 0-1. With a 0, 3 pattern one of the
        two edges is never counted.
      - medium
-     - A 15-bit LFSR chooses among the candidate windows.
+     - A 15-bit LFSR chooses among the candidate windows and also gives the
+       lanes' time-bin position. A unit test of the classifier showed that a
+       bin position stepping once per update still left each bin with three
+       of the eight classes of this pattern, so the position was moved onto
+       the LFSR as well.
      - bench run ``periodic``, both patterns at ``UI_STEP`` 1/16 and 1/2,
        class counts per time bin against the pattern (not yet run)
    * - R9
@@ -146,8 +150,9 @@ these runs exists yet.
        position, so three quarters of the time bins stay empty. The level
        histogram's pointer likewise visits one slot in four.
      - high
-     - The lanes' bin position advances only in cycles in which they update,
-       and the level histogram's pointer only in qualified RUN cycles.
+     - The lanes' bin position is drawn from the window LFSR, which steps
+       only in cycles in which the lanes update, and the level histogram's
+       pointer advances only in qualified RUN cycles.
      - bench run ``qualifier`` with ``smp_acc`` high one cycle in two, three
        and four, every time bin filled (not yet run)
    * - S3

@@ -387,10 +387,11 @@ or the candidate with the smallest ``a`` if none is at or past ``r``. With no
 candidate, or outside RUN, the lanes make no update.
 
 Every lane uses the chosen window. Lane ``k`` places its point at time bin
-``t = k + LANES * pos``, where ``pos`` (2 bits at eight lanes, 3 bits at four)
-is shared by all lanes, resets to 0, and steps by one in every cycle in which
-the lanes make an update. Lanes therefore never touch the same counter, and a
-periodic qualifier cannot freeze the time bins.
+``t = k + LANES * pos``, where ``pos`` is shared by all lanes and taken from the
+same LFSR value as the window: ``pos = R[7:6]`` at eight lanes and
+``pos = R[8:6]`` at four. Lanes therefore never touch the same counter, and
+neither a periodic pattern nor a periodic qualifier can tie a time bin to a
+class or leave a bin empty.
 
 The point lies ``t/32`` UI after the center sample ``a``. With ``UI_LENGTH``
 (samples per UI, eight fraction bits) the position in samples after ``a-1``,
