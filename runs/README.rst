@@ -1,0 +1,118 @@
+Runs
+====
+
+Every run below used the flow of this repository with 8 threads at the slow corner (SS, flow constraints
+with 5% OCV and 20 ps setup uncertainty on ``smp_clk``). Timing before the clock tree is read with ideal
+clocks, so hold figures there are only a first look. Area is the standard-cell area without the 27 SRAMs,
+and cells count every instance but taps and SRAMs. A record of each run that decided something is linked
+in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Record
+   * - first synthesis, 8 lanes
+     - synthesis
+     - -57 (estimate)
+     -
+     -
+     -
+     -
+     - 10,810
+     - 74,796
+     - `synthesis_first`_
+   * - synthesis, LVT and SLVT, flow constraints
+     - synthesis
+     - -30 (estimate)
+     -
+     -
+     -
+     -
+     - 10,762
+     - 75,317
+     - `synthesis_first`_
+   * - synthesis, 4 lanes
+     - synthesis
+     - -66 (estimate)
+     -
+     -
+     -
+     -
+     - 9,491
+     - 65,643
+     - `synthesis_first`_
+   * - floorplan, middle band as drawn in the plan
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `floorplan_bands`_
+   * - first placement, channels as partial blockages
+     - detailed placement (failed check)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `placement_first`_
+   * - placement, 8 lanes, RTL of the first full netlist
+     - placement
+     - -55.9
+     - -892.8
+     -
+     -
+     -
+     - 12,548
+     - 84,338
+     - `placement_first`_
+   * - placement, 8 lanes, RTL of the lane decision
+     - placement
+     - -46.2
+     - -1,132.7
+     - -6.6
+     -
+     -
+     - 12,416
+     - 83,163
+     - `placement_first`_
+   * - placement, 8 lanes, last RTL of this series
+     - placement
+     - -60.0
+     - -1,536.5
+     - 24.7
+     -
+     -
+     - 12,432
+     - 82,903
+     - `placement_first`_
+   * - placement, 4 lanes, RTL of the lane decision
+     - placement
+     - -33.8
+     - -315.4
+     - 23.9
+     -
+     -
+     - 11,008
+     - 72,394
+     - `synthesis_first`_
+
+Global routing has not been run yet, so no overflow or router DRC count exists.
+
+.. _synthesis_first: synthesis_first.rst
+.. _floorplan_bands: floorplan_bands.rst
+.. _placement_first: placement_first.rst
