@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Runs the floorplan and gate checks on their cases: each bad case must fail with its own message.
+set -u
+cd "$(dirname "$0")/../.."
+
+passed=0
+failed=0
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+# expect CODE MESSAGE COMMAND...: the command exits with CODE and prints MESSAGE
+expect() {
+  local code=$1 message=$2
+  shift 2
+  "$@" >"$work/out" 2>&1
+  local actual=$?
+  if [ "$actual" -eq "$code" ] && grep -qF -- "$message" "$work/out"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "FAILED: $* (exit $actual, wanted $code with '$message')"
+    sed 's/^/    /' "$work/out"
+  fi
+}
+
+floorplan() {
+  python3 scripts/check_floorplan.py "tests/cases/$1" --settings "tests/cases/${2:-floorplan_settings.mk}" \
+    --extra-lef tests/cases/standin.lef
+}
+
+# Floorplan check
+expect 0 "check_floorplan: PASS" floorplan floorplan_good.def
+expect 1 "u_bank0.u_macro FS" floorplan floorplan_macros.def
+expect 1 "28 of fakeregfile_128x64, 27 planned" floorplan floorplan_macros.def
+expect 1 "u_bank27.u_macro" floorplan floorplan_macros.def
+expect 1 "u_bank4.u_macro and u_bank5.u_macro" floorplan floorplan_macros.def
+expect 1 "halo_intruder (BUFx2_ASAP7_75t_R) in the halo of u_bank0.u_macro" floorplan floorplan_macros.def
+expect 1 "rd_data[0] on west, planned east" floorplan floorplan_pins.def
+expect 1 "smp_clk 43% of the height from the middle" floorplan floorplan_pins.def
+expect 1 "aspect FAIL, placed FAIL, utilization FAIL" floorplan floorplan_shape.def
+expect 1 "spare_buffer" floorplan floorplan_shape.def
+expect 1 "u_chain2.data_reg[1] (DFFHQNx1_ASAP7_75t_R)" floorplan floorplan_scan.def
+expect 1 "chain 6 is clocked by smp_clk, planned rd_clk" floorplan floorplan_scan.def
+expect 1 "scan chains OPEN (chains: not stitched)" floorplan floorplan_unstitched.def
+expect 1 "scan flops OPEN (scan not inserted)" floorplan floorplan_prescan.def
+expect 1 "CORE_UTILIZATION FAIL, routing layers FAIL" floorplan floorplan_good.def floorplan_settings_bad.mk
+expect 2 "check_floorplan: ERROR, cannot read tests/cases/missing.def" floorplan missing.def
+
+# Gate check
+expect 0 "check_gates: PASS" python3 scripts/check_gates.py tests/cases/gates_good.v
+expect 1 "gate FRONT (u_gate_front.u_icg): enable constant 1" python3 scripts/check_gates.py tests/cases/gates_tied_enable.v
+expect 1 "gate CLASS (u_gate_class.u_icg): enable constant 1" python3 scripts/check_gates.py tests/cases/gates_constant_enable.v
+expect 1 "83.3% of smp_clk flops behind a regional gate, below 85%" python3 scripts/check_gates.py tests/cases/gates_low_share.v
+expect 1 "no READ gate" python3 scripts/check_gates.py tests/cases/gates_missing_region.v
+expect 2 "check_gates: ERROR, cannot read tests/cases/missing.v" python3 scripts/check_gates.py tests/cases/missing.v
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
