@@ -1,8 +1,10 @@
 // Bank engine of one counter SRAM. An update reads its word at B1, registers the word at B2, adds one
 // to the addressed half at B3 and writes that half back at B4, one update per cycle. The three updates
 // issued 1 to 3 cycles earlier have not reached the SRAM when the read happens, so a matching update
-// takes the newest of their values instead of the read data. Clear writes both halves of a word
-// through the same write registers, and a readout read returns the whole word from the B2 register.
+// takes the newest of their values instead of the read data. The two older of them are merged into
+// one register at B2 already, which leaves a four-way choice ahead of the increment. Clear writes both
+// halves of a word through the same write registers, and a readout read returns the whole word from
+// the B2 register.
 module eacc_bank (
   input  logic        clk,
   input  logic        rst,
@@ -32,8 +34,8 @@ module eacc_bank (
   logic        half_2;
   logic [63:0] data_2;
   logic        take_3;
-  logic        take_4;
-  logic        take_5;
+  logic        take_older;
+  logic [31:0] count_older;
   logic        take_low;
   logic        take_high;
 
@@ -49,13 +51,14 @@ module eacc_bank (
   logic [6:0]  word_4;
   logic        half_4;
   logic [31:0] count_4;
-  logic [31:0] count_5;
 
   logic [63:0] read_data;
   logic        match_3;
   logic        match_4;
   logic        match_5;
   logic [31:0] current;
+  logic [31:0] sum;
+  logic        carry;
   logic [31:0] incremented;
 
   // B0 address register
@@ -113,24 +116,25 @@ module eacc_bank (
     if (update_1) begin
       word_2    <= word_1;
       half_2    <= half_1;
-      take_3    <= match_3;
-      take_4    <= ~match_3 & match_4;
-      take_5    <= ~match_3 & ~match_4 & match_5;
-      take_low  <= ~match_3 & ~match_4 & ~match_5 & ~half_1;
-      take_high <= ~match_3 & ~match_4 & ~match_5 & half_1;
+      take_3      <= match_3;
+      take_older  <= ~match_3 & (match_4 | match_5);
+      count_older <= ({32{match_4}} & count_3) | ({32{~match_4}} & count_4);
+      take_low    <= ~match_3 & ~match_4 & ~match_5 & ~half_1;
+      take_high   <= ~match_3 & ~match_4 & ~match_5 & half_1;
     end
   end
 
   assign rq_data = data_2;
 
   // B3 saturating increment of the newest value
+  // The carry out of the increment marks a full counter, which then stays at all ones.
   assign current = ({32{take_3}} & count_3)
-                 | ({32{take_4}} & count_4)
-                 | ({32{take_5}} & count_5)
+                 | ({32{take_older}} & count_older)
                  | ({32{take_low}} & data_2[31:0])
                  | ({32{take_high}} & data_2[63:32]);
 
-  assign incremented = (&current) ? current : current + 32'd1;
+  assign {carry, sum} = {1'b0, current} + 33'd1;
+  assign incremented = sum | {32{carry}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -167,8 +171,6 @@ module eacc_bank (
       half_4  <= half_3;
       count_4 <= count_3;
     end
-    if (update_4)
-      count_5 <= count_4;
   end
 
   // B4 write of one half, or of both halves for a clear

@@ -37,6 +37,7 @@ module eacc_classifier #(
   logic [31:0]      center_2;
   logic [31:0]      center_3;
   logic [31:0]      center_4;
+  logic [31:0]      center_level;
   logic [63:0]      slice_1;
   logic [63:0]      slice_2;
   logic [63:0]      slice_3;
@@ -94,6 +95,8 @@ module eacc_classifier #(
   logic [POS_W-1:0] position_3;
 
   // Input registers and history
+  // The level histogram takes its own copy of the center flags, to keep the
+  // window scans' load off its slot choice.
   always_ff @(posedge clk) begin
     sample_1 <= fe_x;
     sample_2 <= sample_1;
@@ -103,6 +106,7 @@ module eacc_classifier #(
     center_2 <= center_1;
     center_3 <= center_2;
     center_4 <= center_3;
+    center_level <= fe_center;
     slice_1  <= fe_q;
     slice_2  <= slice_1;
     slice_3  <= slice_2;
@@ -291,7 +295,7 @@ module eacc_classifier #(
     .clk       (clk),
     .rst       (rst),
     .run       (run_1),
-    .center    (center_1),
+    .center    (center_level),
     .acc       (acc_1),
     .sample    (sample_2),
     .slice     (slice_2),

@@ -40,7 +40,12 @@ module eacc_classifier_cross (
   logic [5:0]  hit_4;
   logic [5:0]  start_4;
   logic [3:0]  class_4;
-  logic [15:0] step_5;
+  logic [15:0] step_copy;
+  logic [15:0] step;
+  logic [17:0] step_three;
+  logic [18:0] step_five;
+  logic [18:0] step_seven;
+  logic [7:0][18:0] step_table;
   logic [5:0]  distance;
 
   logic        valid_5;
@@ -129,10 +134,28 @@ module eacc_classifier_cross (
     end
   end
 
-  // Distance from a times UI_STEP, in two partial products
-  always_ff @(posedge clk)
-    step_5 <= ui_step;
+  // Multiples of UI_STEP
+  // Each three-bit part of the distance selects a registered multiple, so that
+  // no multiplier follows the subtraction. The step is copied first and the
+  // multiples are all taken from that copy, so they change together.
+  always_ff @(posedge clk) begin
+    step_copy <= ui_step;
+    step <= step_copy;
+    step_three <= 18'(step_copy) * 18'd3;
+    step_five <= 19'(step_copy) * 19'd5;
+    step_seven <= 19'(step_copy) * 19'd7;
+  end
 
+  assign step_table[0] = '0;
+  assign step_table[1] = 19'(step);
+  assign step_table[2] = 19'(step) << 1;
+  assign step_table[3] = 19'(step_three);
+  assign step_table[4] = 19'(step) << 2;
+  assign step_table[5] = step_five;
+  assign step_table[6] = 19'(step_three) << 1;
+  assign step_table[7] = step_seven;
+
+  // Distance from a times UI_STEP, in two partial products
   assign distance = hit_4 - start_4;
 
   always_ff @(posedge clk) begin
@@ -144,8 +167,8 @@ module eacc_classifier_cross (
 
   always_ff @(posedge clk) begin
     if (valid_4) begin
-      product_low_5  <= distance[2:0] * step_5;
-      product_high_5 <= distance[5:3] * step_5;
+      product_low_5  <= step_table[distance[2:0]];
+      product_high_5 <= step_table[distance[5:3]];
       class_5        <= class_4;
     end
   end

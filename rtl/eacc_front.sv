@@ -23,6 +23,8 @@ module eacc_front (
 
   logic [3:0][2:0][9:0] threshold_copy;
   logic [3:0][3:0][9:0] level_copy;
+  logic [31:0]          vote_center;
+  logic [63:0]          vote_slice;
   logic [31:0]          vote_up;
   logic [31:0]          vote_down;
 
@@ -42,6 +44,8 @@ module eacc_front (
     .fe_center      (fe_center),
     .fe_q           (fe_q),
     .fe_acc         (fe_acc),
+    .vote_center    (vote_center),
+    .vote_slice     (vote_slice),
     .vote_up        (vote_up),
     .vote_down      (vote_down)
   );
@@ -49,8 +53,8 @@ module eacc_front (
   eacc_level_tracker u_level_tracker (
     .clk            (clk),
     .rst            (rst),
-    .center         (fe_center),
-    .slice          (fe_q),
+    .center         (vote_center),
+    .slice          (vote_slice),
     .vote_up        (vote_up),
     .vote_down      (vote_down),
     .loop_gain      (loop_gain),

@@ -62,8 +62,14 @@ module eacc_level_tracker (
   end
 
   // E4 level steps
+  // LOOP_GAIN is copied beside the shifters first, since its register sits far away.
+  logic [2:0]         gain;
   logic signed [6:0]  net_total [4];
   logic signed [13:0] level_step [4];
+
+  always_ff @(posedge clk) begin
+    gain <= loop_gain;
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -73,7 +79,7 @@ module eacc_level_tracker (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      level_step[k] <= 14'(net_total[k]) <<< loop_gain;
+      level_step[k] <= 14'(net_total[k]) <<< gain;
     end
   end
 

@@ -20,6 +20,8 @@ module eacc_slicer (
   output logic [31:0]          fe_center,
   output logic [63:0]          fe_q,
   output logic                 fe_acc,
+  output logic [31:0]          vote_center,
+  output logic [63:0]          vote_slice,
   output logic [31:0]          vote_up,
   output logic [31:0]          vote_down
 );
@@ -154,11 +156,24 @@ module eacc_slicer (
   assign center = past_start & (new_ui | ~before_past_start);
 
   // E2 registers
+  // The flags and slice values are registered three times, for the classifier,
+  // the level loop and the decision outputs, so that each copy can be placed
+  // beside its own loads.
+  logic [31:0] center_flags;
+  logic [31:0] dec_center;
+  logic [63:0] dec_slice;
+
+  assign center_flags = center & {32{flags_enable}};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fe_center <= '0;
+      vote_center <= '0;
+      dec_center <= '0;
     end else begin
-      fe_center <= center & {32{flags_enable}};
+      fe_center <= center_flags;
+      vote_center <= center_flags;
+      dec_center <= center_flags;
     end
   end
 
@@ -167,6 +182,8 @@ module eacc_slicer (
     fe_x <= sample_e1;
     fe_q <= slice_e1;
     fe_acc <= acc_e1;
+    vote_slice <= slice_e1;
+    dec_slice <= slice_e1;
     vote_up <= above_level;
     vote_down <= below_level;
   end
@@ -176,7 +193,7 @@ module eacc_slicer (
   logic [63:0] valid_mask;
 
   for (genvar i = 0; i < 32; i++) begin : g_mask
-    assign decided_mask[2*i+1:2*i] = {2{fe_center[i]}};
+    assign decided_mask[2*i+1:2*i] = {2{dec_center[i]}};
     assign valid_mask[2*i+1:2*i] = {2{dec_valid[i]}};
   end
 
@@ -185,8 +202,8 @@ module eacc_slicer (
       dec_valid <= '0;
       dec_data <= '0;
     end else begin
-      dec_valid <= fe_center;
-      dec_data <= fe_q & decided_mask;
+      dec_valid <= dec_center;
+      dec_data <= dec_slice & decided_mask;
     end
   end
 
