@@ -186,7 +186,7 @@ module eacc_bank (
   );
 
   // Updates, clears and readout reads come in different states
-  assert property (@(posedge clk) disable iff (rst) !(upd_valid && (clr_valid || rq_valid)));
-  assert property (@(posedge clk) disable iff (rst) !(update_2 && clr_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(upd_valid && (clr_valid || rq_valid)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(update_2 && clr_valid));
 
 endmodule

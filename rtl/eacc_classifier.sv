@@ -304,6 +304,6 @@ module eacc_classifier #(
     .lvl_amp   (lvl_amp)
   );
 
-  assert property (@(posedge clk) disable iff (rst) lane_update |=> $onehot(lane_coarse_3) && $onehot(lane_fine_3));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) lane_update |=> $onehot(lane_coarse_3) && $onehot(lane_fine_3));
 
 endmodule

@@ -191,7 +191,7 @@ module eacc_classifier_cross (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) valid |-> $onehot(select));
-  assert property (@(posedge clk) disable iff (rst) valid_3 |-> hit_3 != '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) valid |-> $onehot(select));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) valid_3 |-> hit_3 != '0);
 
 endmodule

@@ -133,6 +133,6 @@ module eacc_level_tracker (
   end
 
   // One vote per decided slot
-  a_one_vote: assert property (@(posedge clk) disable iff (rst) (center & vote_up & vote_down) == '0);
+  a_one_vote: assert property (@(posedge clk) disable iff (rst !== 1'b0) (center & vote_up & vote_down) == '0);
 
 endmodule

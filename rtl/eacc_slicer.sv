@@ -208,6 +208,6 @@ module eacc_slicer (
   end
 
   // Empty slots carry zero
-  a_empty_slot_zero: assert property (@(posedge clk) disable iff (rst) (dec_data & ~valid_mask) == '0);
+  a_empty_slot_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0) (dec_data & ~valid_mask) == '0);
 
 endmodule

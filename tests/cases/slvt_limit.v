@@ -1,0 +1,32 @@
+// SLVT share exactly at the limit: 7 of 25 cells, taps left out
+module slvt_case(a, y);
+  input a;
+  output [24:0] y;
+  INVx1_ASAP7_75t_SL \u_cell.inv_0  (.Y(y[0]), .A(a));
+  INVx1_ASAP7_75t_SL \u_cell.inv_1  (.Y(y[1]), .A(a));
+  INVx1_ASAP7_75t_SL \u_cell.inv_2  (.Y(y[2]), .A(a));
+  INVx1_ASAP7_75t_SL \u_cell.inv_3  (.Y(y[3]), .A(a));
+  INVx1_ASAP7_75t_SL \u_cell.inv_4  (.Y(y[4]), .A(a));
+  INVx1_ASAP7_75t_SL \u_cell.inv_5  (.Y(y[5]), .A(a));
+  INVx1_ASAP7_75t_SL \u_cell.inv_6  (.Y(y[6]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_7  (.Y(y[7]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_8  (.Y(y[8]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_9  (.Y(y[9]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_10  (.Y(y[10]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_11  (.Y(y[11]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_12  (.Y(y[12]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_13  (.Y(y[13]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_14  (.Y(y[14]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_15  (.Y(y[15]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_16  (.Y(y[16]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_17  (.Y(y[17]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_18  (.Y(y[18]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_19  (.Y(y[19]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_20  (.Y(y[20]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_21  (.Y(y[21]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_22  (.Y(y[22]), .A(a));
+  INVx1_ASAP7_75t_L \u_cell.inv_23  (.Y(y[23]), .A(a));
+  INVx1_ASAP7_75t_R \u_cell.inv_24  (.Y(y[24]), .A(a));
+  TAPCELL_ASAP7_75t_L tap_0 ();
+  TAPCELL_ASAP7_75t_L tap_1 ();
+endmodule
