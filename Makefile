@@ -14,7 +14,7 @@ export REPORTS_DIR = $(BUILD_DIR)/reports
 export LOG_DIR = $(BUILD_DIR)/logs
 STAMP_DIR = $(BUILD_DIR)/stamps
 
-.PHONY: all synth floorplan pdn scan place picture check-floorplan check-gates clean FORCE
+.PHONY: all synth floorplan pdn scan place stitch cts trunk-report picture check-floorplan check-gates clean FORCE
 all: place
 
 # Content stamps
@@ -28,6 +28,8 @@ endef
 FLOOR_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
   MACRO_CHANNEL_WIDTH TAP_DISTANCE IO_PLACER_H IO_PLACER_V ASAP7_USE_VT LANES
 PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED ASAP7_USE_VT
+STITCH_SETTINGS = SCAN_SMP_CHAINS SCAN_BAND MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT
+CTS_SETTINGS = $(sort $(filter-out CTS_SETTINGS,$(filter CTS_% HOLD_%,$(.VARIABLES)))) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT
 
 $(STAMP_DIR)/1_synth: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl FORCE
 	$(call write_stamp,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,LANES ASAP7_USE_VT SYNTH_EXE)
@@ -37,8 +39,12 @@ $(STAMP_DIR)/3_pdn: $(BUILD_DIR)/2_floorplan.def flow/pdn.tcl FORCE
 	$(call write_stamp,$(BUILD_DIR)/2_floorplan.def flow/pdn.tcl,PDN_STRAP_PITCH PDN_TOP_PITCH PNR_EXE)
 $(STAMP_DIR)/4_scan: $(BUILD_DIR)/3_pdn.def flow/scan.tcl FORCE
 	$(call write_stamp,$(BUILD_DIR)/3_pdn.def flow/scan.tcl,PNR_EXE)
-$(STAMP_DIR)/5_place: $(BUILD_DIR)/4_scan.def flow/place.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
-	$(call write_stamp,$(BUILD_DIR)/4_scan.def flow/place.tcl flow/libraries.tcl $(FLOW_SDC),$(PLACE_SETTINGS) PNR_EXE)
+$(STAMP_DIR)/5_place: $(BUILD_DIR)/4_scan.def flow/place.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
+	$(call write_stamp,$(BUILD_DIR)/4_scan.def flow/place.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC),$(PLACE_SETTINGS) PNR_EXE)
+$(STAMP_DIR)/5a_stitch: $(BUILD_DIR)/5_place.def flow/stitch.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
+	$(call write_stamp,$(BUILD_DIR)/5_place.def flow/stitch.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC),$(STITCH_SETTINGS) PNR_EXE)
+$(STAMP_DIR)/6_cts: $(BUILD_DIR)/5a_stitch.def flow/cts.tcl flow/corners.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
+	$(call write_stamp,$(BUILD_DIR)/5a_stitch.def flow/cts.tcl flow/corners.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC),$(CTS_SETTINGS) PNR_EXE)
 
 # Stages
 synth: $(BUILD_DIR)/1_synth.v
@@ -64,10 +70,94 @@ place: $(BUILD_DIR)/5_place.def
 $(BUILD_DIR)/5_place.def: $(STAMP_DIR)/5_place
 	$(PNR) flow/place.tcl > $(LOG_DIR)/5_place.log 2>&1 || { tail -20 $(LOG_DIR)/5_place.log; exit 1; }
 
+stitch: $(BUILD_DIR)/5a_stitch.def
+$(BUILD_DIR)/5a_stitch.def: $(STAMP_DIR)/5a_stitch
+	$(PNR) flow/stitch.tcl > $(LOG_DIR)/5a_stitch.log 2>&1 || { tail -20 $(LOG_DIR)/5a_stitch.log; exit 1; }
+
+cts: $(BUILD_DIR)/6_cts.def
+$(BUILD_DIR)/6_cts.def: $(STAMP_DIR)/6_cts
+	$(PNR) flow/cts.tcl > $(LOG_DIR)/6_cts.log 2>&1 || { tail -20 $(LOG_DIR)/6_cts.log; exit 1; }
+
+# Trunk report on the clock tree, or on the database that TRUNK_DB names
+trunk-report: $(BUILD_DIR)/6_cts.def scripts/trunk_report.tcl
+	$(PNR) scripts/trunk_report.tcl > $(LOG_DIR)/trunk_report.log 2>&1; status=$$?; \
+	  if grep -q '^smp_clk trunk report' $(LOG_DIR)/trunk_report.log; then \
+	    sed -n '/^smp_clk trunk report/,$$p' $(LOG_DIR)/trunk_report.log; else tail -5 $(LOG_DIR)/trunk_report.log; fi; \
+	  exit $$status
+
 # Picture of the placed block
 picture: doc/layout_placed.png
 doc/layout_placed.png: $(BUILD_DIR)/5_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(VIEWER) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+# Routing, final database, GDS, ECO and hand-off views
+.PHONY: route final gds eco views picture-routed clean-route
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS ROUTE_REPAIR_TIMING ROUTE_HOLD_MARGIN \
+  DETAILED_ROUTE_END_ITER DETAILED_ROUTE_TIME_LIMIT FILL_CELLS ASAP7_USE_VT
+ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN DETAILED_ROUTE_END_ITER DETAILED_ROUTE_TIME_LIMIT \
+  FILL_CELLS ASAP7_USE_VT
+CONSTRAINT_FILES = $(sort $(wildcard constraints/*))
+VIEWS_DIR = $(BUILD_DIR)/views
+
+$(STAMP_DIR)/7_route: $(BUILD_DIR)/6_cts.def flow/route.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
+	$(call write_stamp,$(BUILD_DIR)/6_cts.def flow/route.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),$(ROUTE_SETTINGS) PNR_EXE)
+$(STAMP_DIR)/8_final: $(BUILD_DIR)/7_route.def flow/final.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
+	$(call write_stamp,$(BUILD_DIR)/7_route.def flow/final.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),ASAP7_USE_VT PNR_EXE)
+$(STAMP_DIR)/gds: $(BUILD_DIR)/8_final.def flow/gds.py FORCE
+	$(call write_stamp,$(BUILD_DIR)/8_final.def flow/gds.py,GDS_LEFS GDS_CELL_FILES GDS_ABSTRACTS GDS_TECH KLAYOUT_PYTHON)
+$(STAMP_DIR)/9_eco: $(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
+	$(call write_stamp,$(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),$(ECO_SETTINGS) PNR_EXE)
+$(STAMP_DIR)/views: $(BUILD_DIR)/8_final.def flow/views.tcl $(CONSTRAINT_FILES) FORCE
+	$(call write_stamp,$(BUILD_DIR)/8_final.def flow/views.tcl $(CONSTRAINT_FILES),VIEW_CORNERS PNR_EXE)
+
+route: $(BUILD_DIR)/7_route.def
+$(BUILD_DIR)/7_route.def: $(STAMP_DIR)/7_route
+	$(PNR) flow/route.tcl > $(LOG_DIR)/7_route.log 2>&1 || { tail -20 $(LOG_DIR)/7_route.log; exit 1; }
+
+# final.def is the layout that sign-off reads
+final: $(BUILD_DIR)/8_final.def
+$(BUILD_DIR)/8_final.def: $(STAMP_DIR)/8_final
+	$(PNR) flow/final.tcl > $(LOG_DIR)/8_final.log 2>&1 || { tail -20 $(LOG_DIR)/8_final.log; exit 1; }
+
+gds: $(BUILD_DIR)/$(DESIGN).gds
+$(BUILD_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD_DIR)/8_final.def --tech $(GDS_TECH) --top $(DESIGN) \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELL_FILES),--cells $(gds)) \
+	  --abstract '$(GDS_ABSTRACTS)' --out $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+
+eco: $(BUILD_DIR)/9_eco.def
+$(BUILD_DIR)/9_eco.def: $(STAMP_DIR)/9_eco
+	$(PNR) flow/eco.tcl > $(LOG_DIR)/9_eco.log 2>&1 || { tail -20 $(LOG_DIR)/9_eco.log; exit 1; }
+
+# One session for each view step
+views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+# The func step writes its SDC, the abstract, the netlist and the SPEF last
+$(VIEWS_DIR)/$(DESIGN).spef: $(STAMP_DIR)/views
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_STEP=func VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC) $(PNR) flow/views.tcl > $(LOG_DIR)/views_func.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_func.log; exit 1; }
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(STAMP_DIR)/views
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_STEP=shift VIEWS_DIR=$(VIEWS_DIR) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/views.tcl > $(LOG_DIR)/views_shift.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_shift.log; exit 1; }
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef
+	VIEWS_STEP=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(DESIGN).gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Picture of the routed block, kept small for the README
+picture-routed: doc/layout.png
+doc/layout.png: $(BUILD_DIR)/8_final.def flow/picture_routed.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) flow/picture_routed.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
+	@test $$(stat -c %s $@) -le $(PICTURE_MAX_BYTES) || { echo "$@ is over $(PICTURE_MAX_BYTES) bytes"; rm -f $@; exit 1; }
+
+clean: clean-route
+clean-route:
+	rm -rf $(BUILD_DIR)/7_* $(BUILD_DIR)/8_* $(BUILD_DIR)/9_* $(BUILD_DIR)/final.def $(BUILD_DIR)/$(DESIGN).gds $(VIEWS_DIR) \
+	  $(STAMP_DIR)/7_route $(STAMP_DIR)/8_final $(STAMP_DIR)/gds $(STAMP_DIR)/9_eco $(STAMP_DIR)/views
 
 # Checks of the layout and the netlist
 # A check script that is missing fails the target.
@@ -75,14 +165,60 @@ run_script = $(if $(1),$(if $(filter %.py,$(1)),python3,$(if $(filter %.tcl,$(1)
 CHECK_FLOORPLAN = $(firstword $(wildcard scripts/check_floorplan.*))
 CHECK_GATES = $(firstword $(wildcard scripts/check_gates.*))
 
-check-floorplan: $(BUILD_DIR)/5_place.def
-	$(call run_script,$(CHECK_FLOORPLAN),check-floorplan) $(BUILD_DIR)/5_place.def
+check-floorplan: $(BUILD_DIR)/5a_stitch.def
+	$(call run_script,$(CHECK_FLOORPLAN),check-floorplan) $(BUILD_DIR)/5a_stitch.def
 
 check-gates: $(BUILD_DIR)/1_synth.v
 	$(call run_script,$(CHECK_GATES),check-gates) $(BUILD_DIR)/1_synth.v
 
 clean:
-	rm -rf $(BUILD_DIR)/1_* $(BUILD_DIR)/2_* $(BUILD_DIR)/3_* $(BUILD_DIR)/4_* $(BUILD_DIR)/5_* \
-	  $(BUILD_DIR)/stages $(STAMP_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	rm -rf $(BUILD_DIR)/1_* $(BUILD_DIR)/2_* $(BUILD_DIR)/3_* $(BUILD_DIR)/4_* $(BUILD_DIR)/5_* $(BUILD_DIR)/5a_* $(BUILD_DIR)/6_* \
+	  $(BUILD_DIR)/scan_chains.tsv $(BUILD_DIR)/stages $(STAMP_DIR) $(LOG_DIR) $(REPORTS_DIR)
 
 FORCE:
+
+# Project checks: four-state start-up, scan shift, SLVT share, equivalence
+include tools/checks.mk tools/eqcheck.mk
+
+.PHONY: fourstate fourstate-rtl fourstate-synth scan-shift slvt eqcheck eqcheck-synth eqcheck-final eqcheck-case \
+  selftest-checks
+CHECKS_DIR = build/checks
+
+# the newest netlist that the flow has written, up to detailed routing
+FLOW_NETLISTS = $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 5_place.v 5a_stitch.v 6_cts.v 7_route.v 8_final.v))
+LAST_NETLIST ?= $(lastword $(FLOW_NETLISTS))
+SCAN_NETLIST ?= $(lastword $(filter-out %/1_synth.v %/5_place.v,$(FLOW_NETLISTS)))
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
+
+fourstate: fourstate-rtl fourstate-synth
+fourstate-rtl:
+	RTL_FILES="$(RTL_FILES)" python3 scripts/fourstate.py --out $(CHECKS_DIR)/fourstate
+fourstate-synth:
+	python3 scripts/fourstate.py --out $(CHECKS_DIR)/fourstate --netlist $(BUILD_DIR)/1_synth.v
+
+scan-shift:
+	python3 scripts/scan_shift.py "$(or $(SCAN_NETLIST),no stitched netlist in $(BUILD_DIR))" $(SCAN_CHAINS) \
+	  --out $(CHECKS_DIR)/scan_shift
+
+slvt:
+	python3 scripts/slvt_share.py "$(or $(LAST_NETLIST),no netlist in $(BUILD_DIR))"
+
+eqcheck: eqcheck-synth eqcheck-final
+eqcheck-synth:
+	$(call eqcheck_proof,synth,$(BUILD_DIR)/1_synth.v,$(RTL_FILES),$(CHECKS_DIR)/eqcheck/synth,$(BUILD_DIR)/stages,fresh)
+eqcheck-final:
+	$(call eqcheck_proof,final,$(or $(LAST_NETLIST),$(BUILD_DIR)/5_place.v),$(RTL_FILES),$(CHECKS_DIR)/eqcheck/final,$(BUILD_DIR)/stages,fresh)
+
+# one proof on a stand-in design, for the self-test
+eqcheck-case:
+	$(call eqcheck_proof,case,$(EQCHECK_CASE_NETLIST),$(EQCHECK_CASE_RTL),$(CHECKS_DIR)/eqcheck/case,)
+
+# Every check against its cases in tests/cases: each bad case must fail with its own message.
+selftest-checks:
+	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/selftest_checks.sh
+	bash tests/cases/check_scripts.sh
+
+# Continuous integration (the README's test command)
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

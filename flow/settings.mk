@@ -29,3 +29,73 @@ export PLACE_DENSITY = 0.70
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_SEED = 1
+
+# Scan chains
+export SCAN_SMP_CHAINS = 6
+export SCAN_BAND = 2.16
+
+# Clock tree
+# Clock wires are estimated as M5, where the tree is to be routed. Clock cells are SLVT, which took the
+# slowest regional tree from 380 to 349 ps before balance.
+export CTS_WIRE_LAYER = M5
+export CTS_VT = SL
+export CTS_INSERTION = 340
+export CTS_TRUNK_CELL = BUFx16f
+export CTS_ROOT_CELL = BUFx12f
+export CTS_BRANCH_DRIVER_CELL = BUFx6f
+export CTS_TAP_CELL = BUFx16f
+export CTS_TAP_CELLS = BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+export CTS_TAP_SPAN = 45
+export CTS_BUFFERS = BUFx4 BUFx6f BUFx8 BUFx12f
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 15
+export CTS_BUFFER_DISTANCE = 50
+export CTS_DELAY_CELL = BUFx4
+export CTS_TRIM_CELLS = BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f
+export CTS_STAGE_DELAY = 20
+export CTS_BALANCE_TOLERANCE = 3
+export CTS_MACRO_CELL = BUFx8
+export CTS_MACRO_LEAD = 5
+export CTS_MACRO_REACH = 60
+export CTS_MACRO_HOOK_DELAY = 45
+
+# Hold
+# Delay cells pad the macro inputs only; their delays are at FF (ps).
+export HOLD_MARGIN = 5
+export HOLD_PAD_CELLS = HB1xp67 HB2xp67 HB3xp67 HB4xp67
+export HOLD_PAD_DELAYS = 14 19 25 31
+export HOLD_PAD_FANOUT = 4
+export HOLD_PAD_DRIVER = BUFx4
+
+# Routing
+# Every overflow edge of the congestion maps lay at the SRAM columns or in the readout strip. Over the
+# macros M6 is the only horizontal layer, and the pin-side channels and the gaps between north and south
+# macros pinch M2 and M4. The readout strip, 8.5 um wide, runs out of vertical tracks where its traffic
+# crosses mid-height. So every layer keeps most of its capacity, and M3, which most pins are reached from,
+# keeps a little more reserve than M5 and M7.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.10 M3 0.15 M4 0.0 M5 0.10 M6 0.0 M7 0.10
+export ROUTE_REPAIR_TIMING = 1
+export ROUTE_HOLD_MARGIN = 5
+export DETAILED_ROUTE_END_ITER = 64
+export DETAILED_ROUTE_TIME_LIMIT = 3600
+export FILL_CELLS = $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+
+# ECO
+export ECO_HOLD_MARGIN = 0
+
+# GDS
+# The SRAM has no layout in the kit and is streamed as its LEF pins
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_TAGS = L R SL
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(GDS_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELL_FILES = $(foreach tag,$(GDS_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_ABSTRACTS = ^fakeregfile_128x64$$
+
+# Hand-off views
+VIEW_CORNERS = SS TT FF
+FUNC_SDC = constraints/eacc_func.sdc
+SHIFT_SDC = constraints/eacc_shift.sdc
+PICTURE_WIDTH = 600
+PICTURE_MAX_BYTES = 307200

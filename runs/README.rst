@@ -110,9 +110,62 @@ in the last column.
      - 11,008
      - 72,394
      - `synthesis_first`_
+   * - placement with setup repair, free cells in the channels
+     - placement
+     - -26.1
+     - -35.3
+     - -4.3
+     -
+     -
+     -
+     - 82,180
+     - `placement_repair`_
+   * - placement with setup repair, free cells joined to regions
+     - placement
+     - 23.6
+     - 0.0
+     - 12.3
+     -
+     -
+     - 12,691
+     - 79,037
+     - `placement_repair`_
+   * - scan chains stitched by location
+     - stitching
+     - 15.7
+     - 0.0
+     -
+     -
+     -
+     - 12,661
+     - 78,496
+     - `scan_stitch`_
+   * - clock trees, one tap per region
+     - clock tree
+     - -0.3
+     - -0.3
+     - 4.3 (FF and SS)
+     -
+     -
+     -
+     -
+     - `clock_tree_first`_
+   * - clock trees, a tap every 45 um, macros hung on their trees
+     - clock tree
+     - 1.9
+     - 0.0
+     - 3.9 (FF and SS)
+     -
+     -
+     - 13,481
+     - 85,873
+     - `clock_tree_first`_
 
 Global routing has not been run yet, so no overflow or router DRC count exists.
 
 .. _synthesis_first: synthesis_first.rst
 .. _floorplan_bands: floorplan_bands.rst
 .. _placement_first: placement_first.rst
+.. _placement_repair: placement_repair.rst
+.. _scan_stitch: scan_stitch.rst
+.. _clock_tree_first: clock_tree_first.rst

@@ -1,0 +1,660 @@
+# Clock trees of eacc: the smp_clk trunk, a tree behind each regional gate, rd_clk and cfg_clk
+source flow/corners.tcl
+source flow/trunk.tcl
+source flow/regions.tcl
+read_db $::env(BUILD_DIR)/5a_stitch.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The tree is routed on the upper layers, whose resistance is far below the platform's clock estimate.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set target $::env(CTS_INSERTION)
+proc cell {name} {
+  return ${name}_ASAP7_75t_$::env(CTS_VT)
+}
+
+# A buffer between a net and some of its loads, which move to the buffer's output
+proc add_buffer {master name input loads x y} {
+  global db block
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Macro clock pins off the tree
+# The tree builder would give the SRAMs a tree of their own, clocked well ahead of their banks. Their pins
+# are taken off here and hung on their region's tree once it stands.
+set macro_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {rclk wclk} {
+    set pin [$inst findITerm $name]
+    dict set macro_nets $inst [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# Trunk
+# One buffer at the pin drives the trunk east to the gates, at double width and spacing (CLOCK_TRUNK).
+set gates [regional_gates]
+set port_net [[$block findBTerm smp_clk] getNet]
+lassign [pin_center smp_clk] pin_x pin_y
+set core [$block getCoreArea]
+set trunk_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set trunk_driver [add_buffer [cell $::env(CTS_TRUNK_CELL)] smp_clk_trunk $port_net $trunk_loads \
+  [expr {[$core xMin] + [um 0.432]}] [[[row_at $pin_y] getBBox] yMin]]
+set trunk_net [output_net $trunk_driver]
+create_ndr -name CLOCK_TRUNK -width *2 -spacing *2
+foreach net [list $port_net $trunk_net] {
+  assign_ndr -ndr CLOCK_TRUNK -net [$net getName]
+}
+
+# Ungated branch
+# Everything on the trunk but the gates (enable flops, reset synchronizers and control) gets a tree of its
+# own, whose root stands beside the gates.
+set gate_x [tcl::mathfunc::min {*}[lmap gate [dict values $gates] {lindex [$gate getLocation] 0}]]
+set ungated_loads {}
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend ungated_loads $iterm
+  }
+}
+set ungated_root [add_buffer [cell $::env(CTS_ROOT_CELL)] smp_clk_ungated $trunk_net $ungated_loads \
+  [expr {$gate_x - [um 1.5]}] [[[row_at $pin_y] getBBox] yMin]]
+set branches [dict create UNGATED [$ungated_root findITerm A]]
+dict for {name gate} $gates {
+  dict set branches $name [$gate findITerm CLK]
+}
+proc branch_root {name} {
+  global branches
+  output_net [[dict get $branches $name] getInst]
+}
+
+# Branch trunks
+# Each gate drives its region through a buffer beside the gate, small enough for the gate's weak output to
+# switch it fast, and a row of taps amid the region's clock pins, one for every CTS_TAP_SPAN of the region's
+# height, all joined like the trunk. Each tap gets a tree of its own, so no tree has to span a
+# full-height band, whose far ends came about 60 ps after its middle.
+set tree_roots {}
+set taps [dict create]
+dict for {name pin} $branches {
+  set root [branch_root $name]
+  set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set input $root
+  if {$name ne "UNGATED"} {
+    lassign [pin_location [dict get $branches $name]] x y
+    set driver [add_buffer [cell $::env(CTS_BRANCH_DRIVER_CELL)] clock_branch_[string tolower $name] $root $loads \
+      [expr {$x + [um 3.0]}] $y]
+    set input [output_net $driver]
+  }
+  set ranked [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [pin_location $iterm] 1]}]]
+  set height [expr {[lindex $ranked end 1] - [lindex $ranked 0 1]}]
+  set count [expr {max(1, int(ceil($height / double([um $::env(CTS_TAP_SPAN)]))))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lmap item [lrange $ranked [expr {$index * [llength $ranked] / $count}] \
+      [expr {($index + 1) * [llength $ranked] / $count - 1}]] {lindex $item 0}]
+    set xs [lmap iterm $group {lindex [pin_location $iterm] 0}]
+    set ys [lmap iterm $group {lindex [pin_location $iterm] 1}]
+    set tap [add_buffer [cell $::env(CTS_TAP_CELL)] clock_tap_[string tolower $name]_$index $input $group \
+      [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+    lappend tree_roots [[output_net $tap] getName]
+    dict lappend taps $name $tap
+  }
+  assign_ndr -ndr CLOCK_TRUNK -net [$input getName]
+}
+
+# Tree per region
+foreach clock {rd_clk cfg_clk} {
+  lappend tree_roots [[[$block findBTerm $clock] getNet] getName]
+}
+# The tool layer adds the builder's own options (CTS_TOOL_OPTIONS). Skew on purpose inside a region would
+# cost hold padding and hide the region's real insertion, so they keep the trees balanced.
+clock_tree_synthesis -clk_nets $tree_roots {*}$::env(CTS_TOOL_OPTIONS) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  -buf_list [lmap name $::env(CTS_BUFFERS) {cell $name}] \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+puts "cells joined to their regions where they stand: [adopt_by_location]"
+detailed_placement
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Taps of one region
+# The taps of a region reach their sinks through trees of different depth. Each tap but the latest gets
+# buffers in front of it until its sinks' mean comes near the latest one's, and its own size trims the rest.
+proc tap_mean {tap} {
+  mean [lmap sink [tree_sinks [output_net $tap]] {
+    expr {[[[$sink getInst] getMaster] isBlock] ? [continue] : [arrival $sink]}
+  }]
+}
+
+proc even_taps {} {
+  global taps db
+  for {set round 0} {$round < 2} {incr round} {
+    set added 0
+    dict for {name list} $taps {
+      if {[llength $list] < 2} continue
+      set means [lmap tap $list {tap_mean $tap}]
+      set latest [tcl::mathfunc::max {*}$means]
+      foreach tap $list average $means {
+        set count [expr {int(floor(($latest - $average) / $::env(CTS_STAGE_DELAY) + 0.4))}]
+        for {set index 0} {$index < $count} {incr index} {
+          insert_delay [$tap findITerm A] $name
+          incr added
+        }
+      }
+    }
+    if {!$added} break
+    settle
+  }
+  dict for {name list} $taps {
+    if {[llength $list] < 2} continue
+    set means [lmap tap $list {tap_mean $tap}]
+    set latest [tcl::mathfunc::max {*}$means]
+    foreach tap $list average $means {
+      set need [expr {$latest - $average}]
+      if {$need <= $::env(CTS_BALANCE_TOLERANCE) / 2.0} continue
+      set sample [lindex [tree_sinks [output_net $tap]] 0]
+      set start [arrival $sample]
+      set best ""
+      foreach size $::env(CTS_TAP_CELLS) {
+        $tap swapMaster [$db findMaster [cell $size]]
+        set miss [expr {$need - ([arrival $sample] - $start)}]
+        if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
+          set best [list $size $miss]
+        }
+      }
+      $tap swapMaster [$db findMaster [cell [lindex $best 0]]]
+    }
+  }
+}
+
+# Balance of the regions
+# Each region's mean insertion at SS, without derate, is brought to the target by buffers in series
+# between the trunk and its gate (or the ungated root), so the gate sees its clock later and its enable
+# gains the same time.
+unset_timing_derate
+proc branch_arrivals {} {
+  global branches
+  set means [dict create]
+  dict for {name pin} $branches {
+    set flops [lmap sink [tree_sinks [branch_root $name]] {
+      expr {[[[$sink getInst] getMaster] isBlock] ? [continue] : [arrival $sink]}
+    }]
+    dict set means $name [mean $flops]
+  }
+  return $means
+}
+
+set padding [dict create]
+set delay_serial 0
+proc delay_count {name} {
+  global padding
+  expr {[dict exists $padding $name] ? [dict get $padding $name] : 0}
+}
+
+# One buffer more, or one less, in front of a branch or a tap
+proc insert_delay {pin label} {
+  global padding
+  while {[regexp {^clock_delay_} [[driver_of [$pin getNet]] getName]]} {
+    set pin [[driver_of [$pin getNet]] findITerm A]
+  }
+  dict incr padding $label
+  set buffer clock_delay_[string tolower $label]_[incr ::delay_serial]
+  lassign [pin_location $pin] x y
+  add_buffer [cell $::env(CTS_DELAY_CELL)] $buffer [$pin getNet] [list $pin] [expr {$x - [um 1.0]}] $y
+}
+
+proc add_delay {name} {
+  global branches
+  insert_delay [dict get $branches $name] $name
+}
+
+proc remove_delay {name} {
+  global branches padding
+  set pin [dict get $branches $name]
+  set buffer [driver_of [$pin getNet]]
+  if {![regexp {^clock_delay_} [$buffer getName]]} {
+    return 0
+  }
+  set output [$pin getNet]
+  set input [[$buffer findITerm A] getNet]
+  $pin disconnect
+  $pin connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  dict incr padding $name -1
+  return 1
+}
+
+proc settle {} {
+  adopt_by_location
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Each branch's gain per stage is measured on the buffers that it got in the last round. Rounds add most
+# of what a branch still needs, and the last ones trim by single stages.
+proc balance {rounds} {
+  global branches target
+  set tolerance $::env(CTS_BALANCE_TOLERANCE)
+  set means [branch_arrivals]
+  set gain [dict create]
+  dict for {name pin} $branches {
+    dict set gain $name $::env(CTS_STAGE_DELAY)
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added [dict create]
+    dict for {name pin} $branches {
+      set need [expr {$target - [dict get $means $name]}]
+      if {abs($need) <= max($tolerance, 0.6 * [dict get $gain $name])} continue
+      set count [expr {int(round(0.8 * $need / [dict get $gain $name]))}]
+      if {$count == 0} {
+        set count [expr {$need > 0 ? 1 : -1}]
+      }
+      set done 0
+      for {set index 0} {$index < $count} {incr index} {
+        add_delay $name
+        incr done
+      }
+      for {set index 0} {$index > $count} {incr index -1} {
+        incr done -[remove_delay $name]
+      }
+      if {$done != 0} {
+        dict set added $name $done
+      }
+    }
+    puts "balance: [dict map {name value} $means {format %.1f $value}]"
+    if {![dict size $added]} break
+    settle
+    set after [branch_arrivals]
+    dict for {name count} $added {
+      set step [expr {([dict get $after $name] - [dict get $means $name]) / $count}]
+      if {$step > 5} {
+        dict set gain $name $step
+      }
+    }
+    set means $after
+  }
+}
+even_taps
+settle
+balance 6
+
+# Fine trim
+# A stage moves a branch by about 20 ps, more than the tolerance. The first buffers of each branch that
+# still misses take the size that brings its gate's arrival closest to where it should be.
+proc trim {} {
+  global branches target db
+  set means [branch_arrivals]
+  dict for {name pin} $branches {
+    set need [expr {$target - [dict get $means $name]}]
+    set chain {}
+    set current $pin
+    while {[regexp {^clock_delay_} [[driver_of [$current getNet]] getName]]} {
+      set buffer [driver_of [$current getNet]]
+      lappend chain $buffer
+      set current [$buffer findITerm A]
+    }
+    foreach buffer [lrange [lreverse $chain] 0 1] {
+      if {abs($need) <= $::env(CTS_BALANCE_TOLERANCE) / 2.0} break
+      set start [arrival $pin]
+      set best ""
+      foreach size $::env(CTS_TRIM_CELLS) {
+        $buffer swapMaster [$db findMaster [cell $size]]
+        set miss [expr {$need - ([arrival $pin] - $start)}]
+        if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
+          set best [list $size $miss]
+        }
+      }
+      $buffer swapMaster [$db findMaster [cell [lindex $best 0]]]
+      set need [lindex $best 1]
+    }
+  }
+  settle
+}
+trim
+
+# Macro clock pins on their region's tree
+# Each SRAM gets a buffer of its own for both clock pins, inside the region of its bank and fed from the
+# net of the region's tree near it whose arrival suits. The buffer's size then puts the pins CTS_MACRO_LEAD
+# before the mean of the bank's registers, and a delay buffer goes in front where even the slowest size is
+# too early.
+proc size_for {buffer pin aim} {
+  global db
+  set best ""
+  foreach size $::env(CTS_TRIM_CELLS) {
+    $buffer swapMaster [$db findMaster [cell $size]]
+    set miss [expr {[arrival $pin] - $aim}]
+    if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
+      set best [list $size $miss]
+    }
+  }
+  $buffer swapMaster [$db findMaster [cell [lindex $best 0]]]
+  return [lindex $best 1]
+}
+
+set hooks [dict create]
+dict for {macro region_net} $macro_nets {
+  set gate ""
+  dict for {name candidate} $gates {
+    if {[[[$candidate findITerm GCLK] getNet] getName] eq $region_net} {
+      set gate $name
+    }
+  }
+  if {$gate eq ""} {
+    error "[$macro getName] was clocked by $region_net, which no regional gate drives"
+  }
+  regsub {u_sram\.u_macro$} [$macro getName] {} bank
+  set root [branch_root $gate]
+  set bank_sinks [lmap sink [tree_sinks $root] {
+    expr {[string first $bank [[$sink getInst] getName]] == 0 ? $sink : [continue]}
+  }]
+  if {![llength $bank_sinks]} {
+    error "no registers of bank $bank on the tree of $gate"
+  }
+  set aim [expr {[mean [lmap sink $bank_sinks {arrival $sink}]] - $::env(CTS_MACRO_LEAD)}]
+  set region [[[lindex $bank_sinks 0] getInst] getRegion]
+  set clock_pins [list [$macro findITerm rclk] [$macro findITerm wclk]]
+  lassign [pin_location [lindex $clock_pins 0]] macro_x macro_y
+  set hook_x [expr {$macro_x - [um 2.0]}]
+  if {$region ne "NULL"} {
+    set hook_x [expr {min($hook_x, [[lindex [$region getBoundaries] 0] xMax] - [um 1.5])}]
+  }
+
+  # Each tree net near the macro offers the arrival at its load nearest the macro
+  set offers {}
+  foreach net [tree_nets $root] {
+    set best ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_location $iterm] x y
+      set span [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+      if {$best eq "" || $span < [lindex $best 1]} {
+        set best [list $iterm $span]
+      }
+    }
+    if {$best ne "" && [lindex $best 1] < [um $::env(CTS_MACRO_REACH)]} {
+      lappend offers [list $net [arrival [lindex $best 0]]]
+    }
+  }
+  if {![llength $offers]} {
+    error "no net of the $gate tree within $::env(CTS_MACRO_REACH) um of [$macro getName]"
+  }
+
+  set name clock_macro_[dict size $hooks]
+  set hook_delay $::env(CTS_MACRO_HOOK_DELAY)
+  set hook ""
+  set tried {}
+  set kept ""
+  for {set try 0} {$try < 5} {incr try} {
+    set ranked [lsort -real -index 0 [lmap offer $offers {
+      expr {[lindex $offer 0] in $tried ? [continue] : [list [expr {abs([lindex $offer 1] + $hook_delay - $aim)}] {*}$offer]}
+    }]]
+    if {![llength $ranked]} break
+    lassign [lindex $ranked 0] gap net net_arrival
+    lappend tried $net
+    if {$hook eq ""} {
+      set hook [add_buffer [cell $::env(CTS_MACRO_CELL)] $name $net $clock_pins $hook_x $macro_y]
+      if {$region ne "NULL"} {
+        $region addInst $hook
+      }
+    } else {
+      [$hook findITerm A] disconnect
+      [$hook findITerm A] connect $net
+    }
+    estimate_parasitics -placement
+    set miss [size_for $hook [lindex $clock_pins 0] $aim]
+    if {$kept eq "" || abs($miss) < abs([lindex $kept 1])} {
+      set kept [list $net $miss [[$hook getMaster] getName]]
+    }
+    if {abs($miss) <= $::env(CTS_MACRO_LEAD) / 2.0 || $miss < 0} break
+    set hook_delay [expr {$hook_delay + $miss}]
+  }
+  lassign $kept net miss size
+  if {[[$hook findITerm A] getNet] ne $net} {
+    [$hook findITerm A] disconnect
+    [$hook findITerm A] connect $net
+    $hook swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+  }
+  set extra 0
+  while {$miss < -$::env(CTS_MACRO_LEAD) && $extra < 4} {
+    incr extra
+    set delay [add_buffer [cell $::env(CTS_DELAY_CELL)] ${name}_delay_$extra [[$hook findITerm A] getNet] \
+      [list [$hook findITerm A]] $hook_x $macro_y]
+    if {$region ne "NULL"} {
+      $region addInst $delay
+    }
+    estimate_parasitics -placement
+    set miss [size_for $hook [lindex $clock_pins 0] $aim]
+  }
+  dict set hooks $macro [list $gate $bank]
+}
+adopt_by_location
+detailed_placement
+estimate_parasitics -placement
+# Macro buffers once more
+# Placement moves the banks' registers a little, so each macro buffer is sized again against its bank's
+# mean. With moves allowed, a buffer that is still late moves up its tree by one level while that helps,
+# and one that is early gets delay buffers in front. The regions are balanced again after that, since the
+# moved buffers load the upper nets, and a last pass sizes the buffers alone.
+proc bank_mean {macro} {
+  global hooks
+  lassign [dict get $hooks $macro] gate bank
+  mean [lmap sink [tree_sinks [branch_root $gate]] {
+    expr {[string first $bank [[$sink getInst] getName]] == 0 ? [arrival $sink] : [continue]}
+  }]
+}
+
+proc retune_hooks {moves} {
+  global hooks db
+  dict for {macro entry} $hooks {
+    set pin [$macro findITerm rclk]
+    set hook [driver_of [$pin getNet]]
+    set aim [expr {[bank_mean $macro] - $::env(CTS_MACRO_LEAD)}]
+    set miss [size_for $hook $pin $aim]
+    if {!$moves} continue
+    while {$miss > $::env(CTS_MACRO_LEAD) / 2.0} {
+      set input [[$hook findITerm A] getNet]
+      set parent [driver_of $input]
+      if {$parent eq "NULL" || ![regexp {^(BUF|INV)} [[$parent getMaster] getName]]} break
+      set size [[$hook getMaster] getName]
+      [$hook findITerm A] disconnect
+      [$hook findITerm A] connect [[$parent findITerm A] getNet]
+      estimate_parasitics -placement
+      set higher [size_for $hook $pin $aim]
+      if {abs($higher) >= abs($miss)} {
+        [$hook findITerm A] disconnect
+        [$hook findITerm A] connect $input
+        $hook swapMaster [$db findMaster $size]
+        estimate_parasitics -placement
+        break
+      }
+      set miss $higher
+    }
+    set extra 0
+    while {$miss < -$::env(CTS_MACRO_LEAD) && $extra < 3} {
+      incr extra
+      lassign [pin_location [$hook findITerm A]] x y
+      set delay [add_buffer [cell $::env(CTS_DELAY_CELL)] [$hook getName]_late_$extra [[$hook findITerm A] getNet] \
+        [list [$hook findITerm A]] $x $y]
+      if {[$hook getRegion] ne "NULL"} {
+        [$hook getRegion] addInst $delay
+      }
+      estimate_parasitics -placement
+      set miss [size_for $hook $pin $aim]
+    }
+  }
+  settle
+}
+retune_hooks 1
+balance 3
+trim
+retune_hooks 0
+
+# Constraints behind the tree
+# The port budgets count from the mean arrival at the port registers, which the SDC reads from the tree
+# once ::clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree is kept as built
+set tree_cells [list [$trunk_driver getName]]
+foreach root [concat [lmap name [dict keys $branches] {branch_root $name}] \
+                [lmap clock {rd_clk cfg_clk} {[$block findBTerm $clock] getNet}]] {
+  foreach net [tree_nets $root] {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      lappend tree_cells [$driver getName]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(delay|macro)_} [$inst getName]]} {
+    lappend tree_cells [$inst getName]
+  }
+}
+set tree_cells [lsort -unique $tree_cells]
+set_dont_touch [get_cells $tree_cells]
+
+# Setup repair
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+set tree_wns [worst_slack -max]
+set tree_tns [total_negative_slack -max]
+repair_design
+repair_timing -setup
+
+# Hold padding at the macro inputs
+# The SRAM asks 50 ps of hold at every corner. Inputs that miss it at FF get the kit's delay cells right at
+# the pin, sized to the deficit, before the general hold repair, which uses plain buffers.
+set pad_cells [lmap name $::env(HOLD_PAD_CELLS) {string cat $name _ASAP7_75t_ $primary_tag}]
+set pad_delays $::env(HOLD_PAD_DELAYS)
+set margin $::env(HOLD_MARGIN)
+set pads 0
+proc macro_inputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {rclk wclk}} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+proc hold_slack {iterm} {
+  get_property [get_pins [pin_name $iterm]] slack_min
+}
+set macro_hold_before [tcl::mathfunc::min {*}[lmap pin [macro_inputs] {hold_slack $pin}]]
+for {set round 0} {$round < 4} {incr round} {
+  set failing [dict create]
+  foreach pin [macro_inputs] {
+    set slack [hold_slack $pin]
+    if {$slack < $margin} {
+      dict lappend failing [$pin getNet] [list $pin $slack]
+    }
+  }
+  if {![dict size $failing]} break
+  dict for {net items} $failing {
+    set deficit [expr {$margin - [tcl::mathfunc::min {*}[lmap item $items {lindex $item 1}]]}]
+    set choice [lindex $pad_cells end]
+    foreach pad $pad_cells delay $pad_delays {
+      if {$delay >= $deficit} {
+        set choice $pad
+        break
+      }
+    }
+    set loads [lmap item $items {lindex $item 0}]
+    lassign [pin_location [lindex $loads 0]] x y
+    # a net into many macro pins keeps a buffer of its own behind the delay cell, which stays light
+    if {[llength $loads] > $::env(HOLD_PAD_FANOUT)} {
+      set inst [add_buffer $::env(HOLD_PAD_DRIVER)_ASAP7_75t_$primary_tag hold_macro_$pads $net $loads [expr {$x - [um 1.0]}] $y]
+      [output_net $inst] setSigType SIGNAL
+      incr pads
+      set loads [list [$inst findITerm A]]
+    }
+    set inst [add_buffer $choice hold_macro_$pads $net $loads [expr {$x - [um 1.5]}] $y]
+    [output_net $inst] setSigType SIGNAL
+    incr pads
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set macro_hold_padded [tcl::mathfunc::min {*}[lmap pin [macro_inputs] {hold_slack $pin}]]
+
+# Hold repair
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $margin
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+
+# Legal placement
+puts "cells joined to their regions where they stand: [adopt_by_location]"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $::env(BUILD_DIR)/6_cts.odb
+write_def $::env(BUILD_DIR)/6_cts.def
+write_verilog $::env(BUILD_DIR)/6_cts.v
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} > $reports/6_cts_setup.rpt
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -fields {slew cap fanout} > $reports/6_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_drv.rpt
+report_clock_skew > $reports/6_cts_skew.rpt
+
+unset_timing_derate
+set report [open $reports/6_cts.rpt w]
+puts $report "region    flops  macros  delay cells  insertion mean / min / max (ps, SS, nominal)"
+dict for {name pin} $branches {
+  set flops {}
+  set macros 0
+  foreach sink [tree_sinks [branch_root $name]] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      incr macros
+    } else {
+      lappend flops [arrival $sink]
+    }
+  }
+  set delays [delay_count $name]
+  puts $report [format "%-8s %6d %6d %8d          %6.1f / %6.1f / %6.1f" $name [llength $flops] [expr {$macros / 2}] \
+    $delays [mean $flops] [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops]]
+}
+puts $report "macro clock pins against the mean of their bank's registers (ps, SS, nominal):"
+dict for {macro entry} $hooks {
+  set gate [lindex $entry 0]
+  set bank [bank_mean $macro]
+  set now [arrival [$macro findITerm rclk]]
+  puts $report [format "  %-48s %-6s bank %6.1f  pins %6.1f  lead %5.1f" [$macro getName] $gate $bank $now \
+    [expr {$bank - $now}]]
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts $report "setup after the tree: wns [format %.1f $tree_wns] ps, tns [format %.1f $tree_tns] ps"
+puts $report "setup after repair: wns [format %.1f [worst_slack -max]] ps, tns [format %.1f [total_negative_slack -max]] ps"
+puts $report "hold worst (both corners): [format %.1f [worst_slack -min]] ps, tns [format %.1f [total_negative_slack -min]] ps"
+puts $report "hold at macro inputs: before padding [format %.1f $macro_hold_before] ps, after padding [format %.1f $macro_hold_padded] ps, after repair [format %.1f [tcl::mathfunc::min {*}[lmap pin [macro_inputs] {hold_slack $pin}]]] ps"
+puts $report "padding: $pads delay cells at macro inputs, $hold_buffers cells from hold repair"
+puts $report "cells added after the tree: [expr {[llength [$block getInsts]] - $cells_before}]"
+close $report
+puts [exec cat $reports/6_cts.rpt]
