@@ -72,7 +72,9 @@ What a reset of one domain alone does:
 
 * ``smp_rst_n``: the sample domain returns to IDLE, its register copies return
   to the register defaults and become invalid, levels and thresholds return to their reset values, and all
-  pipeline valid bits clear. ``dec_valid`` and ``dec_data`` are zero from the
+  pipeline valid bits clear. Its half of a register transfer is held, not
+  cleared, and a transfer waits for the reset to end. ``dec_valid`` and
+  ``dec_data`` are zero from the
   first edge at which the synchronized reset acts until decisions resume. A
   readout under way is abandoned and the FIFO is emptied on both sides. After
   the reset ends the register file sends a full refresh of the copies, and
@@ -350,7 +352,7 @@ Sample-domain states
    * - READ
      - one frame is read into the FIFO
      - itself after the frame's last word has entered the FIFO, or a reset
-       of ``rd_clk`` (to IDLE)
+       of ``rd_clk`` (to IDLE); READOUT is ignored while that reset acts
 
 A command that its state does not list is ignored (for example RUN during
 CLEAR, CLEAR during RUN, READOUT during RUN or DRAIN). LOAD_LEVELS is taken in

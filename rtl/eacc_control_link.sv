@@ -2,7 +2,10 @@
 // whole set of copies and the command, which the register file holds still while
 // its request is up, and the acknowledge follows two cycles later so that STATUS
 // already shows the command's result. The copies are marked invalid by a reset of
-// either domain and valid again by the next capture.
+// either domain and valid again by the next capture. Only a register reset clears
+// our half of the handshake; a sample reset just holds it, because an acknowledge
+// dropped early would let the register file load new copies while we still see
+// the old request.
 module eacc_control_link (
   input  logic        clk,
   input  logic        rst,
@@ -47,16 +50,22 @@ module eacc_control_link (
 
   // handshake
   always_ff @(posedge clk) begin
-    if (abort) begin
+    if (cfg_rst) begin
       taken <= 1'b0;
       ack_stage <= 1'b0;
       xfer_ack <= 1'b0;
-      valid <= 1'b0;
-      command <= 5'd0;
-    end else begin
+    end else if (!rst) begin
       taken <= req_sync;
       ack_stage <= taken;
       xfer_ack <= ack_stage && taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort) begin
+      valid <= 1'b0;
+      command <= 5'd0;
+    end else begin
       if (take) begin
         valid <= 1'b1;
       end
