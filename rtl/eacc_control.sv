@@ -230,9 +230,12 @@ module eacc_control #(
 
   // FRONT close and open sequence
   logic       front_next;
-  logic [1:0] open_count;
+  logic [2:0] settle_count;
   logic [2:0] close_count;
 
+  // Flags wait until FRONT has run seven cycles on valid copies, because the
+  // slicer's own step multiples take five of them to settle after a refresh or
+  // after the gate reopens.
   // FRONT stays open seven cycles after the flags drop, so that the zero
   // dec_valid reaches the ports and the last votes reach the level copies
   assign front_next = chan_en || flags_enable || (close_count != 3'd0);
@@ -240,14 +243,14 @@ module eacc_control #(
   always_ff @(posedge clk) begin
     if (rst) begin
       flags_enable <= 1'b0;
-      open_count <= 2'd0;
+      settle_count <= 3'd0;
       close_count <= 3'd0;
     end else begin
-      flags_enable <= chan_en && copies_valid && (open_count == 2'd3);
-      if (!gate_front) begin
-        open_count <= 2'd0;
-      end else if (open_count != 2'd3) begin
-        open_count <= open_count + 2'd1;
+      flags_enable <= chan_en && copies_valid && (settle_count == 3'd7);
+      if (!(gate_front && chan_en && copies_valid)) begin
+        settle_count <= 3'd0;
+      end else if (settle_count != 3'd7) begin
+        settle_count <= settle_count + 3'd1;
       end
       if (flags_enable) begin
         close_count <= 3'd7;
