@@ -114,10 +114,11 @@ route: $(BUILD_DIR)/7_route.def
 $(BUILD_DIR)/7_route.def: $(STAMP_DIR)/7_route
 	$(PNR) flow/route.tcl > $(LOG_DIR)/7_route.log 2>&1 || { tail -20 $(LOG_DIR)/7_route.log; exit 1; }
 
-# final.def is the layout that sign-off reads
+# final.def is the layout that sign-off reads. The DEF is written before the timing, so a failed run
+# removes it again, or the next make would take it as done.
 final: $(BUILD_DIR)/8_final.def
 $(BUILD_DIR)/8_final.def: $(STAMP_DIR)/8_final
-	$(PNR) flow/final.tcl > $(LOG_DIR)/8_final.log 2>&1 || { tail -20 $(LOG_DIR)/8_final.log; exit 1; }
+	$(PNR) flow/final.tcl > $(LOG_DIR)/8_final.log 2>&1 || { tail -20 $(LOG_DIR)/8_final.log; rm -f $@; exit 1; }
 
 gds: $(BUILD_DIR)/$(DESIGN).gds
 $(BUILD_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds
@@ -127,7 +128,7 @@ $(BUILD_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds
 
 eco: $(BUILD_DIR)/9_eco.def
 $(BUILD_DIR)/9_eco.def: $(STAMP_DIR)/9_eco
-	$(PNR) flow/eco.tcl > $(LOG_DIR)/9_eco.log 2>&1 || { tail -20 $(LOG_DIR)/9_eco.log; exit 1; }
+	$(PNR) flow/eco.tcl > $(LOG_DIR)/9_eco.log 2>&1 || { tail -20 $(LOG_DIR)/9_eco.log; rm -f $@; exit 1; }
 
 # One session for each view step
 views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
@@ -135,7 +136,7 @@ views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(foreach cor
 $(VIEWS_DIR)/$(DESIGN).spef: $(STAMP_DIR)/views
 	@mkdir -p $(VIEWS_DIR)
 	VIEWS_STEP=func VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC) $(PNR) flow/views.tcl > $(LOG_DIR)/views_func.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/views_func.log; exit 1; }
+	  || { tail -20 $(LOG_DIR)/views_func.log; rm -f $@; exit 1; }
 $(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(STAMP_DIR)/views
 	@mkdir -p $(VIEWS_DIR)
 	VIEWS_STEP=shift VIEWS_DIR=$(VIEWS_DIR) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/views.tcl > $(LOG_DIR)/views_shift.log 2>&1 \

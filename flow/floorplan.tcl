@@ -35,6 +35,15 @@ proc snap_down {value step} {
   expr {floor($value / $step + 1e-6) * $step}
 }
 
+# The SRAM pins are reached cleanly only with the macro's west edge 32 nm past a multiple of 48 nm:
+# columns at 0 nm gave about 2,100 router violations each at their pins, columns at 32 nm none. The
+# column moves west, so its east halo only grows.
+proc pin_access_x {x} {
+  set nm [expr {round($x * 1000)}]
+  set nm [expr {$nm - ($nm - 32) % 48}]
+  expr {$nm / 1000.0}
+}
+
 # Cell area by unit
 # Flops will become their scan twins in the scan step, so each one is counted at the scan flop's size.
 set scan_growth [expr {[master_area [$db findMaster SDFHx1_ASAP7_75t_$primary_tag]]
@@ -163,14 +172,14 @@ set scale [expr {($core_width - ($column_count + 1) * $slot_width) / $logic_need
 set middle_lx [expr {$core_lx + [snap [expr {$front_need * $scale}] $x_grid]}]
 set class_ux [expr {$middle_lx + [snap [expr {$class_need * $scale}] $x_grid]}]
 set lane_lx [expr {$class_ux + [snap [expr {($hist_band - $slot_width) * $scale + $slot_width}] $x_grid]}]
-set hist_x [expr {$lane_lx - $halo_x - $macro_width}]
+set hist_x [pin_access_x [expr {$lane_lx - $halo_x - $macro_width}]]
 set tile_lx {}
 set macro_x {}
 set x $lane_lx
 foreach need $lane_need {
   lappend tile_lx $x
   set x [expr {$x + [snap [expr {$need * $scale}] $x_grid] + $slot_width}]
-  lappend macro_x [expr {$x - $halo_x - $macro_width}]
+  lappend macro_x [pin_access_x [expr {$x - $halo_x - $macro_width}]]
 }
 set read_lx $x
 if {$read_lx >= $core_ux - 2.0} {

@@ -73,7 +73,7 @@ export HOLD_PAD_DRIVER = BUFx4
 # macros pinch M2 and M4. The readout strip, 8.5 um wide, runs out of vertical tracks where its traffic
 # crosses mid-height. So every layer keeps most of its capacity, and M3, which most pins are reached from,
 # keeps a little more reserve than M5 and M7.
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.10 M3 0.15 M4 0.0 M5 0.10 M6 0.0 M7 0.10
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.05 M3 0.15 M4 0.0 M5 0.10 M6 0.0 M7 0.10
 export ROUTE_REPAIR_TIMING = 1
 export ROUTE_HOLD_MARGIN = 5
 export DETAILED_ROUTE_END_ITER = 64

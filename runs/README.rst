@@ -160,8 +160,59 @@ in the last column.
      - 13,481
      - 85,873
      - `clock_tree_first`_
+   * - routing on a quick tree of its own, placement with port buffers in the channels
+     - global route (overflow)
+     -
+     -
+     -
+     - 1,507
+     -
+     -
+     -
+     - `routing_first`_
+   * - routing, layer adjustments from the congestion maps, SRAM columns as placed
+     - detailed routing (does not close)
+     - -0.2 (global route)
+     - -0.3 (global route)
+     - 5.1 (global route, FF and SS)
+     - 0
+     - 4,450
+     - 13,272
+     - 87,727
+     - `routing_first`_
+   * - routing on the newest clock tree database, M2 adjustment 0.05
+     - detailed routing (does not close)
+     - 0.6 (global route)
+     - 0.0 (global route)
+     - 5.1 (global route, FF and SS)
+     - 0
+     - 4,420
+     - 13,347
+     - 87,630
+     - `routing_first`_
+   * - same as two rows up, SRAM columns 0 and 3 moved east by 32 nm (copy of the database)
+     - final
+     - -10.1
+     - -260.7
+     - 0.4 (FF and SS)
+     - 0
+     - 0
+     - 13,260
+     - 87,489
+     - `routing_first`_
+   * - timing ECO round on that copy
+     - ECO
+     - -0.3
+     - -0.6
+     - 0.4 (FF and SS)
+     - 0
+     - 0
+     - 13,265
+     - 87,531
+     - `routing_first`_
 
-Global routing has not been run yet, so no overflow or router DRC count exists.
+Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
+routing row), and DRC the router's own violations after detailed routing.
 
 .. _synthesis_first: synthesis_first.rst
 .. _floorplan_bands: floorplan_bands.rst
@@ -169,3 +220,4 @@ Global routing has not been run yet, so no overflow or router DRC count exists.
 .. _placement_repair: placement_repair.rst
 .. _scan_stitch: scan_stitch.rst
 .. _clock_tree_first: clock_tree_first.rst
+.. _routing_first: routing_first.rst

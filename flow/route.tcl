@@ -1,0 +1,89 @@
+# Routing of eacc
+source flow/corners.tcl
+read_db $::env(BUILD_DIR)/6_cts.odb
+# Port budgets count from the mean arrival at the port registers, read from the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# Routing layers
+# Signals and clocks stay on M2 to M7. M8 and M9 carry only the grid's straps.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+# The router may end with a few gcell edges over their adjusted capacity and still go on, so the stage
+# counts them in the congestion report and stops before detailed routing if there is any.
+proc check_overflow {report} {
+  set edges 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set edges [regexp -all -line {^violation type} [read $file]]
+    close $file
+  }
+  if {$edges > 0} {
+    error "global route overflows on $edges gcell edges, see $report"
+  }
+}
+file delete $reports/7_congestion.rpt $reports/7_congestion_repair.rpt
+global_route -congestion_report_file $reports/7_congestion.rpt -verbose
+check_overflow $reports/7_congestion.rpt
+
+# Timing repair on global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+if {$::env(ROUTE_REPAIR_TIMING)} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt
+  check_overflow $reports/7_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/7_global_setup.rpt
+report_checks -path_delay min -group_path_count 3 > $reports/7_global_hold.rpt
+set global_setup [worst_slack -max]
+set global_hold [worst_slack -min]
+set global_tns [total_negative_slack -max]
+
+# Detailed route
+file delete $reports/7_route_drc.rpt
+detailed_route -output_drc $reports/7_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITER) \
+  -droute_time_limit $::env(DETAILED_ROUTE_TIME_LIMIT) \
+  -verbose 1
+
+# Antennas
+# The kit's technology view has no antenna rules, so this is a count only and no diodes are inserted.
+set antenna_count [check_antennas -report_file $reports/7_antenna.rpt]
+
+# Filler cells
+# Plain fillers only, because decap cells placed after routing can break the spacing to wires. Every row
+# must be full for the well check of sign-off.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(BUILD_DIR)/7_route.odb
+write_def $::env(BUILD_DIR)/7_route.def
+
+# Report
+set drc [open $reports/7_route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $drc]]
+close $drc
+set report [open $reports/7_route.rpt w]
+puts $report "global route: setup wns [format %.1f $global_setup] ps, tns [format %.1f $global_tns] ps, hold worst [format %.1f $global_hold] ps"
+puts $report "router violations $violations"
+puts $report "antenna violations $antenna_count"
+close $report
+puts [exec cat $reports/7_route.rpt]
