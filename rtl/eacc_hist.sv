@@ -20,6 +20,23 @@ module eacc_hist (
   logic [6:0] cross_word;
   logic [6:0] level_word;
 
+  // Clear words, registered beside the banks because control is far away
+  logic        clear_valid;
+  logic [6:0]  clear_word;
+  logic [31:0] clear_value;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      clear_valid <= 1'b0;
+    else
+      clear_valid <= clr_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    clear_word  <= clr_word;
+    clear_value <= clr_value;
+  end
+
   // Classes 0 to 7 in bank 0, 8 to 15 in bank 1, levels in bank 2
   assign update[0]  = cross_valid & ~cross_class[3];
   assign update[1]  = cross_valid & cross_class[3];
@@ -33,9 +50,9 @@ module eacc_hist (
     .upd_valid (update[0]),
     .upd_word  (cross_word),
     .upd_half  (cross_tbin[0]),
-    .clr_valid (clr_valid),
-    .clr_word  (clr_word),
-    .clr_value (clr_value),
+    .clr_valid (clear_valid),
+    .clr_word  (clear_word),
+    .clr_value (clear_value),
     .rq_valid  (rq_valid[0]),
     .rq_word   (rq_word),
     .rq_data   (rq_data[63:0])
@@ -47,9 +64,9 @@ module eacc_hist (
     .upd_valid (update[1]),
     .upd_word  (cross_word),
     .upd_half  (cross_tbin[0]),
-    .clr_valid (clr_valid),
-    .clr_word  (clr_word),
-    .clr_value (clr_value),
+    .clr_valid (clear_valid),
+    .clr_word  (clear_word),
+    .clr_value (clear_value),
     .rq_valid  (rq_valid[1]),
     .rq_word   (rq_word),
     .rq_data   (rq_data[127:64])
@@ -61,9 +78,9 @@ module eacc_hist (
     .upd_valid (update[2]),
     .upd_word  (level_word),
     .upd_half  (lvl_amp[0]),
-    .clr_valid (clr_valid),
-    .clr_word  (clr_word),
-    .clr_value (clr_value),
+    .clr_valid (clear_valid),
+    .clr_word  (clear_word),
+    .clr_value (clear_value),
     .rq_valid  (rq_valid[2]),
     .rq_word   (rq_word),
     .rq_data   (rq_data[191:128])

@@ -49,6 +49,23 @@ module eacc_lane #(
     .point_amp    (point_amp)
   );
 
+  // Clear words, registered beside the banks because control is far away
+  logic        clear_valid;
+  logic [6:0]  clear_word;
+  logic [31:0] clear_value;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      clear_valid <= 1'b0;
+    else
+      clear_valid <= clr_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    clear_word  <= clr_word;
+    clear_value <= clr_value;
+  end
+
   // Bank b is plane b, or plane b/2 with pos[2] = b%2 at four lanes
   always_comb begin
     for (int b = 0; b < BANKS_PER_LANE; b++) begin
@@ -68,9 +85,9 @@ module eacc_lane #(
       .upd_valid (update[b]),
       .upd_word  (word),
       .upd_half  (point_amp[0]),
-      .clr_valid (clr_valid),
-      .clr_word  (clr_word),
-      .clr_value (clr_value),
+      .clr_valid (clear_valid),
+      .clr_word  (clear_word),
+      .clr_value (clear_value),
       .rq_valid  (rq_valid[b]),
       .rq_word   (rq_word),
       .rq_data   (rq_data[64*b +: 64])
