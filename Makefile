@@ -223,3 +223,21 @@ selftest-checks:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Routed layout check: constraints in every mode, macros, supplies, routing, router violations and slack
+.PHONY: check-layout selftest-check-layout
+CHECK_LAYOUT_DIR = build/checklayout
+
+check-layout: $(BUILD_DIR)/8_final.def
+	python3 scripts/check_layout.py $(BUILD_DIR)/8_final.odb --flow-sdc $(FLOW_SDC) \
+	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
+	  --route-report $(REPORTS_DIR)/7_route.rpt --drc-report $(REPORTS_DIR)/7_route_drc.rpt \
+	  --pending signoff/pending --design $(DESIGN) --tool "$(PNR)" --out $(CHECK_LAYOUT_DIR)
+
+# Small routed layouts for its cases, built anew each time
+selftest-checks: selftest-check-layout
+selftest-check-layout:
+	@mkdir -p $(CHECKS_DIR)/selftest/layout
+	CASE_DIR=$(CHECKS_DIR)/selftest/layout $(PNR) tests/cases/layout_case.tcl > $(CHECKS_DIR)/selftest/layout/build.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/selftest/layout/build.log; exit 1; }
+	LAYOUT_TOOL="$(PNR)" CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/check_layout_cases.sh
