@@ -7,9 +7,12 @@ to R10 come from that review. A second review of the changed plan together
 with "Mauchline-EACC interface" found six more cases, S1 to S6. Every case
 below was fixed in the plan or the specification. High severity means that a
 requirement fails or the design cannot be built as planned, and medium means a
-target at risk or a large cost. The last column names the run that must show
-the case closed. Bench runs are the testbench's ``+test=`` names. None of
-these runs exists yet.
+target at risk or a large cost. The last column names the runs that cover
+the case and what they show now. Bench runs are the testbench's ``+test=``
+names. All nine passed in the sign-off bench check on commit d2e9fab, and
+again after the RTL change of commit efb9679. Flow figures come from the reports of the
+current build (RTL of commit 63456a5) or from the run record named, and those
+on estimated wires or the SRAM's typical-only view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +33,10 @@ these runs exists yet.
        12 um logic band. Histogram macros in a half column beside the front
        band. Width sum 127 of 138 um ("Mauchline-EACC plan", section
        Floorplan).
-     - floorplan run at 62% with the macros placed by script, the CI floorplan
-       check, and the early sign-off run on its DEF (not yet run)
+     - floorplan run at 62% with the macros placed by script: passes, core
+       146.88 by 220.32 um (2_floorplan.rpt). ``scripts/check_floorplan.py``
+       on the stitched layout: passes. Early sign-off on the placed layout:
+       partial, no failure (commit c5b720a)
    * - R2
      - ``UI_STEP`` = ``0xAAAB`` and ``smp_phase`` = 32760 put slot 31 on a
        center, and the next measured phase 54605 puts slot 0 on the center of
@@ -42,9 +47,8 @@ these runs exists yet.
        0.5 - ``UI_STEP``/2, and a phase wrap starts a new UI, with sample 31's
        phase carried into the next cycle ("Mauchline-EACC interface", section
        Sample path).
-     - bench run ``ui_boundary`` with phases from a model of true sample times
-       (2/3 with both step roundings, 1/2 at +-100 ppm, 1/16, -5,000 ppm),
-       ``decided_ui_fraction`` = 1 (not yet run)
+     - bench run ``ui_step`` (2/3 with both step roundings, 1/2 at +-100
+       ppm, 1/16, -5,000 ppm spread), decided fraction 1: passes
    * - R3
      - Every sample is sliced in every state, so FRONT's enable (function or
        reset) is constant 1. Synthesis ties or removes the gate, the timer
@@ -54,8 +58,11 @@ these runs exists yet.
      - high
      - FRONT's enable is ``CHAN_EN`` or reset, registered. The classifier gets
        its own gate (CLASS). The flow's constraints leave ``scan_en`` free.
-     - CI gate check on the netlist, unclocked check after synthesis and after
-       the tree, bench run ``chan_disable`` (not yet run)
+     - ``scripts/check_gates.py`` on the synthesized netlist: passes (98.7%
+       of ``smp_clk`` flops gated, no constant enable). Bench run
+       ``control`` (channel disabled during RUN and READ): passes. Unclocked
+       endpoints: none in the routed layout check of the first routing
+       (record "Routed layout check"), not yet run on the current layout
    * - R4
      - At ``UI_STEP`` = ``0x1000`` and phase 0 only slots 8 and 24 are
        decided, so a slot pointer stepping once a cycle finds a decision in 2
@@ -65,8 +72,9 @@ these runs exists yet.
      - The level histogram takes the first decided slot at or after its
        pointer. The crossing histogram makes its own choice among windows with
        a transition (changed again by S4).
-     - bench run ``workload``, updates per cycle of each histogram at
-       ``UI_STEP`` 1/16, 1/2 and 2/3 against the model (not yet run)
+     - bench runs ``workload`` (level histogram updated in every qualified
+       cycle, counts against the model) and ``ui_step`` at 1/16, 1/2 and
+       2/3: pass
    * - R5
      - Without a reset on the sample domain's register copies, a four-state
        run from X makes ``dec_valid`` unknown three cycles after reset, and
@@ -77,9 +85,10 @@ these runs exists yet.
        cleared by the sample reset and set by a completed refresh, and flags,
        decisions, level updates and accumulation wait for it. ``rd_last`` is
        qualified by ``rd_valid``.
-     - four-state simulation from all X with no register write
-       (``dec_valid``, ``rd_valid``, ``rd_last``, ``cfg_ack`` known), bench
-       run ``resets`` (not yet run)
+     - ``scripts/fourstate.py``: passes on the RTL (commit b29f96e) and on
+       the synthesized, placed and clock tree netlists of commit bfe172a, not
+       yet run on the routed netlist. Bench runs ``reset_alone`` and
+       ``reset_all``: pass
    * - R6
      - The macros' 50 ps hold applies at every corner. A 25 ps clock advance
        at SS is about 14 ps at FF, which leaves -16 to -30 ps of hold slack at
@@ -90,8 +99,9 @@ these runs exists yet.
        met by padding at the inputs, registers beside the pins, write data one
        32-bit value and the mask from two flops, room for 2,000 to 6,000
        padding cells, delay cells allowed.
-     - trial clock tree with the macros attached, hold at FF into the macro
-       pins, padding count in the run table (not yet run)
+     - clock tree run with the macros on their region's trees: hold into
+       the macro inputs at FF +9.1 ps after 187 padding cells (6_cts.rpt, an
+       estimate). Not yet timed on the extracted layout
    * - R7
      - With one register per tile the depth to the FIFO falls by one per
        column towards the east. The last read of one column and the first of
@@ -100,9 +110,9 @@ these runs exists yet.
      - medium
      - Every macro's data reaches the FIFO after the same number of cycles,
        and the room check counts that depth.
-     - bench run ``readout``, all 3,456 words and the position of ``rd_last``
-       against the model, with ``rd_ready`` high and with random backpressure
-       (not yet run)
+     - bench run ``counters``, and the readout in every other run (all
+       3,456 words and ``rd_last`` against the model, ``rd_ready`` held high
+       and random): passes
    * - R8
      - At ``UI_STEP`` = ``0x1000`` and a fixed phase, the pattern 0, 1, 2, 3,
        3, 2, 1, 0 repeats every four cycles, as does the eight-lane bin order,
@@ -114,8 +124,8 @@ these runs exists yet.
        bin position stepping once per update still left each bin with three
        of the eight classes of this pattern, so the position was moved onto
        the LFSR as well.
-     - bench run ``periodic``, both patterns at ``UI_STEP`` 1/16 and 1/2,
-       class counts per time bin against the pattern (not yet run)
+     - bench runs ``r8_bins`` and ``patterns`` (both patterns at 1/16 and
+       1/2, rising and falling classes in every time bin): pass
    * - R9
      - The plan judged IR drop at TT, while the targets are at SS. A macro's
        3 mW is 4.29 mA at TT but 4.76 mA at SS, and 3% is 21 mV at TT but
@@ -123,8 +133,7 @@ these runs exists yet.
      - medium
      - IR judged at SS (in the locked limits). M9 feed pitch derived from the
        SS current, about 30 um or less, with points over each macro column.
-     - sign-off power and IR groups on the first routed database, drop map
-       read and the pitch recorded in the plan (not yet run)
+     - sign-off power and IR groups on a routed database: not yet run
    * - R10
      - With the 5% derate applied to the latency itself, the 320 to 360 ps
        window leaves 336.8 to 342.9 ps nominal, which a 30 ps spread of
@@ -133,7 +142,10 @@ these runs exists yet.
      - Insertion and skew are read on nominal propagated arrivals at SS. The
        derate stays in the checks that use them, and the trunk report lists
        the derated arrivals beside them.
-     - trunk report after the first clock tree (not yet run)
+     - ``scripts/trunk_report.tcl``: passes on the first clock tree (record
+       "First clock trees", commit d0c8bbc). Fails on the current build,
+       port registers up to 363.5 ps, 3.5 ps past the window (trunk.rpt).
+       Both on estimated wires
    * - S1
      - ``smp_acc`` was not tied to any window. With ``smp_acc`` rising at
        cycle c, the lanes in cycle c may choose a window whose first center
@@ -142,8 +154,8 @@ these runs exists yet.
      - A window belongs to the cycle of its first center and is qualified by
        that cycle's ``smp_acc``. Only qualified windows are chosen
        ("Mauchline-EACC interface", section Accumulation).
-     - bench run ``qualifier``, ``smp_acc`` edges at random cycles, counts
-       against the model (not yet run)
+     - bench run ``patterns`` (isolated qualified cycles, no excluded
+       sample counted): passes
    * - S2
      - With ``smp_acc`` high one cycle in four and the lanes' bin position
        stepping every cycle, every qualified cycle at eight lanes sees the same
@@ -153,8 +165,9 @@ these runs exists yet.
      - The lanes' bin position is drawn from the window LFSR, which steps
        only in cycles in which the lanes update, and the level histogram's
        pointer advances only in qualified RUN cycles.
-     - bench run ``qualifier`` with ``smp_acc`` high one cycle in two, three
-       and four, every time bin filled (not yet run)
+     - bench run ``patterns`` with ``smp_acc`` high one cycle in four,
+       every time bin reached: passes. One cycle in two and in three are not
+       run
    * - S3
      - A small signal with levels 360, 460, 560 and 660 against the reset
        levels (thresholds 256, 512, 768) is never decided 0 or 3. L0 and L3
@@ -164,8 +177,8 @@ these runs exists yet.
      - ``LEVEL_INIT0`` to ``LEVEL_INIT3`` and the LOAD_LEVELS command, with
        the capture range stated ("Mauchline-EACC interface", section Level
        tracker).
-     - bench run ``load_levels``, a small signal loaded near its true levels,
-       all four decisions seen and the levels settled (not yet run)
+     - bench run ``levels`` (small signal, LOAD_LEVELS near its true
+       levels): passes
    * - S4
      - On the pattern 0, 1, 2, 3, 3, 2, 1, 0 at ``UI_STEP`` 1/2 the latest
        window with a transition is always a 1-0 window, so most classes are
@@ -175,8 +188,8 @@ these runs exists yet.
      - Only windows that complete in the current cycle and hold a transition
        are candidates, one is chosen by the LFSR, and a cycle without one
        makes no update.
-     - bench run ``periodic``, crossing counts per class and time bin against
-       the model (not yet run)
+     - bench runs ``patterns`` and ``r8_bins``, crossing counts per class
+       and time bin against the model: pass
    * - S5
      - Disabling the channel closed FRONT at once. Its output and flag
        registers froze, so ``dec_valid`` stayed high with stale decisions and
@@ -186,8 +199,8 @@ these runs exists yet.
      - Center flags are forced to zero first, and FRONT closes only after the
        zero ``dec_valid`` has reached the output registers. The first two
        cycles after it reopens are not decided.
-     - bench run ``chan_disable``, disable and enable during RUN, outputs zero
-       and no counts added while disabled (not yet run)
+     - bench run ``control`` (channel disabled during RUN with ``smp_acc``
+       high, ``dec_valid`` zero, no frozen sample counted): passes
    * - S6
      - A ``cfg_clk`` reset alone returned the register file to its defaults,
        while the sample domain kept its valid copies of the old values. Reads
@@ -197,5 +210,7 @@ these runs exists yet.
      - The ``cfg_clk`` reset clears the copies' valid bit, a full refresh
        follows when it ends, and no register access is acknowledged until the
        refresh has completed.
-     - bench run ``resets``, a ``cfg_clk`` reset alone after non-default
-       writes and an access in the first cycle after it (not yet run)
+     - bench run ``reset_alone`` (each reset alone after non-default
+       writes, an access in its first cycle after): passes. The later run
+       ``port_refresh`` (a request dropped early in the first cycle after a
+       register or sample reset) fails and is listed as an open RTL fault

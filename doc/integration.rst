@@ -9,8 +9,10 @@ The block takes 32 samples per ``smp_clk`` cycle from the channel's clock
 recovery and trigger neighbor, returns a PAM4 decision for every UI, and
 streams its counters out on a readout port. Its ports and registers are specified in
 "Mauchline-EACC interface", and these notes give what the chip must provide
-around it. Figures marked as estimates will be replaced by the first routed
-database. No hand-off view has been built yet.
+around it. Measured figures come from the current build (RTL of commit
+63456a5, reports in ``build/eacc/reports``). That build routes without router
+violations but is not signed off, and figures marked as estimates rest on
+estimated wires, on the SRAM's typical-only view or on no run at all.
 
 
 Clocks
@@ -27,9 +29,12 @@ Clock        Rate      Source                           Pin                 Setu
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Inside, ``smp_clk`` is balanced to 340 ps at the port
 registers (320 to 360 ps at SS, read on nominal arrivals) and no sink is
-later than 380 ps. In scan shift the tester drives all three clock pins at
-100 MHz. Every clock must run while its reset is asserted, and ``smp_clk``
-must run for a write to a sample-domain register to complete.
+later than 380 ps. The current clock tree puts the port registers at 328.1 to
+363.5 ps with a mean of 343.8 ps, 3.5 ps past the window, and the latest sink
+at 363.6 ps (trunk.rpt, on estimated wires, so an estimate). In scan shift the
+tester drives all three clock pins at 100 MHz. Every clock must run while its
+reset is asserted, and ``smp_clk`` must run for a write to a sample-domain
+register to complete.
 
 
 Sample and decision ports
@@ -46,7 +51,8 @@ Item                     Value
 input delay, ``smp_*``   0 to 433 ps after the mean clock arrival at the block's
                          port registers
 output delay, ``dec_*``  0 to 433 ps before the next such arrival
-port register clock      340 ps planned, 320 to 360 ps at SS
+port register clock      340 ps planned, 320 to 360 ps at SS (328.1 to
+                         363.5 ps on the current clock tree, an estimate)
 neighbor's clock         340 ps
 port loads               driven by a BUFx4 at every input, 4 fF on every output
 =======================  ========================================================
@@ -59,7 +65,10 @@ Decisions appear three ``smp_clk`` cycles after their samples
 ("Mauchline-EACC interface", section Sample path). Behind the 433 ps the
 block keeps only about 135 ps (in) and 79 ps (out) for its own wire and
 buffers, an estimate from the kit's flop figures ("Mauchline-EACC plan",
-section Budgets), so neither budget can be moved towards the block.
+section Budgets), so neither budget can be moved towards the block. The input
+side is already at its limit on the current routed layout, where after the
+ECO round one input path misses setup by 0.2 ps at SS and the worst input
+hold is -8.0 ps at FF (9_eco.rpt).
 
 
 Resets
@@ -95,8 +104,13 @@ input and output delays. The master holds ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` until ``cfg_ack`` rises. A write to a register that the sample
 domain uses is acknowledged only after the sample domain holds the value, and
 a command only after the sample domain has taken or ignored it. That takes
-several ``cfg_clk`` cycles and waits through a sample-domain reset. The bus master must therefore allow an open-ended
-acknowledge, or a time-out longer than the sample reset.
+several ``cfg_clk`` cycles and waits through a sample-domain reset. The bus
+master must therefore allow an open-ended acknowledge, or a time-out longer
+than the sample reset. The specification lets a master drop ``cfg_req``
+before the acknowledge, but the block does not yet complete such a request in
+the first ``cfg_clk`` cycle after a register or sample reset (bench run
+``port_refresh``, an open fault), so the master should hold the request until
+``cfg_ack`` rises.
 
 
 Readout port
@@ -113,60 +127,94 @@ readout frame.
 Scan
 ----
 
-There are eight chains, each inside one clock domain. The chain assignment is
-planned and is confirmed with the stitched netlist.
+There are eight chains, each inside one clock domain. The lengths below are
+those of the current stitched netlist (5a_stitch.rpt).
 
-========  ===========  ==================================
-Chain     Clock        Contents
-========  ===========  ==================================
-0 to 5    ``smp_clk``  sample-domain flops
-6         ``rd_clk``   FIFO read side and readout port
-7         ``cfg_clk``  register file and register port
-========  ===========  ==================================
+========  ===========  ==================================  ====================
+Chain     Clock        Contents                            Flops
+========  ===========  ==================================  ====================
+0 to 5    ``smp_clk``  sample-domain flops                 2,857 or 2,858 each
+6         ``rd_clk``   FIFO read side and readout port     90
+7         ``cfg_clk``  register file and register port     251
+========  ===========  ==================================  ====================
 
 ``scan_in[k]`` and ``scan_out[k]`` belong to chain k. With ``scan_en`` = 1
 every clock gate is open and the chains shift at 100 MHz, with 5 ns input and
 output delays. ``scan_en`` must be 0 in functional operation. The scan flop
 has only an inverting output, so a chain with an odd number of flops returns
-its data inverted. The chain lengths and their order come with the netlist.
-Only the functional and shift modes are constrained, and no capture mode is
-delivered.
+its data inverted. The flow writes the order of every chain, flop by flop,
+to ``build/eacc/scan_chains.tsv``, which the views target does not yet copy
+into the hand-off views. Only the functional and shift modes
+are constrained, and no capture mode is delivered. The shift mode has not yet
+been timed on the routed layout.
 
 
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed database. None is built yet.
+``make views`` writes the views into ``build/eacc/views/`` from the database
+of the ECO round, one layout session per step. ``make gds`` merges the DEF of
+the ECO round with the kit's cell layouts into ``build/eacc/eacc.gds``, and the
+views take a copy of it.
 
-==========  =========================================================  ========
-View        Contents                                                   Status
-==========  =========================================================  ========
-GDS         merged layout with the SRAM macros                         planned
-LEF         abstract, pins and obstructions from M1 to M9              planned
-Liberty     timing views at SS, TT and FF, one corner per view         planned
-netlist     routed Verilog netlist with the scan chains stitched       planned
-SPEF        parasitics at each corner                                  planned
-SDC         constraints for ``func`` and ``shift``                     planned
-==========  =========================================================  ========
+.. list-table::
+   :header-rows: 1
 
-The block routes signals on M1 to M7 and uses M8 and M9 for power, so the
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``eacc.gds``
+     - merged layout with each SRAM as an abstract (outline, pins and
+       labels), because the kit has no layout for it, so the chip merge must
+       put in the SRAM's own layout
+   * - LEF
+     - ``eacc.lef``
+     - abstract with the signal pins on M4 to M7, the supply pins on M9, and
+       obstructions over the occupied layers
+   * - netlist
+     - ``eacc.v``
+     - Verilog netlist after the ECO round, scan chains stitched
+   * - SPEF
+     - ``eacc.spef``
+     - one extraction with the kit's rules
+   * - Liberty
+     - ``eacc_SS.lib``, ``eacc_TT.lib``, ``eacc_FF.lib``
+     - timing models, one corner each, with the SRAM's typical view at every
+       corner
+   * - SDC
+     - ``eacc_func.sdc``, ``eacc_shift.sdc``
+     - constraints of the two modes with propagated clocks
+   * - SDC for the models
+     - ``eacc_model.sdc``
+     - the ``func`` constraints without the port drivers, from which the
+       Liberty models are written
+
+``make gds`` has run on the current ECO database. ``make views`` has not yet
+run on it. The files now in ``build/eacc/views/`` come from an earlier routed
+database that still had router violations. Its GDS, LEF, netlist and SDC
+files were written, but extraction refused that layout, so no SPEF or
+Liberty model exists yet. DRC and LVS of the GDS have not been run.
+
+The block routes signals on M2 to M7 and uses M8 and M9 for power, so the
 chip must not route over it.
 
 
 Power
 -----
 
-The block has one supply (``VDD``, ``VSS``), 0.63 V at SS. It is fed at an
-array of points on its M9 straps, about 30 um apart, with points over each
-macro column ("Mauchline-EACC plan", section Power). The chip's grid must
-reach every point. The block's static IR limit is 3% per rail at SS, and the
+The block has one supply (``VDD``, ``VSS``), 0.63 V at SS. Its supply pins
+are the M9 straps, one pair every 14.4 um. The plan assumes a feed at an
+array of points on these straps, about 30 um apart, with points over each
+macro column ("Mauchline-EACC plan", section Power), so the chip's grid must
+reach at least those points. The block's static IR limit is 3% per rail at SS, and the
 chip's own drop down to the feed points comes on top of it, so the chip's
 share must be budgeted separately.
 
 The power figures rest on 3 mW for each SRAM (4.76 mA at 0.63 V, 81 mW for
 the 27), which is an assumption of the specification, and on about 40 mW for
-the logic. Both are estimates until the workload's activity and the first
-routed database give a measured figure.
+the logic. Both are estimates, because no power or IR analysis has been run
+yet.
 
 
 SRAM views

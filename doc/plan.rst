@@ -12,13 +12,16 @@ clock gates. What is seen at the ports and registers is specified in
 "Mauchline-EACC interface".
 
 Cell and macro figures below are read from the kit's Liberty and LEF files,
-and the cell, view and table point are named where they are used. Every other
-figure is an estimate with its basis, because no synthesis or layout run has
-been made yet. The first synthesis replaces the area and cell estimates, and
-the first clock tree and routed database replace the clock and power
-estimates. Where the plan was changed by review, the case is named in
-parentheses (R1 to R10, S1 to S6, as listed in "Mauchline-EACC design
-review").
+and the cell, view and table point are named where they are used. The plan was
+first written with estimates for everything else. Where a run has since
+measured a figure, the measured value stands beside the estimate and names its
+source: a run record under ``runs/`` by its title, or a report of the current
+build. The current build is the full flow from synthesis through the ECO round
+on the RTL of commit 63456a5, with the floorplan and routing settings described
+below (reports in ``build/eacc/reports``). Figures on estimated wires or on the
+SRAM's typical-only view, and every power figure, are still estimates. Where
+the plan was changed by review, the case is named in parentheses (R1 to R10,
+S1 to S6, as listed in "Mauchline-EACC design review").
 
 
 Units and data flow
@@ -45,7 +48,8 @@ Units and data flow
      - 64-sample buffer, transition classes, plane masks, window choice, the
        aligned 20-sample window for the lanes
      - CLASS
-     - south of the histogram macros
+     - a full-height strip west of the histogram band, and south of the
+       histogram macros
    * - lane (x ``LANES``)
      - 4-tap interpolator at the lane's time bin, amplitude bin, bank engines
      - LANEk
@@ -62,7 +66,7 @@ Units and data flow
      - state machine, gate enables, reset synchronizers, sample side of the
        register crossing
      - ungated ``smp_clk``
-     - north of the histogram macros, beside the gates
+     - north of the histogram macros, the enable flops beside their gates
    * - register file
      - register port, registers, commands, status
      - ``cfg_clk``
@@ -81,6 +85,13 @@ the classifier too. The rules for centers, windows, bins and counters are in
 "Mauchline-EACC interface", sections Sample path, Level tracker and
 Accumulation. For readout, the sequencer reads every macro in frame order and
 the words travel east to the FIFO in the readout strip.
+
+The lanes' time-bin position is drawn from the window LFSR, like the window
+itself ("Mauchline-EACC interface", section Accumulation). The first
+classifier stepped the position once per update, and a unit test of it showed
+that each time bin still saw only three of the eight classes of the periodic
+pattern 0, 1, 2, 3, 3, 2, 1, 0 (R8), so the position was moved onto the LFSR
+(commit bc3c133).
 
 The window broadcast (about 220 bits) crosses the four macro columns on M6 and
 M7, over the macros. Where the wire does not fit in a cycle, a pipeline
@@ -113,8 +124,9 @@ A decision leaves three cycles after its samples were captured, against the
 four that the specification allows. Samples captured at E6 are compared at E7
 against thresholds that already include the votes of the samples captured at
 E0, so the loop is six cycles against the allowed seven. The testbench's
-workload run measures both latencies. The spare cycle of
-each path is left unused. Each threshold copy drives only the 24 comparators
+``workload`` run measures both latencies and reads 3 and 6 cycles in the
+sign-off bench check on commit d2e9fab. The spare cycle of each path is left
+unused. Each threshold copy drives only the 24 comparators
 of its group of eight slots, where a single copy would have to drive all 96
 across the 320-bit bus, and that is what lets the write at E6 fit in one
 cycle.
@@ -162,10 +174,12 @@ order in which they were read, one per cycle, and two reads never meet in one
 chain register. The sequencer issues a read only when the free entries of the
 FIFO, as seen on the write side, exceed the reads in flight. At most D reads
 are in flight, and the write side sees the read pointer two or three cycles
-late, which only makes the rule more cautious. The RTL fixes D.
-For example, with D = 8 the round trip from a word leaving the FIFO to its
-replacement arriving is about D + 3 = 11 ``smp_clk`` cycles, in which
-``rd_clk`` takes about seven words, so the 16-word FIFO keeps the port busy.
+late, which only makes the rule more cautious. The RTL fixes D at seven
+cycles from the request register to the FIFO, through three registered AND-OR
+stages (per macro column, per half of the die, and final). The round trip from
+a word leaving the FIFO to its replacement arriving is then about D + 3 = 10
+``smp_clk`` cycles (6.7 ns), in which ``rd_clk`` takes about seven words, so
+the 16-word FIFO keeps the port busy.
 A frame of 3,456 words then takes 3,456 ``rd_clk`` cycles (3.5 us) with
 ``rd_ready`` held high.
 
@@ -236,25 +250,32 @@ The core is sized for 62% utilization at the start of placement:
 ``core area = (cell area + macro area) / 0.62``
 
 where the cell area is the synthesized netlist with scan flops and taps. The
-macros take 27 x 8.36 x 33.6 = 7,584 um\ :sup:`2`. For the cells we use the
-estimate of about 10,000 um\ :sup:`2` (85,000 cells at about 0.12
-um\ :sup:`2` each) until the first synthesis gives the real figure. That gives
-28,361 um\ :sup:`2`, and at 3:2 with the long edges west and east the core is
-about 137.5 um wide and 206.3 um tall.
+macros take 27 x 8.36 x 33.6 = 7,584 um\ :sup:`2`. Before any synthesis we
+estimated about 10,000 um\ :sup:`2` of cells (85,000 cells at about 0.12
+um\ :sup:`2` each). That gives 28,361 um\ :sup:`2`, and at 3:2 with the long
+edges west and east the core is about 137.5 um wide and 206.3 um tall.
+
+The first synthesis at eight lanes gave 10,810 um\ :sup:`2` of standard cells
+in 74,796 cells (record "First synthesis and the lane count"), 8% over the
+estimate. The floorplan script also counts every flop at the size of its scan
+twin and adds the taps, so the core came out larger than planned. On the
+current build the script reads 11,960.7 um\ :sup:`2` of cells, 267.3 um\ :sup:`2` of taps (9,167) and
+7,584.2 um\ :sup:`2` of macros at 61.2%, a core of 146.88 by 220.32 um and a
+die of 151.20 by 224.64 um (2_floorplan.rpt).
 
 .. code-block:: text
 
-                          north: cfg_*, scan_*
-      +-------+---------+--------+--------+--------+--------+------+
-      |       | regfile,| lane   | lane   | lane   | lane   |      |
-      |       | control | logic|M| logic|M| logic|M| logic|M|      |
-      |       +---------+ LANE0|M| LANE1|M| LANE2|M| LANE3|M|      |
-    W | FRONT | HIST    |      |M|      |M|      |M|      |M| READ | E
-      | slots | logic |H+------+-+------+-+------+-+------+-+ FIFO |
-      |       | gates |H| LANE4|M| LANE5|M| LANE6|M| LANE7|M|      |
-      |       +---------+      |M|      |M|      |M|      |M|      |
-      |       | CLASS   |      |M|      |M|      |M|      |M|      |
-      +-------+---------+--------+--------+--------+--------+------+
+                              north: cfg_*, scan_*
+      +-------+---+---------+--------+--------+--------+--------+------+
+      |       |   | regfile,| lane   | lane   | lane   | lane   |      |
+      |       |   | control | logic|M| logic|M| logic|M| logic|M|      |
+      |       | C +---------+ LANE0|M| LANE1|M| LANE2|M| LANE3|M|      |
+    W | FRONT | L | gates |H|      |M|      |M|      |M|      |M| READ | E
+      | slots | A | HIST  |H+------+-+------+-+------+-+------+-+ FIFO |
+      |       | S | logic |H| LANE4|M| LANE5|M| LANE6|M| LANE7|M|      |
+      |       | S +---------+      |M|      |M|      |M|      |M|      |
+      |       |   | CLASS   |      |M|      |M|      |M|      |M|      |
+      +-------+---+---------+--------+--------+--------+--------+------+
                         M = lane macro column, H = histogram macros
 
 The 24 lane macros stand in four columns of six, flush with the north and
@@ -263,25 +284,31 @@ belong to lane j and the south three to lane j+4. At four lanes a whole column
 is one lane. Each column's pins face west to a logic band that holds the
 resamplers, the bank engines and the pin-side channel. The three histogram
 macros stand in a half column at mid-height, east of the histogram logic and
-the clock gates. The register file and control sit north of them, the
-classifier south. The readout strip runs along the east edge.
+the clock gates. The register file and control sit north of them. The
+classifier has a full-height strip west of them and the room south of them.
+The readout strip runs along the east edge.
 
-Sums against the core (at the estimate):
+.. list-table::
+   :header-rows: 1
 
-==========================  ===============================================  ==========
-Direction                   Items                                            Sum
-==========================  ===============================================  ==========
-height, lane column         6 x 33.6 um                                      201.6 um
-height, histogram column    3 x 33.6 um, centered                            100.8 um
-width                       front 17, histogram band 18 (9.6 logic and a     127 um
-                            macro), 4 lane columns of 21 (12 logic, 8.36
-                            macro, halos), readout 8
-core                        at 62%                                           137.5 x 206.3 um
-==========================  ===============================================  ==========
-
-The 10.5 um left over in the width goes to whichever bands the first synthesis
-shows fullest. The classifier's area (18 by about 53 um) is the first
-candidate, then the front band.
+   * - Direction
+     - Plan (estimate)
+     - Current build (2_floorplan.rpt)
+   * - height, lane column
+     - 6 x 33.6 um = 201.6 um
+     - the same, leaving an 18.7 um gap at mid-height
+   * - height, histogram column
+     - 3 x 33.6 um = 100.8 um, centered
+     - y = 61.92 to 162.72 um
+   * - width
+     - front 17, histogram band 18 (9.6 logic and a macro), 4 lane columns of
+       21 (12 logic, 8.36 macro, halos), readout 8, in all 127 um
+     - front 15.12, classifier strip 9.07, histogram band 19.01, lane tiles
+       23.25 to 23.70, readout 9.33, in all 146.8 um
+   * - core
+     - 137.5 x 206.3 um at 62%
+     - 146.88 x 220.32 um, 61.2% before placement and 63.1% after stitching
+       (``scripts/check_floorplan.py``)
 
 The columns need 201.6 um, and we keep about 2.4 um (nine rows) so that each
 macro can sit on the M4 track grid. A core under about 204 um tall therefore
@@ -291,18 +318,57 @@ take less than
 ``204^2 / 1.5 x 0.62 - 7,584 = 9,617 um^2``
 
 so a first synthesis a few percent under the estimate (or the four-lane choice)
-already breaks it (R1). In that case the macro arrangement is derived again
-from the same rules (columns flush north and south, pins west to a logic band,
-trunk over the macros) before any placement run.
+would have broken it (R1). The measured core is 220.32 um tall at eight lanes,
+and four lanes would have given 211.7 um, so the arrangement stands. The
+18.7 um gap between the north and south macros carries the window and the
+trunk across the columns.
 
 The logic bands between two columns are about 12 um wide. The stock tap step
 leaves rows shorter than 14 um beside a macro without taps, so the floorplan
-script places the taps in those bands itself and counts them.
+script places the taps in those bands itself. On the placed layout every cell
+lies within 12.5 um of a tap against the kit's 30 um (record "Floorplan bands
+from the unit areas").
 
 Macro positions, halos, pin-side channels and placement regions are set by
-script from this plan, finding the macros by their master. A CI script
-(planned) holds the placed design to them (utilization, keep-outs, pin sides,
-macro orientation, routing layers).
+script from this plan, finding the macros by their master.
+``scripts/check_floorplan.py`` holds the placed design to them (utilization,
+halos, pin sides, macro orientation, chains, routing layers). It passes on the
+stitched layout of the current build.
+
+Changes since the plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Four changes came out of the first layout runs:
+
+* Classifier strip. The classifier came out at about 1,800 um\ :sup:`2`
+  (11,900 cells), which the room south of the histogram macros could hold only
+  with a middle band 50 um wide. That left the lanes and the front full and
+  the register file region nearly empty, so the classifier got a full-height
+  strip on the west side of the middle band as well (record "Floorplan bands
+  from the unit areas"). The regions now sit at 0.52 to 0.61 of their area,
+  with CONTROL at 0.22 (2_floorplan.rpt).
+* Readout strip at 80% density. The strip also carries the read data of every
+  column into the FIFO, and in global routing its vertical tracks overflowed
+  where that traffic crosses mid-height (record "First routing"). The strip
+  is now sized for 80% of the density of the other bands, which makes it
+  9.33 um wide and fills it to 0.52.
+* SRAM column positions. Detailed routing left about 2,100 violations at the
+  pins of each column whose west edge lay on a multiple of 48 nm (the M5
+  pitch), and none at the columns 32 nm past such a multiple (record "First
+  routing"). The floorplan now moves every column west to 32 nm past a
+  multiple of 48 nm, so that its east halo only grows. The histogram column
+  stands at x = 35.888 um and the lane columns at 59.168, 82.880, 106.544 and
+  130.256 um.
+* Regions for unassigned cells. The placer keeps a cell that belongs to no
+  region out of every region, so port buffers, repair buffers and the
+  top-level logic all ended up in the macro channels, and an output port path
+  missed setup by 26 ps (record "Placement with timing repair"). Such a cell
+  now joins the region of most of its neighbours before global placement, and
+  a cell that stands inside a region joins it before each legalization. The
+  rest stay free in the pin-side channels, where the hold padding goes. The channels themselves are
+  made by the regions, which stop 1.08 um short of each macro's halo, because
+  partial blockages there had made detailed placement fail on the fixed taps
+  under them (record "First placements").
 
 Pins
 ~~~~
@@ -322,20 +388,24 @@ middle and 16 to 31 south of it. ``smp_clk``, ``smp_rst_n``, ``smp_phase`` and
 so alternating M4 and M6 leaves each pin about 20 M4 or 15 M6 tracks. The east
 pins are centered on ``rd_clk``. The north pins sit over the register file and
 control, between the front band and the first lane column (18 um, about
-0.19 um a pin, which M5 and M7 together hold easily).
+0.19 um a pin, which M5 and M7 together hold easily). The table uses the
+estimated core. The measured edges are 220.3 um (west and east) and 146.9 um
+(north), which only adds room, and the placed pin counts match the table.
 
 
 Clock trunk and regional gates
 ------------------------------
 
 The trunk runs from the ``smp_clk`` pin eastwards on M6 and M7, at double
-width and spacing, to the 12 regional gates near its root. They stand in the
-histogram band, west of the histogram macros. Each gate is the kit's ICG cell
-behind the clock-gate wrapper and drives the tree of its region. The ungated
-branch clocks only the control region (gate-enable flops, reset
-synchronizers, the sample side of the crossings, the state machine), about 3%
-of the ``smp_clk`` flops against the allowed 15%. At four lanes only LANE0 to
-LANE3 exist, eight gates in all.
+width and spacing, to the 12 regional gates near its root. They stand in a
+column at the west edge of the histogram band, level with the ``smp_clk`` pin,
+each with its enable flop beside it. Each gate is the kit's ICG cell behind
+the clock-gate wrapper and drives the tree of its region. The ungated branch
+clocks only the control region (gate-enable flops, reset synchronizers, the
+sample side of the crossings, the state machine). We planned it at about 3%
+of the ``smp_clk`` flops against the allowed 15%, and it holds 219 of the
+17,145 (1.3%) in the current synthesis. At four lanes only LANE0 to LANE3
+exist, eight gates in all.
 
 ==========  =================================================================
 Gate        Enable (each ORed with the sample-domain reset, then registered)
@@ -354,9 +424,18 @@ clock while the sample domain is in reset, which the synchronous resets need.
 On a disable the control first forces the center flags to zero, and FRONT
 closes only after the zero ``dec_valid`` has reached the output registers. The
 ports then read zero, and the classifier sees no frozen flags (S5, and
-"Mauchline-EACC interface", section Sample path). A CI script (planned) counts
-the flops behind each gate in the netlist and fails on a gate whose enable is
-constant.
+"Mauchline-EACC interface", section Sample path). ``scripts/check_gates.py``
+counts the flops behind each gate in the netlist and fails on a gate whose
+enable is constant. It passes on the current synthesis, with every gate
+enabled by its own control flop and 682 (HIST) to 2,910 (FRONT) flops behind
+a gate.
+
+The clock tree stage builds this as drawn (record "First clock trees"). A
+BUFx16f at the pin drives the trunk to the gates, each gate drives a BUFx6f
+that feeds one tap for every 45 um of its region's height, and the tree builder
+grows one tree per tap. Stages ahead of the gates then balance every region
+towards 340 ps. The trunk nets carry the double width and spacing rule but no
+layer range, so keeping them on M6 and M7 is left to the router.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -364,18 +443,60 @@ Insertion and skew
 Every region is balanced to 340 ps, the insertion that the neighbors are
 balanced to. The trunk reaches the gates at about 120 ps, which leaves about
 220 ps to reach the far corner of the lane columns (about 200 um of wire from
-the gates). Both figures are estimates until the first clock tree. The FRONT
-tree is short in wire, so most of its 340 ps is buffer delay that the tree
-builder adds to match the lane trees.
+the gates). The FRONT tree is short in wire, so most of its 340 ps is buffer
+delay that the balance adds to match the lane trees.
 
-====================  ==============  =================  ==================
-Point                 Target at SS    Plan, nominal      Derated (-5%/+5%)
-====================  ==============  =================  ==================
-port registers        320 to 360 ps   340 ps, +-15 ps    323 / 357 ps
-any sink              380 ps at most  340 ps, +-20 ps    323 / 357 ps
-gate clock pins                       about 120 ps       114 / 126 ps
-skew of ``smp_clk``   60 ps at most   40 ps at most
-====================  ==============  =================  ==================
+The trunk report (``scripts/trunk_report.tcl``, ``make trunk-report``) reads
+these points on the clock tree database at SS with propagated clocks. The
+table gives the plan beside the first clock tree (record "First clock trees",
+commit d0c8bbc) and the current build (trunk.rpt), all nominal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Target at SS
+     - Plan, nominal
+     - Plan, derated (-5%/+5%)
+     - First clock tree
+     - Current build
+   * - port registers
+     - 320 to 360 ps
+     - 340 ps, +-15 ps
+     - 323 / 357 ps
+     - 327.3 to 349.9 ps
+     - 328.1 to 363.5 ps (fails)
+   * - any sink
+     - 380 ps at most
+     - 340 ps, +-20 ps
+     - 323 / 357 ps
+     - 362.8 ps
+     - 363.6 ps
+   * - region means
+     -
+     - 340 ps
+     -
+     - 330.3 to 342.8 ps
+     - 332.7 to 344.6 ps
+   * - gate clock pins
+     -
+     - about 120 ps
+     - 114 / 126 ps
+     - 86 to 166 ps
+     - 124.0 to 154.7 ps
+   * - skew of ``smp_clk``, macro clock pins included
+     - 60 ps at most
+     - 40 ps at most
+     -
+     - 46.7 ps
+     - 52.3 ps
+
+The trunk report passed every target on the first clock tree. On the current
+build the port registers reach 363.5 ps, 3.5 ps past the window, so the report
+fails there, while the largest insertion and the skew pass. With the derate
+the port registers see 294.4 ps early and 381.7 ps late. Both runs use wires
+estimated from the placement with clock wires as M5, so these figures are
+estimates. The report has not yet been run on extracted parasitics.
 
 Insertion and skew are read on the propagated arrivals at SS without the OCV
 derate, because the 5% derate belongs to the checks that use those arrivals
@@ -395,6 +516,9 @@ ENA setup 52 ps at 20 ps enable slew and 40 ps clock slew):
 
 for the flop and its wire. After the flop's clock-to-Q (80 ps, see Budgets)
 about 270 ps remain for the wire, so the enable flops sit beside their gates.
+On the current build the enables meet their setup with 240.7 ps to spare at
+FRONT and 290.4 to 319.4 ps at the other gates (trunk.rpt). The first clock
+tree left 126.5 ps at FRONT.
 
 Hold at the macros
 ~~~~~~~~~~~~~~~~~~
@@ -415,6 +539,29 @@ kit's delay cells (14 to 31 ps each at FF). At SS the same cells add about
 144 pins, so the 27 macros have about 1,350 nets on 3,888 pins. The pin-side
 channel keeps room for 2,000 to 6,000 padding cells, and the cell estimate
 includes them. The bank's address and data registers sit beside the pins.
+
+The clock tree stage gives each macro's two clock pins a buffer on its
+region's tree, moved and sized so that the pins come just before the mean of
+the bank's registers. On the current build they come between 1.7 ps after and
+18.5 ps before that mean, and three macros lead by more than the planned 10 ps
+(11.4, 16.7 and 18.5 ps, 6_cts.rpt). The padding took far fewer cells than we
+allowed for:
+
+=======================================  ====================  ==================
+Hold into the macro inputs at FF         First clock tree      Current build
+=======================================  ====================  ==================
+before padding                           -27.5 ps              -21.0 ps
+after padding                            5.0 ps                5.0 ps
+after general hold repair                9.7 ps                9.1 ps
+delay cells at the macro inputs          296                   187
+=======================================  ====================  ==================
+
+General hold repair after the tree added 5,578 buffers on the first tree and
+5,978 on the current build. On the first tree about 2,800 of them stood on
+scan hops and 1,185 ahead of the input port registers. All these figures rest
+on estimated wires and on the SRAM's typical-only view, so they are estimates.
+Hold into the macro inputs has not yet been timed on the extracted layout of
+the current build.
 
 
 Power
@@ -452,8 +599,88 @@ grid at 1.6 W/mm\ :sup:`2` with feed points 50 um apart on each rail dropped
 (39 um for the macros alone). We plan rows of feed points 30 um apart (seven
 rows), and in each row one point over the front band, one over each of the
 five macro columns and one over the readout strip, which puts a point within
-about 15 um of every macro. At 30 um the scaled estimate is 2.6%. The first
-routed database's IR run replaces this, and the pitch is recorded here then.
+about 15 um of every macro. At 30 um the scaled estimate is 2.6%. No power or
+IR analysis has been run yet, so every figure in this section is still an
+estimate. The pitch is recorded here once the first IR run on a routed
+database has been read.
+
+
+Routing
+-------
+
+Signals route on M2 to M7. The global router's capacity is reduced per layer
+by the adjustments below, which were set one change at a time from the
+congestion maps of overflowing routes (record "First routing"). Over the SRAM
+columns M6 is the only horizontal layer, and the pin-side channels and the
+gaps between north and south macros pinch M2 and M4, so every layer keeps
+most of its capacity. M3 first kept 0.15 for pin access. After the readout
+strip was widened, the last overflow sat on vertical tracks at the mouth of
+the gap in lane column 0, where the clock taps of four regions meet, so every
+vertical layer now keeps 0.05. The route stage stops on any overflow edge.
+
+======  ==========  ==========
+Layer   Direction   Adjustment
+======  ==========  ==========
+M2      horizontal  0.05
+M3      vertical    0.05
+M4      horizontal  0
+M5      vertical    0.05
+M6      horizontal  0
+M7      vertical    0.05
+======  ==========  ==========
+
+Timing through the flow of the current build, at SS for setup and at SS and
+FF for hold (ideal clocks at placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS
+     - Worst hold
+     - Other
+     - Report
+   * - placement
+     - +29.3 / 0.0 ps (-52.0 / -380.0 before repair)
+     - +10.0 ps
+     - 79,449 cells
+     - 5_place.rpt
+   * - scan stitching
+     - +27.7 / 0.0 ps
+     -
+     - 8 chains
+     - 5a_stitch.rpt
+   * - clock tree
+     - +0.7 / 0.0 ps
+     - -8.9 ps (TNS -450.9 ps)
+     - 6,281 cells added
+     - 6_cts.rpt
+   * - global route
+     - +1.9 / 0.0 ps
+     - -18.1 ps
+     - no overflow
+     - 7_route.rpt
+   * - detailed route
+     -
+     -
+     - 0 router violations, 0 antenna violations
+     - 7_route.rpt
+   * - final, extracted
+     - -9.3 / -35.6 ps, 12 endpoints
+     - -8.0 ps (TNS -299.0 ps)
+     - 89,167 cells, 13,444 um\ :sup:`2`
+     - 8_final.rpt
+   * - ECO round
+     - -0.2 / -0.2 ps
+     - -8.0 ps
+     - 148 cells added
+     - 9_eco.rpt
+
+The worst hold paths after the clock tree and after the ECO round are at the
+input port registers (see Budgets). The extracted timing uses the SRAM's
+typical-only view at every corner, so it is an estimate for every path
+through a macro. The routed layout check, the sign-off groups of the routed
+layout, DRC, LVS and IR have not yet been run on the current build.
 
 
 Scan
@@ -462,22 +689,30 @@ Scan
 There are eight chains, each inside one clock domain, so no chain crosses
 clocks and none needs a lockup latch.
 
-=========  ============  =====================================================
-Chains     Clock         Flops
-=========  ============  =====================================================
-0 to 5     ``smp_clk``   all sample-domain flops, stitched by location, equal
-                         lengths
-6          ``rd_clk``    FIFO read side and readout port
-7          ``cfg_clk``   register file and register port
-=========  ============  =====================================================
+=========  ============  ===============================================  ==========================
+Chains     Clock         Flops                                            Current build
+=========  ============  ===============================================  ==========================
+0 to 5     ``smp_clk``   all sample-domain flops, stitched by location,   2,857 or 2,858 each
+                         equal lengths
+6          ``rd_clk``    FIFO read side and readout port                  90
+7          ``cfg_clk``   register file and register port                  251
+=========  ============  ===============================================  ==========================
 
 ASAP7's scan flop (SDFHx1) has only the QN output, so every stage inverts and a
 chain returns its data inverted when its length is odd. Synthesis maps plain
 flops only to types that have a scan twin, and the flops are swapped after the
-floorplan and stitched by location after the first global placement. No chain
-ends on a synchronizer's first stage. In ``shift`` every gate is open and the
-clocks run at 100 MHz. The project's scan shift simulation flushes every
-chain of the routed netlist (not yet run).
+floorplan and stitched by location after placement, in west-to-east stripes
+(record "Scan chains"). No chain ends on a synchronizer's first stage. Each of
+the 22 first stages is stitched right ahead of its own second stage, and none
+of the 17,486 flops is left off a chain (5a_stitch.rpt). In ``shift`` every
+gate is open and the clocks run at 100 MHz.
+
+The chains are ordered before the clock tree exists, so a hop may join two
+leaves with different arrivals, and about 2,800 hold buffers stood on scan
+hops after the first clock tree. The project's scan shift simulation
+(``scripts/scan_shift.py``) shifted 128 bits through all eight chains of an
+earlier clock tree netlist with 17,125 flops and passed. It has not yet been
+run on the routed netlist, and the shift mode has not been timed at sign-off.
 
 
 Budgets
@@ -509,31 +744,77 @@ After the scan swap the port registers are SDFHx1 (clock-to-Q 77.5 ps, setup
 take no credit for pessimism removal on the shared trunk, which would give
 back part of the 34 ps.
 
+The input ports are where the routed layout is tightest. After the ECO round
+the only setup miss is an input port path (``smp_data[218]``, -0.2 ps at SS),
+and the worst hold paths are input ports too (``smp_data[23]``, -8.0 ps at FF,
+already behind six hold buffers), from 9_eco.rpt and its path reports. The
+port registers sit from 15.7 ps before to 19.7 ps after their mean of
+343.8 ps (trunk.rpt), against the 15 ps of spread that the table allows, and
+with a minimum input delay of zero that spread costs setup and hold alike.
+
 Other budgets
 ~~~~~~~~~~~~~
 
-=====================  =================================================================
-Budget                 Figure
-=====================  =================================================================
-decision latency       3 cycles of the allowed 4
-threshold loop         6 cycles of the allowed 7
-macro read             666.7 - 20 - 240 - 34 (OCV) - 8 (setup) = 365 ps to the B2 register
-increment and forward  one 32-bit saturating increment and a four-way select in a cycle
-macro write            about 470 ps after clock-to-Q, setup, OCV and the 10 ps advance
-gate enable            about 270 ps of wire after the flop
-SLVT                   at most 28% of cells, LVT elsewhere
-cells                  about 85,000 placed, flat
-=====================  =================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Plan
+     - Measured
+   * - decision latency
+     - 3 cycles of the allowed 4
+     - 3 (bench run ``workload``, sign-off bench check on commit d2e9fab)
+   * - threshold loop
+     - 6 cycles of the allowed 7
+     - 6 (the same run)
+   * - macro read
+     - 666.7 - 20 - 240 - 34 (OCV) - 8 (setup) = 365 ps to the B2 register
+     - estimate only (typical-only SRAM view)
+   * - increment and forward
+     - one 32-bit saturating increment and a four-way select in a cycle
+     - met after the ECO round, whose one failing endpoint is an input port
+       (9_eco.rpt)
+   * - macro write
+     - about 470 ps after clock-to-Q, setup, OCV and the 10 ps advance
+     - estimate only (typical-only SRAM view)
+   * - gate enable
+     - about 270 ps of wire after the flop
+     - 240.7 to 319.4 ps of setup slack (trunk.rpt)
+   * - SLVT
+     - at most 28% of cells, LVT elsewhere
+     - 9.35% of the ECO netlist's cells (``scripts/slvt_share.py``)
+   * - cells
+     - about 85,000 placed, flat
+     - 89,167 after the final stage (8_final.rpt), 89,315 after the ECO round
 
 
 Cells and lane count
 --------------------
 
-We estimate about 85,000 placed cells with the scan flops, the clock tree,
+We estimated about 85,000 placed cells with the scan flops, the clock tree,
 timing repair and the hold padding. The specification's bar is 170,000, and
 sign-off on this machine fits about 110,000 synthesized cells in one flat
-level. ``LANES`` is 8 as planned, and 4 is accepted. The first synthesis
-decides: at eight lanes it must leave room for the additions within what
-sign-off fits, and its area sets the core. At four lanes each lane owns six
-macros (two per plane), the macro count and columns stay as they are, and the
-cell area falls, which makes a core under 204 um tall more likely.
+level. ``LANES`` was planned at 8, with 4 accepted, and the first synthesis was
+to decide. At four lanes each lane owns six macros (two per plane), the macro
+count and columns stay as they are, and the cell area falls.
+
+Both counts were synthesized and placed with the RTL of the same moment
+(record "First synthesis and the lane count"). Eight lanes gave 74,796
+synthesized and 83,163 placed cells, and four lanes 65,643 and 72,394. With
+about 1,000 tree buffers and 2,000 to 6,000 padding cells, eight lanes landed
+nearest the estimate, and both counts kept the core above 204 um, so
+``LANES`` is 8. The current build has moved as follows:
+
+============================  ================================  ==============
+Stage                         Cells                             Source
+============================  ================================  ==============
+synthesis                     71,987                            synthesis log
+placement                     79,449, and 9,167 taps            5_place.rpt
+clock tree and hold repair    6,281 added                       6_cts.rpt
+final                         89,167                            8_final.rpt
+ECO round                     148 added                         9_eco.rpt
+============================  ================================  ==============
+
+The final count is about 5% above the estimate and about half of the bar, and
+the synthesized count leaves about 38,000 cells of room under what sign-off
+fits.
