@@ -103,26 +103,26 @@ $(STAMP_DIR)/7_route: $(BUILD_DIR)/6_cts.def flow/route.tcl flow/corners.tcl flo
 	$(call write_stamp,$(BUILD_DIR)/6_cts.def flow/route.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),$(ROUTE_SETTINGS) PNR_EXE)
 $(STAMP_DIR)/8_final: $(BUILD_DIR)/7_route.def flow/final.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
 	$(call write_stamp,$(BUILD_DIR)/7_route.def flow/final.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),ASAP7_USE_VT PNR_EXE)
-$(STAMP_DIR)/gds: $(BUILD_DIR)/8_final.def flow/gds.py FORCE
-	$(call write_stamp,$(BUILD_DIR)/8_final.def flow/gds.py,GDS_LEFS GDS_CELL_FILES GDS_ABSTRACTS GDS_TECH KLAYOUT_PYTHON)
+$(STAMP_DIR)/gds: $(BUILD_DIR)/9_eco.def flow/gds.py FORCE
+	$(call write_stamp,$(BUILD_DIR)/9_eco.def flow/gds.py,GDS_LEFS GDS_CELL_FILES GDS_ABSTRACTS GDS_TECH KLAYOUT_PYTHON)
 $(STAMP_DIR)/9_eco: $(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
 	$(call write_stamp,$(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),$(ECO_SETTINGS) PNR_EXE)
-$(STAMP_DIR)/views: $(BUILD_DIR)/8_final.def flow/views.tcl $(CONSTRAINT_FILES) FORCE
-	$(call write_stamp,$(BUILD_DIR)/8_final.def flow/views.tcl $(CONSTRAINT_FILES),VIEW_CORNERS PNR_EXE)
+$(STAMP_DIR)/views: $(BUILD_DIR)/9_eco.def flow/views.tcl $(CONSTRAINT_FILES) FORCE
+	$(call write_stamp,$(BUILD_DIR)/9_eco.def flow/views.tcl $(CONSTRAINT_FILES),VIEW_CORNERS PNR_EXE)
 
 route: $(BUILD_DIR)/7_route.def
 $(BUILD_DIR)/7_route.def: $(STAMP_DIR)/7_route
 	$(PNR) flow/route.tcl > $(LOG_DIR)/7_route.log 2>&1 || { tail -20 $(LOG_DIR)/7_route.log; exit 1; }
 
-# final.def is the layout that sign-off reads. The DEF is written before the timing, so a failed run
-# removes it again, or the next make would take it as done.
+# The DEF is written before the timing, so a failed run removes it again, or the next make would take
+# it as done. The ECO stage writes final.def, the layout that sign-off reads.
 final: $(BUILD_DIR)/8_final.def
 $(BUILD_DIR)/8_final.def: $(STAMP_DIR)/8_final
 	$(PNR) flow/final.tcl > $(LOG_DIR)/8_final.log 2>&1 || { tail -20 $(LOG_DIR)/8_final.log; rm -f $@; exit 1; }
 
 gds: $(BUILD_DIR)/$(DESIGN).gds
 $(BUILD_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD_DIR)/8_final.def --tech $(GDS_TECH) --top $(DESIGN) \
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD_DIR)/9_eco.def --tech $(GDS_TECH) --top $(DESIGN) \
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELL_FILES),--cells $(gds)) \
 	  --abstract '$(GDS_ABSTRACTS)' --out $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
@@ -150,7 +150,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(DESIGN).gds
 
 # Picture of the routed block, kept small for the README
 picture-routed: doc/layout.png
-doc/layout.png: $(BUILD_DIR)/8_final.def flow/picture_routed.tcl
+doc/layout.png: $(BUILD_DIR)/9_eco.def flow/picture_routed.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) flow/picture_routed.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 	@test $$(stat -c %s $@) -le $(PICTURE_MAX_BYTES) || { echo "$@ is over $(PICTURE_MAX_BYTES) bytes"; rm -f $@; exit 1; }
@@ -186,7 +186,7 @@ include tools/checks.mk tools/eqcheck.mk
 CHECKS_DIR = build/checks
 
 # the newest netlist that the flow has written, up to detailed routing
-FLOW_NETLISTS = $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 5_place.v 5a_stitch.v 6_cts.v 7_route.v 8_final.v))
+FLOW_NETLISTS = $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 5_place.v 5a_stitch.v 6_cts.v 7_route.v 8_final.v 9_eco.v))
 LAST_NETLIST ?= $(lastword $(FLOW_NETLISTS))
 SCAN_NETLIST ?= $(lastword $(filter-out %/1_synth.v %/5_place.v,$(FLOW_NETLISTS)))
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
@@ -228,8 +228,8 @@ ci:
 .PHONY: check-layout selftest-check-layout
 CHECK_LAYOUT_DIR = build/checklayout
 
-check-layout: $(BUILD_DIR)/8_final.def
-	python3 scripts/check_layout.py $(BUILD_DIR)/8_final.odb --flow-sdc $(FLOW_SDC) \
+check-layout: $(BUILD_DIR)/9_eco.def
+	python3 scripts/check_layout.py $(BUILD_DIR)/9_eco.odb --flow-sdc $(FLOW_SDC) \
 	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
 	  --route-report $(REPORTS_DIR)/7_route.rpt --drc-report $(REPORTS_DIR)/7_route_drc.rpt \
 	  --pending signoff/pending --design $(DESIGN) --tool "$(PNR)" --out $(CHECK_LAYOUT_DIR)

@@ -82,6 +82,7 @@ if {$setup_before < 0 || $hold_before < $hold_margin} {
 # Database, DEF and netlist, before the next extraction
 write_db $::env(BUILD_DIR)/9_eco.odb
 write_def $::env(BUILD_DIR)/9_eco.def
+file copy -force $::env(BUILD_DIR)/9_eco.def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/9_eco.v
 
 # Timing after the round

@@ -37,7 +37,6 @@ set antenna_count [check_antennas -report_file $reports/8_antenna.rpt]
 # These are written before extraction, which would drop the router's patches.
 write_db $::env(BUILD_DIR)/8_final.odb
 write_def $::env(BUILD_DIR)/8_final.def
-file copy -force $::env(BUILD_DIR)/8_final.def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/8_final.v
 
 # Report

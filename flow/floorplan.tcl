@@ -155,7 +155,9 @@ set hist_need [expr {[unit_area u_hist gates] / ($density * $hist_height)}]
 set hist_band [expr {max($least, $north_need, $hist_need) + $slot_width}]
 set class_need [expr {max($least, ([unit_area u_classifier] / $density - $hist_band * ($hist_ly - $core_ly)) / $core_height)}]
 set middle_need [expr {$class_need + $hist_band}]
-set read_need [expr {max($least, [unit_area u_readout u_fifo] / ($density * $core_height))}]
+# The readout strip also carries the read data of every column into the FIFO, and its vertical tracks
+# overflowed at mid-height when it was filled like the other bands, so it is filled to 80% of their density.
+set read_need [expr {max($least, [unit_area u_readout u_fifo] / (0.8 * $density * $core_height))}]
 set lane_need {}
 for {set column 0} {$column < $column_count} {incr column} {
   if {$lanes == 8} {

@@ -46,6 +46,11 @@ export CTS_BRANCH_DRIVER_CELL = BUFx6f
 export CTS_TAP_CELL = BUFx16f
 export CTS_TAP_CELLS = BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
 export CTS_TAP_SPAN = 45
+# The port registers stand in one column along the west edge and get taps of their own, closer than the
+# region's, so that each tree stays small and their arrivals stay within a few ps of the target.
+export CTS_PORT_BUSES = smp_data smp_phase smp_acc dec_data dec_valid
+export CTS_PORT_TAP_SPAN = 30
+export CTS_PORT_LEAF_CELL = BUFx6f
 export CTS_BUFFERS = BUFx4 BUFx6f BUFx8 BUFx12f
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 15
@@ -71,9 +76,12 @@ export HOLD_PAD_DRIVER = BUFx4
 # Every overflow edge of the congestion maps lay at the SRAM columns or in the readout strip. Over the
 # macros M6 is the only horizontal layer, and the pin-side channels and the gaps between north and south
 # macros pinch M2 and M4. The readout strip, 8.5 um wide, runs out of vertical tracks where its traffic
-# crosses mid-height. So every layer keeps most of its capacity, and M3, which most pins are reached from,
-# keeps a little more reserve than M5 and M7.
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.05 M3 0.15 M4 0.0 M5 0.10 M6 0.0 M7 0.10
+# crosses mid-height. So every layer keeps most of its capacity. M3 first kept 0.15 as reserve for pin
+# access, but with the readout strip widened the last overflow (one track on two edges) sat on vertical
+# tracks at the mouth of the gap in lane column 0, where the clock taps of four regions meet. With M3 at
+# 0.10 the full edge moved a few um west, at capacity, so every vertical layer now keeps 0.05 in reserve,
+# as M2 does.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.05 M3 0.05 M4 0.0 M5 0.05 M6 0.0 M7 0.05
 export ROUTE_REPAIR_TIMING = 1
 export ROUTE_HOLD_MARGIN = 5
 export DETAILED_ROUTE_END_ITER = 64

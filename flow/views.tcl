@@ -19,7 +19,7 @@ foreach vt {LVT RVT SLVT} {
 }
 # The SRAM has a typical view only, used at every corner
 read_liberty $lib_dir/fakeregfile_128x64.lib
-read_db $::env(BUILD_DIR)/8_final.odb
+read_db $::env(BUILD_DIR)/9_eco.odb
 set_thread_count $::env(NUM_CORES)
 
 switch $step {
