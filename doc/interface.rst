@@ -684,9 +684,12 @@ them until ``cfg_ack`` rises. The block raises ``cfg_ack`` when the transfer is
 complete; for a read ``cfg_rdata`` then holds the register's value. The master
 drops ``cfg_req``, and the block drops ``cfg_ack`` in the next cycle. A new
 request is taken only once ``cfg_ack`` is low. ``cfg_rdata`` is zero whenever
-``cfg_ack`` is low and after a write. If the master drops ``cfg_req`` before
-the acknowledge, the transfer still completes and ``cfg_ack`` is high for one
-cycle.
+``cfg_ack`` is low and after a write. If the master drops ``cfg_req`` after
+the block has taken the request but before the acknowledge, the transfer still
+completes and ``cfg_ack`` is high for one cycle. A request is taken at the
+first rising edge of ``cfg_clk`` at which ``cfg_req`` is high, ``cfg_ack`` is low
+and no reset or refresh holds the port; a request dropped before that is no
+transfer and gets no acknowledge.
 
 A read completes in a few ``cfg_clk`` cycles. A write to a register that the
 sample domain uses (``CONTROL``, ``COMMAND``, ``UI_STEP``, ``UI_LENGTH``,
