@@ -58,7 +58,10 @@
       "+test=counters",
       "+test=control",
       "+test=reset_alone",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=reset_sweep",
+      "+test=port",
+      "+test=port_refresh"
     ]
   },
   "spec": "doc/interface.rst",

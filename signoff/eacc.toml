@@ -63,3 +63,18 @@ reason = "FIFO pointers in Gray code, one bit changing per write or read"
 scheme = "qualified"
 from = ["u_fifo.memory*"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# Supply feed points
+# Bumps feed every other M9 strap, 28.8 um apart along x and y, the pitch that the plan derives from the
+# current at SS (section Power); feeding every strap end would understate the drop.
+
+[power]
+sources.VDD = [["M9", 6.76, 14.4], ["M9", 6.76, 43.2], ["M9", 6.76, 72.0], ["M9", 6.76, 100.8], ["M9", 6.76, 129.6], ["M9", 6.76, 158.4], ["M9", 6.76, 187.2], ["M9", 35.56, 14.4], ["M9", 35.56, 43.2], ["M9", 35.56, 72.0], ["M9", 35.56, 100.8], ["M9", 35.56, 129.6], ["M9", 35.56, 158.4], ["M9", 35.56, 187.2], ["M9", 64.36, 14.4], ["M9", 64.36, 43.2], ["M9", 64.36, 72.0], ["M9", 64.36, 100.8], ["M9", 64.36, 129.6], ["M9", 64.36, 158.4], ["M9", 64.36, 187.2], ["M9", 93.16, 14.4], ["M9", 93.16, 43.2], ["M9", 93.16, 72.0], ["M9", 93.16, 100.8], ["M9", 93.16, 129.6], ["M9", 93.16, 158.4], ["M9", 93.16, 187.2], ["M9", 121.96, 14.4], ["M9", 121.96, 43.2], ["M9", 121.96, 72.0], ["M9", 121.96, 100.8], ["M9", 121.96, 129.6], ["M9", 121.96, 158.4], ["M9", 121.96, 187.2]]
+sources.VSS = [["M9", 4.16, 14.4], ["M9", 4.16, 43.2], ["M9", 4.16, 72.0], ["M9", 4.16, 100.8], ["M9", 4.16, 129.6], ["M9", 4.16, 158.4], ["M9", 4.16, 187.2], ["M9", 32.96, 14.4], ["M9", 32.96, 43.2], ["M9", 32.96, 72.0], ["M9", 32.96, 100.8], ["M9", 32.96, 129.6], ["M9", 32.96, 158.4], ["M9", 32.96, 187.2], ["M9", 61.76, 14.4], ["M9", 61.76, 43.2], ["M9", 61.76, 72.0], ["M9", 61.76, 100.8], ["M9", 61.76, 129.6], ["M9", 61.76, 158.4], ["M9", 61.76, 187.2], ["M9", 90.56, 14.4], ["M9", 90.56, 43.2], ["M9", 90.56, 72.0], ["M9", 90.56, 100.8], ["M9", 90.56, 129.6], ["M9", 90.56, 158.4], ["M9", 90.56, 187.2], ["M9", 119.36, 14.4], ["M9", 119.36, 43.2], ["M9", 119.36, 72.0], ["M9", 119.36, 100.8], ["M9", 119.36, 129.6], ["M9", 119.36, 158.4], ["M9", 119.36, 187.2], ["M9", 148.16, 14.4], ["M9", 148.16, 43.2], ["M9", 148.16, 72.0], ["M9", 148.16, 100.8], ["M9", 148.16, 129.6], ["M9", 148.16, 158.4], ["M9", 148.16, 187.2]]
+
+# Coverage
+
+[[coverage.exclude]]
+module = "eacc_control"
+text = ["default: begin"]
+reason = "the state register holds one of six codes of three bits, and no input leads to the two unused codes"

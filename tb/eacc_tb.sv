@@ -105,7 +105,7 @@ package eacc_tb_pkg;
             write_entry = open_change(change, 0, 0, "LOOP_GAIN write", index);
           end
         REG_COMMAND:
-          if (value == CMD_LOAD_LEVELS) begin
+          if (value[4:0] == CMD_LOAD_LEVELS[4:0]) begin
             change.load = 1;
             for (int k = 0; k < 4; k++)
               change.level_init[10 * k +: 10] = shadow[REG_LEVEL_INIT0 + k][9:0];
@@ -775,11 +775,22 @@ module eacc_tb;
   int transfer_requests = 0;
   int transfer_served = 0;
 
+  // Master timing: drop cfg_req after this many cycles even without an
+  // acknowledge (0 holds it), and hold it this many cycles after one
+  int cfg_drop_after = 0;
+  int cfg_hold_after = 0;
+
+  // Set while the port may still be held by a refresh: a request dropped then
+  // may never be taken, and so need not be acknowledged
+  bit cfg_drop_may_miss = 0;
+
   initial
     forever begin
       int waited;
       int resets;
       bit acked;
+      bit dropped;
+      logic [31:0] first_rdata;
       wait (transfer_requests != transfer_served);
       transfer_done = 0;
       transfer_result = '0;
@@ -793,9 +804,14 @@ module eacc_tb;
       cfg_addr = transfer_address;
       cfg_wdata = transfer_value;
       waited = 0;
+      dropped = 0;
       do begin
         @(negedge cfg_clk);
         waited++;
+        if (cfg_drop_after != 0 && waited == cfg_drop_after && cfg_ack !== 1'b1) begin
+          cfg_req = 0;
+          dropped = 1;
+        end
       end while (cfg_ack !== 1'b1 && waited < CFG_TIMEOUT && resets == cfg_resets);
       acked = cfg_ack === 1'b1;
       if (acked) begin
@@ -803,9 +819,20 @@ module eacc_tb;
         transfer_result = cfg_rdata;
         if (transfer_write && cfg_rdata != 0)
           fail($sformatf("cfg_rdata %h after a write", cfg_rdata));
-      end else if (resets == cfg_resets)
-        fail($sformatf("no acknowledge of the %s of address %h", transfer_write ? "write" : "read",
-                       transfer_address));
+      end else if (resets == cfg_resets && !(dropped && cfg_drop_may_miss))
+        fail($sformatf("no acknowledge of the %s of address %h%s", transfer_write ? "write" : "read",
+                       transfer_address, dropped ? " after an early drop of cfg_req" : ""));
+
+      // A held request keeps the acknowledge and the read data
+      if (acked && !dropped) begin
+        first_rdata = cfg_rdata;
+        for (int n = 0; n < cfg_hold_after && resets == cfg_resets; n++) begin
+          @(negedge cfg_clk);
+          if (resets == cfg_resets && (cfg_ack !== 1'b1 || cfg_rdata !== first_rdata))
+            fail($sformatf("cfg_ack %b cfg_rdata %h while cfg_req is held after the acknowledge", cfg_ack,
+                           cfg_rdata));
+        end
+      end
       cfg_req = 0;
       cfg_write = 0;
       cfg_addr = '0;
@@ -813,7 +840,8 @@ module eacc_tb;
       if (acked) begin
         @(negedge cfg_clk);
         if (cfg_ack !== 1'b0 && resets == cfg_resets)
-          fail("cfg_ack did not fall in the cycle after cfg_req fell");
+          fail(dropped ? "cfg_ack high for more than one cycle after an early drop of cfg_req"
+                       : "cfg_ack did not fall in the cycle after cfg_req fell");
         while (cfg_ack !== 1'b0)
           @(negedge cfg_clk);
       end else begin
@@ -1419,13 +1447,17 @@ module eacc_tb;
     wait_smp(20);
   endtask
 
-  task automatic restore_levels();
-    reg_write(REG_LEVEL_INIT0, 128);
-    reg_write(REG_LEVEL_INIT0 + 1, 384);
-    reg_write(REG_LEVEL_INIT0 + 2, 640);
-    reg_write(REG_LEVEL_INIT0 + 3, 896);
+  task automatic load_levels(input int l0, input int l1, input int l2, input int l3);
+    reg_write(REG_LEVEL_INIT0, l0);
+    reg_write(REG_LEVEL_INIT0 + 1, l1);
+    reg_write(REG_LEVEL_INIT0 + 2, l2);
+    reg_write(REG_LEVEL_INIT0 + 3, l3);
     command(CMD_LOAD_LEVELS);
     settle_model(200);
+  endtask
+
+  task automatic restore_levels();
+    load_levels(128, 384, 640, 896);
   endtask
 
   task automatic accumulate_cycles(input int mode, input int cycles);
@@ -1548,6 +1580,11 @@ module eacc_tb;
     gen_spread_period = 400;
     step_segment("step 1/16, -5000 ppm spread", 16'h1000, 13'h1000, 1.0 / 16.0, 0.0, 5000.0, 800, 0, 100);
     step_segment("step 1/2", 16'h8000, 13'h0200, 0.5, 0.0, 0.0, 600, 1, 100);
+
+    // The largest UI_LENGTH code, past the stated range, where the lane
+    // position saturates at 511
+    step_segment("step 1/16, UI_LENGTH 0x1FFF", 16'h1000, 13'h1FFF, 1.0 / 16.0, 0.0, 0.0, 400, 1, 100);
+    use_step(16'h8000, 13'h0200, 0.5);
   endtask
 
   // Small signal: the tracker settles with two levels never decided until
@@ -1600,6 +1637,36 @@ module eacc_tb;
     symbol_counting = 0;
     if (symbol_wrong != 0)
       fail("small signal: LOAD_LEVELS with the channel disabled was lost");
+
+    // Noise reaching close to the thresholds at the largest loop gain, so
+    // that one vote more or less shows in later decisions. Gain and levels
+    // change with the channel disabled, where no vote can meet them.
+    set_channel(0);
+    reg_write(REG_LOOP_GAIN, 32'd7);
+    load_levels(128, 384, 640, 896);
+    gen_symbol_seed = 64'h5EED_0009;
+    wave(128, 384, 640, 896, 120);
+    set_channel(1);
+    wait_smp(1500);
+    gen_phase = $floor(gen_phase) + 0.75;
+    wait_smp(1000);
+
+    // Full scale: the levels clamp at both ends and the interpolated
+    // points overshoot the sample range
+    set_channel(0);
+    load_levels(0, 341, 682, 1023);
+    wave(0, 341, 682, 1023, 40);
+    set_channel(1);
+    wait_smp(300);
+    clear_counters();
+    accumulate_cycles(ACC_ON, 600);
+    readout(READY_ALWAYS, 100, "full-scale samples at loop gain 7");
+
+    set_channel(0);
+    reg_write(REG_LOOP_GAIN, 32'd2);
+    load_levels(128, 384, 640, 896);
+    wave(128, 384, 640, 896, 20);
+    set_channel(1);
   endtask
 
   function automatic logic [47:0] single_class_map(input int rising, input int falling);
@@ -1664,6 +1731,15 @@ module eacc_tb;
       fail("pattern 0,3 at 1/16: crossing count differs from the model");
     if (store.crossing_updates > store.acc_cycles + 1)
       fail("pattern 0,3 at 1/16: more crossings than cycles");
+
+    // At 0x3560 a crossing lies about three samples after its center, and
+    // three and six steps lie just past a time-bin edge
+    pattern_segment("pattern 0,3 at 0x3560, classes 3 and 12", clock, 16'h3560, 13'h04CC, 13664.0 / 65536.0,
+                    single_class_map(3, 12), 500, 0);
+    if (sram_total(24) + sram_total(25) != store.crossing_updates || store.crossing_updates == 0)
+      fail("pattern 0,3 at 0x3560: crossing count differs from the model");
+    pattern_segment("pattern 0,1,2,3,3,2,1,0 at 0x3560, classes 1 and 14", ramp, 16'h3560, 13'h04CC,
+                    13664.0 / 65536.0, single_class_map(1, 14), 400, 0);
     // Qualifier high one cycle in four
     set_plane_map({18'h0DB59, 30'h2D6C_D6D9});
     use_step(16'h8000, 13'h0200, 0.5);
@@ -1737,6 +1813,24 @@ module eacc_tb;
     note($sformatf("saturation: %0d counters at 0xFFFFFFFF", hot));
     if (hot == 0)
       fail("saturation: no counter reached 0xFFFFFFFF");
+
+    // The even bin of one level-histogram word passes 0x20000, then the odd
+    // bin of the same word counts from below it
+    reg_write(REG_CLEAR_VALUE, 32'h0001_FFF0);
+    clear_counters();
+    gen_quiet = 704;
+    wait_smp(100);
+    accumulate_cycles(ACC_ON, 100);
+    gen_quiet = 720;
+    wait_smp(20);
+    accumulate_cycles(ACC_ON, 100);
+    gen_quiet = 704;
+    wait_smp(20);
+    accumulate_cycles(ACC_PERIODIC, 100);
+    readout(READY_ALWAYS, 100, "halves of one word on either side of 0x20000");
+    if (frame_count(26, 2 * 64 + 44) < 100 || frame_count(26, 2 * 64 + 45) < 100)
+      fail($sformatf("halves of one word: level counts %0d and %0d, expected 100 or more in each",
+                     frame_count(26, 2 * 64 + 44), frame_count(26, 2 * 64 + 45)));
 
     reg_write(REG_CLEAR_VALUE, 32'h0);
     clear_counters();
@@ -2092,6 +2186,185 @@ module eacc_tb;
     readout(READY_RANDOM, 50, "after the resets together");
   endtask
 
+  // Register port: ignored addresses, unused bits, a master that drops its
+  // request early or holds it after the acknowledge
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] want, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== want)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, want));
+  endtask
+
+  task automatic run_port();
+    logic [7:0] ignored [$] = '{REG_ID, REG_STATUS, 8'h0E, 8'h0F, 8'h10, 8'h5A, 8'h80, 8'hFF};
+    logic [31:0] status;
+
+    // Samples at L1, where no decided sample votes, so that every change
+    // of the loop gain acts alike whenever it lands
+    gen_quiet = 384;
+    gen_mode = GEN_QUIET;
+    wait_smp(100);
+
+    // Writes to read-only and unused addresses
+    foreach (ignored[n])
+      reg_write(ignored[n], draw(2) | 32'h8000_0001);
+    check_registers();
+
+    // All ones and all zeros, with the channel disabled
+    set_channel(0);
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+    for (int a = REG_UI_STEP; a <= REG_CLEAR_VALUE; a++)
+      reg_write(a[7:0], 32'hFFFF_FFFF);
+    check_registers();
+    for (int a = REG_UI_STEP; a <= REG_CLEAR_VALUE; a++)
+      reg_write(a[7:0], 32'h0);
+    check_registers();
+    for (int a = REG_UI_STEP; a <= REG_CLEAR_VALUE; a++)
+      reg_write(a[7:0], register_default(a[7:0], lanes) | ~register_mask(a[7:0]));
+    check_registers();
+    set_channel(1);
+
+    // Commands with unused bits set act as their one command bit
+    command(32'hFFFF_FFE1);
+    expect_status(STATUS_RUNNING, STATUS_RUNNING, "RUN with unused bits set");
+    command(32'hFFFF_FFE0);
+    expect_status(STATUS_RUNNING, STATUS_RUNNING, "a command of unused bits only");
+    command(32'h0000_0102);
+    wait_status(STATUS_RUNNING, 0, 20, "STOP with unused bits set");
+
+    // Requests dropped after one cycle still complete
+    cfg_drop_after = 1;
+    expect_register(REG_ID, 32'hEACC_0000 + lanes, "early drop");
+    reg_write(REG_LOOP_GAIN, 32'd5);
+    reg_write(REG_PLANE_MAP0, 32'h1234_5678);
+    reg_write(REG_UI_LENGTH, 32'h0000_0201);
+    check_registers();
+    clear_counters();
+    cfg_drop_after = 0;
+
+    // Requests held after the acknowledge
+    cfg_hold_after = 3;
+    expect_register(REG_PLANE_MAP0, 32'h1234_5678, "held request");
+    reg_write(REG_LOOP_GAIN, 32'd1);
+    reg_write(REG_CLEAR_VALUE, 32'h0000_0010);
+    clear_counters();
+    cfg_hold_after = 1;
+    check_registers();
+    reg_write(REG_PLANE_MAP0, 32'h2D6C_D6D9);
+    reg_write(REG_UI_LENGTH, 32'h0000_0200);
+    reg_write(REG_LOOP_GAIN, 32'd2);
+    cfg_hold_after = 0;
+    accumulate_cycles(ACC_ON, 200);
+    readout(READY_RANDOM, 60, "after early and held requests");
+  endtask
+
+  // Requests dropped early while the copies are refreshed, in the first
+  // cycle after a register reset and after a sample reset. The port takes no
+  // request before the refresh completes, so such a request may go without an
+  // acknowledge, and a write that was not taken must leave its register as
+  // it was.
+  task automatic run_port_refresh();
+    logic [31:0] value;
+
+    gen_quiet = 384;
+    gen_mode = GEN_QUIET;
+    wait_smp(100);
+    cfg_reset_pulse(CFG_RESET_MIN);
+    cfg_immediate = 1;
+    cfg_drop_after = 1;
+    cfg_drop_may_miss = 1;
+    reg_read(REG_UI_STEP, value);
+    cfg_drop_may_miss = 0;
+    cfg_drop_after = 0;
+    expect_register(REG_UI_STEP, 32'h0000_8000, "read after an early drop after the cfg reset");
+    settle_model(RESUME_BOUND + 50);
+    smp_reset_pulse(SMP_RESET_MIN);
+    wait_cfg(1);
+    // The dropped write carries the value that the register already holds,
+    // so the model need not find out whether the port took it
+    cfg_drop_after = 2;
+    cfg_drop_may_miss = 1;
+    reg_write(REG_LOOP_GAIN, 32'd2);
+    cfg_drop_may_miss = 0;
+    cfg_drop_after = 0;
+    settle_model(RESUME_BOUND + 50);
+    check_registers();
+    expect_status(32'hF, STATUS_READY, "early drops after the resets");
+    reg_write(REG_LOOP_GAIN, 32'd2);
+  endtask
+
+  // Each reset alone in each cycle of a transfer between clocks
+  task automatic run_reset_sweep();
+    logic [31:0] status;
+    int taken = 0;
+
+    gen_symbol_seed = 64'h5EED_000B;
+    wave(128, 384, 640, 896, 20);
+    wait_smp(100);
+
+    // Sample reset in each cfg_clk cycle of a register write
+    for (int offset = 0; offset < write_offsets; offset++) begin
+      fork
+        reg_write(REG_UI_STEP, offset[0] ? 32'h0000_8000 : 32'h0000_5555);
+        begin
+          wait_cfg(offset);
+          smp_reset_pulse(SMP_RESET_MIN);
+        end
+      join
+      reset_all_check($sformatf("the sample reset at cfg cycle %0d of a write", offset));
+    end
+
+    // Register reset in each cfg_clk cycle of a register write
+    for (int offset = 0; offset < write_offsets; offset++) begin
+      fork
+        reg_write(REG_UI_STEP, 32'h0000_5555);
+        begin
+          wait_cfg(offset);
+          cfg_reset_pulse(CFG_RESET_MIN);
+        end
+      join
+      reset_all_check($sformatf("the cfg reset at cfg cycle %0d of a write", offset));
+    end
+
+    // Readout reset in each smp_clk cycle around the arrival of READOUT. It
+    // is ignored, abandoned, or taken after the reset and read in full.
+    for (int offset = 24; offset < 56; offset++) begin
+      for (int n = 0; n < FRAME_WORDS; n++)
+        frame_expect[n] = store.frame_word(n);
+      frame_index = 0;
+      frame_errors = 0;
+      frame_abandon_at = 0;
+      frames_before = frames_done;
+      frame_active = 0;
+      ready_mode = READY_NEVER;
+      fork
+        command(CMD_READOUT);
+        begin
+          wait (cfg_req === 1'b1);
+          wait_smp(offset);
+          rd_reset_pulse(RD_RESET_MIN);
+        end
+      join
+      wait_rd(40);
+      read_status(status);
+      if (status & STATUS_READING) begin
+        taken++;
+        frame_active = 1;
+        readout_finish($sformatf("READOUT after the readout reset at offset %0d", offset));
+      end else begin
+        wait_rd(20);
+        if (rd_valid !== 1'b0)
+          fail($sformatf("rd_valid high with no readout after the readout reset at offset %0d", offset));
+        ready_mode = READY_ALWAYS;
+        wait_rd(20);
+        if (rd_valid !== 1'b0)
+          fail($sformatf("a word left the FIFO after the readout reset at offset %0d", offset));
+      end
+    end
+    note($sformatf("readout reset sweep: %0d frames read after the reset", taken));
+    readout(READY_RANDOM, 70, "after the readout reset sweep");
+  endtask
+
   //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
@@ -2105,7 +2378,8 @@ module eacc_tb;
   initial begin
     wait (test_started);
     case (test_name)
-      "workload", "ui_step", "levels", "patterns", "r8_bins", "counters", "control", "reset_alone", "reset_all": ;
+      "workload", "ui_step", "levels", "patterns", "r8_bins", "counters", "control", "reset_alone", "reset_all",
+      "port", "port_refresh", "reset_sweep": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_finished = 1;
@@ -2181,6 +2455,30 @@ module eacc_tb;
     wait (test_started);
     if (test_name == "reset_all") begin
       run_reset_all();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "port") begin
+      run_port();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "port_refresh") begin
+      run_port_refresh();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_sweep") begin
+      run_reset_sweep();
       test_finished = 1;
     end
   end
