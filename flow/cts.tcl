@@ -18,10 +18,12 @@ proc cell {name} {
 }
 
 # A buffer between a net and some of its loads, which move to the buffer's output
+# The output net takes the instance's name with _out, because Verilog keeps nets and instances in one
+# name space and a netlist with both under one name does not read back.
 proc add_buffer {master name input loads x y} {
   global db block
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach load $loads {
     $load disconnect
@@ -83,13 +85,43 @@ proc branch_root {name} {
   output_net [[dict get $branches $name] getInst]
 }
 
+# Port registers
+# Registers at the sample and decision ports, reached from their pins through buffers and inverters alone
+proc port_clock_pins {} {
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp "^([join $::env(CTS_PORT_BUSES) |])" [$bterm getName]]} continue
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {$inward != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && (!$inward || [[$iterm getMTerm] getName] eq "D")} {
+          lappend pins [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          lappend queue [expr {$inward ? [output_net $inst] : [[$inst findITerm A] getNet]}]
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+set port_pins [port_clock_pins]
+puts "port registers: [llength $port_pins]"
+
 # Branch trunks
 # Each gate drives its region through a buffer beside the gate, small enough for the gate's weak output to
 # switch it fast, and a row of taps amid the region's clock pins, one for every CTS_TAP_SPAN of the region's
 # height, all joined like the trunk. Each tap gets a tree of its own, so no tree has to span a
 # full-height band, whose far ends came about 60 ps after its middle.
+# The port registers get a row of taps of their own along the west edge. Sharing leaves with the rest of
+# FRONT spread them over 35 ps, so the late ones missed the window and took input hold padding at FF.
 set tree_roots {}
 set taps [dict create]
+set port_taps {}
 dict for {name pin} $branches {
   set root [branch_root $name]
   set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -100,18 +132,48 @@ dict for {name pin} $branches {
       [expr {$x + [um 3.0]}] $y]
     set input [output_net $driver]
   }
-  set ranked [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [pin_location $iterm] 1]}]]
-  set height [expr {[lindex $ranked end 1] - [lindex $ranked 0 1]}]
-  set count [expr {max(1, int(ceil($height / double([um $::env(CTS_TAP_SPAN)]))))}]
-  for {set index 0} {$index < $count} {incr index} {
-    set group [lmap item [lrange $ranked [expr {$index * [llength $ranked] / $count}] \
-      [expr {($index + 1) * [llength $ranked] / $count - 1}]] {lindex $item 0}]
-    set xs [lmap iterm $group {lindex [pin_location $iterm] 0}]
-    set ys [lmap iterm $group {lindex [pin_location $iterm] 1}]
-    set tap [add_buffer [cell $::env(CTS_TAP_CELL)] clock_tap_[string tolower $name]_$index $input $group \
-      [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
-    lappend tree_roots [[output_net $tap] getName]
-    dict lappend taps $name $tap
+  set ports [lmap iterm $loads {expr {$iterm in $port_pins ? $iterm : [continue]}}]
+  set others [lmap iterm $loads {expr {$iterm in $port_pins ? [continue] : $iterm}}]
+  foreach {kind group_loads span} [list "" $others $::env(CTS_TAP_SPAN) port_ $ports $::env(CTS_PORT_TAP_SPAN)] {
+    if {![llength $group_loads]} continue
+    set ranked [lsort -real -index 1 [lmap iterm $group_loads {list $iterm [lindex [pin_location $iterm] 1]}]]
+    set height [expr {[lindex $ranked end 1] - [lindex $ranked 0 1]}]
+    set count [expr {max(1, int(ceil($height / double([um $span]))))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set group [lmap item [lrange $ranked [expr {$index * [llength $ranked] / $count}] \
+        [expr {($index + 1) * [llength $ranked] / $count - 1}]] {lindex $item 0}]
+      set xs [lmap iterm $group {lindex [pin_location $iterm] 0}]
+      set ys [lmap iterm $group {lindex [pin_location $iterm] 1}]
+      set tap [add_buffer [cell $::env(CTS_TAP_CELL)] clock_tap_$kind[string tolower $name]_$index $input $group \
+        [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+      dict lappend taps $name $tap
+      if {$kind eq ""} {
+        lappend tree_roots [[output_net $tap] getName]
+        continue
+      }
+
+      # Port leaves
+      # The builder drove some port taps' 54 pins straight from the tap, at 460 ps of slew, so each port tap
+      # gets equal leaves of its own, in order of height, and the builder never sees them. They join the
+      # registers' region, or legalization would push them out to the macro channels.
+      lappend port_taps [list $name $tap]
+      set region [[[lindex $group 0] getInst] getRegion]
+      if {$region ne "NULL"} {
+        $region addInst $tap
+      }
+      set leaves [expr {int(ceil([llength $group] / double($::env(CTS_CLUSTER_SIZE))))}]
+      for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+        set part [lrange $group [expr {$leaf * [llength $group] / $leaves}] \
+          [expr {($leaf + 1) * [llength $group] / $leaves - 1}]]
+        set xs [lmap iterm $part {lindex [pin_location $iterm] 0}]
+        set ys [lmap iterm $part {lindex [pin_location $iterm] 1}]
+        set leaf_cell [add_buffer [cell $::env(CTS_PORT_LEAF_CELL)] clock_leaf_port_[string tolower $name]_${index}_$leaf \
+          [output_net $tap] $part [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+        if {$region ne "NULL"} {
+          $region addInst $leaf_cell
+        }
+      }
+    }
   }
   assign_ndr -ndr CLOCK_TRUNK -net [$input getName]
 }
@@ -505,6 +567,35 @@ retune_hooks 1
 balance 3
 trim
 retune_hooks 0
+
+# Port taps on target
+# Each port tap is sized last, so that its registers' mean lands on the target itself and not only on
+# their region's mean, with a delay stage in front where even the slowest size is early.
+proc aim_port_taps {} {
+  global port_taps target db
+  foreach entry $port_taps {
+    lassign $entry name tap
+    set count [expr {int(floor(($target - [tap_mean $tap]) / $::env(CTS_STAGE_DELAY) + 0.4))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_delay [$tap findITerm A] $name
+    }
+    if {$count > 0} {
+      estimate_parasitics -placement
+    }
+    set best ""
+    foreach size $::env(CTS_TRIM_CELLS) {
+      $tap swapMaster [$db findMaster [cell $size]]
+      set miss [expr {[tap_mean $tap] - $target}]
+      if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
+        set best [list $size $miss]
+      }
+    }
+    $tap swapMaster [$db findMaster [cell [lindex $best 0]]]
+    puts [format "port tap %s: %s, mean %+.1f ps from the target" [$tap getName] [lindex $best 0] [lindex $best 1]]
+  }
+  settle
+}
+aim_port_taps
 
 # Constraints behind the tree
 # The port budgets count from the mean arrival at the port registers, which the SDC reads from the tree

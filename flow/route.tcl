@@ -21,15 +21,25 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # Global route
 # The router may end with a few gcell edges over their adjusted capacity and still go on, so the stage
 # counts them in the congestion report and stops before detailed routing if there is any.
+# A single track over on at most ROUTE_OVERFLOW_EDGES edges is left to the detailed router, which
+# resolves it locally; its violation count, which must end at zero, is the judge then.
 proc check_overflow {report} {
   set edges 0
+  set worst 0
   if {[file exists $report]} {
     set file [open $report]
-    set edges [regexp -all -line {^violation type} [read $file]]
+    set text [read $file]
     close $file
+    set edges [regexp -all -line {^violation type} $text]
+    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+      set worst [expr {max($worst, $usage - $capacity)}]
+    }
+  }
+  if {$edges > $::env(ROUTE_OVERFLOW_EDGES) || $worst > 1} {
+    error "global route overflows on $edges gcell edges, at most $worst tracks over, see $report"
   }
   if {$edges > 0} {
-    error "global route overflows on $edges gcell edges, see $report"
+    puts "note: global route leaves $edges gcell edges one track over, for the detailed router"
   }
 }
 file delete $reports/7_congestion.rpt $reports/7_congestion_repair.rpt

@@ -46,8 +46,8 @@ export CTS_BRANCH_DRIVER_CELL = BUFx6f
 export CTS_TAP_CELL = BUFx16f
 export CTS_TAP_CELLS = BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
 export CTS_TAP_SPAN = 45
-# The port registers stand in one column along the west edge and get taps of their own, closer than the
-# region's, so that each tree stays small and their arrivals stay within a few ps of the target.
+# The port registers stand in one column along the west edge and get taps and leaves of their own, a tap
+# every 30 um, so that their arrivals stay within a few ps of the target instead of spreading with FRONT.
 export CTS_PORT_BUSES = smp_data smp_phase smp_acc dec_data dec_valid
 export CTS_PORT_TAP_SPAN = 30
 export CTS_PORT_LEAF_CELL = BUFx6f
@@ -82,6 +82,8 @@ export HOLD_PAD_DRIVER = BUFx4
 # 0.10 the full edge moved a few um west, at capacity, so every vertical layer now keeps 0.05 in reserve,
 # as M2 does.
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.05 M3 0.05 M4 0.0 M5 0.05 M6 0.0 M7 0.05
+# Gcell edges that global routing may leave one track over, for the detailed router to resolve
+export ROUTE_OVERFLOW_EDGES = 2
 export ROUTE_REPAIR_TIMING = 1
 export ROUTE_HOLD_MARGIN = 5
 export DETAILED_ROUTE_END_ITER = 64
@@ -89,7 +91,10 @@ export DETAILED_ROUTE_TIME_LIMIT = 3600
 export FILL_CELLS = $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 
 # ECO
-export ECO_HOLD_MARGIN = 0
+# The ECO times SS, TT and FF on extracted wires and keeps a little slack in hand against the sign-off's own
+# extraction (ps).
+export ECO_HOLD_MARGIN = 10
+export ECO_SETUP_MARGIN = 5
 
 # GDS
 # The SRAM has no layout in the kit and is streamed as its LEF pins
