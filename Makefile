@@ -78,9 +78,11 @@ cts: $(BUILD_DIR)/6_cts.def
 $(BUILD_DIR)/6_cts.def: $(STAMP_DIR)/6_cts
 	$(PNR) flow/cts.tcl > $(LOG_DIR)/6_cts.log 2>&1 || { tail -20 $(LOG_DIR)/6_cts.log; exit 1; }
 
-# Trunk report on the clock tree, or on the database that TRUNK_DB names
-trunk-report: $(BUILD_DIR)/6_cts.def scripts/trunk_report.tcl
-	$(PNR) scripts/trunk_report.tcl > $(LOG_DIR)/trunk_report.log 2>&1; status=$$?; \
+# Trunk report on the routed database with its extracted parasitics, or on the database that TRUNK_DB names
+TRUNK_DB ?= $(BUILD_DIR)/9_eco.odb
+TRUNK_SPEF ?= $(BUILD_DIR)/9_eco.spef
+trunk-report: $(BUILD_DIR)/9_eco.def scripts/trunk_report.tcl
+	TRUNK_DB=$(TRUNK_DB) TRUNK_SPEF=$(TRUNK_SPEF) $(PNR) scripts/trunk_report.tcl > $(LOG_DIR)/trunk_report.log 2>&1; status=$$?; \
 	  if grep -q '^smp_clk trunk report' $(LOG_DIR)/trunk_report.log; then \
 	    sed -n '/^smp_clk trunk report/,$$p' $(LOG_DIR)/trunk_report.log; else tail -5 $(LOG_DIR)/trunk_report.log; fi; \
 	  exit $$status
@@ -94,7 +96,7 @@ doc/layout_placed.png: $(BUILD_DIR)/5_place.def flow/picture.tcl
 .PHONY: route final gds eco views picture-routed clean-route
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_EDGES ROUTE_REPAIR_TIMING ROUTE_HOLD_MARGIN \
   DETAILED_ROUTE_END_ITER DETAILED_ROUTE_TIME_LIMIT FILL_CELLS ASAP7_USE_VT
-ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN DETAILED_ROUTE_END_ITER DETAILED_ROUTE_TIME_LIMIT \
+ECO_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN ECO_SETUP_MARGIN DETAILED_ROUTE_END_ITER DETAILED_ROUTE_TIME_LIMIT \
   FILL_CELLS ASAP7_USE_VT
 CONSTRAINT_FILES = $(sort $(wildcard constraints/*))
 VIEWS_DIR = $(BUILD_DIR)/views

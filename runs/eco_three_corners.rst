@@ -94,10 +94,34 @@ On the previous final database the same script added 798 hold buffers and left t
 -8.0 ps at FF, which hold repair could not pad further without breaking setup at SS. With the port
 registers on their own taps those paths no longer limit.
 
-SIGNOFF_RESULT
+Sign-off's slack check (``--only slack``) on the ECO database passed all 36 items, func and shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (func)
+     - Setup WNS
+     - Hold WNS
+   * - SS
+     - +9.0 ps
+     - +20.7 ps
+   * - TT
+     - +67.6 ps
+     - +12.7 ps
+   * - FF
+     - +93.5 ps
+     - +3.6 ps
+
+The worst hold is an SRAM input at FF (``count_3[2]`` into the bank 0 SRAM of lane 4). On this layout
+sign-off sees the tap wires. The leaf behind ``clock_tap_lane4_0`` takes 52 ps at FF there, where the
+leaves of the previous layout took 12 to 15 ps. The worst slacks of the flow and sign-off now differ by
+1 to 6 ps at each corner, instead of tens.
 
 Not run or not checked
 ----------------------
 
-The ECO runs one round. Equivalence of the ECO netlist, the GDS and the hand-off views were not run on
-this database. Setup repair did not run on the new database, because no endpoint was under its margin.
+The ECO runs one round. Only sign-off's slack check was run on the ECO database. Its parasitics and
+clock checks, equivalence of the ECO netlist, the GDS and the hand-off views were not run, and the slack
+check was not run on the new database before the ECO. Setup repair changed nothing on the new database,
+because no endpoint was under its margin. Sign-off's worst hold at FF (+3.6 ps) lies about 6 ps under
+the flow's (+9.8 ps), so the 10 ps hold margin is what keeps it positive.

@@ -64,6 +64,28 @@ scheme = "qualified"
 from = ["u_fifo.memory*"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
+# Scan ports in functional mode
+# The specification budgets the scan ports only in shift. In func the chains are idle (scan_en held at 0),
+# and the constraints give each scan port half its chain clock's period (constraints/scan.tcl).
+
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in[6]", "scan_out[6]"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
 # Supply feed points
 # Bumps feed every other M9 strap, 28.8 um apart along x and y, the pitch that the plan derives from the
 # current at SS (section Power); feeding every strap end would understate the drop.
