@@ -210,6 +210,26 @@ in the last column.
      - 13,265
      - 87,531
      - `routing_first`_
+   * - clean route: readout strip at 80% density, columns on 32 nm, port register taps (commit 52b3035)
+     - final
+     - 6.4
+     - 0.0
+     - 5.3 (FF and SS)
+     - 2 edges, one track each, left to the router
+     - 0
+     - 13,459
+     - 89,251
+     - `routing_clean`_
+   * - ECO at SS, TT and FF on extracted wires (commit a8882c9)
+     - ECO, GDS
+     - 6.1
+     - 0.0
+     - 9.8 (FF), 13.5 (TT), 20.3 (SS)
+     - 2 edges, one track each, left to the router
+     - 0
+     - 13,500 (estimate from the added cells)
+     - 89,869
+     - `eco_three_corners`_
 
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
 routing row), and DRC the router's own violations after detailed routing.
@@ -221,3 +241,6 @@ routing row), and DRC the router's own violations after detailed routing.
 .. _scan_stitch: scan_stitch.rst
 .. _clock_tree_first: clock_tree_first.rst
 .. _routing_first: routing_first.rst
+.. _routing_clean: routing_clean.rst
+.. _eco_three_corners: eco_three_corners.rst
+.. _signoff_first: signoff_first.rst

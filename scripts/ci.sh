@@ -44,9 +44,9 @@ step() {
 # Installs: the flow needs only what the machine image carries; fail early if a tool is missing
 step tools bash -c 'for tool in signoff make python3 openroad klayout verilator; do command -v $tool || { echo "missing: $tool"; exit 1; }; done; make -s tool-check'
 
-# Function: lock, design, bench, mutants
+# Function: lock, design, bench, coverage, mutants
 # A sign-off run exits 0 on PASS, OPEN (every miss listed) and PARTIAL (a subset of checks)
-step function signoff run signoff/eacc.toml --only lock,design,bench,mutants -j 8 --out "$out/signoff_function"
+step function signoff run signoff/eacc.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff_function"
 
 # Flow at full size, through detailed routing
 step flow make eco gds

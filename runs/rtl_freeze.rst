@@ -1,0 +1,33 @@
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit efb9679 ("Register the clear words beside the banks"); no file
+under ``rtl/`` has changed since. A later RTL change needs a reason from a report, a review or a failing
+test, and is made as an ECO patch under ``eco/`` that the Makefile applies to a copy, so that the frozen
+design still rebuilds.
+
+The last RTL changes before the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 1afb604
+     - register copies for the E2 flags and slices, local copies of static settings, a clamp stage in
+       the interpolator, window registers loaded every cycle, bank forwarding merged at B2
+     - first placement at SS: -60 ps on the level tracker's group counts (runs/placement_first.rst)
+   * - b29f96e
+     - the sample reset holds the sample half of the register handshake instead of clearing it
+     - counterexample of the crossing model (doc/models.rst)
+   * - d2e9fab
+     - the UI-center flags wait until FRONT has run seven cycles on valid copies
+     - bench runs ``reset_alone``, ``ui_step`` and ``patterns``: decisions on stale step multiples
+   * - efb9679
+     - the clear words are registered beside the banks
+     - first clock tree: -74.9 ps from ``u_control.clr_valid`` to the bank count registers
+
+At the freeze, the twelve bench runs pass in the sign-off bench check, coverage is 99.8% of lines and
+99.3% of branches, 28 of 30 mutants and 18 of 20 control mutants are caught, and the synthesized and
+routed netlists are proved equal to the RTL. Coverage and mutants run in CI from this point.
