@@ -227,9 +227,9 @@ in the last column.
      - 9.8 (FF), 13.5 (TT), 20.3 (SS)
      - 2 edges, one track each, left to the router
      - 0
-     - 13,500 (estimate from the added cells)
+     - 13,511 (sign-off)
      - 89,869
-     - `eco_three_corners`_
+     - `eco_three_corners`_, `signoff_second`_
 
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
 routing row), and DRC the router's own violations after detailed routing.
@@ -244,3 +244,4 @@ routing row), and DRC the router's own violations after detailed routing.
 .. _routing_clean: routing_clean.rst
 .. _eco_three_corners: eco_three_corners.rst
 .. _signoff_first: signoff_first.rst
+.. _signoff_second: signoff_second.rst
