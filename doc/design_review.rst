@@ -61,8 +61,8 @@ on estimated wires or the SRAM's typical-only view are estimates.
      - ``scripts/check_gates.py`` on the synthesized netlist: passes (98.7%
        of ``smp_clk`` flops gated, no constant enable). Bench run
        ``control`` (channel disabled during RUN and READ): passes. Unclocked
-       endpoints: none in the routed layout check of the first routing
-       (record "Routed layout check"), not yet run on the current layout
+       endpoints: none in the routed layout check (``make check-layout``)
+       and in sign-off's ``constrained`` check (record "Second sign-off run")
    * - R4
      - At ``UI_STEP`` = ``0x1000`` and phase 0 only slots 8 and 24 are
        decided, so a slot pointer stepping once a cycle finds a decision in 2
@@ -133,7 +133,10 @@ on estimated wires or the SRAM's typical-only view are estimates.
      - medium
      - IR judged at SS (in the locked limits). M9 feed pitch derived from the
        SS current, about 30 um or less, with points over each macro column.
-     - sign-off power and IR groups on a routed database: not yet run
+     - sign-off ``ir`` on the routed database (record "Second sign-off
+       run"): fails, VDD 8.75% and VSS 5.34% at the SRAMs at the top of the
+       east lane columns, with each SRAM at 8.2 mW (the limit's 3 mW on top
+       of the SRAM view's own power); listed
    * - R10
      - With the 5% derate applied to the latency itself, the 320 to 360 ps
        window leaves 336.8 to 342.9 ps nominal, which a 30 ps spread of
@@ -142,10 +145,10 @@ on estimated wires or the SRAM's typical-only view are estimates.
      - Insertion and skew are read on nominal propagated arrivals at SS. The
        derate stays in the checks that use them, and the trunk report lists
        the derated arrivals beside them.
-     - ``scripts/trunk_report.tcl``: passes on the first clock tree (record
-       "First clock trees", commit d0c8bbc). Fails on the current build,
-       port registers up to 363.5 ps, 3.5 ps past the window (trunk.rpt).
-       Both on estimated wires
+     - ``scripts/trunk_report.tcl`` on the routed database with extracted
+       parasitics: port registers 330.5 to 345.3 ps, largest insertion
+       363.5 ps and every gate enable pass; skew over every sink is 70.3 ps
+       against 60 ps and is listed (record "Second sign-off run")
    * - S1
      - ``smp_acc`` was not tied to any window. With ``smp_acc`` rising at
        cycle c, the lanes in cycle c may choose a window whose first center
@@ -213,4 +216,5 @@ on estimated wires or the SRAM's typical-only view are estimates.
      - bench run ``reset_alone`` (each reset alone after non-default
        writes, an access in its first cycle after): passes. The later run
        ``port_refresh`` (a request dropped early in the first cycle after a
-       register or sample reset) fails and is listed as an open RTL fault
+       register or sample reset): passes, after the interface stated that a
+       request dropped before the port takes it is no transfer

@@ -106,10 +106,10 @@ domain uses is acknowledged only after the sample domain holds the value, and
 a command only after the sample domain has taken or ignored it. That takes
 several ``cfg_clk`` cycles and waits through a sample-domain reset. The bus
 master must therefore allow an open-ended acknowledge, or a time-out longer
-than the sample reset. The specification lets a master drop ``cfg_req``
-before the acknowledge, but the block does not yet complete such a request in
-the first ``cfg_clk`` cycle after a register or sample reset (bench run
-``port_refresh``, an open fault), so the master should hold the request until
+than the sample reset. A request that the master drops before the block
+has taken it, for example while the port is held for the refresh after a
+reset, is no transfer and gets no acknowledge ("Mauchline-EACC interface",
+section Register port), so the master should hold every request until
 ``cfg_ack`` rises.
 
 
