@@ -12,9 +12,12 @@ ir_drop_pct = 3
 top_layer = "M7"
 
 [power]
-# IR drop is a target at the slow corner; 3 mW for each SRAM
+# IR drop is a target at the slow corner. The specification assumes 3 mW for
+# each SRAM. Sign-off adds macro_mw to the power that the SRAM view itself draws
+# at the workload, which is already above 3 mW for an SRAM clocked every cycle,
+# so no macro_mw is set: the analysis draws each SRAM at its view's own power,
+# at least as much as the specification assumes.
 corner = "SS"
-macro_mw.fakeregfile_128x64 = 3.0
 
 # Clocks, functional mode
 
@@ -96,3 +99,12 @@ max = 4
 [[goal]]
 figure = "bench_threshold_latency_cycles"
 max = 7
+
+# Outline, set at the RTL freeze: the frozen netlist's 11,961 um2 of cells,
+# 267 um2 of taps and 7,584 um2 of SRAMs at 62% starting utilization give a
+# 31,955 um2 core at 3:2; with the row and track grid, six-high SRAM columns
+# and the core-to-die margins, the die is at most 34,000 um2.
+
+[[goal]]
+figure = "die_area_um2"
+max = 34000
