@@ -226,6 +226,11 @@ selftest-checks:
 ci:
 	bash scripts/ci.sh
 
+# Whole sign-off of the built layout and the project's own checks, outside CI; SIGNOFF_RECORD=1 records it
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # Routed layout check: constraints in every mode, macros, supplies, routing, router violations and slack
 .PHONY: check-layout selftest-check-layout
 CHECK_LAYOUT_DIR = build/checklayout
