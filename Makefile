@@ -79,13 +79,24 @@ $(BUILD_DIR)/6_cts.def: $(STAMP_DIR)/6_cts
 	$(PNR) flow/cts.tcl > $(LOG_DIR)/6_cts.log 2>&1 || { tail -20 $(LOG_DIR)/6_cts.log; exit 1; }
 
 # Trunk report on the routed database with its extracted parasitics, or on the database that TRUNK_DB names
+# Only the routed database with its own SPEF writes the committed report; any other goes to the build's reports.
 TRUNK_DB ?= $(BUILD_DIR)/9_eco.odb
 TRUNK_SPEF ?= $(BUILD_DIR)/9_eco.spef
+TRUNK_REPORT ?= $(if $(filter-out file,$(origin TRUNK_DB) $(origin TRUNK_SPEF)),$(REPORTS_DIR)/trunk.rpt,doc/trunk_report.txt)
 trunk-report: $(BUILD_DIR)/9_eco.def scripts/trunk_report.tcl
-	TRUNK_DB=$(TRUNK_DB) TRUNK_SPEF=$(TRUNK_SPEF) $(PNR) scripts/trunk_report.tcl > $(LOG_DIR)/trunk_report.log 2>&1; status=$$?; \
-	  if grep -q '^smp_clk trunk report' $(LOG_DIR)/trunk_report.log; then \
-	    sed -n '/^smp_clk trunk report/,$$p' $(LOG_DIR)/trunk_report.log; else tail -5 $(LOG_DIR)/trunk_report.log; fi; \
+	@mkdir -p $(LOG_DIR)
+	TRUNK_DB=$(TRUNK_DB) TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_SDC=$(FUNC_SDC) TRUNK_REPORT=$(TRUNK_REPORT) TRUNK_WORK=$(LOG_DIR) \
+	  NUM_CORES=$(THREADS) $(PNR) scripts/trunk_report.tcl > $(LOG_DIR)/trunk_report.log 2>&1; status=$$?; \
+	  if grep -q '^eacc trunk report' $(LOG_DIR)/trunk_report.log; then \
+	    sed -n '/^eacc trunk report/,$$p' $(LOG_DIR)/trunk_report.log; else tail -5 $(LOG_DIR)/trunk_report.log; fi; \
 	  exit $$status
+
+# The trunk report's cases run on the routed database
+.PHONY: selftest-trunk-report
+selftest-checks: selftest-trunk-report
+selftest-trunk-report: scripts/trunk_report.tcl
+	TRUNK_TOOL="$(PNR)" TRUNK_DB=$(BUILD_DIR)/9_eco.odb TRUNK_SPEF=$(BUILD_DIR)/9_eco.spef NUM_CORES=$(THREADS) \
+	  CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/trunk_cases.sh
 
 # Picture of the placed block
 picture: doc/layout_placed.png

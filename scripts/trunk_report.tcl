@@ -1,59 +1,155 @@
-# Trunk report of eacc: insertion and skew of smp_clk per region, port registers and gate enables
-# Reads a database behind the clock tree at SS with propagated clocks and exits 1 where a target is missed.
-# TRUNK_DB names the database, TRUNK_SPEF its extracted parasitics (estimated from the placement without).
-# TRUNK_PORT_WINDOW, TRUNK_MAX_INSERTION and TRUNK_MAX_SKEW replace the specification's figures.
+# Trunk report of eacc: smp_clk insertion and skew per region, gate enables and port budgets at SS and FF
+
+# Errors
+# The script runs inside a catch, so that an error ends it with exit code 2 and never reads as a missed
+# target (1).
+if {![info exists trunk_report_caught]} {
+  set trunk_report_caught 1
+  if {[catch {source [info script]} message]} {
+    puts "trunk report: ERROR, $message"
+    puts $::errorInfo
+    exit 2
+  }
+  exit 0
+}
+
 proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
-set database [setting TRUNK_DB build/eacc/6_cts.odb]
-set output [setting TRUNK_REPORT build/eacc/reports/trunk.rpt]
-lassign [setting TRUNK_PORT_WINDOW {320 360}] port_low port_high
-set max_insertion [setting TRUNK_MAX_INSERTION 380]
-set max_skew [setting TRUNK_MAX_SKEW 60]
+set database [setting TRUNK_DB build/eacc/9_eco.odb]
+set parasitics [setting TRUNK_SPEF ""]
+set constraints [setting TRUNK_SDC constraints/eacc_func.sdc]
+set corner [setting TRUNK_CORNER ""]
+set expected_gates {FRONT CLASS}
+for {set lane 0} {$lane < [setting LANES 8]} {incr lane} {
+  lappend expected_gates LANE$lane
+}
+set expected_gates [setting TRUNK_GATES [concat $expected_gates HIST READ]]
+set neighbor_latency [setting TRUNK_NEIGHBOR_LATENCY 340]
+set port_budget [setting TRUNK_PORT_BUDGET 433]
 
-source flow/libraries.tcl
-source flow/trunk.tcl
-if {![file exists $database]} {
-  puts "trunk report: no database $database"
+proc give_up {message} {
+  puts "trunk report: ERROR, $message"
   exit 2
 }
+
+# Inputs
+# TRUNK_SPEF=placement estimates the wires from the placement, for a look at a database before routing.
+foreach {kind path} [list database $database constraints $constraints] {
+  if {![file isfile $path]} {
+    give_up "no $kind $path"
+  }
+}
+if {$parasitics eq ""} {
+  give_up "no SPEF given (TRUNK_SPEF)"
+} elseif {$parasitics ne "placement" && ![file isfile $parasitics]} {
+  give_up "no SPEF $parasitics"
+}
+
+# One corner a session
+# With both corners loaded in one session some figures mix them, so this session reads SS and starts a
+# session of its own for FF, which writes its figures to a file and exits. They share the threads.
+set threads [setting NUM_CORES 1]
+if {$corner eq ""} {
+  set corner SS
+  set work [setting TRUNK_WORK [setting LOG_DIR [file dirname $database]]]
+  file mkdir $work
+  set fast_figures [file join $work trunk_report_FF.figures]
+  set fast_log [file join $work trunk_report_FF.log]
+  file delete $fast_figures
+  set fast_threads [expr {max(1, $threads / 2)}]
+  set ::env(TRUNK_CORNER) FF
+  set ::env(TRUNK_FIGURES) $fast_figures
+  set ::env(NUM_CORES) $fast_threads
+  set fast_session [open |[list [info nameofexecutable] -threads $fast_threads -no_splash -no_init -exit \
+    [info script] >& $fast_log] w]
+  set ::env(NUM_CORES) [expr {max(1, $threads - $fast_threads)}]
+  unset ::env(TRUNK_CORNER)
+} elseif {$corner ne "FF"} {
+  give_up "unknown corner $corner"
+}
+if {$corner eq "FF"} {
+  rename read_liberty read_liberty_slow
+  proc read_liberty {path} {
+    read_liberty_slow [string map {_SS_ _FF_} $path]
+  }
+  source flow/libraries.tcl
+  rename read_liberty {}
+  rename read_liberty_slow read_liberty
+} else {
+  source flow/libraries.tcl
+}
+source flow/trunk.tcl
 read_db $database
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
+read_sdc $constraints
 set_propagated_clock [all_clocks]
-if {[info exists ::env(TRUNK_SPEF)] && $::env(TRUNK_SPEF) ne ""} {
-  read_spef $::env(TRUNK_SPEF)
-  set parasitics "extracted ($::env(TRUNK_SPEF))"
-} else {
+if {$parasitics eq "placement"} {
+  source $platform/setRC.tcl
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   estimate_parasitics -placement
-  set parasitics "estimated from the placement, clock wires as $::env(CTS_WIRE_LAYER)"
+} else {
+  read_spef $parasitics
 }
 set block [ord::get_db_block]
 
-# Sinks by region
-# The ungated branch is every smp_clk sink that no gate drives.
-set gates [regional_gates]
-set regions [dict create]
-dict for {name gate} $gates {
-  dict set regions $name [tree_sinks [[$gate findITerm GCLK] getNet]]
-}
-set ungated {}
-set queue [list [[$block findBTerm smp_clk] getNet]]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match SDFH* [$master getName]]} {
-      lappend ungated $iterm
-    } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-      lappend queue [output_net [$iterm getInst]]
+# Clock pins below a net
+# Returns the clock pins, the clock gates and any other load, through buffers and inverters.
+proc clock_loads {net} {
+  set sinks {}
+  set gates {}
+  set others {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        lappend gates $inst
+      } elseif {[$master isBlock] || [$master isSequential]} {
+        lappend sinks [pin_name $iterm]
+        set ::macro([pin_name $iterm]) [$master isBlock]
+      } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        lappend queue [output_net $inst]
+      } else {
+        lappend others [pin_name $iterm]
+      }
     }
   }
+  list $sinks $gates $others
 }
-dict set regions UNGATED $ungated
+
+# Regions
+set rows [dict create]
+set gates [dict create]
+set strays {}
+lassign [clock_loads [[$block findBTerm smp_clk] getNet]] ungated found strays
+foreach gate $found {
+  if {[regexp {(?:^|\.)u_gate_([a-z]+[0-9]*)\.} [$gate getName] -> unit]} {
+    set name [string toupper $unit]
+  } else {
+    set name [$gate getName]
+  }
+  lassign [clock_loads [[$gate findITerm GCLK] getNet]] sinks inner others
+  dict set rows $name $sinks
+  dict set gates $name [list clock [pin_name [$gate findITerm CLK]] enable [pin_name [$gate findITerm ENA]]]
+  lappend strays {*}$others {*}[lmap inner_gate $inner {$inner_gate getName}]
+}
+foreach name $expected_gates {
+  if {![dict exists $rows $name]} {
+    dict set rows $name {}
+  }
+}
+set region_names [concat $expected_gates [lsort [lmap name [dict keys $rows] {
+  expr {$name in $expected_gates ? [continue] : $name}
+}]]]
+dict set rows UNGATED $ungated
+set all_sinks $ungated
+foreach name $region_names {
+  lappend all_sinks {*}[dict get $rows $name]
+}
 
 # Port registers
 # A register at a smp_ or dec_ port reaches it through port buffers and inverters alone.
@@ -82,124 +178,362 @@ proc through_repeaters {net direction} {
   }
   return $found
 }
-set port_flops {}
+set port_pattern {^(smp_data|smp_phase|smp_acc|dec_data|dec_valid)}
+set port_registers {}
 set unregistered {}
+set port_count 0
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![regexp {^(smp_data|smp_phase|smp_acc|dec_data|dec_valid)} $name]} continue
-  set flops [through_repeaters [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]]
-  if {![llength $flops]} {
-    lappend unregistered $name
+  if {![regexp $port_pattern [$bterm getName]]} continue
+  incr port_count
+  set registers [through_repeaters [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]]
+  if {![llength $registers]} {
+    lappend unregistered [$bterm getName]
   }
-  lappend port_flops {*}$flops
+  lappend port_registers {*}$registers
 }
-set port_pins [lmap inst [lsort -unique $port_flops] {$inst findITerm CLK}]
+dict set rows PORTS [lmap inst [lsort -unique $port_registers] {pin_name [$inst findITerm CLK]}]
 
-# Arrivals
-# Early and late with the constraints' derates first, then nominal without them.
-proc early {iterm} {
-  get_property [get_pins [pin_name $iterm]] arrival_min_rise
+# Port taps
+# The clock tree stage gives the port registers taps of their own (clock_tap_port_REGION_N).
+set taps [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match clock_tap_port_* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set tap_names {}
+foreach tap $taps {
+  set name [string toupper [string range $tap [string length clock_tap_] end]]
+  lappend tap_names $name
+  dict set rows $name [lindex [clock_loads [output_net [$block findInst $tap]]] 0]
 }
-set derated [dict create]
-dict for {name sinks} $regions {
-  foreach sink $sinks {
-    dict set derated $sink [list [early $sink] [arrival $sink]]
+
+dict set rows smp_clk $all_sinks
+foreach clock {rd_clk cfg_clk} {
+  lassign [clock_loads [[$block findBTerm $clock] getNet]] sinks inner others
+  dict set rows $clock $sinks
+  lappend strays {*}$others {*}[lmap inner_gate $inner {$inner_gate getName}]
+}
+set row_order [concat $region_names UNGATED PORTS $tap_names smp_clk rd_clk cfg_clk]
+
+# Arrivals with the derate
+# The constraints derate cells and nets by 5% either way, so the early and late arrivals carry it.
+set pins [lsort -unique [concat {*}[dict values $rows] [lmap {name gate} $gates {dict get $gate clock}]]]
+foreach pin $pins {
+  set object [get_pins $pin]
+  set early($pin) [get_property $object arrival_min_rise]
+  set late($pin) [get_property $object arrival_max_rise]
+}
+
+# Gate enables
+# Setup and hold at the enable pin are timed against the gate's own clock pin.
+dict for {name gate} $gates {
+  set object [get_pins [dict get $gate enable]]
+  dict set gates $name setup [get_property $object slack_max]
+  dict set gates $name hold [get_property $object slack_min]
+}
+
+# Port budgets
+# First against the reference that the constraints give (the mean arrival at the port registers), then
+# against the neighbors' clock at a fixed latency, with no derate on that latency.
+set inputs [get_ports {smp_data[*] smp_phase[*] smp_acc}]
+set outputs [get_ports {dec_data[*] dec_valid[*]}]
+proc worst {ports property} {
+  set worst ""
+  set where ""
+  foreach port $ports {
+    set slack [get_property $port $property]
+    if {![string is double -strict $slack]} {
+      return [list unconstrained [get_full_name $port]]
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set where [get_full_name $port]
+    }
+  }
+  list $worst $where
+}
+proc port_slacks {} {
+  global inputs outputs
+  dict create input_setup [worst $inputs slack_max] input_hold [worst $inputs slack_min] \
+    output_setup [worst $outputs slack_max] output_hold [worst $outputs slack_min]
+}
+set budgets [dict create constraints [port_slacks]]
+unset_input_delay -clock smp_clk $inputs
+unset_output_delay -clock smp_clk $outputs
+set_input_delay -clock smp_clk -max [expr {$neighbor_latency + $port_budget}] $inputs
+set_input_delay -clock smp_clk -min $neighbor_latency $inputs
+set_output_delay -clock smp_clk -max [expr {$port_budget - $neighbor_latency}] $outputs
+set_output_delay -clock smp_clk -min [expr {-$neighbor_latency}] $outputs
+dict set budgets neighbors [port_slacks]
+
+# Arrivals without the derate
+unset_timing_derate
+foreach pin $pins {
+  set nominal($pin) [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Figures
+# Names lose the escapes of the database, and the earliest and latest sinks of each row keep their region.
+proc spread {values} {
+  if {![llength $values]} {
+    return {}
+  }
+  list [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]
+}
+set region_of [dict create]
+foreach name [concat $region_names UNGATED] {
+  foreach pin [dict get $rows $name] {
+    dict set region_of $pin $name
   }
 }
-set enables [dict create]
-dict for {name gate} $gates {
-  set pin [get_pins [pin_name [$gate findITerm ENA]]]
-  dict set enables $name [list [get_property $pin slack_max] [get_property $pin arrival_max_rise]]
+set row_figures [dict create]
+dict for {name sinks} $rows {
+  set macros [llength [lmap pin $sinks {expr {$macro($pin) ? 1 : [continue]}}]]
+  set row [dict create sinks [llength $sinks] macros $macros]
+  foreach kind {nominal early late} {
+    dict set row $kind [spread [lmap pin $sinks {set ${kind}($pin)}]]
+  }
+  if {[llength $sinks]} {
+    set ordered [lsort -real -index 1 [lmap pin $sinks {list $pin $nominal($pin)}]]
+    foreach end {first last} index {0 end} {
+      set pin [lindex $ordered $index 0]
+      set region [expr {[dict exists $region_of $pin] ? [dict get $region_of $pin] : $name}]
+      dict set row $end [list [string map {\\ {}} $pin] $region]
+    }
+  }
+  dict set row_figures $name $row
 }
-unset_timing_derate
-set nominal [dict create]
-dict for {name sinks} $regions {
-  foreach sink $sinks {
-    dict set nominal $sink [arrival $sink]
+dict for {name gate} $gates {
+  dict set gates $name arrival $nominal([dict get $gate clock])
+}
+set figures [dict create corner $corner database $database spef $parasitics rows $row_figures order $row_order \
+  regions $region_names gates $gates budgets $budgets strays $strays \
+  ports [dict create count $port_count unregistered $unregistered]]
+dict set figures complete 1
+if {$corner eq "FF"} {
+  set channel [open $::env(TRUNK_FIGURES) w]
+  puts $channel $figures
+  close $channel
+  exit 0
+}
+
+# Both corners
+# A session that cannot run, or figures without a section, fail the report with exit code 2.
+if {[catch {close $fast_session}]} {
+  give_up "the FF session failed, see $fast_log"
+}
+if {![file isfile $fast_figures]} {
+  give_up "the FF session wrote no figures, see $fast_log"
+}
+set channel [open $fast_figures]
+set corners [dict create SS $figures FF [read $channel]]
+close $channel
+proc figure {corner args} {
+  global corners
+  if {[catch {dict exists [dict get $corners $corner] {*}$args} present] || !$present} {
+    give_up "the $corner figures have no [join $args /]"
+  }
+  dict get $corners $corner {*}$args
+}
+foreach corner {SS FF} {
+  figure $corner complete
+  foreach {key value} [list database $database spef $parasitics order [figure SS order]] {
+    if {[figure $corner $key] ne $value} {
+      give_up "the $corner figures are of another $key"
+    }
+  }
+  foreach name [figure SS order] {
+    if {[figure $corner rows $name sinks] != [figure SS rows $name sinks]} {
+      give_up "the corners count the sinks of $name apart"
+    }
   }
 }
 
 # Report
+set lines {}
 set failures {}
-set report [open $output w]
-proc line {text} {
-  global report
-  puts $report $text
-  puts $text
+proc line {{text ""}} {
+  lappend ::lines $text
 }
-proc spread {values} {
-  list [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]
-}
-line "smp_clk trunk report of $database"
-line "SS, propagated clocks, parasitics $parasitics"
-line "nominal arrivals without derate; early and late with the 5% derate of the constraints (ps)"
-line ""
-line [format "%-8s %6s %6s | %7s %7s %7s %6s | %7s %7s" region flops macros min mean max skew early late]
-set all_sinks {}
-dict for {name sinks} $regions {
-  set flops [lmap sink $sinks {expr {[[[$sink getInst] getMaster] isBlock] ? [continue] : $sink}}]
-  set macros [expr {[llength $sinks] - [llength $flops]}]
-  if {![llength $sinks]} {
-    lappend failures "region $name has no sinks"
-    continue
-  }
-  lassign [spread [lmap sink $sinks {dict get $nominal $sink}]] low average high
-  set soonest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex [dict get $derated $sink] 0}]]
-  set latest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex [dict get $derated $sink] 1}]]
-  line [format "%-8s %6d %6d | %7.1f %7.1f %7.1f %6.1f | %7.1f %7.1f" $name [llength $flops] $macros \
-    $low $average $high [expr {$high - $low}] $soonest $latest]
-  lappend all_sinks {*}$sinks
-}
-
-line ""
-lassign [spread [lmap pin $port_pins {dict get $nominal $pin}]] low average high
-set soonest [tcl::mathfunc::min {*}[lmap pin $port_pins {lindex [dict get $derated $pin] 0}]]
-set latest [tcl::mathfunc::max {*}[lmap pin $port_pins {lindex [dict get $derated $pin] 1}]]
-line [format "port registers: %d, nominal %.1f / %.1f / %.1f, early %.1f, late %.1f, window %s to %s" \
-  [llength $port_pins] $low $average $high $soonest $latest $port_low $port_high]
-if {[llength $unregistered]} {
-  lappend failures "ports without a register: [lrange $unregistered 0 4]"
-}
-if {$low < $port_low || $high > $port_high} {
-  lappend failures [format "port registers at %.1f to %.1f, outside %s to %s" $low $high $port_low $port_high]
-}
-
-lassign [spread [lmap sink $all_sinks {dict get $nominal $sink}]] low average high
-line [format "largest insertion at any sink: %.1f (at most %s)" $high $max_insertion]
-if {$high > $max_insertion} {
-  lappend failures [format "largest insertion %.1f over %s" $high $max_insertion]
-}
-line [format "skew over all %d sinks, macro clock pins included: %.1f (at most %s)" [llength $all_sinks] \
-  [expr {$high - $low}] $max_skew]
-if {$high - $low > $max_skew} {
-  lappend failures [format "skew %.1f over %s" [expr {$high - $low}] $max_skew]
-}
-
-line ""
-line "gate enables: nominal clock arrival at the gate, late enable arrival and its setup slack (ps)"
-line [format "%-8s %12s %14s %12s" gate clock enable slack]
-dict for {name gate} $gates {
-  lassign [dict get $enables $name] slack enable_arrival
-  line [format "%-8s %12.1f %14.1f %12.1f" $name [arrival [$gate findITerm CLK]] $enable_arrival $slack]
-  if {![string is double -strict $slack] || $slack < 0} {
-    lappend failures "enable of gate $name has slack $slack"
+proc judge {text passed} {
+  set marker [expr {$passed ? "pass" : "FAIL"}]
+  line [format "%-104s %s" $text $marker]
+  if {!$passed} {
+    lappend ::failures $text
   }
 }
+proc hash {path} {
+  return "sha256 [string range [lindex [exec sha256sum $path] 0] 0 11]"
+}
+proc grouped {count} {
+  regsub -all {\d(?=(\d{3})+$)} $count {&,}
+}
+proc ps {value} {
+  expr {[string is double -strict $value] ? [format %.1f $value] : $value}
+}
+lassign [setting TRUNK_PORT_WINDOW {320 360}] port_low port_high
+set max_insertion [setting TRUNK_MAX_INSERTION 380]
+set max_skew [setting TRUNK_MAX_SKEW 60]
+set min_gated [setting TRUNK_MIN_GATED_SHARE 85]
 
-foreach clock {rd_clk cfg_clk} {
-  set sinks [tree_sinks [[$block findBTerm $clock] getNet]]
-  lassign [spread [lmap sink $sinks {arrival $sink}]] low average high
-  line [format "%s: %d sinks, nominal %.1f / %.1f / %.1f, skew %.1f" $clock [llength $sinks] $low $average $high \
-    [expr {$high - $low}]]
+line "eacc trunk report, written by scripts/trunk_report.tcl (make trunk-report) from $database and\
+[expr {$parasitics eq "placement" ? "wires estimated from the placement" : $parasitics}]"
+line "database [hash $database], SPEF [expr {$parasitics eq "placement" ? "none" : [hash $parasitics]}],\
+constraints $constraints (functional mode), one session for each corner"
+line
+line "Arrivals are those of the rising edge at each clock pin, with propagated clocks, from the clock's edge at\
+the input of the"
+line "port's driving cell. Nominal arrivals carry no derate, early and late ones the constraints' 5% OCV derate\
+(0.95 and 1.05)."
+line "Skew is the latest nominal arrival less the earliest. The SRAM column counts SRAM clock pins (two for each\
+SRAM). FRONT"
+line "includes the port registers. PORTS are the registers at the smp_ and dec_ ports, and PORT_FRONT_n are\
+those on port tap n."
+line "smp_clk covers every sink of the clock. SS and FF use the kit's SS and FF views, and the SRAM's one\
+typical view at both."
+
+foreach corner {SS FF} {
+  line
+  line "Insertion at $corner (ps)"
+  line [format "%-13s %6s %6s | %-31s | %-23s | %s" "" "" "" nominal "early, derated" "late, derated"]
+  line [format "%-13s %6s %6s | %7s %7s %7s %7s | %7s %7s %7s | %7s %7s %7s" "" flops SRAM \
+    min mean max skew min mean max min mean max]
+  foreach name [figure $corner order] {
+    if {$name in {UNGATED smp_clk}} {
+      line
+    }
+    set row [figure $corner rows $name]
+    set count [dict get $row sinks]
+    set macros [dict get $row macros]
+    if {!$count} {
+      line [format "%-13s %6d %6d | no sinks" $name 0 0]
+      continue
+    }
+    lassign [dict get $row nominal] low average high
+    line [format "%-13s %6d %6d | %7.1f %7.1f %7.1f %7.1f | %7.1f %7.1f %7.1f | %7.1f %7.1f %7.1f" $name \
+      [expr {$count - $macros}] $macros $low $average $high [expr {$high - $low}] {*}[dict get $row early] \
+      {*}[dict get $row late]]
+  }
 }
 
-line ""
-if {[llength $failures]} {
-  foreach failure $failures {
-    line "FAIL $failure"
+# Targets
+line
+line "Targets at SS, nominal arrivals (ps)"
+foreach name [figure SS regions] {
+  if {![figure SS rows $name sinks]} {
+    judge "region $name: no gate or no sinks" 0
   }
+}
+set strays [figure SS strays]
+if {[llength $strays]} {
+  judge "clock loads that the report does not follow: [llength $strays], first [lindex $strays 0]" 0
+}
+set ports [figure SS ports]
+set unregistered [dict get $ports unregistered]
+judge [format "smp_ and dec_ ports with a register behind port buffers: %d of %d%s" \
+  [expr {[dict get $ports count] - [llength $unregistered]}] [dict get $ports count] \
+  [expr {[llength $unregistered] ? ", not [lrange $unregistered 0 3]" : ""}]] \
+  [expr {[dict get $ports count] > 0 && ![llength $unregistered]}]
+set row [figure SS rows PORTS]
+if {[dict get $row sinks]} {
+  lassign [dict get $row nominal] low average high
+  judge [format "port registers (%d): %.1f to %.1f, window %s to %s" [dict get $row sinks] $low $high \
+    $port_low $port_high] [expr {$low >= $port_low && $high <= $port_high}]
+  line [format "port registers' mean: %.1f, %+.1f from the neighbors' %s, see the port budgets below" $average \
+    [expr {$average - $neighbor_latency}] $neighbor_latency]
 } else {
-  line "PASS every target"
+  judge "port registers: none found" 0
 }
-close $report
+set row [figure SS rows smp_clk]
+lassign [dict get $row nominal] low average high
+lassign [dict get $row first] first_pin first_region
+lassign [dict get $row last] last_pin last_region
+judge [format "largest insertion: %.1f (%s), at most %s" $high $last_region $max_insertion] \
+  [expr {$high <= $max_insertion}]
+judge [format "smp_clk skew over %s sinks: %.1f, from %.1f (%s) to %.1f (%s), at most %s" \
+  [grouped [dict get $row sinks]] [expr {$high - $low}] $low $first_region $high $last_region $max_skew] \
+  [expr {$high - $low <= $max_skew}]
+line "  earliest $first_pin"
+line "  latest $last_pin"
+set flops [expr {[dict get $row sinks] - [dict get $row macros]}]
+set gated 0
+foreach name [figure SS regions] {
+  set region [figure SS rows $name]
+  incr gated [expr {[dict get $region sinks] - [dict get $region macros]}]
+}
+set share [expr {$flops ? 100.0 * $gated / $flops : 0}]
+judge [format "smp_clk flops behind a regional gate: %s of %s (%.1f%%), at least %s%%" [grouped $gated] \
+  [grouped $flops] $share $min_gated] [expr {$share >= $min_gated}]
+
+# Gates
+line
+line "Regional gates: clock arrival at the gate (nominal) and enable slack against it with the 5% OCV derate (ps)"
+line [format "%-8s %6s %6s | %-23s | %s" "" "" "" SS FF]
+line [format "%-8s %6s %6s | %7s %7s %7s | %7s %7s %7s" gate flops share clock setup hold clock setup hold]
+foreach name [figure SS regions] {
+  set region [figure SS rows $name]
+  set count [expr {[dict get $region sinks] - [dict get $region macros]}]
+  set text [format "%-8s %6d %5.1f%%" $name $count [expr {$flops ? 100.0 * $count / $flops : 0}]]
+  set passed 1
+  foreach corner {SS FF} {
+    if {![dict exists [figure $corner gates] $name]} {
+      append text " | no gate"
+      set passed 0
+      continue
+    }
+    set gate [figure $corner gates $name]
+    foreach key {setup hold} {
+      set slack [dict get $gate $key]
+      if {![string is double -strict $slack] || $slack < 0} {
+        set passed 0
+      }
+    }
+    append text [format " | %7s %7s %7s" [ps [dict get $gate arrival]] [ps [dict get $gate setup]] \
+      [ps [dict get $gate hold]]]
+  }
+  judge $text $passed
+}
+
+# Port budgets
+line
+line "Port budgets: $port_budget ps at the smp_ and dec_ ports, worst slack with the 5% OCV derate (ps)"
+line "Sign-off times these ports against the mean arrival at the port registers, through a reference pin that\
+the constraints"
+line "choose, and derates that pin's arrival like any clock path. The specification puts the neighbors' clock at\
+$neighbor_latency ps,"
+line "so the same budgets are also timed against a fixed latency of $neighbor_latency ps without derate. That\
+latency is given at SS,"
+line "so only the SS rows against it are judged."
+line [format "%-6s %-24s %-7s %-5s %8s  %s" corner reference ports check slack port]
+foreach corner {SS FF} {
+  set average [lindex [figure $corner rows PORTS nominal] 1]
+  foreach {reference label} [list constraints "port registers' mean" neighbors "neighbors at $neighbor_latency"] {
+    foreach {key ports check} {input_setup inputs setup input_hold inputs hold output_setup outputs setup
+      output_hold outputs hold} {
+      lassign [figure $corner budgets $reference $key] slack port
+      set text [format "%-6s %-24s %-7s %-5s %8s  %s" $corner $label $ports $check [ps $slack] $port]
+      if {$reference eq "constraints"} {
+        line $text
+      } elseif {$corner eq "SS"} {
+        judge $text [expr {[string is double -strict $slack] && $slack >= 0}]
+      } else {
+        line [format "%-104s %s" $text "not judged"]
+      }
+    }
+  }
+  line [format "%-6s port registers' mean arrival %s (nominal), %+.1f from %s" $corner [ps $average] \
+    [expr {$average - $neighbor_latency}] $neighbor_latency]
+}
+
+line
+if {[llength $failures]} {
+  line "FAIL: [llength $failures] target(s) missed, on the lines marked FAIL above"
+} else {
+  line "PASS: every target met"
+}
+
+set output [setting TRUNK_REPORT build/eacc/reports/trunk.rpt]
+file mkdir [file dirname $output]
+set channel [open $output w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
 exit [expr {[llength $failures] ? 1 : 0}]

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Runs the trunk report on the routed database with bad settings and inputs: each must fail on its own line.
+set -u
+cd "$(dirname "$0")/../.."
+
+out=${CHECKS_DIR:-build/checks}/selftest/trunk
+mkdir -p "$out"
+passed=0
+failed=0
+
+# expect CODE PATTERN... -- SETTING...: the report with these settings exits with CODE and prints a line
+# matching each extended regular expression
+expect() {
+  local code=$1
+  shift
+  local patterns=()
+  while [ "$1" != "--" ]; do
+    patterns+=("$1")
+    shift
+  done
+  shift
+  env TRUNK_DB="$TRUNK_DB" TRUNK_SPEF="$TRUNK_SPEF" TRUNK_REPORT="$out/trunk_report.txt" TRUNK_WORK="$out" "$@" \
+    $TRUNK_TOOL scripts/trunk_report.tcl >"$out/last.log" 2>&1
+  local actual=$?
+  local missing=""
+  for pattern in "${patterns[@]}"; do
+    grep -qE -- "$pattern" "$out/last.log" || missing="$missing '$pattern'"
+  done
+  if [ "$actual" -eq "$code" ] && [ -z "$missing" ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "FAILED: trunk report with $* (exit $actual, wanted $code; missing:${missing:- none})"
+    tail -20 "$out/last.log" | sed 's/^/    /'
+  fi
+}
+
+if [ -z "${TRUNK_TOOL:-}" ] || [ ! -f "${TRUNK_DB:-}" ] || [ ! -f "${TRUNK_SPEF:-}" ]; then
+  echo "FAILED: no layout tool, or no routed database and SPEF (TRUNK_DB, TRUNK_SPEF)"
+  exit 1
+fi
+
+# Inputs that cannot be read or run
+expect 2 "trunk report: ERROR, no SPEF tests/cases/missing.spef" -- TRUNK_SPEF=tests/cases/missing.spef
+expect 2 "trunk report: ERROR, no SPEF given" -- TRUNK_SPEF=
+expect 2 "trunk report: ERROR, no database tests/cases/missing.odb" -- TRUNK_DB=tests/cases/missing.odb
+expect 2 "trunk report: ERROR, unknown corner TT" -- TRUNK_CORNER=TT
+expect 2 "^trunk report: ERROR, .*trunk_broken.sdc" -- TRUNK_SDC=tests/cases/trunk_broken.sdc
+
+# A port window tightened to 5 ps, and a region that the layout lacks
+expect 1 "^port registers \([0-9]+\): .*, window 340 to 345 +FAIL$" "^region LANE8: no gate or no sinks +FAIL$" \
+  "^FAIL: [0-9]+ target\(s\) missed" -- TRUNK_PORT_WINDOW="340 345" \
+  TRUNK_GATES="FRONT CLASS LANE0 LANE1 LANE2 LANE3 LANE4 LANE5 LANE6 LANE7 LANE8 HIST READ"
+
+echo "trunk report cases: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
