@@ -121,7 +121,7 @@ $(STAMP_DIR)/gds: $(BUILD_DIR)/9_eco.def flow/gds.py FORCE
 $(STAMP_DIR)/9_eco: $(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
 	$(call write_stamp,$(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),$(ECO_SETTINGS) PNR_EXE)
 $(STAMP_DIR)/views: $(BUILD_DIR)/9_eco.def flow/views.tcl $(CONSTRAINT_FILES) FORCE
-	$(call write_stamp,$(BUILD_DIR)/9_eco.def flow/views.tcl $(CONSTRAINT_FILES),VIEW_CORNERS PNR_EXE)
+	$(call write_stamp,$(BUILD_DIR)/9_eco.def flow/views.tcl flow/libraries.tcl $(CONSTRAINT_FILES),VIEW_CORNERS VIEW_RELEASE VIEW_EXTRACTOR PNR_EXE)
 
 route: $(BUILD_DIR)/7_route.def
 $(BUILD_DIR)/7_route.def: $(STAMP_DIR)/7_route
@@ -144,22 +144,51 @@ $(BUILD_DIR)/9_eco.def: $(STAMP_DIR)/9_eco
 	$(PNR) flow/eco.tcl > $(LOG_DIR)/9_eco.log 2>&1 || { tail -20 $(LOG_DIR)/9_eco.log; rm -f $@; exit 1; }
 
 # One session for each view step
-views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-# The func step writes its SDC, the abstract, the netlist and the SPEF last
-$(VIEWS_DIR)/$(DESIGN).spef: $(STAMP_DIR)/views
+# The extraction runs in OpenROAD, as sign-off's does (flow/settings.mk gives the reason)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEWS_MODEL_SDC = $(REPORTS_DIR)/views_model.sdc
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEW_LEFS="$(GDS_LEFS)" VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_RELEASE=$(VIEW_RELEASE) \
+  VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) NUM_CORES=$(THREADS)
+
+views: $(foreach suffix,odb def gds lef v,$(VIEWS_DIR)/$(DESIGN).$(suffix)) $(VIEW_SPEFS) \
+  $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+$(VIEW_SPEFS) &: $(STAMP_DIR)/views
+	@mkdir -p $(VIEWS_DIR) $(REPORTS_DIR)
+	VIEWS_STEP=parasitics $(VIEW_ENV) $(VIEW_EXTRACTOR) -threads $(THREADS) -no_splash -no_init -exit flow/views.tcl \
+	  > $(LOG_DIR)/views_parasitics.log 2>&1 || { tail -20 $(LOG_DIR)/views_parasitics.log; rm -f $(VIEW_SPEFS); exit 1; }
+# The func step writes its SDC, the constraints of the timing models, the abstract and the netlist
+$(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_MODEL_SDC) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEW_SPEFS)
+	VIEWS_STEP=func FUNC_SDC=$(FUNC_SDC) $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_func.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_func.log; rm -f $(VIEWS_DIR)/$(DESIGN)_func.sdc; exit 1; }
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEW_SPEFS)
+	VIEWS_STEP=shift SHIFT_SDC=$(SHIFT_SDC) $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_shift.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_shift.log; rm -f $@; exit 1; }
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_SDC)
+	VIEWS_STEP=$* $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_$*.log; rm -f $@; exit 1; }
+$(VIEWS_DIR)/$(DESIGN).odb: $(BUILD_DIR)/9_eco.def
 	@mkdir -p $(VIEWS_DIR)
-	VIEWS_STEP=func VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC) $(PNR) flow/views.tcl > $(LOG_DIR)/views_func.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/views_func.log; rm -f $@; exit 1; }
-$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(STAMP_DIR)/views
+	cp $(BUILD_DIR)/9_eco.odb $@
+$(VIEWS_DIR)/$(DESIGN).def: $(BUILD_DIR)/9_eco.def
 	@mkdir -p $(VIEWS_DIR)
-	VIEWS_STEP=shift VIEWS_DIR=$(VIEWS_DIR) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/views.tcl > $(LOG_DIR)/views_shift.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/views_shift.log; exit 1; }
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef
-	VIEWS_STEP=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+	cp $< $@
 $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(DESIGN).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Hand-off views against a sign-off run: each mode and corner timed afresh from the netlist, SPEF and SDC
+.PHONY: check-views selftest-check-views
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+CHECK_VIEWS = $(firstword $(wildcard scripts/check_views.*))
+check-views:
+	$(call run_script,$(CHECK_VIEWS),check-views) $(VIEWS_DIR) --design $(DESIGN) --report $(SIGNOFF_REPORT) \
+	  --modes "func shift" --corners "$(VIEW_CORNERS)" --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	  --macro-liberty $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --timer "$(VIEW_TIMER)" --jobs $(THREADS) \
+	  --tolerance $(VIEW_SLACK_TOLERANCE) --out $(CHECKS_DIR)/views
+
+selftest-checks: selftest-check-views
+selftest-check-views:
+	VIEW_TIMER="$(VIEW_TIMER)" PLATFORM_DIR=$(PLATFORM_DIR) CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/check_views_cases.sh
 
 # Picture of the routed block, kept small for the README
 picture-routed: doc/layout.png

@@ -107,7 +107,16 @@ GDS_CELL_FILES = $(foreach tag,$(GDS_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 GDS_ABSTRACTS = ^fakeregfile_128x64$$
 
 # Hand-off views
+# The router's own extraction read 8% more wire capacitance than sign-off's and took fast-corner hold 6 ps
+# away from it, so the views' SPEF comes from OpenROAD's extraction, which sign-off runs. The check of the
+# views times them in OpenROAD's sta, one mode and corner a session, against a sign-off run. Its tolerance
+# (ps) covers the port budgets, because one SDC serves every corner with one reference register for each clock,
+# where sign-off takes the register nearest the mean arrival at each corner (1.7 ps apart at most).
+VIEW_RELEASE = 1.0
 VIEW_CORNERS = SS TT FF
+VIEW_EXTRACTOR = openroad
+VIEW_TIMER = sta
+VIEW_SLACK_TOLERANCE = 2
 FUNC_SDC = constraints/eacc_func.sdc
 SHIFT_SDC = constraints/eacc_shift.sdc
 PICTURE_WIDTH = 600

@@ -2,66 +2,146 @@
 # One session for each step, because a timing view written with several corners loaded takes the slow
 # corner's clock-to-output into the fast one.
 set platform $::env(PLATFORM_DIR)
-set lib_dir $platform/lib/NLDM
 set views $::env(VIEWS_DIR)
+set design $::env(DESIGN_NAME)
 set step $::env(VIEWS_STEP)
+set corners $::env(VIEW_CORNERS)
 file mkdir $views
 
-# Libraries of the step's corner
-# The functional and shift steps time nothing, so they read the slow corner.
-set corner [expr {$step in {func shift} ? "SS" : $step}]
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# Libraries of the step's corners
+# The extraction reads the layout first, because OpenROAD sets cells apart only in a linked design, and
+# the slow corner then for the units of the via resistances. The SRAM has a typical view only, used at
+# every corner.
+switch $step {
+  parasitics {
+    set step_corners SS
+    foreach lef $::env(VIEW_LEFS) {
+      read_lef $lef
+    }
+    read_def $::env(BUILD_DIR)/9_eco.def
+  }
+  func - shift { set step_corners $corners }
+  default { set step_corners [list $step] }
 }
-# The SRAM has a typical view only, used at every corner
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_db $::env(BUILD_DIR)/9_eco.odb
-set_thread_count $::env(NUM_CORES)
+if {[llength $step_corners] > 1} {
+  define_corners {*}$step_corners
+}
+rename read_liberty read_kit_liberty
+proc read_liberty {path} {
+  foreach corner $::step_corners {
+    set file [string map [list _SS_ _${corner}_] $path]
+    if {[llength $::step_corners] > 1} {
+      read_kit_liberty -corner $corner $file
+    } else {
+      read_kit_liberty $file
+    }
+  }
+}
+source flow/libraries.tcl
+rename read_liberty {}
+rename read_kit_liberty read_liberty
+
+# Constraints of one mode as flat SDC
+# The project's constraints source helpers and place port budgets against the mean clock arrival at the
+# registers. write_sdc leaves plain commands with the numbers and the reference register, which is chosen
+# near the mean at every corner at once. The writer's own header names the tool and the libraries, so it
+# is replaced. With several corners loaded it also names the slow library of each port driver, and writes
+# the SRAM's derates once for each corner's copy of its view; one SDC serves every corner, so the library
+# names go and repeated derates are written once.
+proc write_mode_sdc {mode source} {
+  global views design
+  set ::clock_tree_built 1
+  read_sdc $source
+  set_propagated_clock [all_clocks]
+  set file $views/${design}_$mode.sdc
+  write_sdc $file.raw
+
+  set input [open $file.raw]
+  set lines [split [read $input] \n]
+  close $input
+  while {[string match "#*" [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set kept {}
+  foreach line $lines {
+    regsub {^(set_driving_cell) -library \S+} $line {\1} line
+    if {![string match "set_timing_derate *" $line] || $line ni $kept} {
+      lappend kept $line
+    }
+  }
+  set text [join $kept \n]
+  if {[regexp -line {(^|[\s\{\["])(/|~/)[^\s\}\]"]*} $text path]} {
+    error "$file.raw names the path [string trim $path]"
+  }
+  set output [open $file w]
+  puts $output "# $design constraints, mode $mode, release $::env(VIEW_RELEASE)"
+  puts $output "set_units -time ps -capacitance fF"
+  puts $output $text
+  close $output
+  file delete $file.raw
+}
 
 switch $step {
+  parasitics {
+    # Parasitics
+    # Sign-off's extraction, from the DEF of the same database, with the kit's via resistances. ASAP7 has
+    # one set of RC rules, so every corner's SPEF is the same extraction.
+    source $platform/setRC.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set first [lindex $corners 0]
+    write_spef $views/${design}_$first.spef
+    foreach corner [lrange $corners 1 end] {
+      file copy -force $views/${design}_$first.spef $views/${design}_$corner.spef
+    }
+  }
   func {
-    set ::clock_tree_built 1
-    read_sdc $::env(FUNC_SDC)
-    set_propagated_clock [all_clocks]
-    write_sdc $views/$::env(DESIGN_NAME)_func.sdc
+    read_db $::env(BUILD_DIR)/9_eco.odb
+    foreach corner $corners {
+      read_spef -corner $corner $views/${design}_$corner.spef
+    }
+    write_mode_sdc func $::env(FUNC_SDC)
 
-    # Constraints of the timing views
+    # Constraints of the timing models
     # The port drivers go, because the top's own cells drive these ports and a driver here would be
     # counted into every arc of the model.
-    set source [open $views/$::env(DESIGN_NAME)_func.sdc]
+    set source [open $views/${design}_func.sdc]
     set text [string map [list "\\\n" " "] [read $source]]
     close $source
     set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
     if {[llength $kept] == [llength [split $text \n]]} {
-      error "no set_driving_cell line in $views/$::env(DESIGN_NAME)_func.sdc"
+      error "no set_driving_cell line in $views/${design}_func.sdc"
     }
-    set model [open $views/$::env(DESIGN_NAME)_model.sdc w]
+    set model [open $::env(VIEWS_MODEL_SDC) w]
     puts $model [join $kept \n]
     close $model
 
     # Abstract and netlist
-    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
-    write_verilog $views/$::env(DESIGN_NAME).v
-
-    # Parasitics
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/$::env(DESIGN_NAME).spef
+    # Fill, decap and tap cells have no timing view and stay out of the netlist.
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+          lappend physical [$master getName]
+        }
+      }
+    }
+    write_verilog -remove_cells $physical $views/$design.v
   }
   shift {
-    set ::clock_tree_built 1
-    read_sdc $::env(SHIFT_SDC)
-    set_propagated_clock [all_clocks]
-    write_sdc $views/$::env(DESIGN_NAME)_shift.sdc
+    read_db $::env(BUILD_DIR)/9_eco.odb
+    foreach corner $corners {
+      read_spef -corner $corner $views/${design}_$corner.spef
+    }
+    write_mode_sdc shift $::env(SHIFT_SDC)
   }
   default {
-    read_sdc $views/$::env(DESIGN_NAME)_model.sdc
-    read_spef $views/$::env(DESIGN_NAME).spef
-    write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
-    report_checks -path_delay max -group_path_count 1 > $views/$::env(DESIGN_NAME)_${corner}_setup.rpt
-    report_checks -path_delay min -group_path_count 1 > $views/$::env(DESIGN_NAME)_${corner}_hold.rpt
+    read_db $::env(BUILD_DIR)/9_eco.odb
+    read_spef $views/${design}_$step.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_MODEL_SDC)
+    write_timing_model -library_name ${design}_$step $views/${design}_$step.lib
+    report_checks -path_delay max -group_path_count 1 > $::env(REPORTS_DIR)/views_${step}_setup.rpt
+    report_checks -path_delay min -group_path_count 1 > $::env(REPORTS_DIR)/views_${step}_hold.rpt
   }
 }

@@ -12,11 +12,21 @@ source scripts/steps.sh
 step tools bash -c 'for tool in signoff make python3 openroad klayout verilator; do command -v $tool || { echo "missing: $tool"; exit 1; }; done; make -s tool-check'
 
 # Function: lock, design, bench, coverage, mutants
-# A sign-off run exits 0 on PASS, OPEN (every miss listed) and PARTIAL (a subset of checks)
-step function signoff run signoff/eacc.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff_function"
+# A sign-off run exits 0 on PASS, OPEN (every miss listed) and PARTIAL (a subset of checks). It needs no
+# layout, so it runs beside the flow and is counted once the flow is done.
+signoff run signoff/eacc.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_function" \
+  > "$out/function_run.log" 2>&1 &
+function_run=$!
+function_result() {
+  wait "$function_run"
+  local status=$?
+  cat "$out/function_run.log"
+  return $status
+}
 
 # Flow at full size, through detailed routing
 step flow make eco gds
+step function function_result
 step early signoff run signoff/eacc.toml --early build/eacc/5a_stitch.def --out "$out/signoff_early"
 
 # The project's own checks of the layout

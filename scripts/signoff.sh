@@ -23,6 +23,7 @@ step signoff signoff run signoff/eacc.toml -j "$threads" --out "$out/eacc" "${re
 verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)
 
 # Own checks
+step views make check-views SIGNOFF_REPORT="$out/eacc/report.json"
 step layout make check-layout
 step floorplan make check-floorplan
 step gates make check-gates

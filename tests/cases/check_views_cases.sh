@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Runs the check of the hand-off views on a small block: each bad case must fail with its own message, and
+# the good one must pass.
+set -u
+cd "$(dirname "$0")/../.."
+
+out=${CHECKS_DIR:-build/checks}/selftest/views
+mkdir -p "$out"
+passed=0
+failed=0
+
+if [ -z "${PLATFORM_DIR:-}" ]; then
+  echo "FAILED: PLATFORM_DIR is not set"
+  exit 1
+fi
+
+# expect CODE MESSAGE COMMAND...: the command exits with CODE and prints MESSAGE
+expect() {
+  local code=$1 message=$2
+  shift 2
+  "$@" >"$out/last.log" 2>&1
+  local actual=$?
+  if [ "$actual" -eq "$code" ] && grep -qF -- "$message" "$out/last.log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "FAILED: $* (exit $actual, wanted $code with '$message')"
+    tail -20 "$out/last.log" | sed 's/^/    /'
+  fi
+}
+
+# views NAME [SDC [REPORT [LEFT_OUT]]]: a views folder of the small block, with the func SDC and the sign-off
+# report given, and one view left out, then the check on it at SS and FF
+views() {
+  local name=$1 sdc=${2:-views_case_func.sdc} report=${3:-views_case_report.json} left_out=${4:-}
+  local folder=$out/$name
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  cp tests/cases/views_case.v tests/cases/views_case.lef tests/cases/views_case.def "$folder/"
+  printf 'stand-in database\n' > "$folder/views_case.odb"
+  printf '\000\006\000\002\002\130' > "$folder/views_case.gds"
+  for corner in SS FF; do
+    cp tests/cases/views_case.lib "$folder/views_case_$corner.lib"
+    cp tests/cases/views_case.spef "$folder/views_case_$corner.spef"
+  done
+  cp "tests/cases/$sdc" "$folder/views_case_func.sdc"
+  [ -n "$left_out" ] && rm "$folder/$left_out"
+  python3 scripts/check_views.py "$folder" --design views_case --report "tests/cases/$report" --modes func \
+    --corners "SS FF" --liberty-dir "$PLATFORM_DIR/lib/NLDM" --timer "${VIEW_TIMER:-sta}" --jobs 2 --tolerance 1 \
+    --out "$folder/check"
+}
+
+expect 0 "check_views: PASS" views good
+expect 1 "fail: sdc/func clk period 250.00 ps, sign-off 200.00 ps" views period views_case_period.sdc
+expect 1 "fail: setup/func/SS" views period views_case_period.sdc
+expect 1 "fail: sdc/func line 8: source is no plain SDC command" views helper views_case_helper.sdc
+expect 1 "fail: sdc/func line 8: absolute path /opt/signoff/sdc.tcl" views helper views_case_helper.sdc
+expect 1 "fail: sdc/func line 10: variable outside braces" views helper views_case_helper.sdc
+expect 2 "fail: sdc/func line 12: set_driving_cell names a library, which holds at one corner only" \
+  views library views_case_library.sdc
+expect 2 "check_views: ERROR, missing $out/spef/views_case_FF.spef" views spef views_case_func.sdc \
+  views_case_report.json views_case_FF.spef
+expect 2 "check_views: ERROR, no figure hold_slack_func_FF_ns in the sign-off report" views figure \
+  views_case_func.sdc views_case_report_partial.json
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
