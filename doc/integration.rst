@@ -3,72 +3,237 @@ Mauchline-EACC integration notes
 
 Mauchline-EACC (level ``eacc``) is the eye accumulator of one input channel of
 the acquisition ASIC, and the chip carries four instances, one behind each
-channel's 48 GS/s ADC. It is a hard block in ASAP7 with its own three clocks
-and resets, 27 SRAM macros inside, pins on three edges and power fed from M9.
-The block takes 32 samples per ``smp_clk`` cycle from the channel's clock
-recovery and trigger neighbor, returns a PAM4 decision for every UI, and
-streams its counters out on a readout port. Its ports and registers are specified in
+channel's 48 GS/s ADC. It is a hard block in ASAP7 with three clocks of its
+own, 27 SRAM macros inside and pins on three edges. Every ``smp_clk`` cycle it
+takes 32 samples from the channel's clock recovery and trigger neighbor and
+returns a PAM4 decision for every UI. With accumulation stopped it streams its
+counters out on the readout port. The ports and registers are specified in
 "Mauchline-EACC interface", and these notes give what the chip must provide
-around it. Measured figures come from the current build (RTL of commit
-63456a5, reports in ``build/eacc/reports``). That build routes without router
-violations but is not signed off, and figures marked as estimates rest on
-estimated wires, on the SRAM's typical-only view or on no run at all.
+around the block in release 1.0. Measured figures are read from the hand-off
+views and from the trunk report, which ``make trunk-report`` generates from the
+routed database and its SPEF and which is committed beside these notes.
+
+
+Outline and pins
+----------------
+
+The die is 151.2 um wide and 224.64 um tall. Signals are routed on M2 to M7,
+and M8 and M9 carry the power grid, so the chip must not route over the block.
+The pins below are read from the hand-off DEF. Every bus has half of its bits
+on each of its two layers, and the south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west
+     - ``smp_data`` (320), ``smp_phase`` (16), ``dec_data`` (64),
+       ``dec_valid`` (32)
+     - 432
+     - M4, M6
+   * -
+     - ``smp_acc``, ``smp_rst_n``
+     - 2
+     - M4
+   * -
+     - ``smp_clk``
+     - 1
+     - M6
+   * - east
+     - ``rd_data`` (64)
+     - 64
+     - M4, M6
+   * -
+     - ``rd_clk``, ``rd_valid``, ``rd_last``
+     - 3
+     - M4
+   * -
+     - ``rd_ready``, ``rd_rst_n``
+     - 2
+     - M6
+   * - north
+     - ``cfg_addr`` (8), ``cfg_wdata`` (32), ``cfg_rdata`` (32),
+       ``scan_in`` (8), ``scan_out`` (8)
+     - 88
+     - M5, M7
+   * -
+     - ``cfg_clk``, ``cfg_req``, ``cfg_ack``, ``scan_en``
+     - 4
+     - M5
+   * -
+     - ``cfg_write``, ``cfg_rst_n``
+     - 2
+     - M7
+
+That is 435 pins on the west edge, 69 on the east and 94 on the north.
+``smp_clk`` and ``rd_clk`` sit at the middle of their edges (y = 112.3 um), and
+``cfg_clk`` on the north edge at x = 26.5 um.
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide and
+running the full height of the core, one pair every 14.4 um (10 ``VDD`` and
+11 ``VSS`` straps).
 
 
 Clocks
 ------
 
-===========  ========  ===============================  ==================  =========================
-Clock        Rate      Source                           Pin                 Setup / hold uncertainty
-===========  ========  ===============================  ==================  =========================
-``smp_clk``  1.5 GHz   channel PLL (ADC rate / 32)      west edge, middle   20 / 8 ps
-``rd_clk``   1.0 GHz   readout fabric                   east edge, middle   30 / 8 ps
-``cfg_clk``  100 MHz   register bus                     north edge          300 / 8 ps
-===========  ========  ===============================  ==================  =========================
+===========  ==================  ===================  ========================  ==========================
+Clock        Rate                Source               Pin                       Setup / hold uncertainty
+===========  ==================  ===================  ========================  ==========================
+``smp_clk``  1.5 GHz (666.7 ps)  channel PLL          west edge, middle, M6     20 / 8 ps
+``rd_clk``   1.0 GHz (1 ns)      readout fabric       east edge, middle, M4     30 / 8 ps
+``cfg_clk``  100 MHz (10 ns)     register bus         north edge, M5            300 / 8 ps
+===========  ==================  ===================  ========================  ==========================
 
-The three clocks are asynchronous to each other, and the block synchronizes
-every crossing itself. Inside, ``smp_clk`` is balanced to 340 ps at the port
-registers (320 to 360 ps at SS, read on nominal arrivals) and no sink is
-later than 380 ps. The current clock tree puts the port registers at 328.1 to
-363.5 ps with a mean of 343.8 ps, 3.5 ps past the window, and the latest sink
-at 363.6 ps (trunk.rpt, on estimated wires, so an estimate). In scan shift the
-tester drives all three clock pins at 100 MHz. Every clock must run while its
-reset is asserted, and ``smp_clk`` must run for a write to a sample-domain
-register to complete.
+The periods and uncertainties are the specification's limits, and both modes'
+constraints carry them. The three clocks are asynchronous to each other, and
+the block synchronizes every crossing itself. In scan shift the tester drives
+all three clock pins at 100 MHz, with 300 ps setup and 8 ps hold uncertainty.
+Every clock must run while its reset is asserted, and ``smp_clk`` must run for
+a write to a sample-domain register to complete.
 
 
-Sample and decision ports
--------------------------
+Clock balance at the port registers
+-----------------------------------
 
-``smp_data``, ``smp_phase`` and ``smp_acc`` are captured, and ``dec_data`` and
-``dec_valid`` are launched, by registers at the block's pins. The constraints
-assume that the neighbor sits across the die with its own registers balanced
-to 340 ps.
+The neighbor's registers are balanced to 340 ps, and every ``smp_clk`` region
+of the block is balanced to the same point. The 433 port registers behind the
+``smp_`` and ``dec_`` pins must see the clock between 320 and 360 ps at SS, and
+no sink may see it later than 380 ps. Both are read on nominal arrivals,
+because the 5% OCV derate belongs to the timing checks that use these arrivals.
+The trunk report gives, at SS:
 
-=======================  ========================================================
-Item                     Value
-=======================  ========================================================
-input delay, ``smp_*``   0 to 433 ps after the mean clock arrival at the block's
-                         port registers
-output delay, ``dec_*``  0 to 433 ps before the next such arrival
-port register clock      340 ps planned, 320 to 360 ps at SS (328.1 to
-                         363.5 ps on the current clock tree, an estimate)
-neighbor's clock         340 ps
-port loads               driven by a BUFx4 at every input, 4 fF on every output
-=======================  ========================================================
+.. list-table::
+   :header-rows: 1
 
-The neighbor must deliver its samples to the block's pins within 433 ps of
-its own clock edge at SS, clock-to-Q and the wire across the die included, and
-it must take the decisions within 433 ps of the block's pins, its setup
-included. Both minimum delays are zero, so each side covers its own hold.
-Decisions appear three ``smp_clk`` cycles after their samples
-("Mauchline-EACC interface", section Sample path). Behind the 433 ps the
-block keeps only about 135 ps (in) and 79 ps (out) for its own wire and
-buffers, an estimate from the kit's flop figures ("Mauchline-EACC plan",
-section Budgets), so neither budget can be moved towards the block. The input
-side is already at its limit on the current routed layout, where after the
-ECO round one input path misses setup by 0.2 ps at SS and the worst input
-hold is -8.0 ps at FF (9_eco.rpt).
+   * - Point
+     - Target
+     - Nominal
+     - Derated, early / late
+   * - port registers
+     - 320 to 360 ps
+     - 330.5 to 345.3 ps
+     - 300.8 / 362.5 ps
+   * - port registers, mean
+     - 340 ps
+     - 337.4 ps
+     - 307.7 / 354.3 ps
+   * - latest ``smp_clk`` sink
+     - at most 380 ps
+     - 363.5 ps (LANE7)
+     - 381.6 ps
+   * - ``rd_clk`` sinks
+     -
+     - 86.6 to 103.8 ps, mean 91.4 ps
+     -
+   * - ``cfg_clk`` sinks
+     -
+     - 152.7 to 177.4 ps, mean 162.5 ps
+     -
+
+At FF the port registers see 192.4 to 202.2 ps. The report also lists every
+clock region and the enable slack at each of the 12 regional gates.
+
+
+Port budgets
+------------
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as
+loaded with 4 fF. The budgets are the external delays, in the specification's
+limits and the sign-off configuration. Every minimum delay is zero, so each
+side covers its own hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, ``func``
+     - ``shift``
+   * - ``smp_data``, ``smp_phase``, ``smp_acc`` in, ``dec_data``,
+       ``dec_valid`` out
+     - ``smp_clk``
+     - 433 ps
+     - 5 ns
+   * - ``rd_ready`` in, ``rd_data``, ``rd_valid``, ``rd_last`` out
+     - ``rd_clk``
+     - 450 ps
+     - 5 ns
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` in,
+       ``cfg_ack``, ``cfg_rdata`` out
+     - ``cfg_clk``
+     - 5 ns
+     - 5 ns
+   * - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``
+     - ``smp_clk``
+     - 333 ps
+     - 5 ns
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``rd_clk``
+     - 500 ps
+     - 5 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 5 ns
+     - 5 ns
+   * - ``scan_en``
+     - ``smp_clk``
+     - held at 0
+     - 5 ns, held at 1
+   * - ``smp_rst_n``, ``rd_rst_n``, ``cfg_rst_n``
+     - none
+     - none
+     - none
+
+The chains are idle in ``func``, and the scan ports keep half of their chain
+clock's period there so that the chain ends stay timed. The reset pins are
+asynchronous and get no input delay. Inside the block each is bounded to
+666.7 ps from the pin to its synchronizers.
+
+Sign-off counts every budget from the mean clock arrival at the port registers
+of its clock, and derates that arrival like any clock path. The hand-off SDC
+does the same through one reference register per clock, given with
+``-reference_pin`` on every port delay. The neighbor, however, sees the
+``smp_`` and ``dec_`` pins against its own registers at 340 ps. The trunk
+report therefore also times those budgets against a fixed 340 ps without
+derate. Because 340 ps is an SS figure, only the SS rows are judged:
+
+=======  =======  ===========  ================
+Ports    Check    Slack, SS    Worst port
+=======  =======  ===========  ================
+inputs   setup    23.7 ps      ``smp_data[36]``
+inputs   hold     62.2 ps      ``smp_phase[9]``
+outputs  setup    40.6 ps      ``dec_data[9]``
+outputs  hold     65.1 ps      ``dec_data[25]``
+=======  =======  ===========  ================
+
+The neighbor must deliver its samples to the block's pins within 433 ps of its
+own clock edge at SS, clock-to-Q and the wire across the die included, and it
+must take the decisions within 433 ps of the block's pins, its setup included.
+Behind the 433 ps the block keeps only about 135 ps (in) and 79 ps (out) for
+its own wire and buffers, an estimate from the kit's flop figures
+("Mauchline-EACC plan", section Budgets), so neither budget can be moved
+towards the block.
+
+
+Register and readout ports
+--------------------------
+
+A write to a register that the sample domain uses is acknowledged only once
+the sample domain holds the value, and a write during a sample-domain reset
+waits for the reset to end and the refresh to complete. The register master
+must therefore allow an open-ended acknowledge, or a time-out longer than the
+sample reset. It must also hold every request until ``cfg_ack`` rises, because
+a request dropped before the block has taken it is no transfer
+("Mauchline-EACC interface", section Register port).
+
+The readout receiver may hold ``rd_ready`` low for any time. A frame is 3,456
+words with ``rd_last`` on the final one, so it takes at least 3,456 ``rd_clk``
+cycles (3.5 us). The frame order is in "Mauchline-EACC interface", section
+Store layout and readout frame.
 
 
 Resets
@@ -95,132 +260,106 @@ While a domain is in reset its port takes no transfer (``dec_valid``,
 ``rd_valid`` and ``cfg_ack`` are zero).
 
 
-Register port
--------------
-
-The register port is a four-phase request and acknowledge handshake on
-``cfg_clk`` ("Mauchline-EACC interface", section Register port), with 5 ns
-input and output delays. The master holds ``cfg_write``, ``cfg_addr`` and
-``cfg_wdata`` until ``cfg_ack`` rises. A write to a register that the sample
-domain uses is acknowledged only after the sample domain holds the value, and
-a command only after the sample domain has taken or ignored it. That takes
-several ``cfg_clk`` cycles and waits through a sample-domain reset. The bus
-master must therefore allow an open-ended acknowledge, or a time-out longer
-than the sample reset. A request that the master drops before the block
-has taken it, for example while the port is held for the refresh after a
-reset, is no transfer and gets no acknowledge ("Mauchline-EACC interface",
-section Register port), so the master should hold every request until
-``cfg_ack`` rises.
-
-
-Readout port
-------------
-
-The readout port moves one 64-bit word per ``rd_clk`` cycle on valid and
-ready, with 450 ps input and output delays. A frame is 3,456 words, with
-``rd_last`` on the final one, and takes at least 3,456 ``rd_clk`` cycles
-(3.5 us). The receiver may hold ``rd_ready`` low for any time. The frame order
-and the handshake are in "Mauchline-EACC interface", section Store layout and
-readout frame.
-
-
-Scan
-----
-
-There are eight chains, each inside one clock domain. The lengths below are
-those of the current stitched netlist (5a_stitch.rpt).
-
-========  ===========  ==================================  ====================
-Chain     Clock        Contents                            Flops
-========  ===========  ==================================  ====================
-0 to 5    ``smp_clk``  sample-domain flops                 2,857 or 2,858 each
-6         ``rd_clk``   FIFO read side and readout port     90
-7         ``cfg_clk``  register file and register port     251
-========  ===========  ==================================  ====================
-
-``scan_in[k]`` and ``scan_out[k]`` belong to chain k. With ``scan_en`` = 1
-every clock gate is open and the chains shift at 100 MHz, with 5 ns input and
-output delays. ``scan_en`` must be 0 in functional operation. The scan flop
-has only an inverting output, so a chain with an odd number of flops returns
-its data inverted. The flow writes the order of every chain, flop by flop,
-to ``build/eacc/scan_chains.tsv``, which the views target does not yet copy
-into the hand-off views. Only the functional and shift modes
-are constrained, and no capture mode is delivered. The shift mode has not yet
-been timed on the routed layout.
-
-
-Hand-off views
+Modes and scan
 --------------
 
-``make views`` writes the views into ``build/eacc/views/`` from the database
-of the ECO round, one layout session per step. ``make gds`` merges the DEF of
-the ECO round with the kit's cell layouts into ``build/eacc/eacc.gds``, and the
-views take a copy of it.
+The block has two modes. In ``func`` the pin ``scan_en`` must be 0, and every
+clock gate follows its own enable. In ``shift`` the pin is 1, which opens every
+clock gate and selects the scan input of every scan flop, and the chains shift
+at 100 MHz on their own clocks. No capture mode is constrained or delivered.
 
-.. list-table::
-   :header-rows: 1
+=====  =================================  ===========  ====================
+Chain  Pins                               Clock        Flops
+=====  =================================  ===========  ====================
+0-5    ``scan_in[n]`` to ``scan_out[n]``  ``smp_clk``  2,857 or 2,858 each
+6      ``scan_in[6]`` to ``scan_out[6]``  ``rd_clk``   90
+7      ``scan_in[7]`` to ``scan_out[7]``  ``cfg_clk``  251
+=====  =================================  ===========  ====================
 
-   * - View
-     - File
-     - Contents
-   * - GDS
-     - ``eacc.gds``
-     - merged layout with each SRAM as an abstract (outline, pins and
-       labels), because the kit has no layout for it, so the chip merge must
-       put in the SRAM's own layout
-   * - LEF
-     - ``eacc.lef``
-     - abstract with the signal pins on M4 to M7, the supply pins on M9, and
-       obstructions over the occupied layers
-   * - netlist
-     - ``eacc.v``
-     - Verilog netlist after the ECO round, scan chains stitched
-   * - SPEF
-     - ``eacc.spef``
-     - one extraction with the kit's rules
-   * - Liberty
-     - ``eacc_SS.lib``, ``eacc_TT.lib``, ``eacc_FF.lib``
-     - timing models, one corner each, with the SRAM's typical view at every
-       corner
-   * - SDC
-     - ``eacc_func.sdc``, ``eacc_shift.sdc``
-     - constraints of the two modes with propagated clocks
-   * - SDC for the models
-     - ``eacc_model.sdc``
-     - the ``func`` constraints without the port drivers, from which the
-       Liberty models are written
+Each chain stays inside one clock domain. The kit's scan flop has only an
+inverting output, so a chain with an odd number of flops (chains 0, 2, 4 and
+7) returns its data inverted.
 
-``make gds`` has run on the current ECO database. ``make views`` has not yet
-run on it. The files now in ``build/eacc/views/`` come from an earlier routed
-database that still had router violations. Its GDS, LEF, netlist and SDC
-files were written, but extraction refused that layout, so no SPEF or
-Liberty model exists yet. DRC and LVS of the GDS have not been run.
-
-The block routes signals on M2 to M7 and uses M8 and M9 for power, so the
-chip must not route over it.
+The flow writes the order of every chain, flop by flop, to
+``build/eacc/scan_chains.tsv``, a tab-separated list of chain, position from
+``scan_in``, instance and clock, and the lengths above are counted from it.
+``make views`` does not copy this file, so it is not part of the hand-off
+folder and must be taken from the build folder.
 
 
 Power
 -----
 
-The block has one supply (``VDD``, ``VSS``), 0.63 V at SS. Its supply pins
-are the M9 straps, one pair every 14.4 um. The plan assumes a feed at an
-array of points on these straps, about 30 um apart, with points over each
-macro column ("Mauchline-EACC plan", section Power), so the chip's grid must
-reach at least those points. The block's static IR limit is 3% per rail at SS, and the
-chip's own drop down to the feed points comes on top of it, so the chip's
-share must be budgeted separately.
-
-The power figures rest on 3 mW for each SRAM (4.76 mA at 0.63 V, 81 mW for
-the 27), which is an assumption of the specification, and on about 40 mW for
-the logic. Both are estimates, because no power or IR analysis has been run
-yet.
+The block is fed through its M9 straps from the chip's bump array above it.
+The feed model, the IR figures and the smallest per-SRAM power in the analysis
+are given in "Mauchline-EACC plan", section Power, and in the IR run record.
+The static IR limit of 3% per rail at SS covers the block alone, so the chip's
+own drop down to the straps must be budgeted on top of it.
 
 
-SRAM views
+SRAM view
+---------
+
+The SRAM macro (``fakeregfile_128x64``) has only a typical timing view, and the
+same view serves SS, TT and FF. Inside the block its delays are derated by 10%
+either way in every corner instead of the 5% of other cells
+(``constraints/boundary.tcl``). Every figure that rests on the view is an
+estimate: the paths into and out of the macros (the read path and the hold at
+the macro inputs), the SRAM power and the IR drop. A chip that times the block
+flat must apply the same derate to these instances.
+
+The kit has no layout for the SRAM, so the GDS carries each of the 27 as an
+abstract (outline, pins and labels). The chip merge must put in the SRAM's own
+layout.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed ECO database into
+``build/eacc/views/``, one layout session for each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``eacc.odb``, ``eacc.def``
+     - routed database and its DEF
+   * - ``eacc.gds``
+     - merged layout, SRAMs as abstracts
+   * - ``eacc.lef``
+     - abstract with the signal pins on M4 to M7, the supply straps on M9 and
+       obstructions over the occupied layers
+   * - ``eacc.v``
+     - netlist with the scan chains stitched, without fill, decap and tap
+       cells
+   * - ``eacc_SS.lib``, ``eacc_TT.lib``, ``eacc_FF.lib``
+     - timing models, one session each, written from the ``func`` constraints
+       without ``set_driving_cell``, because the chip's own cells drive these
+       ports
+   * - ``eacc_SS.spef``, ``eacc_TT.spef``, ``eacc_FF.spef``
+     - OpenROAD's extraction with the kit's only rule set, so the three files
+       hold one extraction
+   * - ``eacc_func.sdc``, ``eacc_shift.sdc``
+     - plain SDC without paths or helper procedures, time in ps, propagated
+       clocks, port delays referenced to one register per clock with
+       ``-reference_pin``
+
+``make check-views`` times the netlist, SPEF and SDC of every mode and corner
+afresh in OpenSTA and compares the worst setup and hold with those of a
+sign-off run, within 2 ps.
+
+Two limits are known. The Liberty models leave out the exceptions given with
+``-through`` or ``-to``, so they can be tighter than the block's own timing.
+In ``shift`` the pin ``scan_en`` holds the test enable of all 12 regional
+clock gates at 1, and OpenSTA passes no clock through a gate whose enable is
+held at 1, so the check holds those pins at 0 in its own sessions. A chip that
+times ``shift`` in OpenSTA must do the same.
+
+
+Open items
 ----------
 
-The SRAM macro has only a typical timing view. Timing inside the block
-derates it by 10%, and every figure that rests on it (the macro read path,
-the hold padding at the macro inputs, the macro power) is an estimate. A chip
-that times the block flat must apply the same derate to these instances.
+Every open item is listed in ``signoff/pending`` with its figure, and the
+release record gives the final verdict on release 1.0.
