@@ -43,8 +43,8 @@ $(STAMP_DIR)/5_place: $(BUILD_DIR)/4_scan.def flow/place.tcl flow/trunk.tcl flow
 	$(call write_stamp,$(BUILD_DIR)/4_scan.def flow/place.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC),$(PLACE_SETTINGS) PNR_EXE)
 $(STAMP_DIR)/5a_stitch: $(BUILD_DIR)/5_place.def flow/stitch.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
 	$(call write_stamp,$(BUILD_DIR)/5_place.def flow/stitch.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC),$(STITCH_SETTINGS) PNR_EXE)
-$(STAMP_DIR)/6_cts: $(BUILD_DIR)/5a_stitch.def flow/cts.tcl flow/corners.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
-	$(call write_stamp,$(BUILD_DIR)/5a_stitch.def flow/cts.tcl flow/corners.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC),$(CTS_SETTINGS) PNR_EXE)
+$(STAMP_DIR)/6_cts: $(BUILD_DIR)/5a_stitch.def flow/cts.tcl flow/restitch.tcl flow/corners.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
+	$(call write_stamp,$(BUILD_DIR)/5a_stitch.def flow/cts.tcl flow/restitch.tcl flow/corners.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC),$(CTS_SETTINGS) PNR_EXE)
 
 # Stages
 synth: $(BUILD_DIR)/1_synth.v
@@ -231,7 +231,8 @@ CHECKS_DIR = build/checks
 FLOW_NETLISTS = $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 5_place.v 5a_stitch.v 6_cts.v 7_route.v 8_final.v 9_eco.v))
 LAST_NETLIST ?= $(lastword $(FLOW_NETLISTS))
 SCAN_NETLIST ?= $(lastword $(filter-out %/1_synth.v %/5_place.v,$(FLOW_NETLISTS)))
-SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
+# The clock tree stage stitches the chains again and writes its own chain list, which every later netlist keeps
+SCAN_CHAINS ?= $(BUILD_DIR)/$(if $(filter %/5a_stitch.v,$(SCAN_NETLIST)),scan_chains.tsv,6_scan_chains.tsv)
 
 fourstate: fourstate-rtl fourstate-synth
 fourstate-rtl:

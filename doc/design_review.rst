@@ -218,3 +218,17 @@ on estimated wires or the SRAM's typical-only view are estimates.
        ``port_refresh`` (a request dropped early in the first cycle after a
        register or sample reset): passes, after the interface stated that a
        request dropped before the port takes it is no transfer
+   * - C5
+     - The chains were stitched by location before the clock tree, so many
+       hops ran from a flop clocked early to one clocked late. Before hold
+       repair 1,355 of the 17,478 hops missed the 5 ps hold margin, and
+       2,829 of the 5,984 cells of hold repair stood on scan hops.
+     - medium
+     - After the tree and before hold repair the chains are stitched again
+       in order of clock arrival, by leaf net, with the same flops and
+       lengths (``flow/restitch.tcl``, record "Scan chains in order of clock
+       arrival").
+     - ``make cts`` with the change: 168 hops under the margin, 3,790 cells
+       from hold repair, 395 on hops (6_restitch.rpt, 6_cts.rpt). After the
+       ECO 831 hold cells on hops against 4,290, and 2,713 fewer cells.
+       ``make scan-shift`` on ``9_eco.v`` and ``make eqcheck``: pass

@@ -691,6 +691,9 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set macro_hold_padded [tcl::mathfunc::min {*}[lmap pin [macro_inputs] {hold_slack $pin}]]
 
+source flow/restitch.tcl
+restitch_chains
+
 # Hold repair
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $margin
