@@ -218,6 +218,23 @@ on estimated wires or the SRAM's typical-only view are estimates.
        ``port_refresh`` (a request dropped early in the first cycle after a
        register or sample reset): passes, after the interface stated that a
        request dropped before the port takes it is no transfer
+   * - C1
+     - Fed at single points on every other M9 strap, VDD only up to
+       x = 122 um and neither rail above y = 187 um, the routed block dropped
+       8.75% on VDD and 5.34% on VSS at SS. Fed from a bump array over the
+       whole outline it still dropped 5.3%: an 8.36 um SRAM column drawing
+       80 mA had one M7 strap of each rail (10.8 um), and the rows at the
+       macro edges in the gap of lane column 0, where the clock taps sit,
+       reached M6 only over 5 um of 0.12 um M5.
+     - high
+     - Feed points from a checkerboard bump array, 28.8 um apart with 16 um
+       pads, centered on the outline, and power over the workload's
+       accumulation cycles (8.2 mW per SRAM). M5 at 2.7 um, M7 at 5.4 um,
+       M8 and M9 at 7.2 um centered on the bumps ("Mauchline-EACC plan",
+       section Power).
+     - sign-off ``ir`` on the rebuilt layout (record "IR drop and the power
+       grid"): VDD 2.00% (12.6 mV) and VSS 2.48% (15.6 mV) at the clock
+       taps of lane column 0, smallest SRAM power 8.21 mW: passes
    * - C5
      - The chains were stitched by location before the clock tree, so many
        hops ran from a flop clocked early to one clocked late. Before hold

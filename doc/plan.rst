@@ -567,42 +567,76 @@ the current build.
 Power
 -----
 
-==========  ==========================================================
-Layer       Use
-==========  ==========================================================
-M1, M2      rails along the rows
-M5          straps, and the macro grid over each SRAM's M4 power pins
-M6          straps
-M7          straps (also the top signal layer)
-M8, M9      straps, feed points on M9
-==========  ==========================================================
+==========  =========  ===================  ==============================================
+Layer       Width      Pitch of a pair      Use
+==========  =========  ===================  ==============================================
+M1, M2      0.018 um   every row            rails along the rows
+M5          0.12 um    2.7 um               straps over the logic
+M5          0.12 um    1.08 um              macro grid over each SRAM's M4 power bars
+M6          0.288 um   5.4 um               straps
+M7          0.544 um   5.4 um               straps (also the top signal layer)
+M8, M9      1.6 um     7.2 um               straps, the block's supply pins on M9
+==========  =========  ===================  ==============================================
 
-Signal routing stops at M7. The block is fed at an array of points on its M9
-straps, not along every strap, so that the analysis sees a realistic grid. IR
-drop is judged at SS on the workload's activity against 3% per rail (R9).
+Signal routing stops at M7, so M8 and M9 carry only power. The chip feeds the
+block from a flip-chip bump array above it, through the pad layer onto the
+block's M9 straps, which are its supply pins. The feed points of the IR
+analysis model that array, the same for both rails and independent of the
+block's own drop:
 
-Each macro is taken at 3 mW, which is 3 / 0.63 = 4.76 mA at SS, or 128.6 mA
-and 81 mW for the 27 (2.86 W/mm\ :sup:`2` over the core). For the logic we
-estimate about 40 mW until the workload's activity replaces it. About 15 mW of
-that is the clock (about 25 pF of clock pins, wires and tree at 1.5 GHz and
-0.63 V), and the rest is data switching and leakage at SS. Together that is
-about 121 mW, or 4.3 W/mm\ :sup:`2`. The budget is 3% of 0.63 V, 18.9 mV per
-rail.
+- VDD and VSS bumps alternate in a checkerboard, 28.8 um apart along x and y,
+  so each rail's bumps are 40.7 um apart on the diagonals.
+- The array is centered on the outline: six columns from x = 3.6 um and eight
+  rows from y = 11.52 um, so that every edge has bumps of both rails 3.6 um
+  (east and west) or 11.52 um (north and south) inside it.
+- Each bump has a 16 um pad, the pad width of the sign-off command's closing
+  notes (section asap7), and feeds its rail on the M9 straps under the pad,
+  at points 4 um apart along each strap.
 
-For the feed pitch we scale a reference figure for this kit with a grid up to
-M9, taken from the sign-off command's closing notes (section asap7). There a
-grid at 1.6 W/mm\ :sup:`2` with feed points 50 um apart on each rail dropped
-2.7%. The drop grows with the power density and the square of the pitch, so
+Micro-bump pads are usually a little over half the bump pitch, and with 16 um
+pads that gives 28.8 um, a gap of 12.8 um between neighbouring pads. That is
+four M9 pitches, so every pad lies over the straps in the same way. The M8 and
+M9 pairs are centered on the bump columns and rows, and each pad lands on two
+or three straps of its own rail. ``scripts/bump_sources.py`` writes the feed
+points from the layout's M9 straps and fails if a pad lands on none.
 
-``pitch <= 50 x sqrt((3 / 2.7) x (1.6 / 4.3)) = 32 um``
+IR drop is judged at SS against 3% per rail (R9), 18.9 mV of 0.63 V. The
+power comes from the workload run's 2,400 accumulation cycles (3,210 to
+4,800 ns), in which every SRAM is clocked and the counters are updated. There
+each SRAM draws its view's own 8.2 mW, against the 3 mW that the requirements
+assume, and the logic draws 74 mW. That is 296 mW in all, 470 mA per rail, or
+9.1 W/mm\ :sup:`2` over the core (record "IR drop and the power grid"). Over
+the whole workload run, readout included, an SRAM draws 5.2 mW.
 
-(39 um for the macros alone). We plan rows of feed points 30 um apart (seven
-rows), and in each row one point over the front band, one over each of the
-five macro columns and one over the readout strip, which puts a point within
-about 15 um of every macro. At 30 um the scaled estimate is 2.6%. No power or
-IR analysis has been run yet, so every figure in this section is still an
-estimate. The pitch is recorded here once the first IR run on a routed
-database has been read.
+For the grid we scale a reference figure for this kit from the same closing
+notes: a grid up to M9 at 1.6 W/mm\ :sup:`2`, fed under 16 um pads with each
+rail's bumps 50 um apart, dropped 1.3%. The drop grows with the power density
+and the square of the bump spacing, so such a grid would drop
+
+``1.3% x (9.1 / 1.6) x (40.7 / 50)^2 = 4.9%``
+
+here. Our grid therefore carries more metal where the current is. Each SRAM
+column is 8.36 um wide and draws about 80 mA in six macros, so M7, M8 and M9
+need straps of both rails over every column: M7 stands at the M6 pitch of
+5.4 um and M8 and M9 at 7.2 um. The rows beside a macro edge reach M6 only
+along M5, which is why M5 stands at 2.7 um. The straps cost routing tracks on
+M5 and M7, and the doubled stacks from the M2 rails to M5 take 3.5% of the
+router's M3 resource:
+
+======  ===============================  ===============================
+Layer   Tracks under straps, first grid  Tracks under straps, this grid
+======  ===============================  ===============================
+M5      12.5%                            17.4%
+M6      13.5%                            13.6%
+M7      11.5%                            22.4%
+======  ===============================  ===============================
+
+The first grid had M7 at 10.8 um and M8 and M9 at 14.4 um. The share counts
+each track within a strap's width plus the minimum spacing, over the die's
+length, from the grid's DEF (macro grid included). On the layout rebuilt with
+this grid the drop is 2.00% (12.6 mV) on VDD and 2.48% (15.6 mV) on VSS, both
+at the clock taps in the gap of lane column 0, and the SRAMs see at most
+7.6 mV (record "IR drop and the power grid").
 
 
 Routing

@@ -22,7 +22,7 @@ export IO_PLACER_V = M5 M7
 
 # Power grid
 export PDN_STRAP_PITCH = 5.4
-export PDN_TOP_PITCH = 14.4
+export PDN_TOP_PITCH = 7.2
 
 # Placement
 export PLACE_DENSITY = 0.70
