@@ -4,9 +4,10 @@ Mauchline-EACC design review
 The plan was reviewed before any design work, against the requirements alone,
 by working concrete cases through it and recomputing its budgets. Findings R1
 to R10 come from that review. A second review of the changed plan together
-with "Mauchline-EACC interface" found six more cases, S1 to S6. Every case
-below was fixed in the plan or the specification. High severity means that a
-requirement fails or the design cannot be built as planned, and medium means a
+with "Mauchline-EACC interface" found six more cases, S1 to S6. Each of these
+was fixed in the plan or the specification. Cases C2 and C3 were found later
+in the sign-off of the routed layout and fixed in the flow. High severity
+means that a requirement fails or the design cannot be built as planned, and medium means a
 target at risk or a large cost. The last column names the runs that cover
 the case and what they show now. Bench runs are the testbench's ``+test=``
 names. All nine passed in the sign-off bench check on commit d2e9fab, and
@@ -235,6 +236,35 @@ on estimated wires or the SRAM's typical-only view are estimates.
      - sign-off ``ir`` on the rebuilt layout (record "IR drop and the power
        grid"): VDD 2.00% (12.6 mV) and VSS 2.48% (15.6 mV) at the clock
        taps of lane column 0, smallest SRAM power 8.21 mW: passes
+   * - C2
+     - On the routed layout, 698 of 17,486 clock pins had up to 106.4 ps of
+       slew at TT, against 60 ps, first at
+       ``u_classifier.u_cross.step_copy[0]``. The tree cells of FRONT,
+       CLASS, HIST, the ungated branch and cfg_clk belong to no region, so
+       legalization put them in the central macro channel, and their leaves
+       drove 15 to 21 registers over 110 to 146 um of wire. The SRAM clock
+       buffers, sized for delay alone, gave 95 ps.
+     - high
+     - Taps and tree cells join their loads' region and stand at the middle of
+       their loads. SRAM clock buffers are BUFx8 or larger. The clock stage
+       reports the clock-pin slew at SS and TT.
+     - ``clock_closure`` run: 45.3 ps at TT in ``6_cts.rpt``, sign-off check
+       ``clocks`` on the routed layout: 46.0 ps at worst in its TT timing, its
+       verdict not yet read
+   * - C3
+     - The trunk report on the routed layout gave 70.3 ps of skew over all
+       smp_clk sinks, against 60 ps, after 55.3 ps on the clock stage's
+       estimate. The estimate of the long leaf nets of C2 was up to 31 ps
+       too slow, so CLASS started at 293.2 ps once routed. With the leaves
+       moved, the estimate of the long branch nets still put READ 20 ps late
+       and the port registers 8 ps early.
+     - high
+     - The fix of C2, and a balance step in the ECO on the extracted database:
+       a delay stage more or less in front of a region's gate, chain buffers
+       and port taps sized to CTS_INSERTION.
+     - ``clock_closure`` run: ``make trunk-report`` on the ECO database,
+       24.7 ps of skew, port registers at 331.0 to 342.7 ps, largest
+       insertion 354.0 ps: passes
    * - C5
      - The chains were stitched by location before the clock tree, so many
        hops ran from a flop clocked early to one clocked late. Before hold

@@ -36,6 +36,70 @@ proc add_buffer {master name input loads x y} {
   return $inst
 }
 
+# A clock cell joins the region of most of its loads and stands inside it
+# The builder's cells belong to no region, so legalization puts them where no region lies, which for the
+# units away from the macro channels is up to 130 um from their registers.
+proc join_loads_region {inst} {
+  set votes [dict create]
+  foreach iterm [[output_net $inst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set region [[$iterm getInst] getRegion]
+    if {$region ne "NULL"} {
+      dict incr votes $region
+    }
+  }
+  if {![dict size $votes]} {
+    return 0
+  }
+  set region [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach box [$region getBoundaries] {
+    set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inside_x $inside_y]
+    }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  set current [$inst getRegion]
+  if {$current ne $region} {
+    if {$current ne "NULL"} {
+      $current removeInst $inst
+    }
+    $region addInst $inst
+  }
+  return 1
+}
+
+# Each cell of a clock tree moves to the middle of its loads, the leaves first, and joins their region
+proc gather_tree {root} {
+  set moved 0
+  foreach net [lreverse [tree_nets $root]] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [pin_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set master [$driver getMaster]
+    $driver setLocation [expr {round([mean $xs] - [$master getWidth] / 2.0)}] \
+      [expr {round([mean $ys] - [$master getHeight] / 2.0)}]
+    $driver setPlacementStatus PLACED
+    join_loads_region $driver
+    incr moved
+  }
+  return $moved
+}
+
 # Macro clock pins off the tree
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of their banks. Their pins
 # are taken off here and hung on their region's tree once it stands.
@@ -148,6 +212,7 @@ dict for {name pin} $branches {
         [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
       dict lappend taps $name $tap
       if {$kind eq ""} {
+        join_loads_region $tap
         lappend tree_roots [[output_net $tap] getName]
         continue
       }
@@ -189,6 +254,11 @@ clock_tree_synthesis -clk_nets $tree_roots {*}$::env(CTS_TOOL_OPTIONS) \
   -buf_list [lmap name $::env(CTS_BUFFERS) {cell $name}] \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+set gathered 0
+foreach root $tree_roots {
+  incr gathered [gather_tree [$block findNet $root]]
+}
+puts "tree cells moved to their loads: $gathered"
 puts "cells joined to their regions where they stand: [adopt_by_location]"
 detailed_placement
 estimate_parasitics -placement
@@ -394,11 +464,11 @@ trim
 # Each SRAM gets a buffer of its own for both clock pins, inside the region of its bank and fed from the
 # net of the region's tree near it whose arrival suits. The buffer's size then puts the pins CTS_MACRO_LEAD
 # before the mean of the bank's registers, and a delay buffer goes in front where even the slowest size is
-# too early.
+# too early. The sizes start at BUFx8, because a BUFx3 gave the two clock pins 95 ps of slew at TT.
 proc size_for {buffer pin aim} {
   global db
   set best ""
-  foreach size $::env(CTS_TRIM_CELLS) {
+  foreach size $::env(CTS_MACRO_CELLS) {
     $buffer swapMaster [$db findMaster [cell $size]]
     set miss [expr {[arrival $pin] - $aim}]
     if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
@@ -750,5 +820,49 @@ puts $report "hold worst (both corners): [format %.1f [worst_slack -min]] ps, tn
 puts $report "hold at macro inputs: before padding [format %.1f $macro_hold_before] ps, after padding [format %.1f $macro_hold_padded] ps, after repair [format %.1f [tcl::mathfunc::min {*}[lmap pin [macro_inputs] {hold_slack $pin}]]] ps"
 puts $report "padding: $pads delay cells at macro inputs, $hold_buffers cells from hold repair"
 puts $report "cells added after the tree: [expr {[llength [$block getInsts]] - $cells_before}]"
+
+# Clock-pin slew
+# The stage times SS and FF only, so a session of its own for each of SS and TT reads the database just
+# written, with the same estimate of the wires.
+proc clock_pin_slews {tag} {
+  set script [string map [list @TAG@ $tag] {
+    rename read_liberty read_liberty_kit
+    proc read_liberty {path} {
+      read_liberty_kit [string map {_SS_ _@TAG@_} $path]
+    }
+    source flow/libraries.tcl
+    read_db $::env(BUILD_DIR)/6_cts.odb
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    source $platform/setRC.tcl
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    foreach pin [all_registers -clock_pins] {
+      puts "slew [get_property $pin slew_max] [get_full_name $pin]"
+    }
+    exit
+  }]
+  set slews {}
+  set output [exec -ignorestderr [info nameofexecutable] -threads $::thread_count -no_splash -no_init << $script]
+  foreach line [split $output \n] {
+    if {[regexp {^slew (\S+) (.+)$} $line -> value pin]} {
+      lappend slews [list $pin $value]
+    }
+  }
+  if {![llength $slews]} {
+    error "no clock-pin slew read at $tag"
+  }
+  lsort -real -decreasing -index 1 $slews
+}
+foreach tag {SS TT} {
+  set slews [clock_pin_slews $tag]
+  lassign [lindex $slews 0] pin worst
+  set over_50 [llength [lmap item $slews {expr {[lindex $item 1] > 50 ? 1 : [continue]}}]]
+  set over_60 [llength [lmap item $slews {expr {[lindex $item 1] > 60 ? 1 : [continue]}}]]
+  puts $report [format "clock-pin slew at %s: worst %.1f ps at %s, %d pins over 50 ps and %d over 60 ps of %d" \
+    $tag $worst $pin $over_50 $over_60 [llength $slews]]
+}
 close $report
 puts [exec cat $reports/6_cts.rpt]

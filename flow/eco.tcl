@@ -14,6 +14,7 @@ proc read_liberty {path} {
 source flow/libraries.tcl
 rename read_liberty {}
 rename read_liberty_corner read_liberty
+source flow/trunk.tcl
 
 read_db $::env(BUILD_DIR)/8_final.odb
 # Port budgets count from the mean arrival at the port registers, read from the tree
@@ -67,6 +68,163 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set cells_before [placed_cells]
 
+# Clock balance on the extracted wires
+# The clock stage balances the regions on estimated wires. The branch nets that run from each gate along its
+# row of taps (up to 400 um at double width) come out up to 15 ps off either way once routed, which put READ
+# 24 ps late and the port registers 10 ps early on the first routed database with the trees inside their
+# regions. Here each region and each port tap is brought back to CTS_INSERTION at SS without derate: a
+# delay stage more or less in front of the gate where a region is a stage off, then the sizes of the first
+# two buffers of its chain, and for each port tap a stage in front where needed and its own size.
+set target $::env(CTS_INSERTION)
+set tolerance $::env(CTS_BALANCE_TOLERANCE)
+set stage $::env(CTS_STAGE_DELAY)
+proc cell {name} {
+  return ${name}_ASAP7_75t_$::env(CTS_VT)
+}
+
+proc flop_mean {net} {
+  mean [lmap sink [tree_sinks $net] {
+    expr {[[[$sink getInst] getMaster] isBlock] ? [continue] : [arrival $sink]}
+  }]
+}
+
+# Clock pin of each region's root: the gate, or the ungated branch's root buffer
+proc clock_branches {} {
+  set branches [dict create]
+  dict for {name gate} [regional_gates] {
+    dict set branches $name [$gate findITerm CLK]
+  }
+  dict set branches UNGATED [[[ord::get_db_block] findInst smp_clk_ungated] findITerm A]
+  return $branches
+}
+
+proc branch_means {} {
+  set means [dict create]
+  dict for {name pin} [clock_branches] {
+    dict set means $name [flop_mean [output_net [$pin getInst]]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_tap_port_* [$inst getName]]} {
+      dict set means [$inst getName] [flop_mean [output_net $inst]]
+    }
+  }
+  return $means
+}
+
+proc reconnect {pin net} {
+  set inst [$pin getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $pin disconnect
+  $pin connect $net
+  $inst setDoNotTouch $kept
+}
+
+proc add_stage {pin name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [cell $::env(CTS_DELAY_CELL)]] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  set input [$pin getNet]
+  reconnect $pin $output
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  lassign [pin_location $pin] x y
+  $inst setLocation [expr {$x - [um 1.0]}] $y
+  $inst setPlacementStatus PLACED
+  set region [[$pin getInst] getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $inst
+  }
+  set_dont_touch [get_cells $name]
+}
+
+proc remove_stage {pin} {
+  set output [$pin getNet]
+  set buffer [driver_of $output]
+  if {![regexp {^clock_delay_} [$buffer getName]] || [llength [$output getITerms]] != 2} {
+    return 0
+  }
+  set input [[$buffer findITerm A] getNet]
+  reconnect $pin $input
+  $buffer setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return 1
+}
+
+# Size of one clock cell that brings the mean of some registers closest to the target
+# The tree is kept from repair by dont_touch, which the swap must lift for a moment.
+proc size_toward {inst net} {
+  global target
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set best ""
+  foreach size $::env(CTS_TRIM_CELLS) {
+    $inst swapMaster [[ord::get_db] findMaster [cell $size]]
+    set miss [expr {[flop_mean $net] - $target}]
+    if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
+      set best [list $size $miss]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [cell [lindex $best 0]]]
+  $inst setDoNotTouch $kept
+  return [lindex $best 1]
+}
+
+# Delay stages in front of a clock pin, added or removed while the registers behind it are a stage off
+proc restage {pin root label} {
+  global target stage
+  set need [expr {$target - [flop_mean $root]}]
+  set count [expr {abs($need) >= 0.6 * $stage ? int(round($need / double($stage))) : 0}]
+  set changes {}
+  for {set index 0} {$index < $count} {incr index} {
+    add_stage $pin clock_delay_${label}_eco_$index
+    lappend changes "$label +1 stage"
+  }
+  for {set index 0} {$index > $count} {incr index -1} {
+    if {![remove_stage $pin]} break
+    lappend changes "$label -1 stage"
+  }
+  return $changes
+}
+
+proc balance_clock {} {
+  global target tolerance
+  set changes {}
+  dict for {name pin} [clock_branches] {
+    set root [output_net [$pin getInst]]
+    lappend changes {*}[restage $pin $root [string tolower $name]]
+    set chain {}
+    set current $pin
+    while {[regexp {^clock_delay_} [[driver_of [$current getNet]] getName]]} {
+      set current [[driver_of [$current getNet]] findITerm A]
+      lappend chain [$current getInst]
+    }
+    foreach buffer [lrange [lreverse $chain] 0 1] {
+      if {abs($target - [flop_mean $root]) <= $tolerance} break
+      size_toward $buffer $root
+      lappend changes "[$buffer getName] [[$buffer getMaster] getName]"
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_tap_port_* [$inst getName]]} continue
+    set net [output_net $inst]
+    lappend changes {*}[restage [$inst findITerm A] $net [$inst getName]]
+    if {abs([flop_mean $net] - $target) <= $tolerance} continue
+    size_toward $inst $net
+    lappend changes "[$inst getName] [[$inst getMaster] getName]"
+  }
+  return $changes
+}
+
+unset_timing_derate
+set clock_before [branch_means]
+set clock_off [llength [lmap {name value} $clock_before {expr {abs($value - $target) > $tolerance ? 1 : [continue]}}]]
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set clock_changes {}
+
 # Repair round
 # Only new and resized cells may move. Every other cell is locked around the legalization and set back to
 # placed after it, so the routing around it stays. The fillers come out first to leave room and go back
@@ -74,7 +232,7 @@ set cells_before [placed_cells]
 # routed with a wider rule.
 set rounds 0
 set resized 0
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+if {$setup_before < $setup_margin || $hold_before < $hold_margin || $clock_off} {
   incr rounds
   remove_fillers
   set masters [dict create]
@@ -85,6 +243,13 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   }
 
   global_route -start_incremental
+  if {$clock_off} {
+    unset_timing_derate
+    set clock_changes [balance_clock]
+    # port budgets follow the moved tree
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
   # Repair may have removed some of them, so they are looked up by name
@@ -151,6 +316,13 @@ if {$rounds > 0} {
   puts $report "after:\n[corner_figures]"
   puts $report "cells added [expr {[placed_cells] - $cells_before}], resized $resized, fillers not counted"
   puts $report "router violations $violations"
+  unset_timing_derate
+  set clock_after [branch_means]
+  puts $report "clock balance at SS without derate, mean register arrival (ps), target $target:"
+  dict for {name value} $clock_before {
+    puts $report [format "  %-26s %6.1f -> %6.1f" $name $value [dict get $clock_after $name]]
+  }
+  puts $report "clock changes: [expr {[llength $clock_changes] ? [join $clock_changes {, }] : {none}}]"
 } else {
   puts $report "no repair needed: the database is written unchanged"
 }
