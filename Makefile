@@ -289,3 +289,25 @@ selftest-check-layout:
 	CASE_DIR=$(CHECKS_DIR)/selftest/layout $(PNR) tests/cases/layout_case.tcl > $(CHECKS_DIR)/selftest/layout/build.log 2>&1 \
 	  || { tail -20 $(CHECKS_DIR)/selftest/layout/build.log; exit 1; }
 	LAYOUT_TOOL="$(PNR)" CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/check_layout_cases.sh
+
+# Whole-layout DRC with the flow's KLayout deck, judged as sign-off judges its windows
+.PHONY: drc-full selftest-drc-full
+DRC_FULL_DIR = build/drc_full
+DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_MODE = deep
+# The 13 rules that sign-off's drc counts but does not judge, because stock blocks break them too, as named in
+# its markers of the second sign-off run
+DRC_STOCK_RULES = LIG.LISD.S.7,LIG.S.4-5,M1.S.2,M4.S.3,M4.S.4,M4.S.5,M5.S.5,V0.S.1,V2.M3.AUX.2,V4.M5.AUX.2,V5.M6.AUX.2,V6.M7.AUX.2,V7.M8.AUX.2
+
+# The whole die is checked on the routing layers, M1 to M9 and V1 to V8 (GDS layers below); the kit's cells
+# below them are checked on sign-off's own windows.
+DRC_FULL_LAYERS = 19,20,21,25,30,35,40,45,50,55,60,65,70,75,80,85,90
+
+drc-full: $(BUILD_DIR)/$(DESIGN).gds
+	$(KLAYOUT_PYTHON) scripts/drc_full.py --gds $< --top $(DESIGN) --deck $(DRC_DECK) --mode $(DRC_MODE) \
+	  --layers $(DRC_FULL_LAYERS) --abstract '$(GDS_ABSTRACTS)' --stock $(DRC_STOCK_RULES) --threads $(THREADS) \
+	  --out $(DRC_FULL_DIR)
+
+selftest-checks: selftest-drc-full
+selftest-drc-full:
+	CHECKS_DIR=$(CHECKS_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) DRC_DECK=$(DRC_DECK) bash tests/cases/drc_full_cases.sh

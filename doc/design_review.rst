@@ -5,15 +5,16 @@ The plan was reviewed before any design work, against the requirements alone,
 by working concrete cases through it and recomputing its budgets. Findings R1
 to R10 come from that review. A second review of the changed plan together
 with "Mauchline-EACC interface" found six more cases, S1 to S6. Each of these
-was fixed in the plan or the specification. Cases C2 and C3 were found later
-in the sign-off of the routed layout and fixed in the flow. High severity
+was fixed in the plan or the specification. Cases C1 to C5 were found later,
+while the routed layout was being closed, and all but C4, which lies in the
+SRAM's own view, were fixed in the flow. High severity
 means that a requirement fails or the design cannot be built as planned, and medium means a
 target at risk or a large cost. The last column names the runs that cover
 the case and what they show now. Bench runs are the testbench's ``+test=``
 names. All nine passed in the sign-off bench check on commit d2e9fab, and
-again after the RTL change of commit efb9679. Flow figures come from the reports of the
-current build (RTL of commit 63456a5) or from the run record named, and those
-on estimated wires or the SRAM's typical-only view are estimates.
+again after the RTL change of commit efb9679. Flow figures come from the run
+record named in each row, and those on estimated wires or the SRAM's
+typical-only view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +266,20 @@ on estimated wires or the SRAM's typical-only view are estimates.
      - ``clock_closure`` run: ``make trunk-report`` on the ECO database,
        24.7 ps of skew, port registers at 331.0 to 342.7 ps, largest
        insertion 354.0 ps: passes
+   * - C4
+     - Sign-off's DRC finds M4.S.2 (40 nm tip to tip on one track) between
+       52 signal pins of every ``fakeregfile_128x64`` and the VDD or VSS bar
+       behind each, which the kit's abstract draws 24 nm apart. There are 410
+       markers on the 74 of 368 windows drawn, in all five SRAM columns.
+     - high
+     - None in the layout, since the gap lies inside the SRAM's own view. The
+       SRAM view or sign-off's treatment of a black-box macro's own shapes
+       must change (open in ``signoff/pending``).
+     - ``signoff run --only drc``: 410 markers on the layout of the second
+       sign-off run, and the same 410 with every pin wire ending 40 nm from the
+       bars.
+       ``make drc-full`` on all 368 windows had not finished (record "M4 tip
+       spacing at the SRAM pins")
    * - C5
      - The chains were stitched by location before the clock tree, so many
        hops ran from a flop clocked early to one clocked late. Before hold

@@ -11,17 +11,21 @@ hardened flat in ASAP7, on a planned trunk for ``smp_clk`` with 12 regional
 clock gates. What is seen at the ports and registers is specified in
 "Mauchline-EACC interface".
 
-Cell and macro figures below are read from the kit's Liberty and LEF files,
-and the cell, view and table point are named where they are used. The plan was
+Cell and macro figures below are read from the kit's Liberty and LEF files, and
+the cell, view and table point are named where they are used. The plan was
 first written with estimates for everything else. Where a run has since
-measured a figure, the measured value stands beside the estimate and names its
-source: a run record under ``runs/`` by its title, or a report of the current
-build. The current build is the full flow from synthesis through the ECO round
-on the RTL of commit 63456a5, with the floorplan and routing settings described
-below (reports in ``build/eacc/reports``). Figures on estimated wires or on the
-SRAM's typical-only view, and every power figure, are still estimates. Where
-the plan was changed by review, the case is named in parentheses (R1 to R10,
-S1 to S6, as listed in "Mauchline-EACC design review").
+measured a figure, the measured value stands beside the estimate and names the
+run record under ``runs/`` that gave it, by its title. The RTL is frozen at
+commit efb9679 (record "RTL freeze"). The changes made since then start at the
+power grid and the clock tree, so figures given with a stage report up to scan
+stitching (2_floorplan.rpt, 5_place.rpt, 5a_stitch.rpt) still hold for the
+current build. Figures marked "trunk report" are read from the trunk report of
+the routed database, which is committed with "Mauchline-EACC integration
+notes", and the figures of the routed layout as released are those of the
+release record. Figures on estimated wires or on the SRAM's typical-only view,
+and every power figure, are still estimates. Where the plan was changed by
+review, the case is named in parentheses (R1 to R10, S1 to S6, as listed in
+"Mauchline-EACC design review").
 
 
 Units and data flow
@@ -217,6 +221,16 @@ region's gated clock. The macros keep their native orientation (DEF orientation
 ``N``), so the pins stay on the west side on the horizontal layer M4. Write
 data is one 32-bit value driven onto both halves, and the write mask comes from
 two flops (one per half).
+
+Note that the kit's abstract draws each signal pin as a 24 nm square at the
+west edge and starts the supply bars 48 nm in, so 52 of the 210 pins share an
+M4 track with a bar and face it 24 nm away. The DRC deck's M4.S.2 asks for
+40 nm and counts every such pair, whatever our wiring does, so no placement or
+routing change can clear them (record "M4 tip spacing at the SRAM pins
+(drc_m4)"). A cure has to come from the SRAM view, or from a DRC that leaves
+out the spacing between two shapes of the same black-box macro. Sign-off's DRC
+draws only 74 of the die's 368 windows, so ``make drc-full`` runs the deck over
+the whole die on the routing layers.
 
 
 Clocks and modes
@@ -437,6 +451,28 @@ grows one tree per tap. Stages ahead of the gates then balance every region
 towards 340 ps. The trunk nets carry the double width and spacing rule but no
 layer range, so keeping them on M6 and M7 is left to the router.
 
+Legalization keeps a cell that belongs to no region out of every region, and
+at first the builder's buffers and the taps were such cells. They ended up in
+the central macro channel, 40 to 55 um from the registers of FRONT, CLASS,
+HIST, the ungated branch and ``cfg_clk``, whose leaves then gave up to
+106.4 ps of clock-pin slew at TT against sign-off's 60 ps. Each tap now joins
+the region of most of its registers, and once the builder has finished, every
+tree cell moves to the middle of its loads and joins their region. The SRAM
+clock buffers are BUFx8 to BUFx16f, because a BUFx3 gave the clock pins of an
+SRAM 95 ps. The stage report gives the clock-pin slew at SS and TT. In the TT
+timing of sign-off's clock check the worst is now 46.0 ps, at an SRAM
+``rclk``, though the check had not finished when this was recorded (record
+"Clock closure: leaf slew and skew on the routed database").
+
+The placement estimate still errs on the double-width branch nets that run
+from each gate along its row of taps. With the trees in their regions, READ
+came out 19.7 ps later once routed than in the estimate. The ECO round
+therefore balances the regions again on the extracted database, ahead of its
+repair. A region whose mean at SS lies a stage or more from 340 ps gets a
+delay stage more or less in front of its gate, and a port tap whose registers
+are a stage early gets one in front of it. The changes are routed with the
+round's incremental routing and read on the new extraction (same record).
+
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
@@ -447,9 +483,10 @@ the gates). The FRONT tree is short in wire, so most of its 340 ps is buffer
 delay that the balance adds to match the lane trees.
 
 The trunk report (``scripts/trunk_report.tcl``, ``make trunk-report``) reads
-these points on the clock tree database at SS with propagated clocks. The
-table gives the plan beside the first clock tree (record "First clock trees",
-commit d0c8bbc) and the current build (trunk.rpt), all nominal.
+these points with propagated clocks at SS and FF, by default on the routed ECO
+database with its extraction. The table gives the plan beside the first clock
+tree (record "First clock trees", commit d0c8bbc) and the routed ECO database
+(trunk report), all nominal.
 
 .. list-table::
    :header-rows: 1
@@ -459,44 +496,47 @@ commit d0c8bbc) and the current build (trunk.rpt), all nominal.
      - Plan, nominal
      - Plan, derated (-5%/+5%)
      - First clock tree
-     - Current build
+     - Routed ECO database
    * - port registers
      - 320 to 360 ps
      - 340 ps, +-15 ps
      - 323 / 357 ps
      - 327.3 to 349.9 ps
-     - 328.1 to 363.5 ps (fails)
+     - 327.9 to 345.9 ps
    * - any sink
      - 380 ps at most
      - 340 ps, +-20 ps
      - 323 / 357 ps
      - 362.8 ps
-     - 363.6 ps
+     - 365.4 ps
    * - region means
      -
      - 340 ps
      -
      - 330.3 to 342.8 ps
-     - 332.7 to 344.6 ps
+     - 339.7 to 346.9 ps
    * - gate clock pins
      -
      - about 120 ps
      - 114 / 126 ps
      - 86 to 166 ps
-     - 124.0 to 154.7 ps
+     - 112.1 to 209.4 ps
    * - skew of ``smp_clk``, macro clock pins included
      - 60 ps at most
      - 40 ps at most
      -
      - 46.7 ps
-     - 52.3 ps
+     - 37.5 ps
 
-The trunk report passed every target on the first clock tree. On the current
-build the port registers reach 363.5 ps, 3.5 ps past the window, so the report
-fails there, while the largest insertion and the skew pass. With the derate
-the port registers see 294.4 ps early and 381.7 ps late. Both runs use wires
-estimated from the placement with clock wires as M5, so these figures are
-estimates. The report has not yet been run on extracted parasitics.
+The first clock tree was read on wires estimated from the placement, with clock
+wires as M5, and passed every target. The estimate did not hold once routed. On
+the build of commit 6063488 the skew grew from 55.3 ps in the estimate to
+70.3 ps on the routed database, because the long leaves in the macro channel
+were estimated too slow, one of 138 um by 31 ps (record "Clock closure: leaf
+slew and skew on the routed database"). With the tree cells in their regions
+and the balance step in the ECO, the routed database meets every target. With
+the derate its port registers see 299.1 ps early and 363.2 ps late (trunk
+report).
 
 Insertion and skew are read on the propagated arrivals at SS without the OCV
 derate, because the 5% derate belongs to the checks that use those arrivals
@@ -516,9 +556,9 @@ ENA setup 52 ps at 20 ps enable slew and 40 ps clock slew):
 
 for the flop and its wire. After the flop's clock-to-Q (80 ps, see Budgets)
 about 270 ps remain for the wire, so the enable flops sit beside their gates.
-On the current build the enables meet their setup with 240.7 ps to spare at
-FRONT and 290.4 to 319.4 ps at the other gates (trunk.rpt). The first clock
-tree left 126.5 ps at FRONT.
+On the routed ECO database the enables meet their setup at SS with 195.0 ps
+to spare at FRONT and 252.3 to 334.1 ps at the other gates (trunk report). The
+first clock tree left 126.5 ps at FRONT.
 
 Hold at the macros
 ~~~~~~~~~~~~~~~~~~
@@ -542,13 +582,15 @@ includes them. The bank's address and data registers sit beside the pins.
 
 The clock tree stage gives each macro's two clock pins a buffer on its
 region's tree, moved and sized so that the pins come just before the mean of
-the bank's registers. On the current build they come between 1.7 ps after and
-18.5 ps before that mean, and three macros lead by more than the planned 10 ps
-(11.4, 16.7 and 18.5 ps, 6_cts.rpt). The padding took far fewer cells than we
+the bank's registers. On the build of commit 63456a5 they came between 1.7 ps
+after and 18.5 ps before that mean, and three macros led by more than the
+planned 10 ps (11.4, 16.7 and 18.5 ps, 6_cts.rpt). These buffers have since
+become BUFx8 or larger (section Clock trunk and regional gates), and the
+advance has not been read again. The padding took far fewer cells than we
 allowed for:
 
 =======================================  ====================  ==================
-Hold into the macro inputs at FF         First clock tree      Current build
+Hold into the macro inputs at FF         First clock tree      Commit 63456a5
 =======================================  ====================  ==================
 before padding                           -27.5 ps              -21.0 ps
 after padding                            5.0 ps                5.0 ps
@@ -556,12 +598,21 @@ after general hold repair                9.7 ps                9.1 ps
 delay cells at the macro inputs          296                   187
 =======================================  ====================  ==================
 
-General hold repair after the tree added 5,578 buffers on the first tree and
-5,978 on the current build. On the first tree about 2,800 of them stood on
-scan hops and 1,185 ahead of the input port registers. All these figures rest
-on estimated wires and on the SRAM's typical-only view, so they are estimates.
-Hold into the macro inputs has not yet been timed on the extracted layout of
-the current build.
+With the tree cells moved into their regions, hold into the macro inputs
+before padding read -19.4 ps against -33.0 ps on the build before, yet the
+padding rose from 247 to 721 delay cells, for a reason not yet looked into
+(record "Clock closure: leaf slew and skew on the routed database").
+
+General hold repair after the tree added 5,578 buffers on the first tree.
+About 2,800 of them stood on scan hops and 1,185 ahead of the input port
+registers. The scan hops needed them because the chains had been ordered by
+location before the tree existed. The chains are now stitched again in order of clock arrival
+(section Scan), which cut hold repair after the tree from 5,984 to 3,790 cells
+and those on scan hops from 2,829 to 395 (record "Scan chains in order of
+clock arrival"). These figures rest on estimated wires and on the SRAM's
+typical-only view, so they are estimates. On the routed layout sign-off's
+timing keeps 14.0 ps of hold into the macro inputs at FF (record "Clock
+closure: leaf slew and skew on the routed database").
 
 
 Power
@@ -665,9 +716,10 @@ M6      horizontal  0
 M7      vertical    0.05
 ======  ==========  ==========
 
-Timing through the flow of the current build (commit e28f687 and the same
-flow since 52b3035), at SS for setup and at SS and FF for hold (ideal clocks
-at placement); the ECO row is timed at SS, TT and FF on extracted wires:
+Timing through the flow of the build before the clock tree and scan changes
+below (commit e28f687 and the same flow since 52b3035), at SS for setup and at
+SS and FF for hold (ideal clocks at placement); the ECO row is timed at SS, TT
+and FF on extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +768,9 @@ at placement); the ECO row is timed at SS, TT and FF on extracted wires:
 Sign-off's own extraction and timing of this layout (record "Second sign-off
 run") passes setup and hold in both modes at SS, TT and FF. The extracted
 timing uses the SRAM's typical-only view at every corner, so it is an estimate
-for every path through a macro.
+for every path through a macro. The clock tree and scan changes since then are
+described in sections Clock trunk and regional gates and Scan, and the timing
+of the routed layout as released is given in the release record.
 
 Flat timing across a hierarchy does not apply: ``eacc`` is one flat level
 with no hardened block inside, so its sign-off timing already covers every
@@ -729,10 +783,9 @@ There are eight chains, each inside one clock domain, so no chain crosses
 clocks and none needs a lockup latch.
 
 =========  ============  ===============================================  ==========================
-Chains     Clock         Flops                                            Current build
+Chains     Clock         Flops                                            Length
 =========  ============  ===============================================  ==========================
-0 to 5     ``smp_clk``   all sample-domain flops, stitched by location,   2,857 or 2,858 each
-                         equal lengths
+0 to 5     ``smp_clk``   all sample-domain flops, equal lengths           2,857 or 2,858 each
 6          ``rd_clk``    FIFO read side and readout port                  90
 7          ``cfg_clk``   register file and register port                  251
 =========  ============  ===============================================  ==========================
@@ -746,13 +799,26 @@ the 22 first stages is stitched right ahead of its own second stage, and none
 of the 17,486 flops is left off a chain (5a_stitch.rpt). In ``shift`` every
 gate is open and the clocks run at 100 MHz.
 
-The chains are ordered before the clock tree exists, so a hop may join two
-leaves with different arrivals, and about 2,800 hold buffers stood on scan
-hops after the first clock tree. The project's scan shift simulation
-(``scripts/scan_shift.py``) shifted 128 bits through all eight chains of an
-earlier clock tree netlist with 17,125 flops and passed, and CI runs it on the
-netlist of the routed ECO database. Sign-off times the shift mode with the
-functional one.
+A location order knows nothing of the clock tree, so many hops joined a flop
+clocked early to one clocked late, and about 2,800 hold buffers stood on scan
+hops after the first clock tree. The clock stage therefore stitches every chain
+again once the tree is built and its setup repaired, just before general hold
+repair (``flow/restitch.tcl``). The flops of a chain are grouped by the leaf
+net that clocks them, and the groups run from the latest arrival at FF near
+``scan_in`` to the earliest near ``scan_out``, the nearest group within 3 ps
+coming next, so that a hop seldom runs to a flop clocked later than its own.
+The chains keep their flops, ports and lengths, every hop still runs from QN to
+SI, and each synchronizer's first stage stays ahead of its second. A hop longer
+than 20 um gets a BUFx4. Before hold repair, 168 hops are left under the 5 ps
+hold margin against 1,355 in location order, and after the ECO 831 hold cells
+stand on scan hops against 4,290 (record "Scan chains in order of clock
+arrival").
+
+The new order is written to ``6_scan_chains.tsv``, which the scan shift
+simulation (``scripts/scan_shift.py``, ``make scan-shift``) reads for every
+netlist from the clock tree on. It shifts 128 bits through all eight chains of
+the routed ECO netlist, 17,486 flops, and passes (same record), and CI runs it
+on that netlist. Sign-off times the shift mode with the functional one.
 
 
 Budgets
@@ -784,13 +850,16 @@ After the scan swap the port registers are SDFHx1 (clock-to-Q 77.5 ps, setup
 take no credit for pessimism removal on the shared trunk, which would give
 back part of the 34 ps.
 
-The input ports are where the routed layout is tightest. After the ECO round
-the only setup miss is an input port path (``smp_data[218]``, -0.2 ps at SS),
-and the worst hold paths are input ports too (``smp_data[23]``, -8.0 ps at FF,
-already behind six hold buffers), from 9_eco.rpt and its path reports. The
-port registers sit from 15.7 ps before to 19.7 ps after their mean of
-343.8 ps (trunk.rpt), against the 15 ps of spread that the table allows, and
-with a minimum input delay of zero that spread costs setup and hold alike.
+The input ports are where the routed layout is tightest. In sign-off's timing
+after the clock changes, the ten worst setup paths all run from ``smp_data``
+and ``smp_phase`` into the port registers, the worst with 2.8 ps
+(``smp_phase[5]``). That path is an input buffer and four hold buffers, which
+the input hold at FF put there (record "Clock closure: leaf slew and skew on
+the routed database"). On the routed ECO database the port registers sit from
+8.6 ps before to 9.4 ps after their mean of 336.5 ps, inside the 15 ps of
+spread that the table allows, and the input setup against that mean keeps
+4.8 ps at SS (trunk report). With a minimum input delay of zero the spread
+costs setup and hold alike.
 
 Other budgets
 ~~~~~~~~~~~~~
@@ -812,20 +881,21 @@ Other budgets
      - estimate only (typical-only SRAM view)
    * - increment and forward
      - one 32-bit saturating increment and a four-way select in a cycle
-     - met after the ECO round, whose one failing endpoint is an input port
-       (9_eco.rpt)
+     - met, sign-off's setup passes in both modes at every corner (record
+       "Clock closure: leaf slew and skew on the routed database")
    * - macro write
      - about 470 ps after clock-to-Q, setup, OCV and the 10 ps advance
      - estimate only (typical-only SRAM view)
    * - gate enable
      - about 270 ps of wire after the flop
-     - 240.7 to 319.4 ps of setup slack (trunk.rpt)
+     - 195.0 to 334.1 ps of setup slack at SS (trunk report)
    * - SLVT
      - at most 28% of cells, LVT elsewhere
      - 9.35% of the ECO netlist's cells (``scripts/slvt_share.py``)
    * - cells
      - about 85,000 placed, flat
-     - 89,167 after the final stage (8_final.rpt), 89,315 after the ECO round
+     - 87,156 after the ECO round (record "Scan chains in order of clock
+       arrival")
 
 
 Cells and lane count
@@ -843,7 +913,7 @@ Both counts were synthesized and placed with the RTL of the same moment
 synthesized and 83,163 placed cells, and four lanes 65,643 and 72,394. With
 about 1,000 tree buffers and 2,000 to 6,000 padding cells, eight lanes landed
 nearest the estimate, and both counts kept the core above 204 um, so
-``LANES`` is 8. The current build has moved as follows:
+``LANES`` is 8. The build of commit 63456a5 moved as follows:
 
 ============================  ================================  ==============
 Stage                         Cells                             Source
@@ -855,6 +925,8 @@ final                         89,167                            8_final.rpt
 ECO round                     148 added                         9_eco.rpt
 ============================  ================================  ==============
 
-The final count is about 5% above the estimate and about half of the bar, and
-the synthesized count leaves about 38,000 cells of room under what sign-off
-fits.
+With the chains stitched again after the tree, 4,408 cells were added after the
+tree and the ECO database held 87,156 cells, against 6,358 and 89,869 on the
+build before that change (record "Scan chains in order of clock arrival"). That
+is about 2.5% above the estimate and about half of the bar, and the synthesized
+count leaves about 38,000 cells of room under what sign-off fits.

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run below used the flow of this repository with 8 threads at the slow corner (SS, flow constraints
-with 5% OCV and 20 ps setup uncertainty on ``smp_clk``). Timing before the clock tree is read with ideal
-clocks, so hold figures there are only a first look. Area is the standard-cell area without the 27 SRAMs,
-and cells count every instance but taps and SRAMs. A record of each run that decided something is linked
-in the last column.
+The runs below used the flow of this repository, those down to the ECO at three corners with 8 threads.
+Timing is read at the slow corner (SS, flow constraints with 5% OCV and 20 ps setup uncertainty on
+``smp_clk``) unless a cell says otherwise. Timing before the clock tree is read with ideal clocks, so hold
+figures there are only a first look. Area is the standard-cell area without the 27 SRAMs, and cells count
+every instance but taps, fillers and SRAMs. A record of each run that decided something is linked in the
+last column.
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +231,62 @@ in the last column.
      - 13,511 (sign-off)
      - 89,869
      - `eco_three_corners`_, `signoff_second`_
+   * - scan chains stitched again in order of clock arrival after the tree
+     - ECO, GDS
+     - 15.0
+     -
+     - 9.8 (FF), 15.8 (TT), 26.9 (SS)
+     - 0
+     - 0
+     - 13,309
+     - 87,156
+     - `scan_reorder`_
+   * - power grid with M5 at 2.7 um, M7 at 5.4 um, M8 and M9 at 7.2 um, fed from a bump array
+     - ECO, GDS
+     - 5.7
+     - 0.0
+     - 10.0 (FF), 14.3 (TT), 17.2 (SS)
+     - 1 edge, one track, left to the router
+     - 0
+     -
+     -
+     - `ir_grid`_
+   * - clock tree cells inside their regions, SRAM clock buffers from BUFx8, balance in the ECO on
+       extracted wires
+     - ECO, GDS
+     - 2.8 (sign-off, SS)
+     -
+     - 8.4 (sign-off, FF)
+     -
+     - 0
+     -
+     -
+     - `clock_closure`_
+   * - sign-off DRC on the layout of the second sign-off run, and with the SRAM pin wires ending 8 nm
+       inside the pins (no rebuild)
+     - sign-off DRC, 74 of 368 windows
+     -
+     -
+     -
+     -
+     - 410 M4.S.2 markers (sign-off), both
+     -
+     -
+     - `drc_m4`_
+   * - whole-die DRC (``make drc-full``) on the layout of the second sign-off run
+     - not finished after 65 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `drc_m4`_
 
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
-routing row), and DRC the router's own violations after detailed routing.
+routing row), and DRC the router's own violations after detailed routing, or sign-off's markers where the
+cell says so.
 
 .. _synthesis_first: synthesis_first.rst
 .. _floorplan_bands: floorplan_bands.rst
@@ -245,3 +299,7 @@ routing row), and DRC the router's own violations after detailed routing.
 .. _eco_three_corners: eco_three_corners.rst
 .. _signoff_first: signoff_first.rst
 .. _signoff_second: signoff_second.rst
+.. _scan_reorder: scan_reorder.rst
+.. _ir_grid: ir_grid.rst
+.. _clock_closure: clock_closure.rst
+.. _drc_m4: drc_m4.rst
