@@ -66,6 +66,7 @@ extract_for_corners $::env(BUILD_DIR)/9_eco_before.spef
 set figures_before [corner_figures]
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
+set slew_before [sta::max_slew_violation_count]
 set cells_before [placed_cells]
 
 # Clock balance on the extracted wires
@@ -232,7 +233,7 @@ set clock_changes {}
 # routed with a wider rule.
 set rounds 0
 set resized 0
-if {$setup_before < $setup_margin || $hold_before < $hold_margin || $clock_off} {
+if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before > 0 || $clock_off} {
   incr rounds
   remove_fillers
   set masters [dict create]
@@ -250,6 +251,8 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $clock_off} 
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
   }
+  # Detailed routing lengthens a few long data nets past the slew limit that global routing kept
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
   # Repair may have removed some of them, so they are looked up by name
@@ -316,6 +319,7 @@ if {$rounds > 0} {
   puts $report "after:\n[corner_figures]"
   puts $report "cells added [expr {[placed_cells] - $cells_before}], resized $resized, fillers not counted"
   puts $report "router violations $violations"
+  puts $report "pins over their slew limit: $slew_before before, [sta::max_slew_violation_count] after"
   unset_timing_derate
   set clock_after [branch_means]
   puts $report "clock balance at SS without derate, mean register arrival (ps), target $target:"

@@ -96,6 +96,8 @@ export FILL_CELLS = $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7
 # extraction (ps).
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_MARGIN = 5
+# Slew margin of the ECO's design repair against the Liberty limit (percent)
+export ECO_SLEW_MARGIN = 5
 
 # GDS
 # The SRAM has no layout in the kit and is streamed as its LEF pins

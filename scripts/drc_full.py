@@ -124,10 +124,17 @@ rules = {}
 for category in database.each_category():
     name = category.name().strip() or category.description.split(" ")[0]
     rules.setdefault(name, []).append(category.rdb_id())
+# A marker that deep mode reports inside an abstract cell lies between two shapes of the kit's own view
+# (a pin and a supply bar of the SRAM), which no layout can move. Such markers are counted apart.
 markers = collections.defaultdict(list)
+inside = collections.Counter()
 for item in database.each_item():
     category = database.category_by_id(item.category_id())
     name = category.name().strip() or category.description.split(" ")[0]
+    cell = database.cell_by_id(item.cell_id())
+    if cell is not None and cell.name() != arguments.top and abstract.search(cell.name()):
+        inside[(name, cell.name())] += 1
+        continue
     place = ""
     for value in item.each_value():
         shape = value.to_s()
@@ -160,6 +167,8 @@ lines = [
 for name in sorted(markers):
     kind = "stock" if name in stock else "judged"
     lines.append(f"{kind} {name}: {len(markers[name])} markers, first at {markers[name][0]}")
+for (name, cell), count in sorted(inside.items()):
+    lines.append(f"inside abstract {cell} {name}: {count} markers between the view's own shapes, not judged")
 lines.append(f"markers: {sum(len(places) for places in judged.values())} in {len(judged)} judged rules, "
              f"{sum(len(places) for name, places in markers.items() if name in stock)} in stock rules")
 verdict = "FAIL" if judged else "PASS"

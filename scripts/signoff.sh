@@ -24,6 +24,7 @@ verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)
 
 # Own checks
 step views make check-views SIGNOFF_REPORT="$out/eacc/report.json"
+step drc_full make drc-full
 step layout make check-layout
 step floorplan make check-floorplan
 step gates make check-gates

@@ -47,6 +47,7 @@ expect 1 "judged M4.S.2: 2 markers, first at (2.024, 0.960)" drc spacing
 expect 1 "markers: 2 in 1 judged rules, 0 in stock rules" drc spacing
 expect 0 "stock M4.S.2: 2 markers" drc spacing --stock M4.S.2,M1.S.2
 expect 1 "judged M4.S.2: 2 markers, first at (2.000, 1.272)" drc abstract
+expect 0 "inside abstract sram_case M4.S.2: 2 markers between the view's own shapes, not judged" drc inner
 expect 2 "drc_full: ERROR, missing $out/missing.gds" drc missing
 expect 2 "drc_full: ERROR, no cell eacc in" \
   "$python" scripts/drc_full.py --gds "$out/clean.gds" --top eacc --deck "$deck" --threads 1 --out "$out/clean"
