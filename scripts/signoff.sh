@@ -17,6 +17,16 @@ threads=${SIGNOFF_THREADS:-8}
 # Layout, GDS and views
 step build make eco gds views
 
+# Whole-die DRC of the routing layers, which runs for most of an hour on about one core, beside the command
+make drc-full THREADS=4 > "$out/drc_full_run.log" 2>&1 &
+drc_full_run=$!
+drc_full_result() {
+  wait "$drc_full_run"
+  local status=$?
+  cat "$out/drc_full_run.log"
+  return $status
+}
+
 # The sign-off command, every check
 # A failed build leaves nothing to judge, so the command still runs and fails on the missing files.
 step signoff signoff run signoff/eacc.toml -j "$threads" --out "$out/eacc" "${record[@]}"
@@ -24,7 +34,6 @@ verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)
 
 # Own checks
 step views make check-views SIGNOFF_REPORT="$out/eacc/report.json"
-step drc_full make drc-full
 step layout make check-layout
 step floorplan make check-floorplan
 step gates make check-gates
@@ -33,6 +42,7 @@ step slvt make slvt
 step fourstate make fourstate
 step scan_shift make scan-shift
 step equivalence make eqcheck
+step drc_full drc_full_result
 
 echo
 echo "sign-off command: ${verdict:-no verdict (see $out/signoff.log)}"
