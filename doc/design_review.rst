@@ -5,7 +5,7 @@ The plan was reviewed before any design work, against the requirements alone,
 by working concrete cases through it and recomputing its budgets. Findings R1
 to R10 come from that review. A second review of the changed plan together
 with "Mauchline-EACC interface" found six more cases, S1 to S6. Each of these
-was fixed in the plan or the specification. Cases C1 to C5 were found later,
+was fixed in the plan or the specification. Cases C1 to C7 were found later,
 while the routed layout was being closed, and all but C4, which lies in the
 SRAM's own view, were fixed in the flow. High severity
 means that a requirement fails or the design cannot be built as planned, and medium means a
@@ -250,8 +250,8 @@ typical-only view are estimates.
        their loads. SRAM clock buffers are BUFx8 or larger. The clock stage
        reports the clock-pin slew at SS and TT.
      - ``clock_closure`` run: 45.3 ps at TT in ``6_cts.rpt``, sign-off check
-       ``clocks`` on the routed layout: 46.0 ps at worst in its TT timing, its
-       verdict not yet read
+       ``clocks`` on the routed layout: 46.0 ps at worst in its TT timing.
+       Release run, sign-off ``clocks``: 23.4 ps at TT, no pin over: passes
    * - C3
      - The trunk report on the routed layout gave 70.3 ps of skew over all
        smp_clk sinks, against 60 ps, after 55.3 ps on the clock stage's
@@ -265,7 +265,8 @@ typical-only view are estimates.
        and port taps sized to CTS_INSERTION.
      - ``clock_closure`` run: ``make trunk-report`` on the ECO database,
        24.7 ps of skew, port registers at 331.0 to 342.7 ps, largest
-       insertion 354.0 ps: passes
+       insertion 354.0 ps: passes. Release run: 37.5 ps, 327.9 to 345.9 ps,
+       365.4 ps: passes
    * - C4
      - Sign-off's DRC finds M4.S.2 (40 nm tip to tip on one track) between
        52 signal pins of every ``fakeregfile_128x64`` and the VDD or VSS bar
@@ -294,3 +295,30 @@ typical-only view are estimates.
        from hold repair, 395 on hops (6_restitch.rpt, 6_cts.rpt). After the
        ECO 831 hold cells on hops against 4,290, and 2,713 fewer cells.
        ``make scan-shift`` on ``9_eco.v`` and ``make eqcheck``: pass
+   * - C6
+     - Every closure change moves the margins, which stood at +9.0 ps setup
+       and +3.6 ps hold (an SRAM input at FF) in the second sign-off run. On
+       the closed layout the ten worst setup paths are ``smp_data`` and
+       ``smp_phase`` inputs into the port registers at SS. Each carries about
+       100 ps of delay cells that hold at FF asks for, because the minimum
+       input delay is zero against a reference register that arrives later
+       than the port registers. The ten worst hold paths are register to
+       register at FF between the trees of two taps, at the ECO's margin.
+     - medium
+     - The ECO keeps 5 ps of setup and 10 ps of hold in hand at SS, TT and FF
+       on extracted wires, and repairs slew there as well. The input budget
+       itself is fixed by the requirements and cannot move.
+     - Release run (record "Release 1.0 sign-off run"): setup +1.8 ps at
+       ``smp_data[315]``, hold +9.6 ps at FF, both modes: passes
+   * - C7
+     - Sign-off times the ``smp_`` and ``dec_`` ports against the mean
+       arrival of the block's own port registers, while the requirements put
+       the neighbors' clock at 340 ps. A block whose port registers sit away
+       from 340 ps could pass sign-off and still miss at the chip.
+     - medium
+     - The trunk report also times the 433 ps budgets against a fixed 340 ps
+       at SS and FF. The figure is given at SS, so only the SS rows are
+       judged.
+     - ``make trunk-report`` on the released database: port registers' mean
+       336.5 ps, and against 340 ps at SS inputs +24.7 ps setup and +56.5 ps
+       hold, outputs +32.1 ps setup and +70.5 ps hold: passes

@@ -280,9 +280,12 @@ Each chain stays inside one clock domain. The kit's scan flop has only an
 inverting output, so a chain with an odd number of flops (chains 0, 2, 4 and
 7) returns its data inverted.
 
-The flow writes the order of every chain, flop by flop, to
+The stitch stage writes the order of every chain, flop by flop, to
 ``build/eacc/scan_chains.tsv``, a tab-separated list of chain, position from
 ``scan_in``, instance and clock, and the lengths above are counted from it.
+The clock stage stitches the same flops again in order of clock arrival and
+writes the final order, in the same format, to
+``build/eacc/6_scan_chains.tsv``.
 ``make views`` does not copy this file, so it is not part of the hand-off
 folder and must be taken from the build folder.
 
@@ -291,8 +294,15 @@ Power
 -----
 
 The block is fed through its M9 straps from the chip's bump array above it.
-The feed model, the IR figures and the smallest per-SRAM power in the analysis
-are given in "Mauchline-EACC plan", section Power, and in the IR run record.
+The feed model assumes VDD and VSS bumps in a checkerboard 28.8 um apart over
+the whole outline, each with a 16 um pad that lands on the straps of its own
+rail, as derived in "Mauchline-EACC plan", section Power. With that feed the
+release run ("Release 1.0 sign-off run") reads 1.56% of static drop on VDD
+(9.8 mV) and on VSS (9.8 mV) at SS, over the workload's accumulation cycles,
+in which the block draws 291.6 mW. Each SRAM is drawn at its view's own power
+there, 8.21 to 8.23 mW, well above the 3 mW per macro that the requirements
+assume. The chip's bumps must sit on these sites, or the drop must be checked
+again with the chip's own bump map.
 The static IR limit of 3% per rail at SS covers the block alone, so the chip's
 own drop down to the straps must be budgeted on top of it.
 
@@ -361,5 +371,18 @@ times ``shift`` in OpenSTA must do the same.
 Open items
 ----------
 
-Every open item is listed in ``signoff/pending`` with its figure, and the
-release record gives the final verdict on release 1.0.
+Every open item is listed in ``signoff/pending`` with its figure. The release
+run ("Release 1.0 sign-off run") ends SIGNOFF OPEN with one open check, so
+release 1.0 is not signed off:
+
+- DRC rule M4.S.2 counts 52 signal pins of every SRAM against the VDD or VSS
+  bar behind each, which the kit's abstract of ``fakeregfile_128x64`` draws
+  24 nm apart against 40 nm. The gap lies inside the SRAM's own view, so the
+  chip team must take it up with the SRAM's real layout. The block's own
+  wiring has no DRC marker in the windows checked.
+
+Two more points need the chip team's attention. The sample inputs meet their
+433 ps budget with only 1.8 ps to spare at SS against the block's own port
+registers (24.7 ps against the neighbors' 340 ps), because input hold at FF
+needs delay cells on every sample input. And the scan chain order is written
+to ``build/eacc/6_scan_chains.tsv``, which the views target does not copy.

@@ -283,6 +283,16 @@ last column.
      -
      -
      - `drc_m4`_
+   * - release 1.0: ``make signoff`` in a clean checkout of commit a1d5e84
+     - sign-off, SIGNOFF OPEN (drc)
+     - +1.8 (sign-off, all corners)
+     - 0
+     - +9.6 (sign-off, all corners)
+     - 1 (one track)
+     - 0 (router); 398 M4.S.2 markers (sign-off)
+     - 13,194
+     - 85,639
+     - `release_1_0`_
 
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
 routing row), and DRC the router's own violations after detailed routing, or sign-off's markers where the
@@ -303,3 +313,4 @@ cell says so.
 .. _ir_grid: ir_grid.rst
 .. _clock_closure: clock_closure.rst
 .. _drc_m4: drc_m4.rst
+.. _release_1_0: release_1_0.rst

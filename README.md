@@ -19,72 +19,102 @@ strip along the east edge (M6 and M7 shown).
 
 ## Status
 
-**Not signed off.** The whole sign-off run on the routed layout (record
-`runs/signoff_second.rst`) ends SIGNOFF FAIL: 25 checks pass, and `ir`, `drc`
-and `clocks` fail. Every miss stands in `signoff/pending` with its figure. The
-RTL is frozen at commit efb9679 (`runs/rtl_freeze.rst`). Figures below come
-from the layout of commit a8882c9 and the sign-off configuration of commit
-1f280b5 unless a row says otherwise; the SRAM views are typical only, so every
-figure that rests on them is an estimate.
+Release 1.0 (tag `v1.0`). **Not signed off.** The whole sign-off run of the
+release (record `runs/release_1_0.rst`), `make signoff` in a clean checkout of
+commit a1d5e84, ends SIGNOFF OPEN: 27 checks pass, and `drc` is open, because
+the deck counts M4.S.2 between signal pins and supply bars that the kit's SRAM
+abstract itself draws 24 nm apart (record `runs/drc_m4.rst`). The RTL is frozen
+at commit efb9679 (`runs/rtl_freeze.rst`). Every figure below comes from that
+run and its build; the SRAM views are typical only, so every figure that rests
+on them is an estimate.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Required | Measured | Run |
 |---|---|---|---|
-| Eye points per lane and cycle | at least 1 | 1.0004 | bench `+test=workload` |
-| Decisions per true UI | exactly 1 | 1.0000 | bench `+test=workload` |
-| Decision latency, port to port | at most 4 cycles | 3 | bench `+test=workload` |
-| Threshold change to every slicer | at most 7 cycles | 6 | bench `+test=workload` |
+| Eye points per lane and cycle | at least 1 | 1.0004 | sign-off `bench`, `+test=workload` |
+| Decisions per true UI | exactly 1 | 1.0000 | sign-off `bench`, `+test=workload` |
+| Decision latency, port to port | at most 4 cycles | 3 | sign-off `bench`, `+test=workload` |
+| Threshold change to every slicer | at most 7 cycles | 6 | sign-off `bench`, `+test=workload` |
 | Coverage, lines and branches | at least 90% | 99.8%, 99.3% | sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +9.0 ps | sign-off `slack` |
-| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +3.6 ps (an SRAM input at FF, estimate) | sign-off `slack` |
-| Port registers against their mean arrival | 5% of the period | 18.9 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 106.4 ps on 698 pins (miss) | sign-off `clocks` |
-| Insertion at the 433 port registers | 320 to 360 ps | 330.5 to 345.3 ps | `make trunk-report`, routed database |
-| Largest insertion at any sink | at most 380 ps | 363.5 ps | `make trunk-report` |
-| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 70.3 ps (miss) | `make trunk-report` |
-| Gate enable slack at its own gate | positive | 220.1 ps or more | `make trunk-report` |
+| Mutants caught, all and control | at least 85% and 70% | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +1.8 ps (`smp_data` input at SS) | sign-off `slack` |
+| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +9.6 ps (at FF) | sign-off `slack` |
+| Port registers against their mean arrival | 5% of the period (33.3 ps) | 26.9 ps (FF) | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 23.4 ps | sign-off `clocks` |
+| Slew and load of every pin | Liberty limits | 286 ps of 320 ps worst | sign-off `electrical` |
+| Insertion at the 433 port registers, SS | 320 to 360 ps | 327.9 to 345.9 ps, mean 336.5 ps | `make trunk-report` |
+| Port budgets against the neighbors' 340 ps, SS | no negative slack | +24.7 ps in, +32.1 ps out | `make trunk-report` |
+| Largest insertion at any sink | at most 380 ps | 365.4 ps | `make trunk-report` |
+| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 37.5 ps | `make trunk-report` |
+| Gate enable slack at its own gate, SS and FF | positive | 115 ps or more | `make trunk-report` |
 | `smp_clk` flops behind a regional gate | at least 85% | 98.7% | `make check-gates` |
-| SLVT share of cells | at most 28% | 9.4% | `make slvt` |
-| Static IR drop per rail, SS | at most 3% | VDD 8.75%, VSS 5.34% (miss) | sign-off `ir` |
-| Router violations | none | 0 (global routing leaves two gcell edges one track over to the detailed router) | `make route` |
-| DRC, LVS | none beyond a stock block's | 410 M4.S.2 markers (miss); LVS clean | sign-off `drc`, `lvs` |
-| Power at the workload | (recorded) | 266.6 mW, 222.0 mW of it in the SRAMs | sign-off `power` |
+| SLVT share of cells | at most 28% | 7.8% | `make slvt` |
+| Static IR drop per rail, SS | at most 3% | VDD 1.56%, VSS 1.56% (8.21 mW or more per SRAM) | sign-off `ir` |
+| Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um) | sign-off `goals` |
+| Router violations, opens, shorts | none | 0 | sign-off `routing` |
+| DRC | no rule beyond a stock block's | 398 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open) | sign-off `drc`, `make drc-full` |
+| LVS | clean | 0 opens, 0 shorts, every port labelled | sign-off `lvs` |
+| Power at the workload | (recorded) | 291.6 mW, 222.0 mW of it in the SRAMs | sign-off `power` |
+| Hand-off views against sign-off | within 2 ps | within 1.04 ps | `make check-views` |
 
 What is closed: the function at the ports (twelve bench runs, the four-state
 start-up run, the scan shift of all eight chains, the Murphi models of the
 register crossing and the bank pipeline), equivalence of the synthesized and
-routed netlists with the RTL, the floorplan and gating targets, and a clean
-route. What is open is listed in `signoff/pending` and in the closing section
-of `runs/signoff_second.rst`.
+routed netlists with the RTL, timing in both modes at SS, TT and FF, clock
+slew, the trunk targets, IR drop, LVS, and a clean route.
+
+What is open is listed in `signoff/pending`, with its figure and reason:
+
+- `drc`: M4.S.2 between 52 signal pins of every SRAM and the supply bar
+  behind each, 24 nm apart in the kit's own abstract. No layout change clears
+  it, so the row's reason starts with `tool:`. The command checks a fifth of
+  the die's windows; `make drc-full` checks the routing layers of every window
+  with the flow's deck.
+- Four mutants survive the mutant check (named in the release record) and have
+  no test of their own yet.
+- Setup at the sample inputs is +1.8 ps: the delay cells that input hold at FF
+  needs take most of the block's share of the 433 ps budget.
+
+## Building
+
+The project needs the machine's `signoff` command, which is its sign-off, the
+tools named in `tools/README.rst` (synthesis, the router, the simulator and
+the equivalence checker, with OpenROAD, OpenSTA and KLayout), and the ASAP7
+platform under `$FLOW_HOME`. `build/` may be a link to a cache folder. Every
+stage runs with 8 threads and gives the same database on every run.
+
+| Command | What it does | Time |
+|---|---|---|
+| `make synth floorplan pdn scan place stitch cts route final eco gds` | one stage each, from the RTL to the ECO'd database and its GDS; a stage runs again only when the content of its inputs changes | about 15 minutes in all |
+| `make views` | the hand-off views in `build/eacc/views/` | about 4 minutes |
+| `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
+| `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 28 minutes |
+| `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml`, then the own checks, the check of the views against that run and the whole-die DRC (`SIGNOFF_RECORD=1` records the figures) | about 75 minutes, 36 GB |
+| `make model` | the Murphi models, outside CI | about 4 minutes |
+
+A failing own check counts as a listed miss only where `signoff/pending`
+names it.
+
+## Hand-off
+
+`make views` writes the routed database (`eacc.odb`), `eacc.def`, `eacc.gds`,
+an abstract `eacc.lef`, the netlist, Liberty and SPEF at SS, TT and FF, and
+plain SDC for `func` and `shift`. `make check-views` times the netlist, SPEF
+and SDC afresh in OpenSTA and compares the worst setup and hold of each mode
+and corner with a sign-off run's, within 2 ps. The trunk report
+(`doc/trunk_report.txt`) gives insertion and skew per region at SS and FF, the
+enable slack at each regional gate and the port budgets against the neighbors'
+340 ps. `doc/integration.rst` has the notes for the chip team.
 
 ## Where things are
 
 | Path | Contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the design review table, integration notes, the protocol models |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the design review table, integration notes, the trunk report, the protocol models |
 | `rtl/` | SystemVerilog, one module per file; top `eacc.sv` |
 | `tb/`, `model/` | the top-level testbench, the reference model, the SRAM simulation model, the Murphi models |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's own SDC |
 | `flow/`, `Makefile` | one Tcl script per stage, settings by stage (`flow/settings.mk`) |
 | `tools/` | the tool layer: command lines, the synthesis script, tool versions and which tool runs each step |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan, gates, trunk report, routed layout, four-state, scan shift, SLVT share) and the CI driver |
+| `scripts/` | the project's own checks (floorplan, gates, trunk report, routed layout, four-state, scan shift, SLVT share, views, whole-die DRC), the feed-point generator and the CI and sign-off drivers |
 | `runs/` | the table of runs and a record of each run that decided something |
-
-## Building and testing
-
-The project needs the machine's `signoff` command, which is its sign-off, the
-tools named in `tools/README.rst`, and the ASAP7 platform under `$FLOW_HOME`.
-`build/` may be a link to a cache folder. The test command, which CI runs, is
-
-    make ci
-
-It runs the function checks of sign-off (lock, design, bench, mutants), the
-flow at full size through routing, ECO and GDS, the early sign-off of the
-stitched placement, the project's own checks and the equivalence proofs, and
-ends with a line `ci: N passed, M failed`. A failing own check counts as a
-listed miss only where `signoff/pending` names it. Other targets: `make synth
-floorplan pdn scan place stitch cts route final eco gds views` for the stages,
-`make trunk-report`, `make picture-routed`, and `make model` (the Murphi
-models, outside CI). The whole sign-off run is `signoff run signoff/eacc.toml`
-on the built layout; it takes about 40 minutes and 36 GB.
