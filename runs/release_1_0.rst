@@ -88,7 +88,8 @@ from +9.6 to +11 ps, which is where the ECO's 10 ps hold margin left them.
 Own checks
 ----------
 
-The own checks ran on the same build (``build/signoff/*.log``):
+The own checks ran on the same build (``build/signoff/*.log``). ``make signoff`` ended
+``signoff: 11 passed, 1 failed`` (``drc_full``), after 96 minutes in all:
 
 .. list-table::
    :header-rows: 1
@@ -109,13 +110,16 @@ The own checks ran on the same build (``build/signoff/*.log``):
    * - ``make eqcheck``
      - pass: the synthesized and the ECO netlists are equivalent to the RTL
    * - ``make drc-full``
-     - @DRCFULL@
+     - not finished: deep mode, mostly on one core, had reached line 322 of the deck's 545 (the V1
+       rules, after those of M1, M2 and M3) after about 85 minutes, and was stopped, so the step
+       failed and gave no marker count
 
 What was not checked
 --------------------
 
-- The front-end rules (fins, gates, active, wells, latch-up) ran on sign-off's 74 windows only. The
-  whole-die DRC covers the routing layers M1 to M9 and V1 to V8 on every window.
+- DRC ran on sign-off's 74 of the die's 368 windows only. The whole-die check of the routing layers
+  did not finish (above), so the other 294 windows are unchecked, and the front-end rules (fins, gates,
+  active, wells, latch-up) are checked nowhere else.
 - Four mutants survive in the mutant check, as in every earlier run: a stuck bit of the window search in
   ``eacc_classifier_windows.sv`` line 58, the enable of the LANE7 clock gate stuck at 1 (it changes only
   power), ``ack_stage`` of the register link held at 0 in its reset branch, and the reset of

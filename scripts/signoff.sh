@@ -42,7 +42,7 @@ step slvt make slvt
 step fourstate make fourstate
 step scan_shift make scan-shift
 step equivalence make eqcheck
-step drc_full drc_full_result
+step drc_full --listed drc_full drc_full_result
 
 echo
 echo "sign-off command: ${verdict:-no verdict (see $out/signoff.log)}"

@@ -51,7 +51,7 @@ on them is an estimate.
 | Static IR drop per rail, SS | at most 3% | VDD 1.56%, VSS 1.56% (8.21 mW or more per SRAM) | sign-off `ir` |
 | Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um) | sign-off `goals` |
 | Router violations, opens, shorts | none | 0 | sign-off `routing` |
-| DRC | no rule beyond a stock block's | 398 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open) | sign-off `drc`, `make drc-full` |
+| DRC | no rule beyond a stock block's | 398 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open); the whole-die check did not finish | sign-off `drc`, `make drc-full` |
 | LVS | clean | 0 opens, 0 shorts, every port labelled | sign-off `lvs` |
 | Power at the workload | (recorded) | 291.6 mW, 222.0 mW of it in the SRAMs | sign-off `power` |
 | Hand-off views against sign-off | within 2 ps | within 1.04 ps | `make check-views` |
@@ -67,8 +67,10 @@ What is open is listed in `signoff/pending`, with its figure and reason:
 - `drc`: M4.S.2 between 52 signal pins of every SRAM and the supply bar
   behind each, 24 nm apart in the kit's own abstract. No layout change clears
   it, so the row's reason starts with `tool:`. The command checks a fifth of
-  the die's windows; `make drc-full` checks the routing layers of every window
-  with the flow's deck.
+  the die's windows.
+- `drc_full`: the whole-die check of the routing layers with the flow's deck
+  did not finish in the release run (stopped after about 85 minutes at the V1
+  rules, with M1 to M3 behind it), so 294 of the 368 windows have had no DRC.
 - Four mutants survive the mutant check (named in the release record) and have
   no test of their own yet.
 - Setup at the sample inputs is +1.8 ps: the delay cells that input hold at FF
