@@ -89,8 +89,8 @@ stage runs with 8 threads and gives the same database on every run.
 | `make synth floorplan pdn scan place stitch cts route final eco gds` | one stage each, from the RTL to the ECO'd database and its GDS; a stage runs again only when the content of its inputs changes | about 15 minutes in all |
 | `make views` | the hand-off views in `build/eacc/views/` | about 4 minutes |
 | `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
-| `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 28 minutes |
-| `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml`, then the own checks, the check of the views against that run and the whole-die DRC (`SIGNOFF_RECORD=1` records the figures) | about 75 minutes, 36 GB |
+| `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 25 minutes |
+| `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml`, then the own checks, the check of the views against that run and the whole-die DRC (`SIGNOFF_RECORD=1` records the figures) | about 65 minutes and 36 GB, and the whole-die DRC longer (it has not yet finished) |
 | `make model` | the Murphi models, outside CI | about 4 minutes |
 
 A failing own check counts as a listed miss only where `signoff/pending`
