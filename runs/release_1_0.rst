@@ -120,8 +120,21 @@ What was not checked
 - DRC ran on sign-off's 74 of the die's 368 windows only. The whole-die check of the routing layers
   did not finish (above), so the other 294 windows are unchecked, and the front-end rules (fins, gates,
   active, wells, latch-up) are checked nowhere else.
-- Four mutants survive in the mutant check, as in every earlier run: a stuck bit of the window search in
-  ``eacc_classifier_windows.sv`` line 58, the enable of the LANE7 clock gate stuck at 1 (it changes only
-  power), ``ack_stage`` of the register link held at 0 in its reset branch, and the reset of
-  ``valid_4`` in a lane's interpolator. No test has been added for them yet.
+- Four mutants survive the mutant check, as in every earlier run, and no test catches them. Each was
+  worked through against the specification, and none changes what it fixes at the ports:
+
+  - bit 7 of the down scan in ``eacc_classifier_windows.sv`` line 58 stuck at 0 matters only when a
+    cycle holds 24 or more samples without a UI center, which needs a ``UI_STEP`` below the specified
+    range (a model of the center rule found no difference over 300,000 in-range step and phase pairs,
+    and 142 below the range);
+  - the enable of the LANE7 clock gate stuck at 1 changes only power, because every register of an idle
+    lane loads only under a valid that is low in IDLE, and the bench may not look inside the block;
+  - ``ack_stage`` of the register link cleared in its reset branch moves ``cfg_ack`` one ``cfg_clk``
+    cycle earlier when a sample reset ends during a transfer, a latency that the specification leaves
+    free;
+  - the reset of ``valid_4`` in a lane's interpolator removed still clears it on the second reset edge,
+    so only a reset shorter than the specified 32 cycles would show it.
+
+  A scratch copy of the bench that compares every output port at every edge gave the same trace for
+  the RTL and for each of the last three mutants in all twelve runs.
 - Every path through the SRAM rests on its typical-only view, derated 10%.

@@ -71,8 +71,9 @@ What is open is listed in `signoff/pending`, with its figure and reason:
 - `drc_full`: the whole-die check of the routing layers with the flow's deck
   did not finish in the release run (stopped after about 85 minutes at the V1
   rules, with M1 to M3 behind it), so 294 of the 368 windows have had no DRC.
-- Four mutants survive the mutant check (named in the release record) and have
-  no test of their own yet.
+- Four mutants survive the mutant check. None changes what the specification
+  fixes at the ports, as the release record shows case by case, so no test
+  catches them.
 - Setup at the sample inputs is +1.8 ps: the delay cells that input hold at FF
   needs take most of the block's share of the 433 ps budget.
 
