@@ -302,10 +302,14 @@ DRC_STOCK_RULES = LIG.LISD.S.7,LIG.S.4-5,M1.S.2,M4.S.3,M4.S.4,M4.S.5,M5.S.5,V0.S
 # The whole die is checked on the routing layers, M1 to M9 and V1 to V8 (GDS layers below); the kit's cells
 # below them are checked on sign-off's own windows.
 DRC_FULL_LAYERS = 19,20,21,25,30,35,40,45,50,55,60,65,70,75,80,85,90
+# Sections of the deck that run side by side, one process each (THREADS threads per process). Every dense
+# metal has a process of its own, because its spacing rules take half an hour on the whole die.
+DRC_FULL_GROUPS = WELL,FIN,GATE,ACTIVE,GCUT,NSELECT/PSELECT  LVT/SLVT/SRAMVT,SDT,LISD,LIG,V0,M1;M2;M3;V1,V2,V3;M4;M5,V4,V5;M6;M7,V6,V7;M8,M9,V8,V9,tail
 
 drc-full: $(BUILD_DIR)/$(DESIGN).gds
 	$(KLAYOUT_PYTHON) scripts/drc_full.py --gds $< --top $(DESIGN) --deck $(DRC_DECK) --mode $(DRC_MODE) \
-	  --layers $(DRC_FULL_LAYERS) --abstract '$(GDS_ABSTRACTS)' --stock $(DRC_STOCK_RULES) --threads $(THREADS) \
+	  --layers $(DRC_FULL_LAYERS) --groups '$(DRC_FULL_GROUPS)' --abstract '$(GDS_ABSTRACTS)' --stock $(DRC_STOCK_RULES) \
+	  --threads $(THREADS) \
 	  --out $(DRC_FULL_DIR)
 
 selftest-checks: selftest-drc-full

@@ -17,8 +17,9 @@ threads=${SIGNOFF_THREADS:-8}
 # Layout, GDS and views
 step build make eco gds views
 
-# Whole-die DRC of the routing layers, which runs for most of an hour on about one core, beside the command
-make drc-full THREADS=4 > "$out/drc_full_run.log" 2>&1 &
+# Whole-die DRC of the routing layers, nine processes of one thread that take most of an hour, beside the
+# command
+make drc-full THREADS=1 > "$out/drc_full_run.log" 2>&1 &
 drc_full_run=$!
 drc_full_result() {
   wait "$drc_full_run"

@@ -48,6 +48,12 @@ expect 1 "markers: 2 in 1 judged rules, 0 in stock rules" drc spacing
 expect 0 "stock M4.S.2: 2 markers" drc spacing --stock M4.S.2,M1.S.2
 expect 1 "judged M4.S.2: 2 markers, first at (2.000, 1.272)" drc abstract
 expect 0 "inside abstract sram_case M4.S.2: 2 markers between the view's own shapes, not judged" drc inner
+groups='WELL,FIN,GATE,ACTIVE,GCUT,NSELECT/PSELECT  LVT/SLVT/SRAMVT,SDT,LISD,LIG,V0,M1;M2;M3;V1,V2,V3;M4;M5,V4,V5;M6;M7,V6,V7;M8,M9,V8,V9,tail'
+expect 1 "judged M4.S.2: 2 markers, first at (2.024, 0.960)" drc spacing --groups "$groups"
+expect 0 "in 9 run(s) side by side" drc clean --groups "$groups"
+expect 2 "drc_full: ERROR, sections left out of every group: WELL" drc spacing --groups 'M4;M1,M2,M3'
+expect 2 "drc_full: ERROR, the deck has no section M10" drc clean --groups 'M4;M10'
+expect 2 "drc_full: ERROR, a section is named in two groups" drc clean --groups 'M4;M4,M5'
 expect 2 "drc_full: ERROR, missing $out/missing.gds" drc missing
 expect 2 "drc_full: ERROR, no cell eacc in" \
   "$python" scripts/drc_full.py --gds "$out/clean.gds" --top eacc --deck "$deck" --threads 1 --out "$out/clean"
