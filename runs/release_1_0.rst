@@ -112,14 +112,30 @@ The own checks ran on the same build (``build/signoff/*.log``). ``make signoff``
    * - ``make drc-full``
      - not finished: deep mode, mostly on one core, had reached line 322 of the deck's 545 (the V1
        rules, after those of M1, M2 and M3) after about 85 minutes, and was stopped, so the step
-       failed and gave no marker count
+       failed and gave no marker count (see below for a second run)
+
+Whole-die DRC after the release run
+-----------------------------------
+
+The check was then changed to run the deck's sections in nine processes side by side (commit 82de9b6)
+and started on the release GDS outside ``make signoff``. Seven of the nine groups finished within
+22 minutes: M2, M3, M4, M5 with V4 and V5, M6, M7 with V6 and V7, and M8, M9, V8, V9 with the deck's
+last part. The group of M1 (with the front-end sections, whose layers the check clears) and the group of
+V1 to V3 had not finished after 40 minutes, both in rules that read the whole die's M1.
+
+The finished groups found 2,808 judged markers, all M4.S.2, and every one lies 24 or 48 nm east of an
+SRAM's west edge, 1,404 at each (read from ``markers4.lyrdb``): they are the two edges of the 1,404
+gaps between a pin and a supply bar inside the SRAM abstract (record "M4 tip spacing at the SRAM pins").
+No other judged rule has a marker on M2 to M9 and V4 to V9 anywhere on the die. The check still counts
+these markers as judged, because the router's wire on each pin merges with the pin, so deep mode reports
+the pair at the top and not inside the SRAM cell, where the check sets such markers apart.
 
 What was not checked
 --------------------
 
-- DRC ran on sign-off's 74 of the die's 368 windows only. The whole-die check of the routing layers
-  did not finish (above), so the other 294 windows are unchecked, and the front-end rules (fins, gates,
-  active, wells, latch-up) are checked nowhere else.
+- On the other 294 of the die's 368 windows, M1 and V1 to V3 are unchecked (the two unfinished groups
+  above), and the front-end rules (fins, gates, active, wells, latch-up) are checked only on sign-off's
+  74 windows.
 - Four mutants survive the mutant check, as in every earlier run, and no test catches them. Each was
   worked through against the specification, and none changes what it fixes at the ports:
 

@@ -51,7 +51,7 @@ on them is an estimate.
 | Static IR drop per rail, SS | at most 3% | VDD 1.56%, VSS 1.56% (8.21 mW or more per SRAM) | sign-off `ir` |
 | Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um) | sign-off `goals` |
 | Router violations, opens, shorts | none | 0 | sign-off `routing` |
-| DRC | no rule beyond a stock block's | 398 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open); the whole-die check did not finish | sign-off `drc`, `make drc-full` |
+| DRC | no rule beyond a stock block's | 398 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open); whole die on M2 to M9: only those gaps, M1 and V1 to V3 unfinished | sign-off `drc`, `make drc-full` |
 | LVS | clean | 0 opens, 0 shorts, every port labelled | sign-off `lvs` |
 | Power at the workload | (recorded) | 291.6 mW, 222.0 mW of it in the SRAMs | sign-off `power` |
 | Hand-off views against sign-off | within 2 ps | within 1.04 ps | `make check-views` |
@@ -69,8 +69,9 @@ What is open is listed in `signoff/pending`, with its figure and reason:
   it, so the row's reason starts with `tool:`. The command checks a fifth of
   the die's windows.
 - `drc_full`: the whole-die check of the routing layers with the flow's deck
-  did not finish in the release run (stopped after about 85 minutes at the V1
-  rules, with M1 to M3 behind it), so 294 of the 368 windows have had no DRC.
+  did not finish in the release run. Run again in nine processes, it found
+  only the SRAM abstract's own M4.S.2 gaps on M2 to M9 and V4 to V9 over the
+  whole die, and M1 and V1 to V3 had not finished after 40 minutes.
 - Four mutants survive the mutant check. None changes what the specification
   fixes at the ports, as the release record shows case by case, so no test
   catches them.
