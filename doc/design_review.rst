@@ -279,8 +279,10 @@ typical-only view are estimates.
      - ``signoff run --only drc``: 410 markers on the layout of the second
        sign-off run, and the same 410 with every pin wire ending 40 nm from the
        bars.
-       ``make drc-full`` on all 368 windows had not finished (record "M4 tip
-       spacing at the SRAM pins")
+       ``make drc-full`` on the release GDS, every window: on M2 to M9 and
+       V4 to V9 only these gaps, 2,808 marker edges; M1 and V1 to V3 not
+       finished (records "M4 tip spacing at the SRAM pins", "Release 1.0
+       sign-off run")
    * - C5
      - The chains were stitched by location before the clock tree, so many
        hops ran from a flop clocked early to one clocked late. Before hold
