@@ -40,6 +40,9 @@ read_rtl -top eacc -parameter LANES=$::env(LANES) {*}$::env(SYNTH_SOURCES)
 link_design eacc
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The revision's tie cells stay as placed, one a bit, so that no constant reaches the ID read logic
+set_dont_touch [get_cells -hier *u_revision*]
+
 synthesize -effort medium -stages $out_dir/stages
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
 
