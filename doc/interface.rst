@@ -712,8 +712,8 @@ reset waits for the reset to end and the refresh to complete.
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0xEACC0000 + LANES``
-     - identification and lane count
+     - ``0xEACC0000 + 0x100 x REVISION + LANES``
+     - bits 31:16 ``0xEACC``, bits 15:8 ``REVISION``, bits 7:0 ``LANES``
    * - ``0x01``
      - ``CONTROL``
      - RW
@@ -770,6 +770,13 @@ reset waits for the reset to end and the refresh to complete.
      - value that CLEAR writes into every counter
 
 Other addresses read as zero and ignore writes. Unused bits read as zero.
+
+``REVISION`` in ``ID`` counts metal-only revisions of the layout. Each of its
+eight bits comes from a tie cell of its own, with a tie cell of the other kind
+placed beside it, so a metal-only change can set a new value by moving wires
+and vias alone, and software can tell a metal fix from the base. Release 1.0
+read ``REVISION`` 0 (``ID`` ``0xEACC0008``); release 1.1 reads 1
+(``0xEACC0108`` with eight lanes).
 
 The default plane masks put every class in plane 0 (the whole eye), the rising
 classes (``d(b) > d(a)``) in plane 1, and the falling classes in plane 2:

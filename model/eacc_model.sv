@@ -11,6 +11,13 @@ package eacc_model_pkg;
     return ((index % RING) + RING) % RING;
   endfunction
 
+  // Metal revision in ID bits 15:8
+  localparam logic [7:0] REVISION = 8'h01;
+
+  function automatic logic [31:0] id_value(input int lanes);
+    return {16'hEACC, REVISION, 8'(lanes)};
+  endfunction
+
   // Register map
   localparam logic [7:0] REG_ID          = 8'h00;
   localparam logic [7:0] REG_CONTROL     = 8'h01;
@@ -52,7 +59,7 @@ package eacc_model_pkg;
 
   function automatic logic [31:0] register_default(input logic [7:0] address, input int lanes);
     case (address)
-      REG_ID:          return 32'hEACC_0000 + lanes;
+      REG_ID:          return id_value(lanes);
       REG_CONTROL:     return 32'h0000_0001;
       REG_UI_STEP:     return 32'h0000_8000;
       REG_UI_LENGTH:   return 32'h0000_0200;

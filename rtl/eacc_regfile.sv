@@ -49,7 +49,12 @@ module eacc_regfile #(
   localparam logic [7:0] ADDR_LEVEL_INIT3 = 8'h0C;
   localparam logic [7:0] ADDR_CLEAR_VALUE = 8'h0D;
 
-  localparam logic [31:0] ID_VALUE = 32'hEACC0000 + 32'(LANES);
+  localparam logic [7:0] REVISION = 8'h01;
+
+  // ID
+  logic [7:0] revision;
+  eacc_revision #(.VALUE(REVISION)) u_revision (.revision(revision));
+  wire [31:0] id_value = {16'hEACC, revision, 8'(LANES)};
 
   typedef enum logic [2:0] {
     IDLE,
@@ -145,7 +150,7 @@ module eacc_regfile #(
   always_comb begin
     read_value = 32'd0;
     case (addr_q)
-      ADDR_ID:          read_value = ID_VALUE;
+      ADDR_ID:          read_value = id_value;
       ADDR_CONTROL:     read_value[0] = chan_en;
       ADDR_STATUS:      read_value[3:0] = {ready_sync, reading_sync, clearing_sync, running_sync};
       ADDR_UI_STEP:     read_value[15:0] = ui_step;

@@ -28,6 +28,19 @@ The last RTL changes before the freeze, each with its reason:
      - the clear words are registered beside the banks
      - first clock tree: -74.9 ps from ``u_control.clr_valid`` to the bank count registers
 
+Release 1.1 is a respin of the base layers with the same function. The freeze holds for it but for one
+change, and release 1.0 rebuilds from its tag, so the change is made in ``rtl/`` itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``ID`` carries a revision field in bits 15:8, driven bit by bit from tie cells that synthesis and
+       layout keep (``rtl/eacc_revision.sv``); release 1.1 reads revision 1
+     - hand-off review of release 1.0: ``ID`` was a constant that synthesis folds, so a metal-only fix
+       could not be told from the base by software (design review, row H2)
+
 At the freeze, the twelve bench runs pass in the sign-off bench check, coverage is 99.8% of lines and
 99.3% of branches, 28 of 30 mutants and 18 of 20 control mutants are caught, and the synthesized and
 routed netlists are proved equal to the RTL. Coverage and mutants run in CI from this point.

@@ -14,6 +14,8 @@ VT_TAGS = ("R", "L", "SL")
 
 # The project's own stand-in replaces the kit's model of the clock gate.
 STAND_IN_CELLS = {"ICGx1_ASAP7_75t_R": ROOT / "tb/cells/ICGx1_ASAP7_75t_R.sv"}
+# The RTL places the revision's tie cells; the netlist run takes them from the kit's models.
+RTL_CELLS = [ROOT / f"tb/cells/{name}x1_ASAP7_75t_L.sv" for name in ("TIEHI", "TIELO")]
 SRAM_MODEL = ROOT / "model/fakeregfile_128x64.sv"
 
 
@@ -131,7 +133,7 @@ def main():
             rtl = os.environ.get("RTL_FILES", "").split() or sorted(str(p) for p in (ROOT / "rtl").glob("*.sv"))
             if not rtl:
                 raise CheckError("no RTL files")
-            files = rtl + [SRAM_MODEL] + list(STAND_IN_CELLS.values()) + [testbench]
+            files = rtl + [SRAM_MODEL] + list(STAND_IN_CELLS.values()) + RTL_CELLS + [testbench]
         code, log = run_simulation(label, "fourstate_tb", files, out_dir, bool(args.netlist), args.seed,
                                    [f"+seed={args.seed}", f"+cycles={args.cycles}"])
     except CheckError as error:

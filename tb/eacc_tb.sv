@@ -892,7 +892,7 @@ module eacc_tb;
     logic [31:0] expected;
     reg_read(address, value);
     if (address == REG_ID)
-      expected = 32'hEACC_0000 + lanes;
+      expected = id_value(lanes);
     else if (address == REG_STATUS)
       return;
     else
@@ -1260,11 +1260,11 @@ module eacc_tb;
       end
     join
     reg_read(REG_ID, id);
-    if (id[31:16] !== 16'hEACC || !(id[15:0] == 8 || id[15:0] == 4)) begin
+    if (id[31:16] !== 16'hEACC || id[15:8] !== REVISION || !(id[7:0] == 8 || id[7:0] == 4)) begin
       fail($sformatf("ID reads %h", id));
       lanes = 8;
     end else
-      lanes = int'(id[15:0]);
+      lanes = int'(id[7:0]);
     book.lanes = lanes;
     book.shadow_defaults();
     store = new(lanes);
@@ -2234,7 +2234,7 @@ module eacc_tb;
 
     // Requests dropped after one cycle still complete
     cfg_drop_after = 1;
-    expect_register(REG_ID, 32'hEACC_0000 + lanes, "early drop");
+    expect_register(REG_ID, id_value(lanes), "early drop");
     reg_write(REG_LOOP_GAIN, 32'd5);
     reg_write(REG_PLANE_MAP0, 32'h1234_5678);
     reg_write(REG_UI_LENGTH, 32'h0000_0201);

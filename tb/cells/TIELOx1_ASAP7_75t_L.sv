@@ -1,0 +1,6 @@
+// Behavioural tie cell for the project's own simulations
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+  assign L = 1'b0;
+endmodule
