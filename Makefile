@@ -27,7 +27,7 @@ endef
 
 FLOOR_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
   MACRO_CHANNEL_WIDTH TAP_DISTANCE IO_PLACER_H IO_PLACER_V ASAP7_USE_VT LANES
-PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED ASAP7_USE_VT
+PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED ASAP7_USE_VT SPARE_SHARE SPARE_CELLS SPARE_TIE
 STITCH_SETTINGS = SCAN_SMP_CHAINS SCAN_BAND MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT
 CTS_SETTINGS = $(sort $(filter-out CTS_SETTINGS,$(filter CTS_% HOLD_%,$(.VARIABLES)))) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT
 
@@ -39,8 +39,8 @@ $(STAMP_DIR)/3_pdn: $(BUILD_DIR)/2_floorplan.def flow/pdn.tcl FORCE
 	$(call write_stamp,$(BUILD_DIR)/2_floorplan.def flow/pdn.tcl,PDN_STRAP_PITCH PDN_TOP_PITCH PNR_EXE)
 $(STAMP_DIR)/4_scan: $(BUILD_DIR)/3_pdn.def flow/scan.tcl FORCE
 	$(call write_stamp,$(BUILD_DIR)/3_pdn.def flow/scan.tcl,PNR_EXE)
-$(STAMP_DIR)/5_place: $(BUILD_DIR)/4_scan.def flow/place.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
-	$(call write_stamp,$(BUILD_DIR)/4_scan.def flow/place.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC),$(PLACE_SETTINGS) PNR_EXE)
+$(STAMP_DIR)/5_place: $(BUILD_DIR)/4_scan.def flow/place.tcl flow/spares.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
+	$(call write_stamp,$(BUILD_DIR)/4_scan.def flow/place.tcl flow/spares.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC),$(PLACE_SETTINGS) PNR_EXE)
 $(STAMP_DIR)/5a_stitch: $(BUILD_DIR)/5_place.def flow/stitch.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
 	$(call write_stamp,$(BUILD_DIR)/5_place.def flow/stitch.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC),$(STITCH_SETTINGS) PNR_EXE)
 $(STAMP_DIR)/6_cts: $(BUILD_DIR)/5a_stitch.def flow/cts.tcl flow/restitch.tcl flow/corners.tcl flow/trunk.tcl flow/regions.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
@@ -90,6 +90,14 @@ trunk-report: $(BUILD_DIR)/9_eco.def scripts/trunk_report.tcl
 	  if grep -q '^eacc trunk report' $(LOG_DIR)/trunk_report.log; then \
 	    sed -n '/^eacc trunk report/,$$p' $(LOG_DIR)/trunk_report.log; else tail -5 $(LOG_DIR)/trunk_report.log; fi; \
 	  exit $$status
+
+# Spare cells of the routed database
+.PHONY: spare-report
+spare-report: $(BUILD_DIR)/9_eco.def flow/spare_report.tcl
+	@mkdir -p $(LOG_DIR)
+	SPARE_DB=$(BUILD_DIR)/9_eco.odb SPARE_REPORT=$(REPORTS_DIR)/spares.rpt $(PNR) flow/spare_report.tcl \
+	  > $(LOG_DIR)/spare_report.log 2>&1 || { tail -20 $(LOG_DIR)/spare_report.log; exit 1; }
+	@cat $(REPORTS_DIR)/spares.rpt
 
 # The trunk report's cases run on the routed database
 .PHONY: selftest-trunk-report
@@ -280,7 +288,7 @@ check-layout: $(BUILD_DIR)/9_eco.def
 	python3 scripts/check_layout.py $(BUILD_DIR)/9_eco.odb --flow-sdc $(FLOW_SDC) \
 	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
 	  --route-report $(REPORTS_DIR)/7_route.rpt --drc-report $(REPORTS_DIR)/7_route_drc.rpt \
-	  --pending signoff/pending --design $(DESIGN) --tool "$(PNR)" --out $(CHECK_LAYOUT_DIR)
+	  --pending signoff/pending --design $(DESIGN) --tool "$(PNR)" --spare-split "$(SPARE_SPLIT)" --out $(CHECK_LAYOUT_DIR)
 
 # Small routed layouts for its cases, built anew each time
 selftest-checks: selftest-check-layout

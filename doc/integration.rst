@@ -290,6 +290,43 @@ writes the final order, in the same format, to
 folder and must be taken from the build folder.
 
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers carry 61 spare groups, 1,098 cells and 140.5 um2, about 1.5%
+of the logic cells of each region. Each group holds two each of ``INVx2``,
+``BUFx4``, ``NAND2x1``, ``NOR2x1`` and ``DFFHQNx1``, one each of ``AOI21x1``,
+``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1`` and ``AO22x1``
+(the kit has no 2:1 mux), and a ``TIELOx1`` (all LVT). The groups are spread
+over every region on a grid, in proportion to its logic: ten each in FRONT and
+CLASS, four in each lane region, five in READ, two in HIST, and one each for
+the register file and the ungated control, which share the CONTROL region.
+``make spare-report`` lists every group with its place.
+
+Cells are named ``spare_AREA_NN_KIND_K`` and the group's tie net
+``spare_AREA_NN_low``. Every input of a group is tied to that net and every
+output is open. The gates are under ``dont_touch`` through placement, repair,
+the clock tree, routing, fill and the ECO, and the routed layout check fails
+on a region without spare cells or on a spare gate that lost ``dont_touch``.
+The two flops of a group are clocked by the tree of their area (a regional
+gate's tree, ``smp_clk`` for the ungated control, ``cfg_clk`` for the register
+file), so a fix can use them without a new clock wire.
+
+``ID`` bits 15:8 hold the metal revision. Each bit is driven by its own tie
+cell, ``u_regfile.u_revision.g_bit[K].g_high.u_tie`` (``TIEHIx1``) or
+``g_low.u_tie`` (``TIELOx1``), and ``revision_spare_tie_K`` of the other kind
+stands beside it. Release 1.1 reads revision 1. A metal-only change moves the
+loads of the bit's net to the other tie cell, so that software can tell the
+fixed part from the base.
+
+A metal-only ECO reads the released database, disconnects the spare pins from
+the tie net and connects them to the fix, destroys the wires of every net
+whose pins changed, and routes them again with incremental global routing and
+detailed routing. No cell is added, moved or resized, so the GDS must differ
+from the released one only on the metal and via layers. An XOR of the base
+layers against the released GDS confirms it.
+
+
 Power
 -----
 

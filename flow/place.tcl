@@ -2,6 +2,7 @@
 source flow/libraries.tcl
 source flow/trunk.tcl
 source flow/regions.tcl
+source flow/spares.tcl
 read_db $::env(BUILD_DIR)/4_scan.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
@@ -52,10 +53,15 @@ puts "cells joined to their regions by their neighbours: [adopt_by_neighbours]"
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # Electrical repair
+set revision_ties [keep_revision_ties]
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$primary_tag/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_$primary_tag/H
+
+# Spare groups and the revision's second ties
+insert_spares $reports/5_spares.rpt
+add_revision_partners $revision_ties
 
 # Setup repair
 # Hold waits for the clock tree, which sets the real skew.

@@ -30,6 +30,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_SEED = 1
 
+# Spare groups
+# About 1.5% of each area's logic cells, in groups of 17 cells and a tie cell (LVT). The kit has no MUX2,
+# so AO22 stands in for it.
+export SPARE_SHARE = 1.5
+export SPARE_CELLS = INVx2:2 BUFx4:2 NAND2x1:2 NOR2x1:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 \
+  XNOR2x1:1 AO22x1:1 DFFHQNx1:2
+export SPARE_TIE = TIELOx1
+# The register file's groups stand in the CONTROL region under an area name of their own
+SPARE_SPLIT = REGPORT=CONTROL
+
 # Scan chains
 export SCAN_SMP_CHAINS = 6
 export SCAN_BAND = 2.16

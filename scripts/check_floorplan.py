@@ -22,6 +22,7 @@ PIN_SIDES = [("smp_", "west"), ("dec_", "west"), ("rd_", "east"), ("cfg_", "nort
 CHAIN_CLOCKS = ["smp_clk"] * 6 + ["rd_clk", "cfg_clk"]
 FLOP = re.compile(r"^(DFF|SDF)")
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 GATE = re.compile(r"^ICG")
 
@@ -429,7 +430,12 @@ def check(arguments):
                "pass" if good else "FAIL")
 
     # scan flops
-    flops = {name: item for name, item in cells.items() if FLOP.match(item["master"])}
+    # Spare flops stay off the chains; the routed layout check counts the spare groups.
+    flops = {name: item for name, item in cells.items() if FLOP.match(item["master"]) and not SPARE.match(name)}
+    spares = {name: item for name, item in cells.items() if FLOP.match(item["master"]) and SPARE.match(name)}
+    scan_spares = sorted(name for name, item in spares.items() if SCAN_FLOP.match(item["master"]))
+    report.add("spare flops", "plain flops, off the chains", f"{len(spares)}, {len(scan_spares)} scan",
+               "FAIL" if scan_spares else "pass", scan_spares)
     plain = sorted(f"{name} ({item['master']})" for name, item in flops.items() if not SCAN_FLOP.match(item["master"]))
     scanned = len(flops) - len(plain)
     if not flops:

@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 SESSION_SCRIPT = Path(__file__).with_name("check_layout.tcl")
-LAYOUT_ITEMS = ["macros", "supplies", "grid/{power}", "grid/{ground}", "routed", "pads", "extraction"]
+LAYOUT_ITEMS = ["macros", "supplies", "grid/{power}", "grid/{ground}", "routed", "spares", "pads", "extraction"]
 MODE_ITEMS = ["sdc/{mode}", "unconstrained/{mode}", "setup/{mode}/SS", "hold/{mode}/SS", "setup/{mode}/FF",
               "hold/{mode}/FF", "sram_hold/{mode}/FF"]
 
@@ -35,6 +35,8 @@ def parse_arguments():
     parser.add_argument("--macro", default="fakeregfile_128x64")
     parser.add_argument("--macro-clocks", default="rclk wclk")
     parser.add_argument("--pad-pattern", default="hold_macro_*")
+    parser.add_argument("--spare-split", default="", metavar="AREA=REGION ...",
+                        help="spare areas that share a region with another area")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
@@ -160,6 +162,7 @@ def main():
         "CHECK_MACRO": arguments.macro,
         "CHECK_MACRO_CLOCKS": arguments.macro_clocks,
         "CHECK_PAD_PATTERN": arguments.pad_pattern,
+        "CHECK_SPARE_SPLIT": arguments.spare_split,
         "CHECK_POWER_NET": arguments.power,
         "CHECK_GROUND_NET": arguments.ground,
         "CHECK_SPEF": str(out / "layout.spef"),

@@ -163,6 +163,53 @@ if {$step eq "layout"} {
     }
   }
 
+  # Spare groups
+  # Every region needs spare cells named spare_REGION_*, and so does each area that shares a region with
+  # another clock (CHECK_SPARE_SPLIT, AREA=REGION). Their gates must keep dont_touch; flops are left free.
+  guarded spares {
+    set areas [dict create]
+    foreach region [$block getRegions] {
+      dict set areas [$region getName] [$region getName]
+    }
+    foreach pair $::env(CHECK_SPARE_SPLIT) {
+      lassign [split $pair =] area region
+      dict set areas $area $region
+    }
+    set counts [dict create]
+    dict for {area region} $areas {
+      dict set counts $area 0
+    }
+    set faults {}
+    set total 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^spare_([A-Z0-9]+)_} [$inst getName] -> area]} continue
+      incr total
+      if {![dict exists $areas $area]} {
+        lappend faults "[$inst getName] in no area"
+        continue
+      }
+      dict incr counts $area
+      set region [$inst getRegion]
+      if {$region eq "NULL" || [$region getName] ne [dict get $areas $area]} {
+        lappend faults "[$inst getName] outside [dict get $areas $area]"
+      }
+      if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+        lappend faults "[$inst getName] not dont_touch"
+      }
+    }
+    set empty [lmap {area count} $counts {expr {$count ? [continue] : $area}}]
+    set listing [join [lmap {area count} $counts {string cat $area " " $count}] ", "]
+    if {![dict size $areas]} {
+      result spares FAIL $total "no regions in the layout"
+    } elseif {[llength $empty]} {
+      result spares FAIL [llength $empty] "no spare cells in [join $empty {, }]"
+    } elseif {[llength $faults]} {
+      result spares FAIL [llength $faults] [first $faults]
+    } else {
+      result spares PASS 0 "$total spare cells: $listing"
+    }
+  }
+
   # Padding cells at the SRAM inputs
   guarded pads {
     set pads 0

@@ -47,6 +47,8 @@ expect 1 "fail: supplies 1 synced/VDD on no net" layout supply.odb
 expect 2 "fail: routed 1 unrouted: stage_n" layout unrouted.odb
 expect 2 "error: extraction - extraction failed" layout moved.odb
 expect 2 "check_layout: ERROR, missing $layouts/missing.odb" layout missing.odb
+expect 1 "fail: spares 1 spare_WEST_00_nand2x1_0 not dont_touch" layout touchable.odb
+expect 1 "fail: spares 1 no spare cells in WEST" layout nospare.odb
 
 # Constraints
 expect 1 "no_such_port" layout good.odb layout_case_unmatched.sdc

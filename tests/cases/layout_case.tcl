@@ -52,6 +52,27 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
+# A region with one spare group: a tie cell, a gate under dont_touch and a clocked flop
+set west [odb::dbRegion_create $block WEST]
+odb::dbBox_create $west [um 2.16] [um 2.16] [um 12.0] [um 41.04]
+set tie_net [odb::dbNet_create $block spare_WEST_00_low]
+foreach {name master} {spare_WEST_00_tie TIELOx1 spare_WEST_00_nand2x1_0 NAND2x1 spare_WEST_00_dffhqnx1_0 DFFHQNx1} {
+  set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] $name]
+  $west addInst $inst
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "CLK"} {
+      $iterm connect [$block findNet clk]
+    } elseif {[$iterm isInputSignal] || $pin eq "L"} {
+      $iterm connect $tie_net
+    }
+  }
+  if {$master ne "DFFHQNx1"} {
+    $inst setDoNotTouch 1
+  }
+}
+$tie_net setDoNotTouch 1
+
 # Placement and routing
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -62,6 +83,19 @@ detailed_route
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 write_db $out_dir/good.odb
+
+# A spare gate that lost dont_touch, then a layout whose region has no spare cells
+set gate [$block findInst spare_WEST_00_nand2x1_0]
+$gate setDoNotTouch 0
+write_db $out_dir/touchable.odb
+$gate setDoNotTouch 1
+foreach name {spare_WEST_00_tie spare_WEST_00_nand2x1_0 spare_WEST_00_dffhqnx1_0} {
+  [$block findInst $name] rename [string map {spare_ kept_} $name]
+}
+write_db $out_dir/nospare.odb
+foreach name {kept_WEST_00_tie kept_WEST_00_nand2x1_0 kept_WEST_00_dffhqnx1_0} {
+  [$block findInst $name] rename [string map {kept_ spare_} $name]
+}
 
 # Macro turned and no longer fixed
 set sram [$block findInst u_sram]
