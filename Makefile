@@ -91,6 +91,29 @@ trunk-report: $(BUILD_DIR)/9_eco.def scripts/trunk_report.tcl
 	    sed -n '/^eacc trunk report/,$$p' $(LOG_DIR)/trunk_report.log; else tail -5 $(LOG_DIR)/trunk_report.log; fi; \
 	  exit $$status
 
+# A metal-only change of the ID revision on the routed database, and its GDS held to the released one
+# on every base layer. It shows that the revision's tie cells serve; its result is not part of the release.
+.PHONY: metal-eco selftest-layer-diff
+METAL_ECO_DIR = $(BUILD_DIR)/metal_eco
+METAL_REVISION = 3
+METAL_LAYERS = 19,20,21,25,30,35,40,45,50,55,60,65,70,75,80,85,90
+METAL_LAYER_NAMES = 19=M1,20=M2,21=V1,25=V2,30=M3,35=V3,40=M4,45=V4,50=M5,55=V5,60=M6,65=V6,70=M7,75=V7,80=M8,85=V8,90=M9
+metal-eco: $(BUILD_DIR)/$(DESIGN).gds flow/metal_eco.tcl scripts/layer_diff.py
+	@mkdir -p $(METAL_ECO_DIR)
+	METAL_ECO_DIR=$(METAL_ECO_DIR) METAL_REVISION=$(METAL_REVISION) $(PNR) flow/metal_eco.tcl \
+	  > $(METAL_ECO_DIR)/metal_eco.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/metal_eco.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(METAL_ECO_DIR)/$(DESIGN).def --tech $(GDS_TECH) --top $(DESIGN) \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELL_FILES),--cells $(gds)) \
+	  --abstract '$(GDS_ABSTRACTS)' --out $(METAL_ECO_DIR)/$(DESIGN).gds > $(METAL_ECO_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_DIR)/gds.log; exit 1; }
+	@cat $(METAL_ECO_DIR)/metal_eco.rpt
+	$(KLAYOUT_PYTHON) scripts/layer_diff.py --reference $(BUILD_DIR)/$(DESIGN).gds --revised $(METAL_ECO_DIR)/$(DESIGN).gds \
+	  --top $(DESIGN) --metal-layers $(METAL_LAYERS) --names $(METAL_LAYER_NAMES)
+
+selftest-checks: selftest-layer-diff
+selftest-layer-diff:
+	CHECKS_DIR=$(CHECKS_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) bash tests/cases/layer_diff_cases.sh
+
 # Spare cells of the routed database
 .PHONY: spare-report
 spare-report: $(BUILD_DIR)/9_eco.def flow/spare_report.tcl
