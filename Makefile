@@ -181,8 +181,11 @@ VIEWS_MODEL_SDC = $(REPORTS_DIR)/views_model.sdc
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEW_LEFS="$(GDS_LEFS)" VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_RELEASE=$(VIEW_RELEASE) \
   VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) NUM_CORES=$(THREADS)
 
+VIEW_SCAN = $(VIEWS_DIR)/$(DESIGN)_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.tsv
+
 views: $(foreach suffix,odb def gds lef v,$(VIEWS_DIR)/$(DESIGN).$(suffix)) $(VIEW_SPEFS) \
-  $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+  $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  $(VIEW_SCAN)
 $(VIEW_SPEFS) &: $(STAMP_DIR)/views
 	@mkdir -p $(VIEWS_DIR) $(REPORTS_DIR)
 	VIEWS_STEP=parasitics $(VIEW_ENV) $(VIEW_EXTRACTOR) -threads $(THREADS) -no_splash -no_init -exit flow/views.tcl \
@@ -194,6 +197,11 @@ $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_MODEL_SDC) $(VIEWS_DIR)/$(DESIGN).lef $(
 $(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEW_SPEFS)
 	VIEWS_STEP=shift SHIFT_SDC=$(SHIFT_SDC) $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_shift.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_shift.log; rm -f $@; exit 1; }
+# The scan step writes the chains as wired, in a scan DEF and a table of their ports
+$(VIEW_SCAN) &: $(STAMP_DIR)/views
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_STEP=scan $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_scan.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_scan.log; rm -f $(VIEW_SCAN); exit 1; }
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_SDC)
 	VIEWS_STEP=$* $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_$*.log; rm -f $@; exit 1; }
@@ -207,7 +215,8 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(DESIGN).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Hand-off views against a sign-off run: each mode and corner timed afresh from the netlist, SPEF and SDC
+# Hand-off views against a sign-off run: each mode and corner timed afresh from the netlist, SPEF and SDC,
+# and the scan chains of the view traced again in the netlist
 .PHONY: check-views selftest-check-views
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 CHECK_VIEWS = $(firstword $(wildcard scripts/check_views.*))
@@ -215,17 +224,26 @@ check-views:
 	$(call run_script,$(CHECK_VIEWS),check-views) $(VIEWS_DIR) --design $(DESIGN) --report $(SIGNOFF_REPORT) \
 	  --modes "func shift" --corners "$(VIEW_CORNERS)" --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
 	  --macro-liberty $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --timer "$(VIEW_TIMER)" --jobs $(THREADS) \
-	  --tolerance $(VIEW_SLACK_TOLERANCE) --out $(CHECKS_DIR)/views
+	  --tolerance $(VIEW_SLACK_TOLERANCE) --chain-list $(BUILD_DIR)/6_scan_chains.tsv --out $(CHECKS_DIR)/views
 
 selftest-checks: selftest-check-views
 selftest-check-views:
 	VIEW_TIMER="$(VIEW_TIMER)" PLATFORM_DIR=$(PLATFORM_DIR) CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/check_views_cases.sh
 
-# Picture of the routed block, kept small for the README
+# Pictures of the routed block, kept small for the README: the clock wiring with the pins, and the placement
+# by region with the trunk, gates, taps, spares and pins
+.PHONY: picture-placement
 picture-routed: doc/layout.png
 doc/layout.png: $(BUILD_DIR)/9_eco.def flow/picture_routed.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) flow/picture_routed.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
+	@test $$(stat -c %s $@) -le $(PICTURE_MAX_BYTES) || { echo "$@ is over $(PICTURE_MAX_BYTES) bytes"; rm -f $@; exit 1; }
+
+picture-placement: doc/layout_placement.png
+doc/layout_placement.png: $(BUILD_DIR)/9_eco.def flow/picture_placement.py
+	$(KLAYOUT_PYTHON) flow/picture_placement.py --def $< $(foreach lef,$(GDS_LEFS),--lef $(lef)) --width $(PICTURE_PLACEMENT_WIDTH) \
+	  --out $@ > $(LOG_DIR)/picture_placement.log 2>&1 || { tail -20 $(LOG_DIR)/picture_placement.log; exit 1; }
+	@cat $(LOG_DIR)/picture_placement.log
 	@test $$(stat -c %s $@) -le $(PICTURE_MAX_BYTES) || { echo "$@ is over $(PICTURE_MAX_BYTES) bytes"; rm -f $@; exit 1; }
 
 clean: clean-route

@@ -278,16 +278,70 @@ Chain  Pins                               Clock        Flops
 
 Each chain stays inside one clock domain. The kit's scan flop has only an
 inverting output, so a chain with an odd number of flops (chains 0, 2, 4 and
-7) returns its data inverted.
+7) returns its data inverted. The clock stage stitches the chains in order of
+clock arrival, and the scan view below gives that order as it is wired in the
+routed database.
 
-The stitch stage writes the order of every chain, flop by flop, to
-``build/eacc/scan_chains.tsv``, a tab-separated list of chain, position from
-``scan_in``, instance and clock, and the lengths above are counted from it.
-The clock stage stitches the same flops again in order of clock arrival and
-writes the final order, in the same format, to
-``build/eacc/6_scan_chains.tsv``.
-``make views`` does not copy this file, so it is not part of the hand-off
-folder and must be taken from the build folder.
+
+Scan view
+---------
+
+The chains are handed off in two files of ``build/eacc/views/``, both written
+by ``make views`` from the routed database. Each chain is traced there from
+its ``scan_out`` pin back through the port buffer, the SI pins and any buffer
+on a hop to its ``scan_in`` pin, so the files hold the wired order, not a
+planned one.
+
+``eacc_scan.tsv`` defines the chains as a test tool sets them up:
+
+======  ==============  ===============  ===========  ===========  =====  ========
+Chain   Scan in         Scan out         Clock        Enable       Flops  Inverted
+======  ==============  ===============  ===========  ===========  =====  ========
+chain0  ``scan_in[0]``  ``scan_out[0]``  ``smp_clk``  ``scan_en``  2,857  yes
+chain1  ``scan_in[1]``  ``scan_out[1]``  ``smp_clk``  ``scan_en``  2,858  no
+chain2  ``scan_in[2]``  ``scan_out[2]``  ``smp_clk``  ``scan_en``  2,857  yes
+chain3  ``scan_in[3]``  ``scan_out[3]``  ``smp_clk``  ``scan_en``  2,858  no
+chain4  ``scan_in[4]``  ``scan_out[4]``  ``smp_clk``  ``scan_en``  2,857  yes
+chain5  ``scan_in[5]``  ``scan_out[5]``  ``smp_clk``  ``scan_en``  2,858  no
+chain6  ``scan_in[6]``  ``scan_out[6]``  ``rd_clk``   ``scan_en``  90     no
+chain7  ``scan_in[7]``  ``scan_out[7]``  ``cfg_clk``  ``scan_en``  251    yes
+======  ==============  ===============  ===========  ===========  =====  ========
+
+``eacc_scan.def`` holds the same chains in a DEF ``SCANCHAINS`` section, the
+form that DFT and layout tools exchange. Each chain starts at ``PIN
+scan_in[n]``, lists its flops ``ORDERED`` from the scan input, each with
+``( IN SI ) ( OUT QN )``, and stops at ``PIN scan_out[n]``. The chains of one
+clock share a ``PARTITION`` named after the clock. Instance names are those
+of ``eacc.def``, with the same escapes.
+
+A test tool is given the chains by their ports and clocks from the table and
+traces them itself in ``eacc.v``. The lengths it reports must match the
+table. The DEF order is what maps a shift cycle to a flop when a failing bit
+is diagnosed, position 0 being the flop behind ``scan_in``. The DEF is also
+what a chip flow reads if it ever takes the block in flat, and it must keep
+the order, because hold on the hops was fixed for it.
+
+Because every flop passes its QN to the next SI, a bit shifted in is stored
+as itself in flops 0, 2, 4 and so on of a chain and inverted in flops 1, 3,
+5, and it leaves ``scan_out`` inverted exactly when the chain has an odd
+length (the table's last column). No inverter sits on any hop or at either
+end. A tool that traces the netlist sees this from the QN pins, but one that
+takes the order from the DEF alone must apply it itself.
+
+``scan_en`` must be held at 1 for the whole shift. It drives SE of every scan
+flop and the test enable of the 12 regional clock gates, so every gate is open
+and every flop takes SI. Each chain shifts on the rising edge of its own
+clock, at most 100 MHz, with the 5 ns budgets of ``eacc_shift.sdc`` on
+``scan_in``, ``scan_out`` and ``scan_en``. That SDC is the shift mode's only
+timing view (it holds ``scan_en`` at 1 by ``set_case_analysis``). No capture
+mode is constrained, so capture cycles must be timed by the chip.
+
+``make check-views`` traces every chain again in ``eacc.v``, from each
+``scan_in`` of the view forwards through repeaters and SI pins. It fails when
+a scan flop of the netlist is missing from the view or listed twice, when an
+order, a port, a length, a clock, the enable or the inversion differs from the
+netlist, or when the netlist does not hold the order that the clock stage
+recorded. Spare flops (``spare_*``) sit on no chain and are only counted.
 
 
 Spare cells and metal-only changes
@@ -392,10 +446,13 @@ Hand-off views
      - plain SDC without paths or helper procedures, time in ps, propagated
        clocks, port delays referenced to one register per clock with
        ``-reference_pin``
+   * - ``eacc_scan.def``, ``eacc_scan.tsv``
+     - the scan chains in a DEF ``SCANCHAINS`` section and as a table of
+       ports, clock, enable, length and inversion (section Scan view)
 
 ``make check-views`` times the netlist, SPEF and SDC of every mode and corner
 afresh in OpenSTA and compares the worst setup and hold with those of a
-sign-off run, within 2 ps.
+sign-off run, within 2 ps. It also holds the scan view to the netlist.
 
 Two limits are known. The Liberty models leave out the exceptions given with
 ``-through`` or ``-to``, so they can be tighter than the block's own timing.
@@ -418,8 +475,7 @@ release 1.0 is not signed off:
   chip team must take it up with the SRAM's real layout. The block's own
   wiring has no DRC marker in the windows checked.
 
-Two more points need the chip team's attention. The sample inputs meet their
+One more point needs the chip team's attention. The sample inputs meet their
 433 ps budget with only 1.8 ps to spare at SS against the block's own port
 registers (24.7 ps against the neighbors' 340 ps), because input hold at FF
-needs delay cells on every sample input. And the scan chain order is written
-to ``build/eacc/6_scan_chains.tsv``, which the views target does not copy.
+needs delay cells on every sample input.

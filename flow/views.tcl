@@ -21,6 +21,7 @@ switch $step {
     read_def $::env(BUILD_DIR)/9_eco.def
   }
   func - shift { set step_corners $corners }
+  scan { set step_corners SS }
   default { set step_corners [list $step] }
 }
 if {[llength $step_corners] > 1} {
@@ -81,6 +82,131 @@ proc write_mode_sdc {mode source} {
   file delete $file.raw
 }
 
+# Scan chains
+# Each chain is traced back from its scan_out pin through the repeaters and the SI pins of its flops to
+# its scan_in pin, so the view holds the order that is wired, not the order that was planned. Spare cells
+# sit on no chain and are only counted.
+proc scan_driver {net through_gates} {
+  set inverters 0
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [list port [$bterm getName] $inverters]
+        }
+      }
+      return [list none [$net getName] $inverters]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list flop $driver $inverters]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      incr inverters
+      set net [[$driver findITerm A] getNet]
+    } elseif {$through_gates && [string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [list logic [$driver getName] $inverters]
+    }
+  }
+}
+
+# Port behind a flop pin, and whether it arrives inverted
+proc flop_source {inst pin through_gates} {
+  lassign [scan_driver [[$inst findITerm $pin] getNet] $through_gates] kind source inverters
+  if {$kind ne "port"} {
+    error "$pin of [$inst getName] comes from $kind $source, not from a port"
+  }
+  list $source [expr {$inverters % 2}]
+}
+
+proc write_scan_views {} {
+  global views design
+  set block [ord::get_db_block]
+  set flops {}
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } else {
+      lappend flops $inst
+    }
+  }
+
+  set chains {}
+  set seen [dict create]
+  for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
+    set stop "scan_out\[$index\]"
+    lassign [scan_driver [[$block findBTerm $stop] getNet] 0] kind source inverters
+    set order {}
+    while {$kind eq "flop"} {
+      if {[dict exists $seen $source]} {
+        error "[$source getName] is reached twice, from $stop and from [dict get $seen $source]"
+      }
+      dict set seen $source $stop
+      set order [linsert $order 0 $source]
+      lassign [scan_driver [[$source findITerm SI] getNet] 0] kind source hop_inverters
+      incr inverters $hop_inverters
+    }
+    if {$kind ne "port" || [llength $order] == 0} {
+      error "$stop leads back to $kind $source instead of a scan_in pin through flops"
+    }
+    set start $source
+
+    # one clock and one enable, both taken without inversion
+    set clocks [lsort -unique [lmap inst $order {flop_source $inst CLK 1}]]
+    set enables [lsort -unique [lmap inst $order {flop_source $inst SE 0}]]
+    if {[llength $clocks] != 1 || [llength $enables] != 1} {
+      error "chain $index has clocks {$clocks} and enables {$enables}, with 1 for inverted"
+    }
+    lassign [lindex $clocks 0] clock clock_inverted
+    lassign [lindex $enables 0] enable enable_inverted
+    if {$clock_inverted || $enable_inverted} {
+      error "chain $index takes $clock or $enable inverted"
+    }
+    set inverted [expr {($inverters + [llength $order]) % 2 ? "yes" : "no"}]
+    lappend chains [list chain$index $start $stop $clock $enable $order $inverted]
+  }
+  if {[dict size $seen] != [llength $flops]} {
+    error "[expr {[llength $flops] - [dict size $seen]}] scan flops on no chain"
+  }
+
+  # Chain table and scan DEF
+  # Chains of one clock go into one partition, the only chains that may trade flops.
+  set table [open $views/${design}_scan.tsv w]
+  puts $table "chain\tscan_in\tscan_out\tclock\tenable\tflops\tinverted"
+  set def [open $views/${design}_scan.def w]
+  puts $def "# $design scan chains, release $::env(VIEW_RELEASE)"
+  puts $def "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN $design ;\n"
+  puts $def "SCANCHAINS [llength $chains] ;"
+  foreach chain $chains {
+    lassign $chain name start stop clock enable order inverted
+    puts $table [join [list $name $start $stop $clock $enable [llength $order] $inverted] \t]
+    puts $def "  - $name\n    + PARTITION $clock\n    + START PIN $start\n    + ORDERED"
+    foreach inst $order {
+      puts $def "      [$inst getName] ( IN SI ) ( OUT QN )"
+    }
+    puts $def "    + STOP PIN $stop ;"
+  }
+  puts $def "END SCANCHAINS\n\nEND DESIGN"
+  close $def
+  close $table
+  puts "scan chains [llength $chains], flops [dict size $seen], spare scan cells $spares"
+  foreach chain $chains {
+    lassign $chain name start stop clock enable order inverted
+    puts [format "%-7s %-12s %-12s %-8s %5d flops, inverted %s" $name $start $stop $clock [llength $order] $inverted]
+  }
+}
+
 switch $step {
   parasitics {
     # Parasitics
@@ -134,6 +260,10 @@ switch $step {
       read_spef -corner $corner $views/${design}_$corner.spef
     }
     write_mode_sdc shift $::env(SHIFT_SDC)
+  }
+  scan {
+    read_db $::env(BUILD_DIR)/9_eco.odb
+    write_scan_views
   }
   default {
     read_db $::env(BUILD_DIR)/9_eco.odb

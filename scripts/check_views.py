@@ -21,6 +21,12 @@ SDC_COMMANDS = {
 SDC_QUERIES = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells", "get_lib_pins",
                "all_inputs", "all_outputs", "all_clocks", "all_registers", "list"}
 TIME_UNITS = {"ps": 1.0, "ns": 1000.0}
+SCAN_FLOP = re.compile(r"^SDFH")
+REPEATER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+SCAN_TABLE_COLUMNS = ["chain", "scan_in", "scan_out", "clock", "enable", "flops", "inverted"]
 LIBRARY_FAMILIES = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 LIBRARY_VTS = ["LVT", "RVT", "SLVT"]
 
@@ -36,6 +42,8 @@ def view_files(views, design, modes, corners):
         files[f"spef/{corner}"] = os.path.join(views, f"{design}_{corner}.spef")
     for mode in modes:
         files[f"sdc/{mode}"] = os.path.join(views, f"{design}_{mode}.sdc")
+    files["scan/def"] = os.path.join(views, f"{design}_scan.def")
+    files["scan/table"] = os.path.join(views, f"{design}_scan.tsv")
     return files
 
 
@@ -225,6 +233,350 @@ def time_session(args, mode, corner, files, libraries):
     }
 
 
+def plain_name(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name.replace("\\", "")
+
+
+# Gate-level netlist of one flat module: ports by bit, and each instance's master and pin nets
+def read_netlist(path):
+    with open(path) as handle:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/|\bendmodule\b", ";", handle.read(), flags=re.S)
+    ports = {}
+    instances = {}
+    for number, statement in enumerate(text.split(";"), 1):
+        statement = statement.strip()
+        if not statement or statement.startswith("module "):
+            continue
+        declaration = re.match(r"^(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(.*)$", statement, re.S)
+        if declaration:
+            kind, high, low, names = declaration.groups()
+            if kind == "wire":
+                continue
+            for name in names.split(","):
+                name = plain_name(name)
+                if high is None:
+                    ports[name] = kind
+                else:
+                    for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                        ports[f"{name}[{bit}]"] = kind
+            continue
+        instance = re.match(r"^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", statement, re.S)
+        if not instance:
+            raise CheckError(f"netlist {path}: statement {number} unparsed: {statement[:80]}")
+        master, name, body = instance.groups()
+        pins = {}
+        connection = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+|[^()\s,]*)\s*\)")
+        for pin, net in connection.findall(body):
+            if net.startswith("{"):
+                bits = [plain_name(bit) for bit in net[1:-1].split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    pins[f"{pin}[{index}]"] = bit
+            else:
+                pins[pin] = plain_name(net) if net else ""
+        if connection.sub("", body).replace(",", "").strip():
+            raise CheckError(f"netlist {path}: pins of {plain_name(name)} unparsed")
+        instances[plain_name(name)] = (master, pins)
+    if not instances:
+        raise CheckError(f"netlist {path}: no instances")
+    return ports, instances
+
+
+def output_pin(master, pin):
+    if SCAN_FLOP.match(master):
+        return pin == "QN"
+    if REPEATER.match(master) or INVERTER.match(master):
+        return pin == "Y"
+    return pin in OUTPUT_PINS
+
+
+class ScanNetlist:
+    """Scan structure of a netlist: flops, the drivers and loads of every net."""
+
+    def __init__(self, path):
+        self.ports, self.instances = read_netlist(path)
+        self.drivers = {}
+        self.loads = {}
+        for name, (master, pins) in self.instances.items():
+            for pin, net in pins.items():
+                if not net:
+                    continue
+                if output_pin(master, pin):
+                    self.drivers.setdefault(net, []).append((name, pin))
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        self.flops = sorted(name for name, (master, _) in self.instances.items() if SCAN_FLOP.match(master))
+
+    def master(self, name):
+        return self.instances[name][0]
+
+    def net(self, name, pin):
+        return self.instances[name][1].get(pin, "")
+
+    def source(self, net, through_gates=False):
+        """What drives a net through repeaters: (kind, name, inverters), kind port, flop, logic or none."""
+        inverters = 0
+        for _ in range(10000):
+            drivers = self.drivers.get(net, [])
+            if not drivers:
+                if self.ports.get(net) == "input":
+                    return "port", net, inverters
+                return "none", net, inverters
+            if len(drivers) > 1:
+                return "logic", " and ".join(f"{name}/{pin}" for name, pin in drivers), inverters
+            name, pin = drivers[0]
+            master = self.master(name)
+            if SCAN_FLOP.match(master):
+                return "flop", name, inverters
+            if REPEATER.match(master) or INVERTER.match(master):
+                inverters += 1 if INVERTER.match(master) else 0
+                net = self.net(name, "A")
+            elif through_gates and CLOCK_GATE.match(master):
+                net = self.net(name, "CLK")
+            else:
+                return "logic", f"{name} ({master})", inverters
+        return "logic", f"a loop at {net}", inverters
+
+    def reached(self, net):
+        """Scan inputs and output ports that a net reaches through repeaters, with the inverters on the way."""
+        found = []
+        queue = [(net, 0)]
+        seen = set()
+        while queue:
+            net, inverters = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if self.ports.get(net) == "output":
+                found.append(("port", net, inverters))
+            for name, pin in self.loads.get(net, []):
+                master = self.master(name)
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    found.append(("flop", name, inverters))
+                elif (REPEATER.match(master) or INVERTER.match(master)) and pin == "A":
+                    queue.append((self.net(name, "Y"), inverters + (1 if INVERTER.match(master) else 0)))
+        return found
+
+    def chain_from(self, port):
+        """Flops from a scan_in port to the end of its chain, and the inverters between them."""
+        flops = []
+        inverters = 0
+        net = port
+        while True:
+            inputs = [entry for entry in self.reached(net) if entry[0] == "flop"]
+            if len(inputs) > 1:
+                return flops, inverters, [f"{flops[-1] if flops else port} reaches SI of "
+                                          + ", ".join(entry[1] for entry in inputs)]
+            if not inputs:
+                return flops, inverters, []
+            _, flop, hop = inputs[0]
+            if flop in flops:
+                return flops, inverters, [f"{flop} is reached twice from {port}"]
+            flops.append(flop)
+            inverters += hop
+            net = self.net(flop, "QN")
+
+
+def read_scan_def(path, design):
+    """SCANCHAINS of a DEF: name, partition, start and stop pins, and the ordered flops with their pins."""
+    with open(path) as handle:
+        text = re.sub(r"#[^\n]*", " ", handle.read())
+    if not re.search(r"^\s*DESIGN\s+" + re.escape(design) + r"\s*;", text, re.M):
+        raise CheckError(f"scan DEF {path}: no DESIGN {design}")
+    section = re.search(r"^\s*SCANCHAINS\s+(\d+)\s*;(.*?)^\s*END\s+SCANCHAINS\b", text, re.M | re.S)
+    if not section:
+        raise CheckError(f"scan DEF {path}: no SCANCHAINS section")
+
+    chains = []
+    for statement in section.group(2).split(";"):
+        if not statement.strip():
+            continue
+        head = re.match(r"\s*-\s+(\S+)(.*)$", statement, re.S)
+        if not head:
+            raise CheckError(f"scan DEF {path}: chain unparsed: {statement.strip()[:60]}")
+        chain = {"name": head.group(1), "partition": None, "start": None, "stop": None, "flops": [], "floating": 0}
+        common = {}
+        for option in re.split(r"\s\+\s", " " + head.group(2).strip())[1:]:
+            words = option.split()
+            keyword, rest = words[0], words[1:]
+            if keyword == "PARTITION" and len(rest) in (1, 3):
+                chain["partition"] = rest[0]
+            elif keyword in ("START", "STOP") and len(rest) in (1, 2):
+                chain[keyword.lower()] = tuple(rest)
+            elif keyword in ("ORDERED", "FLOATING", "COMMONSCANPINS"):
+                elements = re.findall(r"(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)", " ".join(rest))
+                if keyword == "COMMONSCANPINS":
+                    elements = [("", " ".join(rest))]
+                for name, groups in elements:
+                    pins = dict(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", groups))
+                    if keyword == "COMMONSCANPINS":
+                        common.update(pins)
+                    elif keyword == "FLOATING":
+                        chain["floating"] += 1
+                    else:
+                        chain["flops"].append({"name": plain_name(name), **pins})
+            else:
+                raise CheckError(f"scan DEF {path}: {chain['name']}: + {' '.join(words[:3])} unparsed")
+        for component in chain["flops"]:
+            for role in ("IN", "OUT"):
+                component.setdefault(role, common.get(role))
+        chains.append(chain)
+    if len(chains) != int(section.group(1)):
+        raise CheckError(f"scan DEF {path}: SCANCHAINS {section.group(1)} with {len(chains)} chains")
+    return chains
+
+
+def read_scan_table(path):
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip()]
+    if not lines or lines[0].split("\t") != SCAN_TABLE_COLUMNS:
+        raise CheckError(f"scan table {path}: header is not {' '.join(SCAN_TABLE_COLUMNS)}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(SCAN_TABLE_COLUMNS) or not fields[5].isdigit() or fields[6] not in ("yes", "no"):
+            raise CheckError(f"scan table {path}: line {number} unparsed")
+        row = dict(zip(SCAN_TABLE_COLUMNS, fields))
+        row["flops"] = int(row["flops"])
+        rows.append(row)
+    return rows
+
+
+# Chain list of the stitch: chain, position, instance, clock
+def read_chain_list(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing chain list {path}")
+    chains = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if number == 1 and fields[0] == "chain":
+                continue
+            if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+                raise CheckError(f"chain list {path}: line {number} unparsed")
+            chains.setdefault(int(fields[0]), []).append((int(fields[1]), plain_name(fields[2]), fields[3]))
+    return {chain: sorted(rows) for chain, rows in chains.items()}
+
+
+def scan_check(files, design, chain_list):
+    """The scan view against the netlist's own chains; returns report lines and failures."""
+    netlist = ScanNetlist(files["v"])
+    chains = read_scan_def(files["scan/def"], design)
+    table = {row["chain"]: row for row in read_scan_table(files["scan/table"])}
+    failures = []
+    lines = ["chain    scan_in       scan_out      clock     flops  inverted  (netlist)"]
+
+    # Chains of the DEF and the table
+    names = [chain["name"] for chain in chains]
+    if sorted(names) != sorted(table):
+        failures.append(f"scan chains {', '.join(sorted(set(names) ^ set(table)))} are in only one of DEF and table")
+    if len(set(names)) != len(names):
+        failures.append("scan DEF names a chain twice")
+
+    # Every scan flop exactly once
+    spares = [name for name in netlist.flops if name.startswith("spare_")]
+    flops = [name for name in netlist.flops if not name.startswith("spare_")]
+    listed = {}
+    for chain in chains:
+        if chain["floating"]:
+            failures.append(f"{chain['name']} has {chain['floating']} FLOATING flops, whose order the view does not give")
+        for position, component in enumerate(chain["flops"]):
+            name = component["name"]
+            if name in listed:
+                failures.append(f"{name} is listed twice, {listed[name][0]} position {listed[name][1]} "
+                                f"and {chain['name']} position {position}")
+                continue
+            listed[name] = (chain["name"], position)
+            if name not in netlist.instances:
+                failures.append(f"{chain['name']} position {position}: {name} is not in the netlist")
+            elif not SCAN_FLOP.match(netlist.master(name)):
+                failures.append(f"{chain['name']} position {position}: {name} is a {netlist.master(name)}")
+            if (component.get("IN"), component.get("OUT")) != ("SI", "QN"):
+                failures.append(f"{chain['name']} position {position}: {name} listed with IN {component.get('IN')} "
+                                f"OUT {component.get('OUT')}, the chain runs through SI and QN")
+    unlisted = [name for name in flops if name not in listed]
+    if unlisted:
+        more = f" and {len(unlisted) - 3} more" if len(unlisted) > 3 else ""
+        failures.append(f"{len(unlisted)} of the netlist's scan flops on no chain of the view: "
+                        f"{', '.join(unlisted[:3])}{more}")
+
+    # Each chain as the netlist connects it, from the view's scan_in
+    ends = {}
+    for port, direction in netlist.ports.items():
+        if direction == "output":
+            kind, source, _ = netlist.source(port)
+            if kind == "flop":
+                ends.setdefault(source, []).append(port)
+    traced = {}
+    partitions = {}
+    for chain in chains:
+        name = chain["name"]
+        row = table.get(name, {})
+        start, stop = chain["start"], chain["stop"]
+        if not start or start[0] != "PIN" or not stop or stop[0] != "PIN":
+            failures.append(f"{name} does not start and stop at pins")
+            continue
+        start, stop = start[1], stop[1]
+        if row and (row["scan_in"], row["scan_out"]) != (start, stop):
+            failures.append(f"{name}: table {row['scan_in']} to {row['scan_out']}, DEF {start} to {stop}")
+        if netlist.ports.get(start) != "input":
+            failures.append(f"{name}: {start} is no input port of the netlist")
+            continue
+        order, inverters, faults = netlist.chain_from(start)
+        failures += [f"{name}: {fault}" for fault in faults]
+        traced[name] = order
+        view = [component["name"] for component in chain["flops"]]
+        for position, (ours, theirs) in enumerate(zip(view, order)):
+            if ours != theirs:
+                failures.append(f"{name} position {position}: view lists {ours}, the netlist has {theirs}")
+                break
+        if len(view) != len(order):
+            failures.append(f"{name}: view lists {len(view)} flops, the netlist chain from {start} has {len(order)}")
+        if row and row["flops"] != len(view):
+            failures.append(f"{name}: table gives {row['flops']} flops, DEF lists {len(view)}")
+        kind, last, end_inverters = netlist.source(stop)
+        inverted = (len(order) + inverters + end_inverters) % 2 == 1
+        if not order or kind != "flop" or last != order[-1]:
+            end_ports = ends.get(order[-1], []) if order else []
+            failures.append(f"{name}: view stops at {stop}, the netlist chain from {start} ends at "
+                            f"{', '.join(end_ports) or 'no port'}")
+
+        # Clock, enable and inversion
+        clocks, enables = set(), set()
+        for flop in order:
+            kind, clock, clock_inverters = netlist.source(netlist.net(flop, "CLK"), through_gates=True)
+            clocks.add(clock if kind == "port" and clock_inverters % 2 == 0 else f"{kind} {clock}")
+            kind, enable, enable_inverters = netlist.source(netlist.net(flop, "SE"))
+            enables.add(enable if kind == "port" and enable_inverters % 2 == 0 else f"{kind} {enable}")
+        if row and clocks != {row["clock"]}:
+            failures.append(f"{name}: table clock {row['clock']}, flops clocked from {', '.join(sorted(clocks))}")
+        if row and enables != {row["enable"]}:
+            failures.append(f"{name}: table enable {row['enable']}, SE from {', '.join(sorted(enables))}")
+        if row and (row["inverted"] == "yes") != inverted:
+            failures.append(f"{name}: table inverted {row['inverted']}, the netlist chain "
+                            f"{'inverts' if inverted else 'does not invert'}")
+        partitions.setdefault(chain["partition"], set()).update(clocks)
+        lines.append(f"{name:8} {start:13} {stop:13} {'/'.join(sorted(clocks)):8} {len(order):6}  "
+                     f"{'yes' if inverted else 'no'}")
+    for partition, clocks in partitions.items():
+        if partition and len(clocks) > 1:
+            failures.append(f"partition {partition} holds chains of {', '.join(sorted(clocks))}")
+
+    # The stitch's own chain list
+    if chain_list:
+        first = {order[0]: name for name, order in traced.items() if order}
+        for index, rows in read_chain_list(chain_list).items():
+            listed_order = [row[1] for row in rows]
+            name = first.get(listed_order[0])
+            if name is None or traced[name] != listed_order:
+                failures.append(f"chain {index} of {chain_list} is not wired in its listed order")
+    lines.append(f"scan flops {len(flops)}, on chains {sum(len(order) for order in traced.values())}, "
+                 f"spare scan cells {len(spares)}")
+    return lines, failures
+
+
 def signoff_figure(figures, name):
     if name not in figures:
         raise CheckError(f"no figure {name} in the sign-off report")
@@ -259,6 +611,10 @@ def run(args):
     failures = []
     for kind, path in files.items():
         failures += [f"{kind} {path}: {fault}" for fault in content_faults(kind, path, args.design)]
+
+    # Scan chains of the view against the netlist
+    scan_lines, scan_failures = scan_check(files, args.design, args.chain_list)
+    failures += scan_failures
 
     # Constraints as plain SDC, and the main mode's clocks against sign-off's periods
     units = {}
@@ -305,6 +661,7 @@ def run(args):
                 failures.append(f"spef/{corner} {result['unannotated']} drivers without parasitics ({mode})")
             failures += [f"sdc/{mode} {corner}: {warning.strip()}" for warning in result["sdc_warnings"]]
     lines.append(f"total {time.monotonic() - started:.0f} s, {args.jobs} sessions at a time")
+    lines += scan_lines
     return lines, failures, errors
 
 
@@ -322,6 +679,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("--timeout", type=int, default=1800, help="s for each session")
+    parser.add_argument("--chain-list", help="chain list of the stitch, whose order the netlist must hold")
     parser.add_argument("--out", default="build/checks/views")
     args = parser.parse_args()
 

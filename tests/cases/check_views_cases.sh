@@ -30,13 +30,19 @@ expect() {
 }
 
 # views NAME [SDC [REPORT [LEFT_OUT]]]: a views folder of the small block, with the func SDC and the sign-off
-# report given, and one view left out, then the check on it at SS and FF
+# report given, and one view left out, then the check on it at SS and FF. The scan views and the chain list
+# are those that scan_def, scan_table and chain_list name.
+scan_def=views_case_scan.def
+scan_table=views_case_scan.tsv
+chain_list=views_case_chains.tsv
 views() {
   local name=$1 sdc=${2:-views_case_func.sdc} report=${3:-views_case_report.json} left_out=${4:-}
   local folder=$out/$name
   rm -rf "$folder"
   mkdir -p "$folder"
   cp tests/cases/views_case.v tests/cases/views_case.lef tests/cases/views_case.def "$folder/"
+  cp "tests/cases/$scan_def" "$folder/views_case_scan.def"
+  cp "tests/cases/$scan_table" "$folder/views_case_scan.tsv"
   printf 'stand-in database\n' > "$folder/views_case.odb"
   printf '\000\006\000\002\002\130' > "$folder/views_case.gds"
   for corner in SS FF; do
@@ -47,7 +53,12 @@ views() {
   [ -n "$left_out" ] && rm "$folder/$left_out"
   python3 scripts/check_views.py "$folder" --design views_case --report "tests/cases/$report" --modes func \
     --corners "SS FF" --liberty-dir "$PLATFORM_DIR/lib/NLDM" --timer "${VIEW_TIMER:-sta}" --jobs 2 --tolerance 1 \
-    --out "$folder/check"
+    --chain-list "tests/cases/$chain_list" --out "$folder/check"
+}
+
+# scan NAME DEF [TABLE [CHAIN_LIST]]: the views with scan views or a chain list of the case's own
+scan() {
+  scan_def=$2 scan_table=${3:-views_case_scan.tsv} chain_list=${4:-views_case_chains.tsv} views "$1"
 }
 
 expect 0 "check_views: PASS" views good
@@ -62,6 +73,25 @@ expect 2 "check_views: ERROR, missing $out/spef/views_case_FF.spef" views spef v
   views_case_report.json views_case_FF.spef
 expect 2 "check_views: ERROR, no figure hold_slack_func_FF_ns in the sign-off report" views figure \
   views_case_func.sdc views_case_report_partial.json
+
+# Scan views against the netlist's chains
+expect 1 "fail: chain0 position 0: view lists capture, the netlist has launch" scan swapped views_case_scan_swapped.def
+expect 1 "fail: 1 of the netlist's scan flops on no chain of the view: capture" \
+  scan missing views_case_scan_missing.def
+expect 1 "fail: chain0: view lists 1 flops, the netlist chain from scan_in[0] has 2" \
+  scan missing views_case_scan_missing.def
+expect 1 "fail: launch is listed twice, chain0 position 0 and chain1 position 2" scan twice views_case_scan_twice.def
+expect 1 "fail: chain0: view stops at scan_out[1], the netlist chain from scan_in[0] ends at q, scan_out[0]" \
+  scan ports views_case_scan_ports.def views_case_scan_ports.tsv
+expect 1 "fail: chain1: view stops at scan_out[0]" scan ports views_case_scan_ports.def views_case_scan_ports.tsv
+expect 1 "fail: chain0: table scan_in[0] to scan_out[0], DEF scan_in[0] to scan_out[1]" \
+  scan port views_case_scan_ports.def
+expect 1 "fail: chain0: table gives 3 flops, DEF lists 2" scan table views_case_scan.def views_case_scan_table.tsv
+expect 1 "fail: chain1: table inverted no, the netlist chain inverts" \
+  scan table views_case_scan.def views_case_scan_table.tsv
+expect 1 "fail: chain 0 of tests/cases/views_case_chains_swapped.tsv is not wired in its listed order" \
+  scan list views_case_scan.def views_case_scan.tsv views_case_chains_swapped.tsv
+expect 2 "scan DEF $out/section/views_case_scan.def: no SCANCHAINS section" scan section views_case.def
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

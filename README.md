@@ -10,12 +10,24 @@ a 32-bit request/acknowledge port on `cfg_clk` sets the tables and commands. The
 block is one flat level in ASAP7 with eight lanes, on a regionally gated clock
 trunk with 12 gates, and has the modes `func` and `shift`.
 
+![Placement by region](doc/layout_placement.png)
+
+The placement, each region's cells in its own color: the front band along
+the west edge beside the sample and decision pins, the classifier strip, the
+histogram half column with the 12 regional gates and control, four lane
+columns of six SRAMs flush north and south, and the readout strip along the
+east edge. The `smp_clk` trunk enters at mid-height of the west edge and feeds
+the gates, and each gate's branch wire runs to the taps of its region. The
+legend gives the markers and the pin colors, by function, on the three pin
+edges.
+Both pictures are drawn from the routed database of release 1.0 by
+`make picture-placement` and `make picture-routed`.
+
 ![Routed layout](doc/layout.png)
 
-The layout: the front band along the west edge beside the sample and decision
-pins, the classifier strip, the histogram half column with the gates and
-control, four lane columns of six SRAMs flush north and south, and the readout
-strip along the east edge (M6 and M7 shown).
+The routed layout with the clock wiring on M4 (yellow), M5 (pink), M6 (cyan)
+and M7, the SRAMs as their M4 obstructions and the signal pins with their
+port wires on the west, north and east edges.
 
 ## Status
 
@@ -90,6 +102,7 @@ stage runs with 8 threads and gives the same database on every run.
 |---|---|---|
 | `make synth floorplan pdn scan place stitch cts route final eco gds` | one stage each, from the RTL to the ECO'd database and its GDS; a stage runs again only when the content of its inputs changes | about 15 minutes in all |
 | `make views` | the hand-off views in `build/eacc/views/` | about 4 minutes |
+| `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
 | `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
 | `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 25 minutes |
 | `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml`, then the own checks, the check of the views against that run and the whole-die DRC (`SIGNOFF_RECORD=1` records the figures) | about 65 minutes and 36 GB, and the whole-die DRC longer (it has not yet finished) |
@@ -101,10 +114,13 @@ names it.
 ## Hand-off
 
 `make views` writes the routed database (`eacc.odb`), `eacc.def`, `eacc.gds`,
-an abstract `eacc.lef`, the netlist, Liberty and SPEF at SS, TT and FF, and
-plain SDC for `func` and `shift`. `make check-views` times the netlist, SPEF
-and SDC afresh in OpenSTA and compares the worst setup and hold of each mode
-and corner with a sign-off run's, within 2 ps. The trunk report
+an abstract `eacc.lef`, the netlist, Liberty and SPEF at SS, TT and FF, plain
+SDC for `func` and `shift`, and the scan chains as wired (`eacc_scan.def`, a
+DEF `SCANCHAINS` section, and `eacc_scan.tsv`, a table of each chain's ports,
+clock, length and inversion). `make check-views` times the netlist, SPEF and
+SDC afresh in OpenSTA and compares the worst setup and hold of each mode and
+corner with a sign-off run's, within 2 ps, and traces every scan chain again
+in the netlist against the scan view. The trunk report
 (`doc/trunk_report.txt`) gives insertion and skew per region at SS and FF, the
 enable slack at each regional gate and the port budgets against the neighbors'
 340 ps. `doc/integration.rst` has the notes for the chip team.
