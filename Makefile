@@ -311,6 +311,28 @@ selftest-checks:
 	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/selftest_checks.sh
 	bash tests/cases/check_scripts.sh
 
+# Proofs of the surviving mutants on their units
+# Each proof runs beside mutants of the same unit that the bench catches, and these must fail.
+.PHONY: mutant-proofs selftest-mutant-proofs
+mutant-proofs:
+	python3 formal/mutant_proofs.py --out $(CHECKS_DIR)/mutant_proofs --jobs 4
+
+selftest-checks: selftest-mutant-proofs
+selftest-mutant-proofs:
+	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/mutant_proofs_cases.sh
+
+# Regional clock gates that never close in the bench's runs
+# FRONT follows the channel enable, which the workload never clears, so it may stay open there.
+.PHONY: gate-activity selftest-gate-activity
+GATE_RUNS = workload ui_step
+gate-activity:
+	RTL_FILES="$(RTL_FILES)" python3 scripts/gate_activity.py $(foreach run,$(GATE_RUNS),--run $(run)) \
+	  --open workload:FRONT --out $(CHECKS_DIR)/gate_activity
+
+selftest-checks: selftest-gate-activity
+selftest-gate-activity:
+	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/gate_activity_cases.sh
+
 # Continuous integration (the README's test command)
 .PHONY: ci
 ci:

@@ -293,6 +293,17 @@ last column.
      - 13,194
      - 85,639
      - `release_1_0`_
+   * - sign-off bench, coverage and mutants after the release, with the proofs of the surviving mutants
+       and the gate activity check
+     - sign-off function checks (28 of 30 and 18 of 20 mutants)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants_surviving`_
 
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
 routing row), and DRC the router's own violations after detailed routing, or sign-off's markers where the
@@ -314,3 +325,4 @@ cell says so.
 .. _clock_closure: clock_closure.rst
 .. _drc_m4: drc_m4.rst
 .. _release_1_0: release_1_0.rst
+.. _mutants_surviving: mutants_surviving.rst

@@ -84,9 +84,13 @@ What is open is listed in `signoff/pending`, with its figure and reason:
   did not finish in the release run. Run again in nine processes, it found
   only the SRAM abstract's own M4.S.2 gaps on M2 to M9 and V4 to V9 over the
   whole die, and M1 and V1 to V3 had not finished after 40 minutes.
-- Four mutants survive the mutant check. None changes what the specification
-  fixes at the ports, as the release record shows case by case, so no test
-  catches them.
+- Four mutants survive the mutant check, and no test within the
+  specification can catch them at the ports (record
+  `runs/mutants_surviving.rst`). Two are proved to leave their unit's outputs
+  unchanged under the specification's input rules (`make mutant-proofs`), and
+  the LANE7 clock gate held open is caught by `make gate-activity`. The
+  register link mutant moves `cfg_ack` by one `cfg_clk` cycle after a sample
+  reset, a latency that the specification leaves free, and stays a miss.
 - Setup at the sample inputs is +1.8 ps: the delay cells that input hold at FF
   needs take most of the block's share of the 433 ps budget.
 
@@ -107,6 +111,8 @@ stage runs with 8 threads and gives the same database on every run.
 | `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 25 minutes |
 | `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml`, then the own checks, the check of the views against that run and the whole-die DRC (`SIGNOFF_RECORD=1` records the figures) | about 65 minutes and 36 GB, and the whole-die DRC longer (it has not yet finished) |
 | `make model` | the Murphi models, outside CI | about 4 minutes |
+| `make mutant-proofs` | proofs beside the bench for the surviving mutants, each with cases that must fail | about 15 seconds |
+| `make gate-activity` | the bench's `workload` and `ui_step` runs in the simulator, failing on a regional clock gate that never closes | about 5 seconds |
 
 A failing own check counts as a listed miss only where `signoff/pending`
 names it.
@@ -131,7 +137,8 @@ enable slack at each regional gate and the port budgets against the neighbors'
 |---|---|
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the design review table, integration notes, the trunk report, the protocol models |
 | `rtl/` | SystemVerilog, one module per file; top `eacc.sv` |
-| `tb/`, `model/` | the top-level testbench, the reference model, the SRAM simulation model, the Murphi models |
+| `tb/`, `model/` | the top-level testbench, the reference model, the SRAM simulation model, the Murphi models, the gate activity counter |
+| `formal/` | the proofs of the surviving mutants on their units, with their miters |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's own SDC |
 | `flow/`, `Makefile` | one Tcl script per stage, settings by stage (`flow/settings.mk`) |
 | `tools/` | the tool layer: command lines, the synthesis script, tool versions and which tool runs each step |
