@@ -9,7 +9,7 @@ mkdir -p "$out"
 source scripts/steps.sh
 
 # Installs: the flow needs only what the machine image carries; fail early if a tool is missing
-step tools bash -c 'for tool in signoff make python3 openroad klayout verilator; do command -v $tool || { echo "missing: $tool"; exit 1; }; done; make -s tool-check'
+step tools bash -c 'for tool in signoff make python3 openroad klayout verilator sby yosys yices-smt2; do command -v $tool || { echo "missing: $tool"; exit 1; }; done; make -s tool-check'
 
 # Function: lock, design, bench, coverage, mutants
 # A sign-off run exits 0 on PASS, OPEN (every miss listed) and PARTIAL (a subset of checks). It needs no
@@ -40,6 +40,8 @@ step slvt make slvt
 step fourstate make fourstate
 step scan_shift make scan-shift
 step equivalence make eqcheck
+step gate_activity make gate-activity
+step mutant_proofs make mutant-proofs
 
 # Each own check fails on its bad inputs
 step selftest make selftest-checks

@@ -10,7 +10,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH_FILES = ["model/fakeregfile_128x64.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv", "model/eacc_model.sv",
+BENCH_FILES = ["model/fakeregfile_128x64.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/cells/TIEHIx1_ASAP7_75t_L.sv",
+               "tb/cells/TIELOx1_ASAP7_75t_L.sv", "model/eacc_model.sv",
                "tb/eacc_tb.sv", "tb/gate_activity.sv"]
 GATES = ["FRONT", "CLASS", "HIST", "READ"] + [f"LANE{lane}" for lane in range(8)]
 SMP_PERIOD_NS = 0.6667

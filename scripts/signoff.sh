@@ -43,6 +43,10 @@ step slvt make slvt
 step fourstate make fourstate
 step scan_shift make scan-shift
 step equivalence make eqcheck
+step gate_activity make gate-activity
+step mutant_proofs make mutant-proofs
+step spares make spare-report
+step metal_eco make metal-eco
 step drc_full --listed drc_full drc_full_result
 
 echo
