@@ -226,6 +226,183 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set clock_changes {}
 
+# Input hold at the sample ports
+# The clock tree and routing stages repair hold with SS and FF in one session, where the hold repair takes
+# the input paths about 18 ps worse at FF than the timer reports, and it pads by whole buffers of 10 to
+# 14 ps. So the sample inputs reach this stage with 25 to 47 ps of hold at FF, which their setup at SS
+# pays for. Each input of ECO_INPUT_PORTS that is more than ECO_INPUT_HOLD_MARGIN over the target at FF
+# gives back delay cells, whole buffers first and then sizes, while every corner keeps
+# ECO_INPUT_HOLD_TARGET. SS is held to it too, because with fewer cells its larger clock derate makes it
+# as tight as FF. The buffer at the pin stays, and dont_touch cells are left alone.
+set input_target $::env(ECO_INPUT_HOLD_TARGET)
+set input_margin $::env(ECO_INPUT_HOLD_MARGIN)
+set input_masters {}
+foreach size $::env(ECO_INPUT_CELLS) {
+  foreach vt $::env(ASAP7_USE_VT) {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_[string range $vt 0 end-2]]
+    if {$master ne "NULL"} {
+      lappend input_masters $master
+    }
+  }
+}
+
+proc input_ports {} {
+  set pattern "^([join $::env(ECO_INPUT_PORTS) |])(\\\[|$)"
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    expr {[$bterm getIoType] eq "INPUT" && [regexp $pattern [$bterm getName]] ? $bterm : [continue]}
+  }
+}
+
+proc port_slack {bterm side corner} {
+  get_property [lindex [find_timing_paths -from [get_ports [$bterm getName]] -path_delay $side -corner $corner] 0] slack
+}
+
+# Buffers in series from the pin, up to a net of several loads or a load that is no buffer
+proc input_chain {bterm} {
+  set chain {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set net [output_net $inst]
+  }
+  return $chain
+}
+
+# Hold at each corner and setup at SS of an input, with the delay of each cell on its hold paths
+proc input_timing {bterm} {
+  set port [get_ports [$bterm getName]]
+  set timing [dict create]
+  foreach corner $::eco_corners {
+    set path [lindex [find_timing_paths -from $port -path_delay min -corner $corner] 0]
+    dict set timing $corner [get_property $path slack]
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
+        dict set timing delays [get_full_name [get_property $pin instance]] $corner [expr {$arrival - $previous}]
+      }
+      set previous $arrival
+    }
+  }
+  dict set timing setup [port_slack $bterm max slow]
+  return $timing
+}
+
+proc input_hold_met {timing} {
+  expr {min([dict get $timing slow], [dict get $timing typical], [dict get $timing fast]) >= $::input_target}
+}
+
+proc trim_input {bterm} {
+  set block [ord::get_db_block]
+  set timing [input_timing $bterm]
+  set removed 0
+  set resized 0
+  set touched {}
+
+  # Whole buffers, the largest at FF that fits at every corner
+  while {[dict get $timing fast] > $::input_target} {
+    set best ""
+    foreach inst [lrange [input_chain $bterm] 1 end] {
+      set name [$inst getName]
+      if {[$inst isDoNotTouch] || ![dict exists $timing delays $name]} continue
+      set delays [dict get $timing delays $name]
+      if {[dict size $delays] < [llength $::eco_corners]} continue
+      set fits 1
+      dict for {corner delay} $delays {
+        if {[dict get $timing $corner] - $delay < $::input_target} {
+          set fits 0
+        }
+      }
+      if {$fits && ($best eq "" || [dict get $delays fast] > [lindex $best 1])} {
+        set best [list $inst [dict get $delays fast]]
+      }
+    }
+    if {$best eq ""} break
+    set inst [lindex $best 0]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set location [lmap value [$inst getLocation] {microns $value}]
+    set loads [lmap iterm [[output_net $inst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL"} break
+    set trial [input_timing $bterm]
+    if {![input_hold_met $trial]} {
+      # A removal that misses once timed is undone, with the buffer where it stood
+      insert_buffer -buffer_cell $master -load_pins [get_pins [lmap iterm $loads {pin_name $iterm}]] \
+        -location $location -buffer_name ${name}_back
+      set timing [input_timing $bterm]
+      break
+    }
+    incr removed
+    lappend touched [[[lindex $loads 0] getNet] getName]
+    set timing $trial
+  }
+
+  # Sizes, no wider than the cell, where setup at SS gains
+  foreach inst [input_chain $bterm] {
+    if {[$inst isDoNotTouch]} continue
+    set original [$inst getMaster]
+    set best [list $original $timing]
+    foreach master $::input_masters {
+      if {$master eq $original || [$master getWidth] > [$original getWidth]} continue
+      replace_cell [$inst getName] [$master getName]
+      set trial [input_timing $bterm]
+      if {[input_hold_met $trial] && [dict get $trial setup] > [dict get [lindex $best 1] setup] + 0.5} {
+        set best [list $master $trial]
+      }
+    }
+    replace_cell [$inst getName] [[lindex $best 0] getName]
+    if {[lindex $best 0] ne $original} {
+      incr resized
+      set timing [lindex $best 1]
+      lappend touched [[[$inst findITerm A] getNet] getName] [[output_net $inst] getName]
+    }
+  }
+  return [list $removed $resized $touched]
+}
+
+proc trim_inputs {} {
+  set block [ord::get_db_block]
+  set counts [dict create ports 0 removed 0 resized 0 nets 0]
+  set nets {}
+  foreach bterm [input_ports] {
+    if {[port_slack $bterm min fast] <= $::input_target + $::input_margin} continue
+    lassign [trim_input $bterm] removed resized touched
+    if {$removed + $resized == 0} continue
+    dict incr counts ports
+    dict incr counts removed $removed
+    dict incr counts resized $resized
+    lappend nets {*}$touched
+  }
+  # The changed nets lose their wires and are routed again with the round
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  dict set counts nets [llength [lsort -unique $nets]]
+  return $counts
+}
+
+proc input_figures {} {
+  set fast [lmap bterm [input_ports] {port_slack $bterm min fast}]
+  set slow [lmap bterm [input_ports] {port_slack $bterm min slow}]
+  set setup [lmap bterm [input_ports] {port_slack $bterm max slow}]
+  format "hold at FF %.1f to %.1f ps, at SS from %.1f ps; setup at SS from %.1f ps" [tcl::mathfunc::min {*}$fast] \
+    [tcl::mathfunc::max {*}$fast] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::min {*}$setup]
+}
+
+set inputs_over [llength [lmap bterm [input_ports] {
+  expr {[port_slack $bterm min fast] > $input_target + $input_margin ? 1 : [continue]}
+}]]
+set inputs_before [input_figures]
+
 # Repair round
 # Only new and resized cells may move. Every other cell is locked around the legalization and set back to
 # placed after it, so the routing around it stays. The fillers come out first to leave room and go back
@@ -233,7 +410,8 @@ set clock_changes {}
 # routed with a wider rule.
 set rounds 0
 set resized 0
-if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before > 0 || $clock_off} {
+set trim [dict create ports 0 removed 0 resized 0 nets 0]
+if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before > 0 || $clock_off || $inputs_over} {
   incr rounds
   remove_fillers
   set masters [dict create]
@@ -255,6 +433,9 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
+  set inputs_repaired [input_figures]
+  set trim [trim_inputs]
+  set inputs_trimmed [input_figures]
   # Repair may have removed some of them, so they are looked up by name
   set standing {}
   dict for {name master} $masters {
@@ -320,6 +501,13 @@ if {$rounds > 0} {
   puts $report "cells added [expr {[placed_cells] - $cells_before}], resized $resized, fillers not counted"
   puts $report "router violations $violations"
   puts $report "pins over their slew limit: $slew_before before, [sta::max_slew_violation_count] after"
+  puts $report "inputs of $::env(ECO_INPUT_PORTS), hold target $input_target ps:"
+  puts $report "  before the round      $inputs_before"
+  puts $report "  after the repairs     $inputs_repaired"
+  puts $report "  trimmed (estimates)   $inputs_trimmed"
+  puts $report "  routed                [input_figures]"
+  puts $report [format "  %d ports trimmed: %d buffers removed, %d cells resized, %d nets routed again" \
+    [dict get $trim ports] [dict get $trim removed] [dict get $trim resized] [dict get $trim nets]]
   unset_timing_derate
   set clock_after [branch_means]
   puts $report "clock balance at SS without derate, mean register arrival (ps), target $target:"

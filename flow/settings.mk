@@ -108,6 +108,14 @@ export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_MARGIN = 5
 # Slew margin of the ECO's design repair against the Liberty limit (percent)
 export ECO_SLEW_MARGIN = 5
+# Sample inputs with more hold at FF than the target and margin give back delay cells down to the target
+# at every corner (ps). The target keeps 3 ps over the hold margin, because the ECO times the changed nets
+# on estimates, and their routes took up to 2.6 ps of hold at SS. Cells on those paths may take these
+# sizes, no wider than they stand.
+export ECO_INPUT_PORTS = smp_data smp_phase smp_acc
+export ECO_INPUT_HOLD_TARGET = 13
+export ECO_INPUT_HOLD_MARGIN = 3
+export ECO_INPUT_CELLS = BUFx2 BUFx3 BUFx4
 
 # GDS
 # The SRAM has no layout in the kit and is streamed as its LEF pins

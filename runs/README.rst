@@ -304,6 +304,16 @@ last column.
      -
      -
      - `mutants_surviving`_
+   * - input hold at the sample ports sized in the ECO, on a copy of the release 1.0 build
+     - ECO, GDS, sign-off slack, electrical and routing
+     - +14.1 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 1 (one track)
+     - 0 (router)
+     - 13,159
+     - 85,301
+     - `eco_input_hold`_
 
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
 routing row), and DRC the router's own violations after detailed routing, or sign-off's markers where the
@@ -326,3 +336,4 @@ cell says so.
 .. _drc_m4: drc_m4.rst
 .. _release_1_0: release_1_0.rst
 .. _mutants_surviving: mutants_surviving.rst
+.. _eco_input_hold: eco_input_hold.rst
