@@ -133,7 +133,7 @@ GDS_ABSTRACTS = ^fakeregfile_128x64$$
 # views times them in OpenROAD's sta, one mode and corner a session, against a sign-off run. Its tolerance
 # (ps) covers the port budgets, because one SDC serves every corner with one reference register for each clock,
 # where sign-off takes the register nearest the mean arrival at each corner (1.7 ps apart at most).
-VIEW_RELEASE = 1.0
+VIEW_RELEASE = 1.1
 VIEW_CORNERS = SS TT FF
 VIEW_EXTRACTOR = openroad
 VIEW_TIMER = sta
