@@ -361,27 +361,29 @@ selftest-check-layout:
 	  || { tail -20 $(CHECKS_DIR)/selftest/layout/build.log; exit 1; }
 	LAYOUT_TOOL="$(PNR)" CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/check_layout_cases.sh
 
-# Whole-layout DRC with the flow's KLayout deck, judged as sign-off judges its windows
+# Whole-die DRC with the flow's KLayout deck, in tiles, judged as sign-off judges its windows
 .PHONY: drc-full selftest-drc-full
 DRC_FULL_DIR = build/drc_full
 DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
-DRC_MODE = deep
 # The 13 rules that sign-off's drc counts but does not judge, because stock blocks break them too, as named in
 # its markers of the second sign-off run
 DRC_STOCK_RULES = LIG.LISD.S.7,LIG.S.4-5,M1.S.2,M4.S.3,M4.S.4,M4.S.5,M5.S.5,V0.S.1,V2.M3.AUX.2,V4.M5.AUX.2,V5.M6.AUX.2,V6.M7.AUX.2,V7.M8.AUX.2
-
-# The whole die is checked on the routing layers, M1 to M9 and V1 to V8 (GDS layers below); the kit's cells
-# below them are checked on sign-off's own windows.
-DRC_FULL_LAYERS = 19,20,21,25,30,35,40,45,50,55,60,65,70,75,80,85,90
-# Sections of the deck that run side by side, one process each (THREADS threads per process). Every dense
-# metal has a process of its own, because its spacing rules take half an hour on the whole die.
-DRC_FULL_GROUPS = WELL,FIN,GATE,ACTIVE,GCUT,NSELECT/PSELECT  LVT/SLVT/SRAMVT,SDT,LISD,LIG,V0,M1;M2;M3;V1,V2,V3;M4;M5,V4,V5;M6;M7,V6,V7;M8,M9,V8,V9,tail
+# Sections of the deck and their tiles (width x height + halo, in um), each tile a flat run of its own. A
+# line of the deck reaches twice its largest length. Below M4 that is at most 0.648 um (the 324 nm height
+# steps of ACTIVE.W.2 and SDT.W.3), on M4 to V7 1.282 um (the 641 nm width of M6.W.3 and M7.W.3), and on M8
+# and M9 3.6 um, so those two run over the whole die. A line past its halo (ACTIVE.LUP.1 at 60 um,
+# ACTIVE.AUX.3 and GATE.AUX.2 at 2 mm) runs over the whole die on its own.
+DRC_FULL_GROUPS = WELL,FIN,GATE,ACTIVE,GCUT,NSELECT/PSELECT  LVT/SLVT/SRAMVT,SDT,LISD,LIG,V0,M1,M2,M3,V1,V2,V3@10x10+0.7;\
+  M4,M5,V4,V5,M6,M7,V6,V7@40x40+1.5;M8,M9,V8,V9,tail@die
+DRC_FULL_WORKERS = 6
+DRC_FULL_TIMEOUT = 2400
+# 1 keeps the runs of the last check whose runset and inputs are unchanged, and runs only the rest
+DRC_FULL_RESUME =
 
 drc-full: $(BUILD_DIR)/$(DESIGN).gds
-	$(KLAYOUT_PYTHON) scripts/drc_full.py --gds $< --top $(DESIGN) --deck $(DRC_DECK) --mode $(DRC_MODE) \
-	  --layers $(DRC_FULL_LAYERS) --groups '$(DRC_FULL_GROUPS)' --abstract '$(GDS_ABSTRACTS)' --stock $(DRC_STOCK_RULES) \
-	  --threads $(THREADS) \
-	  --out $(DRC_FULL_DIR)
+	$(KLAYOUT_PYTHON) scripts/drc_full.py --gds $< --top $(DESIGN) --deck $(DRC_DECK) --groups '$(DRC_FULL_GROUPS)' \
+	  --abstract '$(GDS_ABSTRACTS)' --stock $(DRC_STOCK_RULES) --workers $(DRC_FULL_WORKERS) --timeout $(DRC_FULL_TIMEOUT) \
+	  $(if $(DRC_FULL_RESUME),--resume) --out $(DRC_FULL_DIR)
 
 selftest-checks: selftest-drc-full
 selftest-drc-full:

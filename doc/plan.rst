@@ -229,8 +229,9 @@ M4 track with a bar and face it 24 nm away. The DRC deck's M4.S.2 asks for
 routing change can clear them (record "M4 tip spacing at the SRAM pins
 (drc_m4)"). A cure has to come from the SRAM view, or from a DRC that leaves
 out the spacing between two shapes of the same black-box macro. Sign-off's DRC
-draws only 74 of the die's 368 windows, so ``make drc-full`` runs the deck over
-the whole die on the routing layers.
+draws only 74 of the die's 368 windows, so ``make drc-full`` runs every rule of
+the deck on every window, in tiles, and sets apart only the markers between two
+shapes of one SRAM abstract.
 
 
 Clocks and modes

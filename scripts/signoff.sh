@@ -17,8 +17,7 @@ threads=${SIGNOFF_THREADS:-8}
 # Layout, GDS and views
 step build make eco gds views
 
-# Whole-die DRC of the routing layers, nine processes of one thread that take most of an hour, beside the
-# command
+# Whole-die DRC in tiles, six processes of one thread that take most of an hour, beside the command
 make drc-full THREADS=1 > "$out/drc_full_run.log" 2>&1 &
 drc_full_run=$!
 drc_full_result() {

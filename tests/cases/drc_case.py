@@ -1,4 +1,4 @@
-"""Small GDS cases for the whole-layout DRC."""
+"""Small GDS cases for the whole-die DRC."""
 
 import os
 import sys
@@ -19,7 +19,7 @@ def wire(cell, layer, track, x1, x2):
     cell.shapes(layer).insert(db.Box(um(x1), um(y), um(x2), um(y + 0.024)))
 
 
-def case(name, gap, abstract_gap=None, inner_gap=None):
+def case(name, gap, abstract_gap=None, inner_gap=None, over_pin=False):
     layout = db.Layout()
     layout.dbu = 0.00025
     top = layout.create_cell("drc_case")
@@ -37,7 +37,32 @@ def case(name, gap, abstract_gap=None, inner_gap=None):
             wire(sram, layout.layer(40, 251), 0, 1.0 + inner_gap, 2.0)
         sram.shapes(layout.layer(40, 2)).insert(db.Text("pin", db.Trans(db.Vector(um(0.5), um(0.012)))))
         wire(top, m4, 26, 1.0, 2.0)
-        top.insert(db.CellInstArray(sram.cell_index(), db.Trans(db.Vector(um(2.0 + abstract_gap), um(0.048 * 26)))))
+        x = 2.0 + abstract_gap
+        top.insert(db.CellInstArray(sram.cell_index(), db.Trans(db.Vector(um(x), um(0.048 * 26)))))
+        if over_pin:
+            # the router's wire on the pin, merged with it, short of the pin's end
+            wire(top, m4, 26, x + 0.2, x + 0.8)
+    layout.write(os.path.join(out, f"{name}.gds"))
+
+
+# Tiles of 2 um on a die of 4 x 4 um meet at x = 2 and y = 2. One tip-to-tip gap of 24 nm is centered on the
+# border at x = 2, so each of its two edges lies in the other tile's halo. Another is centered on the corner
+# where the four tiles meet.
+def tiled(name, border=False, corner=False):
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top = layout.create_cell("drc_case")
+    m4 = layout.layer(40, 0)
+    wire(top, m4, 0, 0.0, 4.0)
+    top.shapes(m4).insert(db.Box(um(0.0), um(3.976), um(4.0), um(4.0)))
+    for track in range(10, 60, 6):
+        wire(top, m4, track, 0.5, 3.5)
+    if border:
+        wire(top, m4, 20, 1.0, 1.988)
+        wire(top, m4, 20, 2.012, 3.0)
+    if corner:
+        top.shapes(m4).insert(db.Box(um(1.0), um(1.988), um(1.988), um(2.012)))
+        top.shapes(m4).insert(db.Box(um(2.012), um(1.988), um(3.0), um(2.012)))
     layout.write(os.path.join(out, f"{name}.gds"))
 
 
@@ -46,4 +71,8 @@ case("clean", 0.064)
 case("spacing", 0.024)
 case("abstract", 0.064, abstract_gap=0.024)
 case("inner", 0.064, abstract_gap=0.064, inner_gap=0.024)
-print(f"drc_case: wrote clean, spacing, abstract and inner to {out}")
+case("merged", 0.064, abstract_gap=0.064, inner_gap=0.024, over_pin=True)
+tiled("tiled_clean")
+tiled("border", border=True)
+tiled("corner", corner=True)
+print(f"drc_case: wrote clean, spacing, abstract, inner, merged, tiled_clean, border and corner to {out}")

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Runs the whole-layout DRC on the small layouts that tests/cases/drc_case.py writes: each bad case must
-# fail with its own message, and the clean one must pass.
+# Runs the whole-die DRC on the small layouts that tests/cases/drc_case.py writes: each bad case must fail
+# with its own message, and the clean ones must pass.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -26,12 +26,21 @@ expect() {
   fi
 }
 
-# drc CASE [OPTIONS...]
+# drc CASE [OPTIONS...]: the whole deck over the whole case
 drc() {
   local case=$1
   shift
   "$python" scripts/drc_full.py --gds "$out/$case.gds" --top drc_case --deck "$deck" \
-    --abstract '^sram_case$' --threads 1 --out "$out/$case" "$@"
+    --abstract '^sram_case$' --workers 2 --out "$out/$case" "$@"
+}
+
+# tiled CASE [OPTIONS...]: tiles of 2 um, which meet at x = 2 and y = 2 on the 4 um cases
+front='WELL,FIN,GATE,ACTIVE,GCUT,NSELECT/PSELECT  LVT/SLVT/SRAMVT,SDT,LISD,LIG,V0,M1,M2,M3,V1,V2,V3'
+groups="$front@2x2+0.7;M4,M5,V4,V5,M6,M7,V6,V7@2x2+1.5;M8,M9,V8,V9,tail@die"
+tiled() {
+  local case=$1
+  shift
+  drc "$case" --groups "$groups" "$@"
 }
 
 if ! "$python" tests/cases/drc_case.py "$out" > "$out/cases.log" 2>&1; then
@@ -40,26 +49,45 @@ if ! "$python" tests/cases/drc_case.py "$out" > "$out/cases.log" 2>&1; then
   exit 1
 fi
 
+# Whole deck in one run
 expect 0 "drc_full: PASS" drc clean
-expect 0 "every one of 1 windows of 10 um" drc clean
+expect 0 "windows 1 of 1 (10 um)" drc clean
 expect 0 "drc_full: PASS" drc abstract --abstract '^$'
-expect 1 "judged M4.S.2: 2 markers, first at (2.024, 0.960)" drc spacing
-expect 1 "markers: 2 in 1 judged rules, 0 in stock rules" drc spacing
-expect 0 "stock M4.S.2: 2 markers" drc spacing --stock M4.S.2,M1.S.2
-expect 1 "judged M4.S.2: 2 markers, first at (2.000, 1.272)" drc abstract
-expect 0 "inside abstract sram_case M4.S.2: 2 markers between the view's own shapes, not judged" drc inner
-groups='WELL,FIN,GATE,ACTIVE,GCUT,NSELECT/PSELECT  LVT/SLVT/SRAMVT,SDT,LISD,LIG,V0,M1;M2;M3;V1,V2,V3;M4;M5,V4,V5;M6;M7,V6,V7;M8,M9,V8,V9,tail'
-expect 1 "judged M4.S.2: 2 markers, first at (2.024, 0.960)" drc spacing --groups "$groups"
-expect 0 "in 9 run(s) side by side" drc clean --groups "$groups"
-expect 2 "drc_full: ERROR, sections left out of every group: WELL" drc spacing --groups 'M4;M1,M2,M3'
-expect 2 "drc_full: ERROR, the deck has no section M10" drc clean --groups 'M4;M10'
-expect 2 "drc_full: ERROR, a section is named in two groups" drc clean --groups 'M4;M4,M5'
+expect 1 "judged M4.S.2: 2 markers, 2 judged, first at (2.000, 0.960)" drc spacing
+expect 1 "markers: 2 judged in 1 rules, 0 set apart, 0 in stock rules" drc spacing
+expect 0 "stock M4.S.2: 2 markers, 2 counted" drc spacing --stock M4.S.2,M1.S.2
+
+# Abstracts: a gap between two of its own shapes is set apart, also under a wire merged with the pin,
+# and a gap between a wire and its pin is judged
+expect 1 "judged M4.S.2: 2 markers, 2 judged, first at (2.000, 1.248)" drc abstract
+expect 0 "judged M4.S.2: 2 markers, 2 between two shapes of one abstract, set apart" drc inner
+expect 0 "abstract sram_case: 1 placed, 2 shapes taken as metal, 2 markers of its own between two of its shapes" drc inner
+expect 0 "markers: 0 judged in 0 rules, 2 set apart, 0 in stock rules" drc merged
+
+# Tiles: a gap on a tile border and one on the corner of four tiles each fail, every marker counted once
+expect 0 "drc_full: PASS" tiled tiled_clean
+expect 0 "flat in 4 tiles of 2 x 2 um with a halo of 0.7 um" tiled tiled_clean
+expect 1 "judged M4.S.2: 2 markers, 2 judged, first at (1.988, 0.960)" tiled border
+expect 1 "markers: 2 judged in 1 rules, 0 set apart, 0 in stock rules" tiled border
+expect 1 "judged M4.S.2: 2 markers, 2 judged, first at (1.988, 1.988)" tiled corner
+expect 1 "markers: 2 judged in 1 rules, 0 set apart, 0 in stock rules" tiled corner
+expect 1 "judged M4.S.2: 2 markers, 2 judged, first at (1.988, 1.988)" drc corner
+expect 1 "whole die, past the halo of section ACTIVE (60 um)" tiled border
+
+# Runs that fail
+expect 1 "failed run g0_x0_y0: timed out after 0.5 s" tiled tiled_clean --timeout 0.5
+expect 1 "windows 0 of 1" tiled tiled_clean --timeout 0.5
+expect 1 "failed run g0_x0_y0: the worker exited" tiled tiled_clean --klayout /bin/false
+expect 2 "drc_full: ERROR, sections left out of every group: WELL" drc spacing --groups 'M4@die;M1,M2,M3@die'
+expect 2 "drc_full: ERROR, the deck has no section M10" drc clean --groups 'M4@die;M10@die'
+expect 2 "drc_full: ERROR, a section is named in two groups" drc clean --groups 'M4@die;M4,M5@die'
+expect 2 "drc_full: ERROR, cannot read the group 'M4@3x3'" drc clean --groups 'M4@3x3'
+expect 2 "past the halo of 0.5 um of section M4, and defines a layer" drc clean --groups "${groups/+1.5/+0.5}"
 expect 2 "drc_full: ERROR, missing $out/missing.gds" drc missing
 expect 2 "drc_full: ERROR, no cell eacc in" \
-  "$python" scripts/drc_full.py --gds "$out/clean.gds" --top eacc --deck "$deck" --threads 1 --out "$out/clean"
+  "$python" scripts/drc_full.py --gds "$out/clean.gds" --top eacc --deck "$deck" --out "$out/clean"
 expect 2 "drc_full: ERROR, cannot read tests/cases/drc_case.py" \
-  "$python" scripts/drc_full.py --gds "$out/clean.gds" --top drc_case --deck tests/cases/drc_case.py --threads 1 \
-  --out "$out/clean"
+  "$python" scripts/drc_full.py --gds "$out/clean.gds" --top drc_case --deck tests/cases/drc_case.py --out "$out/clean"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

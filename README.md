@@ -63,7 +63,7 @@ on them is an estimate.
 | Static IR drop per rail, SS | at most 3% | VDD 1.56%, VSS 1.56% (8.21 mW or more per SRAM) | sign-off `ir` |
 | Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um) | sign-off `goals` |
 | Router violations, opens, shorts | none | 0 | sign-off `routing` |
-| DRC | no rule beyond a stock block's | 398 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open); whole die on M2 to M9: only those gaps, M1 and V1 to V3 unfinished | sign-off `drc`, `make drc-full` |
+| DRC | no rule beyond a stock block's | 398 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open); whole die, every rule but ACTIVE.LUP.1: only those gaps (2,808 marker edges) and the stock rules, ACTIVE.LUP.1 unfinished | sign-off `drc`, `make drc-full` |
 | LVS | clean | 0 opens, 0 shorts, every port labelled | sign-off `lvs` |
 | Power at the workload | (recorded) | 291.6 mW, 222.0 mW of it in the SRAMs | sign-off `power` |
 | Hand-off views against sign-off | within 2 ps | within 1.04 ps | `make check-views` |
@@ -80,10 +80,14 @@ What is open is listed in `signoff/pending`, with its figure and reason:
   behind each, 24 nm apart in the kit's own abstract. No layout change clears
   it, so the row's reason starts with `tool:`. The command checks a fifth of
   the die's windows.
-- `drc_full`: the whole-die check of the routing layers with the flow's deck
-  did not finish in the release run. Run again in nine processes, it found
-  only the SRAM abstract's own M4.S.2 gaps on M2 to M9 and V4 to V9 over the
-  whole die, and M1 and V1 to V3 had not finished after 40 minutes.
+- `drc_full`: the whole-die check runs every rule of the flow's deck on
+  every window, in tiles. On the release GDS every rule but ACTIVE.LUP.1
+  found nothing beyond the stock rules and the SRAM abstract's own M4.S.2
+  gaps, which it sets apart. The two latch-up lines grow every diffusion by
+  30 um and merge the result, which did not finish in 18 minutes over the
+  whole die, and one of them takes 200 s on a single tile of 70 um, so they
+  are still unchecked. The tiles took 50 minutes on six processes, two of
+  which ran the latch-up lines for the first 18 minutes.
 - Four mutants survive the mutant check, and no test within the
   specification can catch them at the ports (record
   `runs/mutants_surviving.rst`). Two are proved to leave their unit's outputs
@@ -109,7 +113,7 @@ stage runs with 8 threads and gives the same database on every run.
 | `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
 | `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
 | `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 25 minutes |
-| `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml`, then the own checks, the check of the views against that run and the whole-die DRC (`SIGNOFF_RECORD=1` records the figures) | about 65 minutes and 36 GB, and the whole-die DRC longer (it has not yet finished) |
+| `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml`, then the own checks, the check of the views against that run and the whole-die DRC (`SIGNOFF_RECORD=1` records the figures) | about 65 minutes and 36 GB, and the whole-die DRC longer (its tiles took 50 minutes on six processes, and its latch-up lines do not finish) |
 | `make model` | the Murphi models, outside CI | about 4 minutes |
 | `make mutant-proofs` | proofs beside the bench for the surviving mutants, each with cases that must fail | about 15 seconds |
 | `make gate-activity` | the bench's `workload` and `ui_step` runs in the simulator, failing on a regional clock gate that never closes | about 5 seconds |
