@@ -1,6 +1,7 @@
 """Whole-die DRC with the flow's ASAP7 KLayout deck, in tiles, judged as sign-off judges its windows."""
 
 import argparse
+import bisect
 import collections
 import hashlib
 import os
@@ -159,6 +160,7 @@ def statements(first, last):
 assignment = re.compile(r"^\s*(\w+)\s*=[^=]")
 runsets = []
 wide = []
+latch_lines = []
 largest = {}
 for number, (names, tiles) in enumerate(groups):
     body = []
@@ -174,6 +176,10 @@ for number, (names, tiles) in enumerate(groups):
             line = lines[index]
             found = assignment.match(line)
             if index in statements(first, last) and reach(line) > halo:
+                if '"ACTIVE.LUP.1"' in line and not found:
+                    latch_lines.append(line.strip())
+                    body.append(f"# {line.strip()[:60]} ... evaluated at cell level")
+                    continue
                 if found:
                     error(f"line {index + 1} of the deck ({line.strip()[:60]}) reaches {reach(line):g} um, past the "
                           f"halo of {halo:g} um of section {name}, and defines a layer; give the section a larger halo")
@@ -496,6 +502,105 @@ for name, (pitch, margin, size) in spread.items():
     abstract_lines.append(f"abstract {name}: {len(placements[name])} placed, {len(abstracts[name])} shapes taken as metal, "
                           f"{len(between)} markers of its own between two of its shapes (of {len(drawn)} when checked alone)")
 
+# Latch-up
+# The deck's two ACTIVE.LUP.1 lines size every device diffusion by 30 um and merge the result over the whole
+# die, which finished neither whole nor in tiles. They are evaluated here in a stricter form, cell by placed
+# cell: the box around the n (p) device diffusion of each placed cell must have a substrate (well) contact
+# box, as the lines define them, so near that every point of the device box lies within 30 um of it. Each
+# device then reaches a contact after the lines' sizing, so neither line can find a marker. A placed cell
+# that fails is reported as an ACTIVE.LUP.1 marker at its device box and judged.
+latch_text = []
+if latch_lines:
+    inputs = {name: (int(layer), int(datatype)) for name, layer, datatype in
+              re.findall(r"^\s*(\w+)\s*=\s*input\((\d+),\s*(\d+)\)", "\n".join(lines), re.M)}
+    for name in ("nwell", "gate", "active", "nselect", "pselect"):
+        if name not in inputs:
+            error(f"the deck defines no layer {name}, which the latch-up lines use")
+    limit = round(30.0 / dbu)
+    kinds = {}
+
+    def cell_boxes(cell):
+        if cell.cell_index() in kinds:
+            return kinds[cell.cell_index()]
+        region = {name: db.Region(cell.begin_shapes_rec(layout.layer(*inputs[name]))) for name in inputs
+                  if name in ("nwell", "gate", "active", "nselect", "pselect")}
+        device = region["active"].interacting(region["gate"])
+        parts = {"n": device & region["nselect"], "p": device & region["pselect"],
+                 "n_tap": region["active"] & region["pselect"] - region["nwell"],
+                 "p_tap": region["active"] & region["nselect"] & region["nwell"]}
+        result = {}
+        for kind, part in parts.items():
+            if part.is_empty():
+                continue
+            if kind.endswith("tap"):
+                boxes = []
+                for polygon in part.merged().each():
+                    if not polygon.is_box():
+                        error(f"a {kind.replace('_', ' ')} shape of cell {cell.name} is no rectangle")
+                    boxes.append(polygon.bbox())
+                result[kind] = boxes
+            else:
+                result[kind] = [part.bbox()]
+        kinds[cell.cell_index()] = result
+        return result
+
+    devices = {"n": [], "p": []}
+    contacts = {"n": [], "p": []}
+    placed = 0
+    for instance in top.each_inst():
+        boxes = cell_boxes(layout.cell(instance.cell_index))
+        if not boxes:
+            continue
+        if instance.size() > 1:
+            error(f"an array of {layout.cell(instance.cell_index).name} in the top, which the latch-up form does not read")
+        placed += 1
+        for kind in ("n", "p"):
+            for box in boxes.get(kind, []):
+                devices[kind].append(box.transformed(instance.cplx_trans))
+            for box in boxes.get(f"{kind}_tap", []):
+                contacts[kind].append(box.transformed(instance.cplx_trans))
+    if not db.Region(top.shapes(layout.layer(*inputs["active"]))).is_empty():
+        error("diffusion drawn in the top cell itself, which the latch-up form does not read")
+
+    def farthest(device, contact):
+        reach_x = max(0, contact.left - device.left, device.right - contact.right)
+        reach_y = max(0, contact.bottom - device.bottom, device.top - contact.top)
+        return max(reach_x, reach_y)
+
+    worst = 0
+    beyond = 0
+    for kind in ("n", "p"):
+        # Contacts in bands of 30 um by their lower edge, each band sorted by x
+        band = limit
+        bands = collections.defaultdict(list)
+        for contact in contacts[kind]:
+            bands[contact.bottom // band].append(contact)
+        for key in bands:
+            bands[key].sort(key=lambda box: box.center().x)
+        centers = {key: [box.center().x for box in value] for key, value in bands.items()}
+        for device in devices[kind]:
+            best = None
+            for key in range((device.bottom - limit) // band - 1, (device.top + limit) // band + 2):
+                if key not in bands:
+                    continue
+                at = bisect.bisect_left(centers[key], device.center().x)
+                for index in range(max(0, at - 3), min(len(bands[key]), at + 3)):
+                    distance = farthest(device, bands[key][index])
+                    best = distance if best is None else min(best, distance)
+            if best is None or best >= limit:
+                # the nearest few of each band may miss a nearer one off the device's row: look at all
+                best = min((farthest(device, contact) for contact in contacts[kind]), default=None)
+            if best is None or best >= limit:
+                beyond += 1
+                markers.append(("ACTIVE.LUP.1", device, device.to_dtype(dbu)))
+            else:
+                worst = max(worst, best)
+    rules.add("ACTIVE.LUP.1")
+    latch_text.append(f"latch-up ACTIVE.LUP.1 at cell level, in place of the deck's two lines: {len(devices['n'])} n and "
+                      f"{len(devices['p'])} p device boxes in {placed} placed cells, {len(contacts['n'])} substrate and "
+                      f"{len(contacts['p'])} well contacts, {beyond} beyond 30 um, the farthest point of the others "
+                      f"{worst * dbu:.3f} um from its contact")
+
 stock = {rule for rule in arguments.stock.split(",") if rule}
 counts = collections.defaultdict(lambda: [0, 0, None])
 for rule, box, shape in markers:
@@ -539,6 +644,7 @@ for number, (names, tiles) in enumerate(groups):
                       f"with a halo of {tiles[2]:g} um (largest reach of its lines {largest.get(number, 0.0):.3f} um)")
 for name, line, distance, runset in wide:
     output.append(f"whole die, past the halo of section {name} ({distance:g} um): {line.strip()[:70]}")
+output += latch_text
 output.append(f"{arguments.workers} workers of one thread, {len(tasks)} runs, {run_seconds:.0f} s"
               + (f" ({len(kept)} runs of {sum(seconds[name] for name in kept):.0f} s kept from the earlier "
                  f"check in {arguments.out})" if kept else ""))

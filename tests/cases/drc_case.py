@@ -66,6 +66,33 @@ def tiled(name, border=False, corner=False):
     layout.write(os.path.join(out, f"{name}.gds"))
 
 
+# A cell with an n and a p device and a cell with a substrate and a well contact, placed some way apart on a
+# die of 50 x 20 um, for the latch-up form
+def latch(name, distance):
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    nwell, gate, active, nselect, pselect = (layout.layer(number, 0) for number in (1, 7, 11, 12, 13))
+    device = layout.create_cell("device_case")
+    contact = layout.create_cell("contact_case")
+    for cell, y, well in ((device, 0.0, False), (device, 0.6, True), (contact, 0.0, False), (contact, 0.6, True)):
+        if well:
+            cell.shapes(nwell).insert(db.Box(um(-0.1), um(y - 0.1), um(0.5), um(y + 0.3)))
+        cell.shapes(active).insert(db.Box(um(0.0), um(y), um(0.4), um(y + 0.2)))
+        select = nselect if (cell is device) != well else pselect
+        cell.shapes(select).insert(db.Box(um(-0.05), um(y - 0.05), um(0.45), um(y + 0.25)))
+        if cell is device:
+            cell.shapes(gate).insert(db.Box(um(0.18), um(y - 0.05), um(0.22), um(y + 0.25)))
+    top = layout.create_cell("drc_case")
+    top.insert(db.CellInstArray(device.cell_index(), db.Trans(db.Vector(um(2.0), um(2.0)))))
+    top.insert(db.CellInstArray(contact.cell_index(), db.Trans(db.Vector(um(2.0 + distance), um(2.0)))))
+    top.shapes(layout.layer(40, 0)).insert(db.Box(um(0.0), um(0.0), um(50.0), um(0.024)))
+    top.shapes(layout.layer(40, 0)).insert(db.Box(um(0.0), um(19.976), um(50.0), um(20.0)))
+    layout.write(os.path.join(out, f"{name}.gds"))
+
+
+latch("latch_near", 20.0)
+latch("latch_far", 45.0)
+
 # Clean wires, one tip-to-tip gap of 24 nm against 40 nm, and the same gap to an abstract's pin
 case("clean", 0.064)
 case("spacing", 0.024)
@@ -75,4 +102,4 @@ case("merged", 0.064, abstract_gap=0.064, inner_gap=0.024, over_pin=True)
 tiled("tiled_clean")
 tiled("border", border=True)
 tiled("corner", corner=True)
-print(f"drc_case: wrote clean, spacing, abstract, inner, merged, tiled_clean, border and corner to {out}")
+print(f"drc_case: wrote latch_near, latch_far, clean, spacing, abstract, inner, merged, tiled_clean, border and corner to {out}")

@@ -72,7 +72,7 @@ expect 1 "markers: 2 judged in 1 rules, 0 set apart, 0 in stock rules" tiled bor
 expect 1 "judged M4.S.2: 2 markers, 2 judged, first at (1.988, 1.988)" tiled corner
 expect 1 "markers: 2 judged in 1 rules, 0 set apart, 0 in stock rules" tiled corner
 expect 1 "judged M4.S.2: 2 markers, 2 judged, first at (1.988, 1.988)" drc corner
-expect 1 "whole die, past the halo of section ACTIVE (60 um)" tiled border
+expect 1 "latch-up ACTIVE.LUP.1 at cell level, in place of the deck's two lines" tiled border
 
 # Runs that fail
 expect 1 "failed run g0_x0_y0: timed out after 0.5 s" tiled tiled_clean --timeout 0.5
@@ -83,6 +83,11 @@ expect 2 "drc_full: ERROR, the deck has no section M10" drc clean --groups 'M4@d
 expect 2 "drc_full: ERROR, a section is named in two groups" drc clean --groups 'M4@die;M4,M5@die'
 expect 2 "drc_full: ERROR, cannot read the group 'M4@3x3'" drc clean --groups 'M4@3x3'
 expect 2 "past the halo of 0.5 um of section M4, and defines a layer" drc clean --groups "${groups/+1.5/+0.5}"
+# Latch-up at cell level, on tiles of 25 um: a contact 20 um from the devices is near enough, 45 um is not
+latch_groups="$front@25x20+0.7;M4,M5,V4,V5,M6,M7,V6,V7@25x20+1.5;M8,M9,V8,V9,tail@die"
+expect 1 "1 n and 1 p device boxes in 2 placed cells" drc latch_near --groups "$latch_groups"
+expect 1 "0 beyond 30 um" drc latch_near --groups "$latch_groups"
+expect 1 "judged ACTIVE.LUP.1: 2 markers, 2 judged" drc latch_far --groups "$latch_groups"
 expect 2 "drc_full: ERROR, missing $out/missing.gds" drc missing
 expect 2 "drc_full: ERROR, no cell eacc in" \
   "$python" scripts/drc_full.py --gds "$out/clean.gds" --top eacc --deck "$deck" --out "$out/clean"
