@@ -7,7 +7,8 @@ to R10 come from that review. A second review of the changed plan together
 with "Mauchline-EACC interface" found six more cases, S1 to S6. Each of these
 was fixed in the plan or the specification. Cases C1 to C7 were found later,
 while the routed layout was being closed, and all but C4, which lies in the
-SRAM's own view, were fixed in the flow. High severity
+SRAM's own view, were fixed in the flow. Cases H1 to H7 are the findings of
+a hand-off review of release 1.0, answered in release 1.1. High severity
 means that a requirement fails or the design cannot be built as planned, and medium means a
 target at risk or a large cost. The last column names the runs that cover
 the case and what they show now. Bench runs are the testbench's ``+test=``
@@ -324,3 +325,81 @@ typical-only view are estimates.
      - ``make trunk-report`` on the released database: port registers' mean
        336.5 ps, and against 340 ps at SS inputs +24.7 ps setup and +56.5 ps
        hold, outputs +32.1 ps setup and +70.5 ps hold: passes
+   * - H1
+     - Release 1.0 carries no spare cells, so after tape-out no fix can be
+       made in metal alone.
+     - medium
+     - 61 spare groups of 17 gates and flops and a tie cell (1,098 cells,
+       140.5 um2) are placed after global placement, in every region in
+       proportion to its logic, the register file and the ungated control
+       apart. Gates stay under ``dont_touch``, flops hang on their area's
+       tree (``flow/spares.tcl``, integration notes, section Spare cells and
+       metal-only changes).
+     - ``make check-layout`` on the release (record "Release 1.1 sign-off
+       run"): 1,098 spare cells, every region, gates under ``dont_touch``:
+       passes. The whole-die DRC judges 122 V1.S.4 markers at the spare
+       flops: open (``signoff/pending``, row ``drc_full``)
+   * - H2
+     - ``ID`` was the constant ``0xEACC0000 + LANES``, which synthesis folds,
+       so software cannot tell a metal fix from the base.
+     - medium
+     - ``ID`` bits 15:8 hold a revision, each bit from a kept tie cell with
+       one of the other kind beside it; release 1.1 reads revision 1
+       ("Mauchline-EACC interface", section Register port).
+     - Sign-off bench (the reset-value and ID checks read ``0xEACC0108``)
+       and equivalence of both netlists with the RTL: pass. ``make
+       metal-eco`` sets revision 3 on the routed database by moving one net
+       to the partner tie cell: no cell moved, 0 router violations, and
+       against the released GDS only two M2 polygons and six vias differ:
+       passes
+   * - H3
+     - The whole-die DRC of 1.0 did not finish, so M1 and V1 to V3 went
+       unchecked on 294 of 368 windows and the front-end rules were checked
+       only on the 74 that sign-off draws.
+     - medium
+     - The die is checked in tiles with halos from the deck's own lengths,
+       six processes beside sign-off, the two latch-up lines in a stricter
+       form cell by placed cell, and only markers between two shapes of one
+       SRAM abstract set apart (``scripts/drc_full.py``).
+     - Release run: every rule on 368 of 368 windows in 72 minutes beside
+       sign-off, the latch-up form clean, the SRAM abstracts' gaps set apart;
+       122 V1.S.4 markers at the spare flops (H1): fails, listed. Cases for a
+       gap across a tile border and one at a four-tile corner fail and count
+       once
+   * - H4
+     - The scan chain order was not part of the hand-off views.
+     - low
+     - ``make views`` writes the chains as wired (DEF ``SCANCHAINS`` and a
+       table), and ``make check-views`` traces them again in the netlist.
+     - ``make check-views`` on the release run: eight chains as wired,
+       17,486 scan flops once each, in the clock stage's order, and timing
+       within 1.79 ps of sign-off: passes
+   * - H5
+     - The routed picture showed M6 and M7 only, with no pins.
+     - low
+     - A placement picture by region with the trunk, gates, taps, spare
+       groups and pins by edge, and a routed picture with pins
+       (``make picture-placement picture-routed``).
+     - Pictures of the released database in ``doc/``
+   * - H6
+     - Four mutants survived without a test.
+     - medium
+     - Unit proofs under the specification's input rules for the
+       classifier's down scan and the interpolator's reset, a gate activity
+       check for the LANE7 enable, and the register link's ``ack_stage`` kept
+       as a listed miss, because it only moves ``cfg_ack`` by one ``cfg_clk``
+       cycle, which the specification leaves free (record "The four surviving
+       mutants").
+     - ``make mutant-proofs`` (9 of 9 cases) and ``make gate-activity``:
+       pass; sign-off mutants 28 of 30 and 18 of 20
+   * - H7
+     - Setup at the sample inputs was +1.8 ps at SS while the same inputs
+       had up to 47 ps of hold at FF: the input hold padding was sized past
+       its need.
+     - medium
+     - The ECO gives back delay cells on each sample input down to a hold
+       target of 13 ps at every corner (``ECO_INPUT_HOLD_TARGET``, record
+       "Input hold at the sample ports sized in the ECO").
+     - Release run: setup +15.9 ps overall, the sample inputs +37.5 ps
+       against the port registers' mean and +64.8 ps against 340 ps (trunk
+       report), hold +8.8 ps at FF: passes

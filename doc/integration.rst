@@ -115,26 +115,27 @@ The trunk report gives, at SS:
      - Derated, early / late
    * - port registers
      - 320 to 360 ps
-     - 330.5 to 345.3 ps
-     - 300.8 / 362.5 ps
+     - 340.1 to 349.7 ps
+     - 310.5 / 367.1 ps
    * - port registers, mean
      - 340 ps
-     - 337.4 ps
-     - 307.7 / 354.3 ps
+     - 342.2 ps
+     - 313.3 / 359.3 ps
    * - latest ``smp_clk`` sink
      - at most 380 ps
-     - 363.5 ps (LANE7)
-     - 381.6 ps
+     - 359.0 ps (CLASS)
+     - 376.9 ps
    * - ``rd_clk`` sinks
      -
-     - 86.6 to 103.8 ps, mean 91.4 ps
+     - 91.9 to 105.6 ps, mean 98.6 ps
      -
    * - ``cfg_clk`` sinks
      -
-     - 152.7 to 177.4 ps, mean 162.5 ps
+     - 119.6 to 150.1 ps, mean 135.7 ps
      -
 
-At FF the port registers see 192.4 to 202.2 ps. The report also lists every
+At FF the port registers see 192.8 to 198.1 ps. These figures come from the
+trunk report of release 1.1 (record "Release 1.1 sign-off run"). The report also lists every
 clock region and the enable slack at each of the 12 regional gates.
 
 
@@ -388,10 +389,10 @@ The block is fed through its M9 straps from the chip's bump array above it.
 The feed model assumes VDD and VSS bumps in a checkerboard 28.8 um apart over
 the whole outline, each with a 16 um pad that lands on the straps of its own
 rail, as derived in "Mauchline-EACC plan", section Power. With that feed the
-release run ("Release 1.0 sign-off run") reads 1.56% of static drop on VDD
-(9.8 mV) and on VSS (9.8 mV) at SS, over the workload's accumulation cycles,
-in which the block draws 291.6 mW. Each SRAM is drawn at its view's own power
-there, 8.21 to 8.23 mW, well above the 3 mW per macro that the requirements
+release run ("Release 1.1 sign-off run") reads 1.14% of static drop on VDD
+(7.2 mV) and 1.20% on VSS (7.5 mV) at SS, over the workload's accumulation
+cycles, in which the block draws 292.6 mW. Each SRAM is drawn at its view's
+own power there, about 8.2 mW, well above the 3 mW per macro that the requirements
 assume. The chip's bumps must sit on these sites, or the drop must be checked
 again with the chip's own bump map.
 The static IR limit of 3% per rail at SS covers the block alone, so the chip's
@@ -466,16 +467,18 @@ Open items
 ----------
 
 Every open item is listed in ``signoff/pending`` with its figure. The release
-run ("Release 1.0 sign-off run") ends SIGNOFF OPEN with one open check, so
-release 1.0 is not signed off:
+run ("Release 1.1 sign-off run") ends SIGNOFF OPEN with one open check, so
+release 1.1 is not signed off:
 
 - DRC rule M4.S.2 counts 52 signal pins of every SRAM against the VDD or VSS
   bar behind each, which the kit's abstract of ``fakeregfile_128x64`` draws
   24 nm apart against 40 nm. The gap lies inside the SRAM's own view, so the
-  chip team must take it up with the SRAM's real layout. The block's own
-  wiring has no DRC marker in the windows checked.
+  chip team must take it up with the SRAM's real layout.
+- The whole-die DRC (``make drc-full``) runs every rule on every window and
+  judges 122 V1.S.4 markers (corner-to-corner spacing of two V1 vias), all at
+  the spare flops. They must be cleared, with another flop cell or other pin
+  access, before the base layers are taped out.
 
-One more point needs the chip team's attention. The sample inputs meet their
-433 ps budget with only 1.8 ps to spare at SS against the block's own port
-registers (24.7 ps against the neighbors' 340 ps), because input hold at FF
-needs delay cells on every sample input.
+The sample inputs now meet their 433 ps budget with 37.5 ps to spare at SS
+against the block's own port registers (64.8 ps against the neighbors'
+340 ps), since the ECO sizes their hold padding to what each input needs.

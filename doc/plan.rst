@@ -497,37 +497,37 @@ tree (record "First clock trees", commit d0c8bbc) and the routed ECO database
      - Plan, nominal
      - Plan, derated (-5%/+5%)
      - First clock tree
-     - Routed ECO database
+     - Routed ECO database, release 1.1
    * - port registers
      - 320 to 360 ps
      - 340 ps, +-15 ps
      - 323 / 357 ps
      - 327.3 to 349.9 ps
-     - 327.9 to 345.9 ps
+     - 340.1 to 349.7 ps
    * - any sink
      - 380 ps at most
      - 340 ps, +-20 ps
      - 323 / 357 ps
      - 362.8 ps
-     - 365.4 ps
+     - 359.0 ps
    * - region means
      -
      - 340 ps
      -
      - 330.3 to 342.8 ps
-     - 339.7 to 346.9 ps
+     - 342.2 to 350.7 ps
    * - gate clock pins
      -
      - about 120 ps
      - 114 / 126 ps
      - 86 to 166 ps
-     - 112.1 to 209.4 ps
+     - 68.6 to 193.9 ps
    * - skew of ``smp_clk``, macro clock pins included
      - 60 ps at most
      - 40 ps at most
      -
      - 46.7 ps
-     - 37.5 ps
+     - 32.4 ps
 
 The first clock tree was read on wires estimated from the placement, with clock
 wires as M5, and passed every target. The estimate did not hold once routed. On
@@ -856,10 +856,13 @@ after the clock changes, the ten worst setup paths all run from ``smp_data``
 and ``smp_phase`` into the port registers, the worst with 2.8 ps
 (``smp_phase[5]``). That path is an input buffer and four hold buffers, which
 the input hold at FF put there (record "Clock closure: leaf slew and skew on
-the routed database"). On the routed ECO database the port registers sit from
-8.6 ps before to 9.4 ps after their mean of 336.5 ps, inside the 15 ps of
-spread that the table allows, and the input setup against that mean keeps
-4.8 ps at SS (trunk report). With a minimum input delay of zero the spread
+the routed database"). Those hold buffers were sized past their need, because
+the clock-tree and routing stages repair hold with SS and FF in one session.
+The ECO now gives them back down to 13 ps of hold at every corner (record
+"Input hold at the sample ports sized in the ECO"). On the routed ECO database
+of release 1.1 the port registers sit from 2.1 ps before to 7.5 ps after their
+mean of 342.2 ps, inside the 15 ps of spread that the table allows, and the
+input setup against that mean keeps 37.5 ps at SS (trunk report). With a minimum input delay of zero the spread
 costs setup and hold alike.
 
 Other budgets

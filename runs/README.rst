@@ -314,6 +314,16 @@ last column.
      - 13,159
      - 85,301
      - `eco_input_hold`_
+   * - release 1.1: ``make signoff`` in a clean checkout of commit 076ee10
+     - sign-off, SIGNOFF OPEN (drc); whole-die DRC 122 V1.S.4 at the spare flops
+     - +15.9 (sign-off, all corners)
+     - 0
+     - +8.8 (sign-off, all corners)
+     - 1 (one track)
+     - 0 (router); 404 M4.S.2 markers (sign-off)
+     - 13,354
+     - 86,458
+     - `release_1_1`_
 
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
 routing row), and DRC the router's own violations after detailed routing, or sign-off's markers where the
@@ -337,3 +347,4 @@ cell says so.
 .. _release_1_0: release_1_0.rst
 .. _mutants_surviving: mutants_surviving.rst
 .. _eco_input_hold: eco_input_hold.rst
+.. _release_1_1: release_1_1.rst

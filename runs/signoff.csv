@@ -3,16 +3,16 @@ eacc,bench_decided_ui_fraction,1
 eacc,bench_decision_latency_cycles,3
 eacc,bench_lane_points_per_cycle,1.0004
 eacc,bench_threshold_latency_cycles,6
-eacc,cell_area_um2,13193.6
+eacc,cell_area_um2,13354.3
 eacc,core_area_um2,32360.6
 eacc,die_area_um2,33965.6
 eacc,excepted_endpoints,980
 eacc,exceptions,16
-eacc,hold_slack_ns,0.009646
+eacc,hold_slack_ns,0.008842
 eacc,max_delays_ns,0.6667
 eacc,period_ns,0.6667
-eacc,power_mw,291.615
-eacc,setup_slack_ns,0.001792
-eacc,synth_cells,71960
+eacc,power_mw,292.625
+eacc,setup_slack_ns,0.015869
+eacc,synth_cells,72078
 eacc,timed_endpoints,78102
-eacc,wire_length_um,822410
+eacc,wire_length_um,857031

@@ -19,8 +19,8 @@ columns of six SRAMs flush north and south, and the readout strip along the
 east edge. The `smp_clk` trunk enters at mid-height of the west edge and feeds
 the gates, and each gate's branch wire runs to the taps of its region. The
 legend gives the markers and the pin colors, by function, on the three pin
-edges.
-Both pictures are drawn from the routed database of release 1.0 by
+edges. Spare cell groups are the small outlined blocks in every region.
+Both pictures are drawn from the routed database of release 1.1 by
 `make picture-placement` and `make picture-routed`.
 
 ![Routed layout](doc/layout.png)
@@ -31,14 +31,19 @@ port wires on the west, north and east edges.
 
 ## Status
 
-Release 1.0 (tag `v1.0`). **Not signed off.** The whole sign-off run of the
-release (record `runs/release_1_0.rst`), `make signoff` in a clean checkout of
-commit a1d5e84, ends SIGNOFF OPEN: 27 checks pass, and `drc` is open, because
+Release 1.1 (tag `v1.1`). **Not signed off.** The whole sign-off run of the
+release (record `runs/release_1_1.rst`), `make signoff` in a clean checkout of
+commit 076ee10, ends SIGNOFF OPEN: 27 checks pass, and `drc` is open, because
 the deck counts M4.S.2 between signal pins and supply bars that the kit's SRAM
-abstract itself draws 24 nm apart (record `runs/drc_m4.rst`). The RTL is frozen
-at commit efb9679 (`runs/rtl_freeze.rst`). Every figure below comes from that
-run and its build; the SRAM views are typical only, so every figure that rests
-on them is an estimate.
+abstract itself draws 24 nm apart (record `runs/drc_m4.rst`). Release 1.1
+respins the base layers of release 1.0 (tag `v1.0`, record
+`runs/release_1_0.rst`) with the same function: spare cells in every region,
+a metal revision in `ID` (1.1 reads `0xEACC0108`), input hold padding sized
+to each sample input's need, a whole-die DRC that finishes, and the scan
+chains in the hand-off views. The RTL changed only for the revision field
+(`runs/rtl_freeze.rst`). Every figure below comes from that run and its build;
+the SRAM views are typical only, so every figure that rests on them is an
+estimate.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Required | Measured | Run |
 |---|---|---|---|
@@ -48,46 +53,52 @@ on them is an estimate.
 | Threshold change to every slicer | at most 7 cycles | 6 | sign-off `bench`, `+test=workload` |
 | Coverage, lines and branches | at least 90% | 99.8%, 99.3% | sign-off `coverage` |
 | Mutants caught, all and control | at least 85% and 70% | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +1.8 ps (`smp_data` input at SS) | sign-off `slack` |
-| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +9.6 ps (at FF) | sign-off `slack` |
-| Port registers against their mean arrival | 5% of the period (33.3 ps) | 26.9 ps (FF) | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 23.4 ps | sign-off `clocks` |
-| Slew and load of every pin | Liberty limits | 286 ps of 320 ps worst | sign-off `electrical` |
-| Insertion at the 433 port registers, SS | 320 to 360 ps | 327.9 to 345.9 ps, mean 336.5 ps | `make trunk-report` |
-| Port budgets against the neighbors' 340 ps, SS | no negative slack | +24.7 ps in, +32.1 ps out | `make trunk-report` |
-| Largest insertion at any sink | at most 380 ps | 365.4 ps | `make trunk-report` |
-| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 37.5 ps | `make trunk-report` |
-| Gate enable slack at its own gate, SS and FF | positive | 115 ps or more | `make trunk-report` |
+| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +15.9 ps (a lane interpolator at SS) | sign-off `slack` |
+| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +8.8 ps (at FF) | sign-off `slack` |
+| Port registers against their mean arrival | 5% of the period (33.3 ps) | 15.0 ps (FF) | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 25.0 ps | sign-off `clocks` |
+| Slew and load of every pin | Liberty limits | 301 ps of 320 ps worst | sign-off `electrical` |
+| Insertion at the 433 port registers, SS | 320 to 360 ps | 340.1 to 349.7 ps, mean 342.2 ps | `make trunk-report` |
+| Port budgets against the neighbors' 340 ps, SS | no negative slack | +64.8 ps in, +24.8 ps out | `make trunk-report` |
+| Largest insertion at any sink | at most 380 ps | 359.0 ps | `make trunk-report` |
+| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 32.4 ps | `make trunk-report` |
+| Gate enable slack at its own gate, SS and FF | positive | 120 ps or more | `make trunk-report` |
 | `smp_clk` flops behind a regional gate | at least 85% | 98.7% | `make check-gates` |
-| SLVT share of cells | at most 28% | 7.8% | `make slvt` |
-| Static IR drop per rail, SS | at most 3% | VDD 1.56%, VSS 1.56% (8.21 mW or more per SRAM) | sign-off `ir` |
+| SLVT share of cells | at most 28% | 8.71% | `make slvt` |
+| Static IR drop per rail, SS | at most 3% | VDD 1.14%, VSS 1.20% | sign-off `ir` |
 | Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um) | sign-off `goals` |
 | Router violations, opens, shorts | none | 0 | sign-off `routing` |
-| DRC | no rule beyond a stock block's | 398 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open); whole die, every rule but ACTIVE.LUP.1: only those gaps (2,808 marker edges) and the stock rules, ACTIVE.LUP.1 unfinished | sign-off `drc`, `make drc-full` |
+| DRC | no rule beyond a stock block's | 404 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open) | sign-off `drc` |
+| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | every rule on 368 of 368 windows: 122 V1.S.4 markers, all at spare flops (open) | `make drc-full` |
 | LVS | clean | 0 opens, 0 shorts, every port labelled | sign-off `lvs` |
-| Power at the workload | (recorded) | 291.6 mW, 222.0 mW of it in the SRAMs | sign-off `power` |
-| Hand-off views against sign-off | within 2 ps | within 1.04 ps | `make check-views` |
+| Power at the workload | (recorded) | 292.6 mW | sign-off `power` |
+| Spare cells | in every region | 1,098 cells in 61 groups, 140.5 um2, 1.3 uW leakage at TT | `make check-layout`, `make spare-report` |
+| Metal-only change of the revision | base layers unchanged | revision 1 to 3: only two M2 polygons and six vias differ | `make metal-eco` |
+| Hand-off views against sign-off | within 2 ps | within 1.79 ps, scan chains as wired | `make check-views` |
 
-What is closed: the function at the ports (twelve bench runs, the four-state
+What is closed: the function at the ports (the bench runs, the four-state
 start-up run, the scan shift of all eight chains, the Murphi models of the
 register crossing and the bank pipeline), equivalence of the synthesized and
 routed netlists with the RTL, timing in both modes at SS, TT and FF, clock
-slew, the trunk targets, IR drop, LVS, and a clean route.
+slew, the trunk targets, IR drop, LVS, a clean route, the spare groups in
+every region and the metal revision.
 
 What is open is listed in `signoff/pending`, with its figure and reason:
 
 - `drc`: M4.S.2 between 52 signal pins of every SRAM and the supply bar
   behind each, 24 nm apart in the kit's own abstract. No layout change clears
-  it, so the row's reason starts with `tool:`. The command checks a fifth of
-  the die's windows.
-- `drc_full`: the whole-die check runs every rule of the flow's deck on
-  every window, in tiles. On the release GDS every rule but ACTIVE.LUP.1
-  found nothing beyond the stock rules and the SRAM abstract's own M4.S.2
-  gaps, which it sets apart. The two latch-up lines grow every diffusion by
-  30 um and merge the result, which did not finish in 18 minutes over the
-  whole die, and one of them takes 200 s on a single tile of 70 um, so they
-  are still unchecked. The tiles took 50 minutes on six processes, two of
-  which ran the latch-up lines for the first 18 minutes.
+  it, so the row's reason starts with `tool:`, and `make drc-full` stands in
+  for the command over the whole die. The command checks a fifth of the die's
+  windows.
+- `drc_full`: the whole-die DRC, which now checks every rule on every window,
+  judges 122 V1.S.4 markers (corner-to-corner spacing of two V1 vias), all at
+  the spare flops (`DFFHQNx1`, a cell that no other logic of the block uses).
+  The router does not check the rule and sign-off's windows held none. The
+  spare flops need another cell or other pin access, and a new whole-die
+  DRC, before release 1.1 can be taped out.
+
+Weak points that are not sign-off items:
+
 - Four mutants survive the mutant check, and no test within the
   specification can catch them at the ports (record
   `runs/mutants_surviving.rst`). Two are proved to leave their unit's outputs
@@ -95,8 +106,10 @@ What is open is listed in `signoff/pending`, with its figure and reason:
   the LANE7 clock gate held open is caught by `make gate-activity`. The
   register link mutant moves `cfg_ack` by one `cfg_clk` cycle after a sample
   reset, a latency that the specification leaves free, and stays a miss.
-- Setup at the sample inputs is +1.8 ps: the delay cells that input hold at FF
-  needs take most of the block's share of the 433 ps budget.
+- The latch-up rule ACTIVE.LUP.1 is checked cell by placed cell in a stricter
+  form, because the deck's own form does not finish on the whole die.
+- The clock-tree and routing stages still pad the sample inputs past their
+  need, and the ECO gives the excess back.
 
 ## Building
 
@@ -113,7 +126,10 @@ stage runs with 8 threads and gives the same database on every run.
 | `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
 | `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
 | `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 25 minutes |
-| `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml`, then the own checks, the check of the views against that run and the whole-die DRC (`SIGNOFF_RECORD=1` records the figures) | about 65 minutes and 36 GB, and the whole-die DRC longer (its tiles took 50 minutes on six processes, and its latch-up lines do not finish) |
+| `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml` with the whole-die DRC beside it, then the own checks and the check of the views against that run (`SIGNOFF_RECORD=1` records the figures) | about 90 minutes and 36 GB |
+| `make drc-full` | the whole-die DRC: every rule of the flow's deck on every window, in tiles on six processes, the latch-up rule cell by placed cell, only the SRAM abstracts' own gaps set apart | about 72 minutes on six processes beside the command |
+| `make spare-report` | count, area, places and leakage of the spare cells of the routed database | under a minute |
+| `make metal-eco` | a metal-only change of the `ID` revision on the routed database, its GDS held to the released one on every base layer (not part of the release) | about 7 minutes |
 | `make model` | the Murphi models, outside CI | about 4 minutes |
 | `make mutant-proofs` | proofs beside the bench for the surviving mutants, each with cases that must fail | about 15 seconds |
 | `make gate-activity` | the bench's `workload` and `ui_step` runs in the simulator, failing on a regional clock gate that never closes | about 5 seconds |
