@@ -476,8 +476,9 @@ release 1.1 is not signed off:
   chip team must take it up with the SRAM's real layout.
 - The whole-die DRC (``make drc-full``) runs every rule on every window and
   judges 122 V1.S.4 markers (corner-to-corner spacing of two V1 vias), all at
-  the spare flops. They must be cleared, with another flop cell or other pin
-  access, before the base layers are taped out.
+  the spare flops. The kit's own layout of ``DFFHQNx1`` breaks the rule when
+  checked alone, so the spare flops must become ``SDFHx1`` before the base
+  layers are taped out.
 
 The sample inputs now meet their 433 ps budget with 37.5 ps to spare at SS
 against the block's own port registers (64.8 ps against the neighbors'

@@ -169,10 +169,14 @@ The whole-die DRC judged 122 markers of V1.S.4, the 27 nm corner-to-corner spaci
 5 nm M2 end cap and one that has not. Every one of them lies at a spare flop, 109 of the 122
 ``DFFHQNx1`` of the spare groups, at the same place in the cell, in every region. No other logic of the
 block uses that cell (every working flop is an ``SDFH`` scan flop), the router does not check the rule,
-and none of sign-off's 74 windows showed it. The check was written to find exactly this kind of fault
-outside sign-off's windows, and it did. The release is recorded as run; ``signoff/pending`` lists the
-check with this cause (row ``drc_full``). A spare flop of a cell whose pins the router already reaches
-cleanly, or pins reached from another side, is the fix to try first, and it needs a new whole-die DRC.
+and none of sign-off's 74 windows showed it. The cause lies in the kit's own layout of the cell: the
+flow's deck run on one ``DFFHQNx1_ASAP7_75t_L`` alone (and on the RVT cell, and on ``DFFHQNx2`` and
+``DFFHQNx3``) gives the same marker, between two V1 shapes of the cell itself 20 nm apart at (0.16,
+0.16) um in the cell, while ``SDFHx1``, the block's scan flop, gives none. The check was written to find
+exactly this kind of fault outside sign-off's windows, and it did. The release is recorded as run;
+``signoff/pending`` lists the check with this cause (row ``drc_full``). The fix is a spare flop of
+``SDFHx1`` with its scan pins tied and kept off the chains, and it needs a new whole-die DRC and
+release run.
 
 What was not checked
 --------------------

@@ -93,9 +93,10 @@ What is open is listed in `signoff/pending`, with its figure and reason:
 - `drc_full`: the whole-die DRC, which now checks every rule on every window,
   judges 122 V1.S.4 markers (corner-to-corner spacing of two V1 vias), all at
   the spare flops (`DFFHQNx1`, a cell that no other logic of the block uses).
-  The router does not check the rule and sign-off's windows held none. The
-  spare flops need another cell or other pin access, and a new whole-die
-  DRC, before release 1.1 can be taped out.
+  The kit's own layout of that cell breaks the rule when checked alone, while
+  the block's scan flop `SDFHx1` does not. The spare flops must become
+  `SDFHx1`, followed by a new whole-die DRC, before release 1.1 can be taped
+  out.
 
 Weak points that are not sign-off items:
 
