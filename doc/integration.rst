@@ -350,7 +350,7 @@ Spare cells and metal-only changes
 
 The base layers carry 61 spare groups, 1,098 cells and 140.5 um2, about 1.5%
 of the logic cells of each region. Each group holds two each of ``INVx2``,
-``BUFx4``, ``NAND2x1``, ``NOR2x1`` and ``DFFHQNx1``, one each of ``AOI21x1``,
+``BUFx4``, ``NAND2x1``, ``NOR2x1`` and ``SDFHx1``, one each of ``AOI21x1``,
 ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1`` and ``AO22x1``
 (the kit has no 2:1 mux), and a ``TIELOx1`` (all LVT). The groups are spread
 over every region on a grid, in proportion to its logic: ten each in FRONT and
@@ -365,7 +365,11 @@ the clock tree, routing, fill and the ECO, and the routed layout check fails
 on a region without spare cells or on a spare gate that lost ``dont_touch``.
 The two flops of a group are clocked by the tree of their area (a regional
 gate's tree, ``smp_clk`` for the ungated control, ``cfg_clk`` for the register
-file), so a fix can use them without a new clock wire.
+file), so a fix can use them without a new clock wire. They are the block's
+scan flop, ``SDFHx1``, with D, SI and SE on the group's tie net, and sit on no
+scan chain; the kit's layout of the plain ``DFFHQNx1`` breaks DRC rule V1.S.4
+on its own. A fix that uses one moves D from the tie net to its logic and
+leaves SE low, and the flop stays off the chains.
 
 ``ID`` bits 15:8 hold the metal revision. Each bit is driven by its own tie
 cell, ``u_regfile.u_revision.g_bit[K].g_high.u_tie`` (``TIEHIx1``) or

@@ -46,7 +46,7 @@ proc scan_chains_in_db {} {
   set next [dict create]
   set flop_count 0
   foreach inst [$block getInsts] {
-    if {![scan_flop $inst]} continue
+    if {![scan_flop $inst] || [string match spare_* [$inst getName]]} continue
     incr flop_count
     lassign [scan_source [[$inst findITerm SI] getNet]] kind source cells
     set ::scan_hop_cells($inst) $cells

@@ -32,10 +32,11 @@ export PLACE_SEED = 1
 
 # Spare groups
 # About 1.5% of each area's logic cells, in groups of 17 cells and a tie cell (LVT). The kit has no MUX2,
-# so AO22 stands in for it.
+# so AO22 stands in for it. The flops are the block's scan flop, SDFHx1, with D, SI and SE tied low and off
+# the chains: the kit's layout of DFFHQNx1 breaks V1.S.4 on its own.
 export SPARE_SHARE = 1.5
 export SPARE_CELLS = INVx2:2 BUFx4:2 NAND2x1:2 NOR2x1:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 \
-  XNOR2x1:1 AO22x1:1 DFFHQNx1:2
+  XNOR2x1:1 AO22x1:1 SDFHx1:2
 export SPARE_TIE = TIELOx1
 # The register file's groups stand in the CONTROL region under an area name of their own
 SPARE_SPLIT = REGPORT=CONTROL

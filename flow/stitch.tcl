@@ -84,8 +84,9 @@ proc flops_behind {net} {
 # Flops by clock
 set clock_of [dict create]
 set domains [dict create]
+# Spare flops stay off the chains, with SI and SE tied low by their group.
 foreach inst [$block getInsts] {
-  if {![is_flop $inst]} continue
+  if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
   set clock [clock_port [$inst findITerm CLK]]
   if {$clock ni {smp_clk rd_clk cfg_clk}} {
     error "flop [$inst getName] is clocked from '$clock'"

@@ -23,6 +23,7 @@ CHAIN_CLOCKS = ["smp_clk"] * 6 + ["rd_clk", "cfg_clk"]
 FLOP = re.compile(r"^(DFF|SDF)")
 SCAN_FLOP = re.compile(r"^SDFH")
 SPARE = re.compile(r"^spare_")
+SPARE_GROUP = re.compile(r"^(spare_[A-Z0-9]+_[0-9]+)_")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 GATE = re.compile(r"^ICG")
 
@@ -430,12 +431,28 @@ def check(arguments):
                "pass" if good else "FAIL")
 
     # scan flops
-    # Spare flops stay off the chains; the routed layout check counts the spare groups.
+    # Spare flops are scan flops off the chains: D, SI and SE on their group's tie net (spare_AREA_NN_low).
+    # The routed layout check counts the spare groups.
     flops = {name: item for name, item in cells.items() if FLOP.match(item["master"]) and not SPARE.match(name)}
     spares = {name: item for name, item in cells.items() if FLOP.match(item["master"]) and SPARE.match(name)}
-    scan_spares = sorted(name for name, item in spares.items() if SCAN_FLOP.match(item["master"]))
-    report.add("spare flops", "plain flops, off the chains", f"{len(spares)}, {len(scan_spares)} scan",
-               "FAIL" if scan_spares else "pass", scan_spares)
+    spare_pins = {}
+    for net, pins in layout["nets"].items():
+        for instance, pin in pins:
+            if instance in spares:
+                spare_pins[(instance, pin)] = net
+    loose_spares = []
+    for name, item in sorted(spares.items()):
+        if not SCAN_FLOP.match(item["master"]):
+            loose_spares.append(f"{name} is a {item['master']}, not a scan flop")
+            continue
+        group = SPARE_GROUP.match(name)
+        tie = f"{group.group(1)}_low" if group else None
+        for pin in ("D", "SI", "SE"):
+            net = spare_pins.get((name, pin))
+            if net != tie:
+                loose_spares.append(f"{pin} of {name} on {net or 'no net'}, not on {tie or 'a group tie net'}")
+    report.add("spare flops", "scan flops, D SI SE on the group's tie", f"{len(spares)}",
+               "FAIL" if loose_spares else "pass", loose_spares)
     plain = sorted(f"{name} ({item['master']})" for name, item in flops.items() if not SCAN_FLOP.match(item["master"]))
     scanned = len(flops) - len(plain)
     if not flops:

@@ -89,7 +89,9 @@ def check_against_netlist(table, cells):
                 raise CheckError(f"chain {chain}: {name} is not in the netlist")
             if not SCAN_CELL.match(master):
                 raise CheckError(f"chain {chain}: {name} is a {master}, not a scan flop")
-    unlisted = sorted(name for name, master in cells.items() if SCAN_CELL.match(master) and name not in listed)
+    # Spare flops (spare_*) are scan cells off the chains; the floorplan check holds their inputs tied.
+    unlisted = sorted(name for name, master in cells.items()
+                      if SCAN_CELL.match(master) and name not in listed and not name.startswith("spare_"))
     if unlisted:
         more = f" and {len(unlisted) - 5} more" if len(unlisted) > 5 else ""
         raise CheckError(f"{len(unlisted)} scan flops in no chain: {', '.join(unlisted[:5])}{more}")

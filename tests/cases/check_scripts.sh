@@ -41,6 +41,8 @@ expect 1 "aspect FAIL, placed FAIL, utilization FAIL" floorplan floorplan_shape.
 expect 1 "spare_buffer" floorplan floorplan_shape.def
 expect 1 "u_chain2.data_reg[1] (DFFHQNx1_ASAP7_75t_R)" floorplan floorplan_scan.def
 expect 1 "chain 6 is clocked by smp_clk, planned rd_clk" floorplan floorplan_scan.def
+expect 1 "SI of spare_WEST_00_sdfhx1_0 on chain2_q1, not on spare_WEST_00_low" floorplan floorplan_scan.def
+expect 1 "spare_WEST_00_dffhqnx1_1 is a DFFHQNx1_ASAP7_75t_R, not a scan flop" floorplan floorplan_scan.def
 expect 1 "scan chains OPEN (chains: not stitched)" floorplan floorplan_unstitched.def
 expect 1 "scan flops OPEN (scan not inserted)" floorplan floorplan_prescan.def
 expect 1 "CORE_UTILIZATION FAIL, routing layers FAIL" floorplan floorplan_good.def floorplan_settings_bad.mk

@@ -1,4 +1,4 @@
-# Floorplan case that meets every target
+# Floorplan case that meets every target, with a spare scan flop tied off the chains
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -7,7 +7,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 116262 172260 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 2073 BY 1 STEP 54 0 ;
 ROW ROW_621 asap7sc7p5t 2160 169830 FS DO 2073 BY 1 STEP 54 0 ;
-COMPONENTS 76 ;
+COMPONENTS 78 ;
   - u_bank0.u_macro fakeregfile_128x64 + FIXED ( 4160 2160 ) N ;
   - u_bank1.u_macro fakeregfile_128x64 + FIXED ( 4160 35760 ) N ;
   - u_bank2.u_macro fakeregfile_128x64 + FIXED ( 4160 69360 ) N ;
@@ -84,6 +84,8 @@ COMPONENTS 76 ;
   - u_chain6.data_reg\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 83000 147160 ) N ;
   - u_chain7.data_reg\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 94000 147160 ) N ;
   - u_chain7.data_reg\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 96000 147160 ) N ;
+  - spare_WEST_00_tie TIELOx1_ASAP7_75t_R + PLACED ( 34000 142160 ) N ;
+  - spare_WEST_00_sdfhx1_0 SDFHx1_ASAP7_75t_R + PLACED ( 36000 142160 ) N ;
 END COMPONENTS
 PINS 31 ;
   - smp_clk + NET smp_clk + DIRECTION INPUT + USE SIGNAL
@@ -149,7 +151,7 @@ PINS 31 ;
   - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
   + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 77000 172248 ) N ;
 END PINS
-NETS 30 ;
+NETS 31 ;
   - smp_clk ( PIN smp_clk ) ( u_gate_lane0.u_icg CLK ) ( clock_buffer A ) ( u_chain4.data_reg\[0\] CLK ) ( u_chain4.data_reg\[1\] CLK ) ( u_chain5.data_reg\[0\] CLK ) ( u_chain5.data_reg\[1\] CLK ) + USE SIGNAL ;
   - clk_lane0 ( u_gate_lane0.u_icg GCLK ) ( u_chain0.data_reg\[0\] CLK ) ( u_chain0.data_reg\[1\] CLK ) ( u_chain1.data_reg\[0\] CLK ) ( u_chain1.data_reg\[1\] CLK ) ( u_chain2.data_reg\[0\] CLK ) ( u_chain2.data_reg\[1\] CLK ) + USE SIGNAL ;
   - clk_buffered ( clock_buffer Y ) ( u_chain3.data_reg\[0\] CLK ) ( u_chain3.data_reg\[1\] CLK ) + USE SIGNAL ;
@@ -180,5 +182,6 @@ NETS 30 ;
   - chain7_q0 ( u_chain7.data_reg\[0\] QN ) ( u_chain7.data_reg\[1\] SI ) + USE SIGNAL ;
   - chain7_q1 ( u_chain7.data_reg\[1\] QN ) ( PIN scan_out[7] ) + USE SIGNAL ;
   - scan_low ( scan_tie L ) + USE SIGNAL ;
+  - spare_WEST_00_low ( spare_WEST_00_tie L ) ( spare_WEST_00_sdfhx1_0 D ) ( spare_WEST_00_sdfhx1_0 SI ) ( spare_WEST_00_sdfhx1_0 SE ) + USE SIGNAL ;
 END NETS
 END DESIGN

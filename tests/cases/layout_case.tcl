@@ -52,11 +52,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
-# A region with one spare group: a tie cell, a gate under dont_touch and a clocked flop
+# A region with one spare group: a tie cell, a gate under dont_touch and a clocked scan flop
 set west [odb::dbRegion_create $block WEST]
 odb::dbBox_create $west [um 2.16] [um 2.16] [um 12.0] [um 41.04]
 set tie_net [odb::dbNet_create $block spare_WEST_00_low]
-foreach {name master} {spare_WEST_00_tie TIELOx1 spare_WEST_00_nand2x1_0 NAND2x1 spare_WEST_00_dffhqnx1_0 DFFHQNx1} {
+foreach {name master} {spare_WEST_00_tie TIELOx1 spare_WEST_00_nand2x1_0 NAND2x1 spare_WEST_00_sdfhx1_0 SDFHx1} {
   set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] $name]
   $west addInst $inst
   foreach iterm [$inst getITerms] {
@@ -67,7 +67,7 @@ foreach {name master} {spare_WEST_00_tie TIELOx1 spare_WEST_00_nand2x1_0 NAND2x1
       $iterm connect $tie_net
     }
   }
-  if {$master ne "DFFHQNx1"} {
+  if {$master ne "SDFHx1"} {
     $inst setDoNotTouch 1
   }
 }
@@ -89,11 +89,11 @@ set gate [$block findInst spare_WEST_00_nand2x1_0]
 $gate setDoNotTouch 0
 write_db $out_dir/touchable.odb
 $gate setDoNotTouch 1
-foreach name {spare_WEST_00_tie spare_WEST_00_nand2x1_0 spare_WEST_00_dffhqnx1_0} {
+foreach name {spare_WEST_00_tie spare_WEST_00_nand2x1_0 spare_WEST_00_sdfhx1_0} {
   [$block findInst $name] rename [string map {spare_ kept_} $name]
 }
 write_db $out_dir/nospare.odb
-foreach name {kept_WEST_00_tie kept_WEST_00_nand2x1_0 kept_WEST_00_dffhqnx1_0} {
+foreach name {kept_WEST_00_tie kept_WEST_00_nand2x1_0 kept_WEST_00_sdfhx1_0} {
   [$block findInst $name] rename [string map {kept_ spare_} $name]
 }
 
