@@ -12,8 +12,9 @@ from pathlib import Path
 
 SESSION_SCRIPT = Path(__file__).with_name("check_layout.tcl")
 LAYOUT_ITEMS = ["macros", "supplies", "grid/{power}", "grid/{ground}", "routed", "spares", "pads", "extraction"]
-MODE_ITEMS = ["sdc/{mode}", "unconstrained/{mode}", "setup/{mode}/SS", "hold/{mode}/SS", "setup/{mode}/FF",
-              "hold/{mode}/FF", "sram_hold/{mode}/FF"]
+# Items of each mode's timing sessions, one session a corner
+MODE_ITEMS = {"SS": ["sdc/{mode}", "unconstrained/{mode}", "setup/{mode}/SS", "hold/{mode}/SS"],
+              "FF": ["setup/{mode}/FF", "hold/{mode}/FF", "sram_hold/{mode}/FF"]}
 
 
 class CheckError(Exception):
@@ -173,8 +174,10 @@ def main():
     sessions = [("layout", {"CHECK_STEP": "layout"},
                  [item.format(power=arguments.power, ground=arguments.ground) for item in LAYOUT_ITEMS])]
     for name, path, _ in modes:
-        sessions.append((name, {"CHECK_STEP": "timing", "CHECK_MODE": name, "CHECK_SDC": path},
-                         [item.format(mode=name) for item in MODE_ITEMS]))
+        for corner, items in MODE_ITEMS.items():
+            sessions.append((f"{name}_{corner}",
+                             {"CHECK_STEP": "timing", "CHECK_MODE": name, "CHECK_SDC": path, "CHECK_CORNER": corner},
+                             [item.format(mode=name) for item in items]))
     for step, environment, items in sessions:
         print(f"check_layout: session {step}", flush=True)
         try:

@@ -1,5 +1,22 @@
 # One session of the routed layout check, run by scripts/check_layout.py
-source flow/corners.tcl
+# A timing session loads one corner (CHECK_CORNER, SS or FF), as sign-off does, since a session with several
+# corners can mix their clock latencies.
+if {[info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne ""} {
+  set check_scene [dict get {SS slow FF fast} $::env(CHECK_CORNER)]
+  define_corners $check_scene
+  rename read_liberty read_liberty_corner
+  proc read_liberty {path} {
+    if {$::check_scene eq "fast"} {
+      set path [string map {_SS_ _FF_} $path]
+    }
+    read_liberty_corner -corner $::check_scene $path
+  }
+  source flow/libraries.tcl
+  rename read_liberty {}
+  rename read_liberty_corner read_liberty
+} else {
+  source flow/corners.tcl
+}
 set step $::env(CHECK_STEP)
 set database $::env(CHECK_DB)
 set out_dir $::env(CHECK_OUT)
@@ -237,6 +254,21 @@ if {$step eq "layout"} {
 } else {
 
   set mode $::env(CHECK_MODE)
+  # The constraint and coverage items come from the SS session, the SRAM hold from the FF session.
+  set first_session [expr {$::check_scene eq "slow"}]
+
+  # Parasitics from the layout step
+  # They come before the constraints, because the port budgets choose their reference pin from the clock
+  # arrivals when the SDC is read: read first, the SDC took a pin near the mean of unloaded wires, 17 ps early
+  # at FF once the wires were loaded.
+  if {![guarded parasitics/$mode {
+    if {![file exists $::env(CHECK_SPEF)]} {
+      error "no extracted parasitics"
+    }
+    read_spef $::env(CHECK_SPEF)
+  }]} {
+    exit 1
+  }
 
   # Constraints, with every message of the read kept
   set ::clock_tree_built 1
@@ -251,9 +283,9 @@ if {$step eq "layout"} {
       lappend warnings [string trim $line]
     }
   }
-  if {[llength $warnings]} {
+  if {$first_session && [llength $warnings]} {
     result sdc/$mode FAIL [llength $warnings] [first $warnings]
-  } else {
+  } elseif {$first_session} {
     result sdc/$mode PASS 0 "read without a warning"
   }
   timing_setup
@@ -262,6 +294,7 @@ if {$step eq "layout"} {
   # The timer's list also holds endpoints reached only from ports without an input delay, such as the first
   # stages of the reset synchronizers under set_max_delay. Each listed endpoint counts as constrained only
   # if the timer finds a max path with a required time to it.
+  if {$first_session} {
   guarded unconstrained/$mode {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
     set listed {}
@@ -321,19 +354,10 @@ if {$step eq "layout"} {
       result unconstrained/$mode PASS 0 $note
     }
   }
-
-  # Parasitics from the layout step
-  if {![guarded parasitics/$mode {
-    if {![file exists $::env(CHECK_SPEF)]} {
-      error "no extracted parasitics"
-    }
-    read_spef $::env(CHECK_SPEF)
-  }]} {
-    exit 1
   }
 
   # Worst slack at each corner
-  foreach {scene corner} {slow SS fast FF} {
+  foreach {scene corner} [list $::check_scene $::env(CHECK_CORNER)] {
     foreach {kind side} {setup -max hold -min} {
       guarded $kind/$mode/$corner {
         set slack [worst_slack $side -corner $scene]
@@ -347,6 +371,7 @@ if {$step eq "layout"} {
   }
 
   # Hold into the SRAM inputs at the fast corner
+  if {$::check_scene eq "fast"} {
   guarded sram_hold/$mode/FF {
     set pins {}
     foreach inst [$block getInsts] {
@@ -372,6 +397,7 @@ if {$step eq "layout"} {
     set failing [llength [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]]
     result sram_hold/$mode/FF INFO [format %.1f $worst] \
       "ps, worst of [llength $slacks] timed of [llength $pins] input pins, $failing negative"
+  }
   }
 }
 

@@ -82,14 +82,18 @@ if {$corner eq "FF"} {
 source flow/trunk.tcl
 read_db $database
 set ::clock_tree_built 1
-read_sdc $constraints
-set_propagated_clock [all_clocks]
+# Extracted parasitics come before the constraints, whose port budgets choose their reference pin from the
+# clock arrivals when the SDC is read. Estimates need the clocks first, to know the clock nets.
 if {$parasitics eq "placement"} {
+  read_sdc $constraints
+  set_propagated_clock [all_clocks]
   source $platform/setRC.tcl
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   estimate_parasitics -placement
 } else {
   read_spef $parasitics
+  read_sdc $constraints
+  set_propagated_clock [all_clocks]
 }
 set block [ord::get_db_block]
 
