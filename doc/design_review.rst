@@ -330,15 +330,19 @@ typical-only view are estimates.
        made in metal alone.
      - medium
      - 61 spare groups of 17 gates and flops and a tie cell (1,098 cells,
-       140.5 um2) are placed after global placement, in every region in
+       149.4 um2) are placed after global placement, in every region in
        proportion to its logic, the register file and the ungated control
        apart. Gates stay under ``dont_touch``, flops hang on their area's
-       tree (``flow/spares.tcl``, integration notes, section Spare cells and
+       tree. The flops are ``SDFHx1`` with D, SI and SE tied, off the scan
+       chains, since the kit's ``DFFHQNx1`` breaks V1.S.4 on its own
+       (``flow/spares.tcl``, integration notes, section Spare cells and
        metal-only changes).
      - ``make check-layout`` on the release (record "Release 1.1 sign-off
        run"): 1,098 spare cells, every region, gates under ``dont_touch``:
-       passes. The whole-die DRC judges 122 V1.S.4 markers at the spare
-       flops: open (``signoff/pending``, row ``drc_full``)
+       passes. ``make check-floorplan``: 122 spare scan flops with their
+       inputs tied, on no chain: passes (cases: a spare on a chain, a plain
+       spare flop). The whole-die DRC: passes. The first run of the release
+       (076ee10), with ``DFFHQNx1`` spares, had 122 V1.S.4 markers there
    * - H2
      - ``ID`` was the constant ``0xEACC0000 + LANES``, which synthesis folds,
        so software cannot tell a metal fix from the base.
@@ -361,11 +365,11 @@ typical-only view are estimates.
        six processes beside sign-off, the two latch-up lines in a stricter
        form cell by placed cell, and only markers between two shapes of one
        SRAM abstract set apart (``scripts/drc_full.py``).
-     - Release run: every rule on 368 of 368 windows in 72 minutes beside
-       sign-off, the latch-up form clean, the SRAM abstracts' gaps set apart;
-       122 V1.S.4 markers at the spare flops (H1): fails, listed. Cases for a
-       gap across a tile border and one at a four-tile corner fail and count
-       once
+     - Release run: every rule on 368 of 368 windows in 50 minutes beside
+       sign-off, the latch-up form clean, the SRAM abstracts' gaps set apart,
+       no marker judged: passes. The first run found the 122 V1.S.4 markers
+       of H1 and failed. Cases for a gap across a tile border and one at a
+       four-tile corner fail and count once
    * - H4
      - The scan chain order was not part of the hand-off views.
      - low
@@ -373,7 +377,7 @@ typical-only view are estimates.
        table), and ``make check-views`` traces them again in the netlist.
      - ``make check-views`` on the release run: eight chains as wired,
        17,486 scan flops once each, in the clock stage's order, and timing
-       within 1.79 ps of sign-off: passes
+       within 0.62 ps of sign-off: passes
    * - H5
      - The routed picture showed M6 and M7 only, with no pins.
      - low
@@ -400,6 +404,20 @@ typical-only view are estimates.
      - The ECO gives back delay cells on each sample input down to a hold
        target of 13 ps at every corner (``ECO_INPUT_HOLD_TARGET``, record
        "Input hold at the sample ports sized in the ECO").
-     - Release run: setup +15.9 ps overall, the sample inputs +37.5 ps
-       against the port registers' mean and +64.8 ps against 340 ps (trunk
-       report), hold +8.8 ps at FF: passes
+     - Release run: setup +15.0 ps overall, the sample inputs +42.3 ps
+       against the constraints' reference and +57.8 ps against 340 ps (trunk
+       report), hold +9.7 ps at FF and +11.7 ps at SS (``smp_data[24]``):
+       passes
+   * - H8
+     - On the rebuilt layout of release 1.1 the routed layout check and the
+       trunk report read input hold at -6 ps at FF, where sign-off's slack
+       gave +9.7 ps: both read the SDC before the SPEF, so the port budgets'
+       reference pin was chosen on unloaded wires, a FRONT register 17 ps
+       ahead of the mean once loaded.
+     - medium
+     - Both checks read the SPEF first; the layout check times one corner a
+       session. The clock-tree and routing stages read the SDC before their
+       parasitics too, a likely cause of the input padding of H7, not
+       changed in this release.
+     - Release run: ``make check-layout`` hold +8.2 ps at FF, trunk report
+       +9.9 ps at the inputs at FF: pass; layout check cases 21 of 21

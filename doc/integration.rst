@@ -348,7 +348,7 @@ recorded. Spare flops (``spare_*``) sit on no chain and are only counted.
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers carry 61 spare groups, 1,098 cells and 140.5 um2, about 1.5%
+The base layers carry 61 spare groups, 1,098 cells and 149.4 um2, about 1.5%
 of the logic cells of each region. Each group holds two each of ``INVx2``,
 ``BUFx4``, ``NAND2x1``, ``NOR2x1`` and ``SDFHx1``, one each of ``AOI21x1``,
 ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1`` and ``AO22x1``
@@ -478,12 +478,12 @@ release 1.1 is not signed off:
   bar behind each, which the kit's abstract of ``fakeregfile_128x64`` draws
   24 nm apart against 40 nm. The gap lies inside the SRAM's own view, so the
   chip team must take it up with the SRAM's real layout.
-- The whole-die DRC (``make drc-full``) runs every rule on every window and
-  judges 122 V1.S.4 markers (corner-to-corner spacing of two V1 vias), all at
-  the spare flops. The kit's own layout of ``DFFHQNx1`` breaks the rule when
-  checked alone, so the spare flops must become ``SDFHx1`` before the base
-  layers are taped out.
 
-The sample inputs now meet their 433 ps budget with 37.5 ps to spare at SS
-against the block's own port registers (64.8 ps against the neighbors'
-340 ps), since the ECO sizes their hold padding to what each input needs.
+The whole-die DRC (``make drc-full``) runs every rule on every window and
+judges no marker outside the SRAM abstracts' own gaps. It stands in for the
+command's DRC, which draws 74 of the 368 windows.
+
+The sample inputs now meet their 433 ps budget with 42.3 ps to spare at SS
+against the constraints' reference near the mean clock arrival (57.8 ps
+against the neighbors' 340 ps), since the ECO sizes their hold padding to what
+each input needs.

@@ -857,12 +857,14 @@ and ``smp_phase`` into the port registers, the worst with 2.8 ps
 (``smp_phase[5]``). That path is an input buffer and four hold buffers, which
 the input hold at FF put there (record "Clock closure: leaf slew and skew on
 the routed database"). Those hold buffers were sized past their need, because
-the clock-tree and routing stages repair hold with SS and FF in one session.
-The ECO now gives them back down to 13 ps of hold at every corner (record
-"Input hold at the sample ports sized in the ECO"). On the routed ECO database
-of release 1.1 the port registers sit from 2.1 ps before to 7.5 ps after their
-mean of 342.2 ps, inside the 15 ps of spread that the table allows, and the
-input setup against that mean keeps 37.5 ps at SS (trunk report). With a minimum input delay of zero the spread
+the clock-tree and routing stages repair hold with SS and FF in one session,
+and read the constraints before their parasitics, so that the port budgets'
+reference pin is chosen on unloaded wires. The ECO now gives them back down to
+13 ps of hold at every corner (record "Input hold at the sample ports sized in
+the ECO"). On the routed ECO database of release 1.1 the port registers sit
+from 8.0 ps before to 7.1 ps after their mean of 336.1 ps, inside the 15 ps of
+spread that the table allows, and the input setup keeps 42.3 ps at SS against
+the constraints' reference and 57.8 ps against 340 ps (trunk report). With a minimum input delay of zero the spread
 costs setup and hold alike.
 
 Other budgets

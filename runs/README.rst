@@ -314,7 +314,7 @@ last column.
      - 13,159
      - 85,301
      - `eco_input_hold`_
-   * - release 1.1: ``make signoff`` in a clean checkout of commit 076ee10
+   * - release 1.1, first run: ``make signoff`` in a clean checkout of commit 076ee10
      - sign-off, SIGNOFF OPEN (drc); whole-die DRC 122 V1.S.4 at the spare flops
      - +15.9 (sign-off, all corners)
      - 0
@@ -323,6 +323,16 @@ last column.
      - 0 (router); 404 M4.S.2 markers (sign-off)
      - 13,354
      - 86,458
+     - `release_1_1`_ (section First run of 076ee10)
+   * - release 1.1: ``make signoff`` in a clean checkout of commit c5215e7, spare flops as ``SDFHx1``
+     - sign-off, SIGNOFF OPEN (drc); whole-die DRC passes
+     - +15.0 (sign-off, all corners)
+     - 0
+     - +9.7 (sign-off, all corners)
+     - 1 (one track)
+     - 0 (router); 376 M4.S.2 markers (sign-off); 0 judged over the whole die
+     - 13,258
+     - 85,959
      - `release_1_1`_
 
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first

@@ -33,9 +33,12 @@ port wires on the west, north and east edges.
 
 Release 1.1 (tag `v1.1`). **Not signed off.** The whole sign-off run of the
 release (record `runs/release_1_1.rst`), `make signoff` in a clean checkout of
-commit 076ee10, ends SIGNOFF OPEN: 27 checks pass, and `drc` is open, because
+commit c5215e7, ends SIGNOFF OPEN: 27 checks pass, and `drc` is open, because
 the deck counts M4.S.2 between signal pins and supply bars that the kit's SRAM
-abstract itself draws 24 nm apart (record `runs/drc_m4.rst`). Release 1.1
+abstract itself draws 24 nm apart (record `runs/drc_m4.rst`). The whole-die
+DRC, which stands in for the command over every window, passes, and so do the
+project's own checks (`make signoff` ends `signoff: 16 passed, 0 failed`,
+counting the build and the command as steps). Release 1.1
 respins the base layers of release 1.0 (tag `v1.0`, record
 `runs/release_1_0.rst`) with the same function: spare cells in every region,
 a metal revision in `ID` (1.1 reads `0xEACC0108`), input hold padding sized
@@ -53,28 +56,28 @@ estimate.
 | Threshold change to every slicer | at most 7 cycles | 6 | sign-off `bench`, `+test=workload` |
 | Coverage, lines and branches | at least 90% | 99.8%, 99.3% | sign-off `coverage` |
 | Mutants caught, all and control | at least 85% and 70% | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +15.9 ps (a lane interpolator at SS) | sign-off `slack` |
-| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +8.8 ps (at FF) | sign-off `slack` |
-| Port registers against their mean arrival | 5% of the period (33.3 ps) | 15.0 ps (FF) | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 25.0 ps | sign-off `clocks` |
-| Slew and load of every pin | Liberty limits | 301 ps of 320 ps worst | sign-off `electrical` |
-| Insertion at the 433 port registers, SS | 320 to 360 ps | 340.1 to 349.7 ps, mean 342.2 ps | `make trunk-report` |
-| Port budgets against the neighbors' 340 ps, SS | no negative slack | +64.8 ps in, +24.8 ps out | `make trunk-report` |
-| Largest insertion at any sink | at most 380 ps | 359.0 ps | `make trunk-report` |
-| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 32.4 ps | `make trunk-report` |
-| Gate enable slack at its own gate, SS and FF | positive | 120 ps or more | `make trunk-report` |
+| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +15.0 ps (the readout's SRAM delay register at SS) | sign-off `slack` |
+| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +9.7 ps (at FF) | sign-off `slack` |
+| Port registers against their mean arrival | 5% of the period (33.3 ps) | 16.9 ps (FF) | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 26.2 ps | sign-off `clocks` |
+| Slew and load of every pin | Liberty limits | 300 ps of 320 ps worst | sign-off `electrical` |
+| Insertion at the 433 port registers, SS | 320 to 360 ps | 328.1 to 343.2 ps, mean 336.1 ps | `make trunk-report` |
+| Port budgets against the neighbors' 340 ps, SS | no negative slack | +57.8 ps in, +42.2 ps out | `make trunk-report` |
+| Largest insertion at any sink | at most 380 ps | 354.7 ps | `make trunk-report` |
+| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 31.5 ps | `make trunk-report` |
+| Gate enable slack at its own gate, SS and FF | positive | 116 ps or more | `make trunk-report` |
 | `smp_clk` flops behind a regional gate | at least 85% | 98.7% | `make check-gates` |
-| SLVT share of cells | at most 28% | 8.71% | `make slvt` |
-| Static IR drop per rail, SS | at most 3% | VDD 1.14%, VSS 1.20% | sign-off `ir` |
+| SLVT share of cells | at most 28% | 9.01% | `make slvt` |
+| Static IR drop per rail, SS | at most 3% | VDD 1.14%, VSS 1.26% | sign-off `ir` |
 | Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um) | sign-off `goals` |
 | Router violations, opens, shorts | none | 0 | sign-off `routing` |
-| DRC | no rule beyond a stock block's | 404 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open) | sign-off `drc` |
-| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | every rule on 368 of 368 windows: 122 V1.S.4 markers, all at spare flops (open) | `make drc-full` |
+| DRC | no rule beyond a stock block's | 376 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open) | sign-off `drc` |
+| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | every rule on 368 of 368 windows: none | `make drc-full` |
 | LVS | clean | 0 opens, 0 shorts, every port labelled | sign-off `lvs` |
-| Power at the workload | (recorded) | 292.6 mW | sign-off `power` |
-| Spare cells | in every region | 1,098 cells in 61 groups, 140.5 um2, 1.3 uW leakage at TT | `make check-layout`, `make spare-report` |
+| Power at the workload | (recorded) | 292.2 mW | sign-off `power` |
+| Spare cells | in every region | 1,098 cells in 61 groups, 149.4 um2, 1.4 uW leakage at TT | `make check-layout`, `make spare-report` |
 | Metal-only change of the revision | base layers unchanged | revision 1 to 3: only two M2 polygons and six vias differ | `make metal-eco` |
-| Hand-off views against sign-off | within 2 ps | within 1.79 ps, scan chains as wired | `make check-views` |
+| Hand-off views against sign-off | within 2 ps | within 0.62 ps, scan chains as wired | `make check-views` |
 
 What is closed: the function at the ports (the bench runs, the four-state
 start-up run, the scan shift of all eight chains, the Murphi models of the
@@ -89,14 +92,7 @@ What is open is listed in `signoff/pending`, with its figure and reason:
   behind each, 24 nm apart in the kit's own abstract. No layout change clears
   it, so the row's reason starts with `tool:`, and `make drc-full` stands in
   for the command over the whole die. The command checks a fifth of the die's
-  windows.
-- `drc_full`: the whole-die DRC, which now checks every rule on every window,
-  judges 122 V1.S.4 markers (corner-to-corner spacing of two V1 vias), all at
-  the spare flops (`DFFHQNx1`, a cell that no other logic of the block uses).
-  The kit's own layout of that cell breaks the rule when checked alone, while
-  the block's scan flop `SDFHx1` does not. The spare flops must become
-  `SDFHx1`, followed by a new whole-die DRC, before release 1.1 can be taped
-  out.
+  windows; tried again with signoff 1.6d in the release run, 376 markers.
 
 Weak points that are not sign-off items:
 
@@ -110,7 +106,11 @@ Weak points that are not sign-off items:
 - The latch-up rule ACTIVE.LUP.1 is checked cell by placed cell in a stricter
   form, because the deck's own form does not finish on the whole die.
 - The clock-tree and routing stages still pad the sample inputs past their
-  need, and the ECO gives the excess back.
+  need, and the ECO gives the excess back. They read the constraints before
+  their parasitics, so the port budgets' reference pin is chosen on unloaded
+  wires, a likely cause that this release does not change.
+- A metal fix that uses a spare flop has not been tried; `make metal-eco`
+  moves a revision tie only.
 
 ## Building
 
@@ -127,8 +127,8 @@ stage runs with 8 threads and gives the same database on every run.
 | `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
 | `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
 | `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 25 minutes |
-| `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml` with the whole-die DRC beside it, then the own checks and the check of the views against that run (`SIGNOFF_RECORD=1` records the figures) | about 90 minutes and 36 GB |
-| `make drc-full` | the whole-die DRC: every rule of the flow's deck on every window, in tiles on six processes, the latch-up rule cell by placed cell, only the SRAM abstracts' own gaps set apart | about 72 minutes on six processes beside the command |
+| `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml` with the whole-die DRC beside it, then the own checks and the check of the views against that run (`SIGNOFF_RECORD=1` records the figures) | about 60 to 90 minutes and 36 GB |
+| `make drc-full` | the whole-die DRC: every rule of the flow's deck on every window, in tiles on six processes, the latch-up rule cell by placed cell, only the SRAM abstracts' own gaps set apart | about 50 to 72 minutes on six processes beside the command |
 | `make spare-report` | count, area, places and leakage of the spare cells of the routed database | under a minute |
 | `make metal-eco` | a metal-only change of the `ID` revision on the routed database, its GDS held to the released one on every base layer (not part of the release) | about 7 minutes |
 | `make model` | the Murphi models, outside CI | about 4 minutes |
