@@ -373,6 +373,18 @@ the first and last cycles of a run are known only to within the crossing
 latency of the command (a few ``cfg_clk`` cycles). Software that needs an exact
 set of samples keeps ``smp_acc`` low around RUN and STOP.
 
+From revision 2 on, ``CONTROL.ACC_FORCE`` set makes the sample domain take the
+qualifier of every cycle as 1, whatever ``smp_acc`` is. The windows, every
+lane, both crossing-time counters and the level-histogram pointer then see
+every cycle as qualified. Software uses it to take eyes while the
+clock-recovery and trigger neighbor is not yet running. ``ACC_FORCE`` is a
+register copy like ``CHAN_EN``, and a change of it acts from one cycle on,
+within the write's crossing latency. While it is set the qualifier cannot be
+held low around RUN and STOP, and the first and last counted cycles are known
+only to within the crossing latency of the command. In a RUN cycle whose
+decisions are held off, a forced qualifier still steps the level-histogram
+pointer, although nothing is counted.
+
 A 15-bit LFSR ``R`` chooses among windows, so that periodic patterns do not
 lock a class to a time bin. It resets to ``0x0001`` with the sample domain and
 steps only in cycles in which the lanes make an update:
@@ -613,10 +625,11 @@ Level histogram
 ~~~~~~~~~~~~~~~
 
 A 5-bit slot pointer resets to 0 and steps by one in every RUN cycle whose own
-``smp_acc`` is 1. In such a cycle the histogram takes the first decided slot
-at or after the pointer, wrapping from 31 to 0, among the 32 slots of that
-cycle, and increments the counter (decision ``d``, amplitude bin ``x[9:4]``) of
-its sample. A cycle with no decided slot makes no update.
+``smp_acc`` is 1, and in every RUN cycle while ``ACC_FORCE`` is set. In such a
+cycle the histogram takes the first decided slot at or after the pointer,
+wrapping from 31 to 0, among the 32 slots of that cycle, and increments the
+counter (decision ``d``, amplitude bin ``x[9:4]``) of its sample. A cycle with
+no decided slot makes no update.
 
 Counters
 ~~~~~~~~
@@ -718,7 +731,8 @@ reset waits for the reset to end and the refresh to complete.
      - ``CONTROL``
      - RW
      - ``0x00000001``
-     - bit 0 ``CHAN_EN``, channel enabled
+     - bit 0 ``CHAN_EN``, channel enabled; bit 1 ``ACC_FORCE``, every cycle
+       qualified (revision 2 on)
    * - ``0x02``
      - ``COMMAND``
      - WO, reads 0
@@ -774,9 +788,32 @@ Other addresses read as zero and ignore writes. Unused bits read as zero.
 ``REVISION`` in ``ID`` counts metal-only revisions of the layout. Each of its
 eight bits comes from a tie cell of its own, with a tie cell of the other kind
 placed beside it, so a metal-only change can set a new value by moving wires
-and vias alone, and software can tell a metal fix from the base. Release 1.0
-read ``REVISION`` 0 (``ID`` ``0xEACC0008``); release 1.1 reads 1
-(``0xEACC0108`` with eight lanes).
+and vias alone, and software can tell a metal fix from the base. Each release
+reads its own revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``REVISION``
+     - ``ID`` with eight lanes
+     - ``CONTROL`` bit 1
+   * - 1.0
+     - 0
+     - ``0xEACC0008``
+     - reads 0, a write to it is ignored
+   * - 1.1
+     - 1
+     - ``0xEACC0108``
+     - reads 0, a write to it is ignored
+   * - 1.2
+     - 2
+     - ``0xEACC0208``
+     - ``ACC_FORCE``, reset 0
+
+Release 1.2 changes the function by metal alone, on the spare cells of release
+1.1. Software that finds ``REVISION`` below 2 does not set ``ACC_FORCE`` and
+keeps ``smp_acc`` as the only qualifier.
 
 The default plane masks put every class in plane 0 (the whole eye), the rising
 classes (``d(b) > d(a)``) in plane 1, and the falling classes in plane 2:
