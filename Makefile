@@ -79,10 +79,12 @@ $(BUILD_DIR)/6_cts.def: $(STAMP_DIR)/6_cts
 	$(PNR) flow/cts.tcl > $(LOG_DIR)/6_cts.log 2>&1 || { tail -20 $(LOG_DIR)/6_cts.log; exit 1; }
 
 # Trunk report on the routed database with its extracted parasitics, or on the database that TRUNK_DB names
-# Only the routed database with its own SPEF writes the committed report; any other goes to the build's reports.
+# Only the routed database with its own SPEF writes the committed report; any other, or a build folder given
+# on the command line, goes to the build's reports.
 TRUNK_DB ?= $(BUILD_DIR)/9_eco.odb
 TRUNK_SPEF ?= $(BUILD_DIR)/9_eco.spef
-TRUNK_REPORT ?= $(if $(filter-out file,$(origin TRUNK_DB) $(origin TRUNK_SPEF)),$(REPORTS_DIR)/trunk.rpt,doc/trunk_report.txt)
+TRUNK_OTHER_INPUTS = $(filter-out file,$(origin TRUNK_DB) $(origin TRUNK_SPEF))$(filter command line,$(origin BUILD_DIR))
+TRUNK_REPORT ?= $(if $(TRUNK_OTHER_INPUTS),$(REPORTS_DIR)/trunk.rpt,doc/trunk_report.txt)
 trunk-report: $(BUILD_DIR)/9_eco.def scripts/trunk_report.tcl
 	@mkdir -p $(LOG_DIR)
 	TRUNK_DB=$(TRUNK_DB) TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_SDC=$(FUNC_SDC) TRUNK_REPORT=$(TRUNK_REPORT) TRUNK_WORK=$(LOG_DIR) \
@@ -91,24 +93,10 @@ trunk-report: $(BUILD_DIR)/9_eco.def scripts/trunk_report.tcl
 	    sed -n '/^eacc trunk report/,$$p' $(LOG_DIR)/trunk_report.log; else tail -5 $(LOG_DIR)/trunk_report.log; fi; \
 	  exit $$status
 
-# A metal-only change of the ID revision on the routed database, and its GDS held to the released one
-# on every base layer. It shows that the revision's tie cells serve; its result is not part of the release.
-.PHONY: metal-eco selftest-layer-diff
-METAL_ECO_DIR = $(BUILD_DIR)/metal_eco
-METAL_REVISION = 3
+# Layer comparison of a metal-only change with the released GDS: every base layer must be the same
+.PHONY: selftest-layer-diff
 METAL_LAYERS = 19,20,21,25,30,35,40,45,50,55,60,65,70,75,80,85,90
 METAL_LAYER_NAMES = 19=M1,20=M2,21=V1,25=V2,30=M3,35=V3,40=M4,45=V4,50=M5,55=V5,60=M6,65=V6,70=M7,75=V7,80=M8,85=V8,90=M9
-metal-eco: $(BUILD_DIR)/$(DESIGN).gds flow/metal_eco.tcl scripts/layer_diff.py
-	@mkdir -p $(METAL_ECO_DIR)
-	METAL_ECO_DIR=$(METAL_ECO_DIR) METAL_REVISION=$(METAL_REVISION) $(PNR) flow/metal_eco.tcl \
-	  > $(METAL_ECO_DIR)/metal_eco.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/metal_eco.log; exit 1; }
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(METAL_ECO_DIR)/$(DESIGN).def --tech $(GDS_TECH) --top $(DESIGN) \
-	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELL_FILES),--cells $(gds)) \
-	  --abstract '$(GDS_ABSTRACTS)' --out $(METAL_ECO_DIR)/$(DESIGN).gds > $(METAL_ECO_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(METAL_ECO_DIR)/gds.log; exit 1; }
-	@cat $(METAL_ECO_DIR)/metal_eco.rpt
-	$(KLAYOUT_PYTHON) scripts/layer_diff.py --reference $(BUILD_DIR)/$(DESIGN).gds --revised $(METAL_ECO_DIR)/$(DESIGN).gds \
-	  --top $(DESIGN) --metal-layers $(METAL_LAYERS) --names $(METAL_LAYER_NAMES)
 
 selftest-checks: selftest-layer-diff
 selftest-layer-diff:
@@ -218,7 +206,8 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(DESIGN).gds
 # Hand-off views against a sign-off run: each mode and corner timed afresh from the netlist, SPEF and SDC,
 # and the scan chains of the view traced again in the netlist
 .PHONY: check-views selftest-check-views
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_NAME ?= $(DESIGN)
+SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 CHECK_VIEWS = $(firstword $(wildcard scripts/check_views.*))
 check-views:
 	$(call run_script,$(CHECK_VIEWS),check-views) $(VIEWS_DIR) --design $(DESIGN) --report $(SIGNOFF_REPORT) \
@@ -226,7 +215,10 @@ check-views:
 	  --macro-liberty $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --timer "$(VIEW_TIMER)" --jobs $(THREADS) \
 	  --tolerance $(VIEW_SLACK_TOLERANCE) --chain-list $(BUILD_DIR)/6_scan_chains.tsv --out $(CHECKS_DIR)/views
 
-selftest-checks: selftest-check-views
+# The cases of the two checks that only make signoff runs, the views and the whole-die DRC, take most of
+# the self-test's time, so they run with make signoff alone.
+.PHONY: selftest-signoff-checks
+selftest-signoff-checks: selftest-check-views
 selftest-check-views:
 	VIEW_TIMER="$(VIEW_TIMER)" PLATFORM_DIR=$(PLATFORM_DIR) CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/check_views_cases.sh
 
@@ -242,6 +234,7 @@ doc/layout.png: $(BUILD_DIR)/9_eco.def flow/picture_routed.tcl
 picture-placement: doc/layout_placement.png
 doc/layout_placement.png: $(BUILD_DIR)/9_eco.def flow/picture_placement.py
 	$(KLAYOUT_PYTHON) flow/picture_placement.py --def $< $(foreach lef,$(GDS_LEFS),--lef $(lef)) --width $(PICTURE_PLACEMENT_WIDTH) \
+	  $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
 	  --out $@ > $(LOG_DIR)/picture_placement.log 2>&1 || { tail -20 $(LOG_DIR)/picture_placement.log; exit 1; }
 	@cat $(LOG_DIR)/picture_placement.log
 	@test $$(stat -c %s $@) -le $(PICTURE_MAX_BYTES) || { echo "$@ is over $(PICTURE_MAX_BYTES) bytes"; rm -f $@; exit 1; }
@@ -283,15 +276,18 @@ SCAN_NETLIST ?= $(lastword $(filter-out %/1_synth.v %/5_place.v,$(FLOW_NETLISTS)
 # The clock tree stage stitches the chains again and writes its own chain list, which every later netlist keeps
 SCAN_CHAINS ?= $(BUILD_DIR)/$(if $(filter %/5a_stitch.v,$(SCAN_NETLIST)),scan_chains.tsv,6_scan_chains.tsv)
 
+TB_DIR ?= tb
+
 fourstate: fourstate-rtl fourstate-synth
 fourstate-rtl:
-	RTL_FILES="$(RTL_FILES)" python3 scripts/fourstate.py --out $(CHECKS_DIR)/fourstate
+	RTL_FILES="$(RTL_FILES)" python3 scripts/fourstate.py --testbench $(TB_DIR)/fourstate_tb.sv --out $(CHECKS_DIR)/fourstate
 fourstate-synth:
-	python3 scripts/fourstate.py --out $(CHECKS_DIR)/fourstate --netlist $(BUILD_DIR)/1_synth.v
+	python3 scripts/fourstate.py --testbench $(TB_DIR)/fourstate_tb.sv --out $(CHECKS_DIR)/fourstate \
+	  --netlist $(BUILD_DIR)/1_synth.v
 
 scan-shift:
 	python3 scripts/scan_shift.py "$(or $(SCAN_NETLIST),no stitched netlist in $(BUILD_DIR))" $(SCAN_CHAINS) \
-	  --out $(CHECKS_DIR)/scan_shift
+	  --testbench $(TB_DIR)/scan_shift_tb.sv --out $(CHECKS_DIR)/scan_shift
 
 slvt:
 	python3 scripts/slvt_share.py "$(or $(LAST_NETLIST),no netlist in $(BUILD_DIR))"
@@ -346,12 +342,14 @@ signoff:
 # Routed layout check: constraints in every mode, macros, supplies, routing, router violations and slack
 .PHONY: check-layout selftest-check-layout
 CHECK_LAYOUT_DIR = build/checklayout
+ROUTE_REPORT ?= $(REPORTS_DIR)/7_route.rpt
+ROUTE_DRC_REPORT ?= $(REPORTS_DIR)/7_route_drc.rpt
 
 check-layout: $(BUILD_DIR)/9_eco.def
 	python3 scripts/check_layout.py $(BUILD_DIR)/9_eco.odb --flow-sdc $(FLOW_SDC) \
 	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
-	  --route-report $(REPORTS_DIR)/7_route.rpt --drc-report $(REPORTS_DIR)/7_route_drc.rpt \
-	  --pending signoff/pending --design $(DESIGN) --tool "$(PNR)" --spare-split "$(SPARE_SPLIT)" --out $(CHECK_LAYOUT_DIR)
+	  --route-report $(ROUTE_REPORT) --drc-report $(ROUTE_DRC_REPORT) \
+	  --pending signoff/pending --design $(SIGNOFF_NAME) --tool "$(PNR)" --spare-split "$(SPARE_SPLIT)" --out $(CHECK_LAYOUT_DIR)
 
 # Small routed layouts for its cases, built anew each time
 selftest-checks: selftest-check-layout
@@ -385,6 +383,130 @@ drc-full: $(BUILD_DIR)/$(DESIGN).gds
 	  --abstract '$(GDS_ABSTRACTS)' --stock $(DRC_STOCK_RULES) --workers $(DRC_FULL_WORKERS) --timeout $(DRC_FULL_TIMEOUT) \
 	  $(if $(DRC_FULL_RESUME),--resume) --out $(DRC_FULL_DIR)
 
-selftest-checks: selftest-drc-full
+selftest-signoff-checks: selftest-drc-full
 selftest-drc-full:
 	CHECKS_DIR=$(CHECKS_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) DRC_DECK=$(DRC_DECK) bash tests/cases/drc_full_cases.sh
+
+# Release 1.2: CONTROL.ACC_FORCE as a metal-only change of release 1.1
+# The sources of the ECO folder are copies of rtl/, model/ and tb/ with the patches of eco/acc_force
+# applied. Its synthesis, GDS, views and own checks are the base targets, run by a second make on the ECO
+# folder with the base ECO stage's stamp held (-o), so that no base stage runs there.
+ACC_FORCE_DIR = build/acc_force
+ifneq ($(BUILD_DIR),$(ACC_FORCE_DIR))
+.PHONY: acc-force acc-force-sources acc-force-synth acc-force-views acc-force-checks
+ACC_FORCE_BASE = build/$(DESIGN)
+ACC_FORCE_PATCHES = eco/acc_force/rtl.patch eco/acc_force/model.patch eco/acc_force/tb.patch
+ACC_FORCE_EDITS = eco/acc_force/edits.tcl
+ACC_FORCE_APPLIED = $(ACC_FORCE_DIR)/src/applied
+ACC_FORCE_RTL = $(sort $(shell find $(ACC_FORCE_DIR)/src/rtl -name '*.sv' 2> /dev/null))
+ACC_FORCE_MAKE = $(MAKE) --no-print-directory -o $(ACC_FORCE_DIR)/stamps/9_eco BUILD_DIR=$(ACC_FORCE_DIR) \
+  RTL_FILES="$(ACC_FORCE_RTL)"
+
+acc-force: acc-force-synth $(ACC_FORCE_DIR)/reports/layer_diff.rpt
+
+# Patched sources
+# The patches are applied to fresh copies, and only files whose content changes are copied into src, so
+# that the others keep their times. An empty patch changes nothing.
+$(ACC_FORCE_DIR)/stamps/sources: $(ACC_FORCE_PATCHES) FORCE
+	@mkdir -p $(@D)
+	$(call write_stamp,$(ACC_FORCE_PATCHES) $(sort $(shell find rtl model tb -type f)),)
+
+acc-force-sources: $(ACC_FORCE_APPLIED)
+$(ACC_FORCE_APPLIED): $(ACC_FORCE_DIR)/stamps/sources
+	rm -rf $(ACC_FORCE_DIR)/src.new
+	mkdir -p $(ACC_FORCE_DIR)/src.new $(ACC_FORCE_DIR)/src
+	cp -r rtl model tb $(ACC_FORCE_DIR)/src.new/
+	@for file in $(ACC_FORCE_PATCHES); do \
+	  if [ ! -s $$file ]; then echo "$$file is empty"; continue; fi; \
+	  echo "patch -p1 -i $$file"; \
+	  patch -p1 -s --batch --no-backup-if-mismatch -d $(ACC_FORCE_DIR)/src.new -i $(CURDIR)/$$file || exit 1; \
+	done
+	rsync -rc --delete --exclude applied $(ACC_FORCE_DIR)/src.new/ $(ACC_FORCE_DIR)/src/
+	rm -rf $(ACC_FORCE_DIR)/src.new
+	cp $< $@
+
+acc-force-synth: $(ACC_FORCE_APPLIED)
+	+$(ACC_FORCE_MAKE) synth
+
+# Layout stage: spare cells of 1.1's routed database rewired by the edits, on the routing layers alone
+# Its outputs are removed first, so that a run that stops early leaves none of the last run's behind.
+ACC_FORCE_LAYOUT = $(addprefix $(ACC_FORCE_DIR)/,9_eco.odb final.def 9_eco.v 9_eco.spef 6_scan_chains.tsv \
+  reports/spare_eco.rpt reports/spare_eco_used.txt)
+ACC_FORCE_INPUTS = $(ACC_FORCE_BASE)/9_eco.def flow/spare_eco.tcl flow/corners.tcl flow/libraries.tcl \
+  scripts/net_diff.py $(ACC_FORCE_EDITS) $(FLOW_SDC)
+ACC_FORCE_SETTINGS = ACC_FORCE_REVISION ACC_FORCE_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS \
+  DETAILED_ROUTE_END_ITER DETAILED_ROUTE_TIME_LIMIT PNR_EXE
+
+$(ACC_FORCE_DIR)/stamps/spare_eco: $(ACC_FORCE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	$(call write_stamp,$(ACC_FORCE_INPUTS) $(ACC_FORCE_BASE)/6_scan_chains.tsv,$(ACC_FORCE_SETTINGS))
+
+$(ACC_FORCE_DIR)/9_eco.def: $(ACC_FORCE_DIR)/stamps/spare_eco
+	@mkdir -p $(ACC_FORCE_DIR)/logs $(ACC_FORCE_DIR)/reports
+	rm -f $@ $(ACC_FORCE_LAYOUT)
+	SPARE_ECO_BASE=$(ACC_FORCE_BASE)/9_eco.odb SPARE_ECO_EDITS=$(ACC_FORCE_EDITS) SPARE_ECO_DIR=$(ACC_FORCE_DIR) \
+	SPARE_ECO_REVISION=$(ACC_FORCE_REVISION) SPARE_ECO_LAYERS=$(ACC_FORCE_LAYERS) \
+	SPARE_ECO_CHAINS=$(ACC_FORCE_BASE)/6_scan_chains.tsv \
+	BUILD_DIR=$(ACC_FORCE_DIR) REPORTS_DIR=$(ACC_FORCE_DIR)/reports LOG_DIR=$(ACC_FORCE_DIR)/logs \
+	  $(PNR) flow/spare_eco.tcl > $(ACC_FORCE_DIR)/logs/spare_eco.log 2>&1 \
+	  || { tail -20 $(ACC_FORCE_DIR)/logs/spare_eco.log; rm -f $@; exit 1; }
+	@for file in $@ $(ACC_FORCE_LAYOUT); do \
+	  test -s $$file || { echo "spare ECO: no $$file"; rm -f $@; exit 1; }; \
+	done
+
+# GDS by the base rule, and its comparison with 1.1's
+$(ACC_FORCE_DIR)/$(DESIGN).gds: $(ACC_FORCE_DIR)/9_eco.def FORCE
+	+$(ACC_FORCE_MAKE) gds
+
+$(ACC_FORCE_DIR)/reports/layer_diff.rpt: $(ACC_FORCE_DIR)/$(DESIGN).gds $(ACC_FORCE_BASE)/$(DESIGN).gds scripts/layer_diff.py
+	$(KLAYOUT_PYTHON) scripts/layer_diff.py --reference $(ACC_FORCE_BASE)/$(DESIGN).gds --revised $(ACC_FORCE_DIR)/$(DESIGN).gds \
+	  --top $(DESIGN) --metal-layers $(METAL_LAYERS) --held $(ACC_FORCE_HELD_LAYERS) --names $(METAL_LAYER_NAMES) \
+	  > $(ACC_FORCE_DIR)/logs/layer_diff.log 2>&1; \
+	  status=$$?; cat $(ACC_FORCE_DIR)/logs/layer_diff.log; test $$status -eq 0 && cp $(ACC_FORCE_DIR)/logs/layer_diff.log $@
+
+acc-force-views: $(ACC_FORCE_DIR)/$(DESIGN).gds
+	+$(ACC_FORCE_MAKE) views VIEW_RELEASE=$(ACC_FORCE_RELEASE)
+
+# The pictures in doc/ show the released database of 1.2, the spare cells of the change marked
+.PHONY: acc-force-pictures
+acc-force-pictures: $(ACC_FORCE_DIR)/9_eco.def
+	rm -f doc/layout.png doc/layout_placement.png
+	+$(ACC_FORCE_MAKE) picture-routed picture-placement LOG_DIR=$(ACC_FORCE_DIR)/logs \
+	  USED_SPARES=$(ACC_FORCE_DIR)/reports/spare_eco_used.txt
+
+# Own checks of the ECO database, each into a folder of its own
+ACC_FORCE_CHECKS = build/checks_acc_force
+ACC_FORCE_CHECK = $(ACC_FORCE_MAKE) CHECKS_DIR=$(ACC_FORCE_CHECKS) TB_DIR=$(ACC_FORCE_DIR)/src/tb \
+  SIGNOFF_NAME=$(DESIGN)_acc_force
+ACC_FORCE_CHECK_TARGETS = $(addprefix acc-force-,check-layout trunk-report check-gates slvt fourstate scan-shift eqcheck \
+  spare-report check-views drc-full)
+.PHONY: $(ACC_FORCE_CHECK_TARGETS)
+acc-force-checks: $(ACC_FORCE_CHECK_TARGETS)
+
+# The layout stage gives the router's violation count in spare_eco.rpt ('router violations N') and the
+# router's own report in spare_eco_drc.rpt, as the route stage does for the base.
+acc-force-check-layout: $(ACC_FORCE_DIR)/9_eco.def
+	+$(ACC_FORCE_CHECK) check-layout CHECK_LAYOUT_DIR=$(ACC_FORCE_CHECKS)/layout \
+	  ROUTE_REPORT=$(ACC_FORCE_DIR)/reports/spare_eco.rpt ROUTE_DRC_REPORT=$(ACC_FORCE_DIR)/reports/spare_eco_drc.rpt
+acc-force-trunk-report: $(ACC_FORCE_DIR)/9_eco.def
+	+$(ACC_FORCE_CHECK) trunk-report LOG_DIR=$(ACC_FORCE_CHECKS)/trunk TRUNK_REPORT=$(ACC_FORCE_CHECKS)/trunk/trunk.rpt
+acc-force-check-gates: acc-force-synth
+	@mkdir -p $(ACC_FORCE_CHECKS)/gates
+	+$(ACC_FORCE_CHECK) check-gates > $(ACC_FORCE_CHECKS)/gates/check_gates.log 2>&1; \
+	  status=$$?; cat $(ACC_FORCE_CHECKS)/gates/check_gates.log; exit $$status
+acc-force-slvt: $(ACC_FORCE_DIR)/9_eco.def
+	@mkdir -p $(ACC_FORCE_CHECKS)/slvt
+	+$(ACC_FORCE_CHECK) slvt > $(ACC_FORCE_CHECKS)/slvt/slvt.log 2>&1; status=$$?; cat $(ACC_FORCE_CHECKS)/slvt/slvt.log; exit $$status
+acc-force-fourstate: acc-force-synth
+	+$(ACC_FORCE_CHECK) fourstate
+acc-force-scan-shift: $(ACC_FORCE_DIR)/9_eco.def
+	+$(ACC_FORCE_CHECK) scan-shift
+acc-force-eqcheck: acc-force-synth $(ACC_FORCE_DIR)/9_eco.def
+	+$(ACC_FORCE_CHECK) eqcheck
+acc-force-spare-report: $(ACC_FORCE_DIR)/9_eco.def
+	+$(ACC_FORCE_CHECK) spare-report LOG_DIR=$(ACC_FORCE_CHECKS)/spares REPORTS_DIR=$(ACC_FORCE_CHECKS)/spares
+acc-force-check-views:
+	+$(ACC_FORCE_CHECK) check-views
+acc-force-drc-full: $(ACC_FORCE_DIR)/$(DESIGN).gds
+	+$(ACC_FORCE_CHECK) drc-full DRC_FULL_DIR=$(ACC_FORCE_CHECKS)/drc_full
+endif

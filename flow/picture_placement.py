@@ -31,6 +31,7 @@ MARKERS = [
     ("port tap", 0xff00ff, 0xff00ff, 2.8),
     ("tap", None, 0x000000, 1.6),
     ("spare", 0xffffff, 0x000000, 2.8),
+    ("used spare", 0x00c000, 0x000000, 3.6),
 ]
 
 parser = argparse.ArgumentParser(description=__doc__)
@@ -38,6 +39,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1000, help="pixels")
+parser.add_argument("--used-spares", help="file with the spare cells that a metal-only change uses, one a line")
 arguments = parser.parse_args()
 
 
@@ -168,6 +170,10 @@ for name, boxes in regions.items():
         top.shapes(outline_layer).insert(box(x0, y0, x1, y1))
 
 # Cells by region, and the clock cells and spares as markers on top
+used_spares = set()
+if arguments.used_spares:
+    with open(arguments.used_spares) as handle:
+        used_spares = {line.strip() for line in handle if line.strip()}
 counts = {name: 0 for name, *_ in MARKERS}
 marked = []
 for name, master, x, y, orient, region in cells:
@@ -183,7 +189,9 @@ for name, master, x, y, orient, region in cells:
         top.shapes(outline_layer).insert(shape)
         continue
     top.shapes(region_layers.get(region, outside_layer)).insert(shape)
-    if name.startswith("spare_"):
+    if name in used_spares:
+        marker = "used spare"
+    elif name.startswith("spare_"):
         marker = "spare"
     elif master.startswith("ICG"):
         marker = "gate"
@@ -279,8 +287,10 @@ entries += [("lanes", "LANE0 to LANE7", (region_layers["LANE0"], region_layers["
             ("region", "no region", outside_layer), ("region", "SRAM", macro_layer), ("gap", "", None),
             ("wire", "smp_clk trunk and branch wires", trunk_layer)]
 labels = {"trunk": "trunk and branch buffers", "gate": "regional gates", "port tap": "port register taps",
-          "tap": "region taps", "spare": "spare cells"}
+          "tap": "region taps", "spare": "spare cells", "used spare": "spare cells of the change"}
 for name, _, _, size in MARKERS:
+    if name == "used spare" and not used_spares:
+        continue
     entries.append(("marker", f"{labels[name]} ({counts[name]})", (marker_layers[name], size, name)))
 entries.append(("gap", "", None))
 for color, legend, groups in PIN_KINDS:
@@ -319,6 +329,8 @@ print("picture_placement: " + ", ".join(f"{labels[name]} {count}" for name, coun
       + f", trunk wire segments {len(trunk_wires)}, signal pins {len(pins)}")
 if counts["spare"] == 0:
     print("picture_placement: no spare cells (spare_*) in this database")
+if counts["used spare"] != len(used_spares):
+    sys.exit(f"picture_placement: {len(used_spares) - counts['used spare']} of the used spare cells are not in the database")
 
 
 # Rendering

@@ -144,3 +144,12 @@ SHIFT_SDC = constraints/eacc_shift.sdc
 PICTURE_WIDTH = 600
 PICTURE_PLACEMENT_WIDTH = 1200
 PICTURE_MAX_BYTES = 307200
+
+# Release 1.2
+# CONTROL.ACC_FORCE is added by metal alone, on the routed database and the spare cells of release 1.1.
+# New and rerouted nets keep to M2 to M4, so M5 to M9 and V4 to V8 stay as released (GDS layer numbers of
+# the held layers for the comparison). The views carry the new release.
+ACC_FORCE_REVISION = 2
+ACC_FORCE_LAYERS = M2-M4
+ACC_FORCE_HELD_LAYERS = 45,50,55,60,65,70,75,80,85,90
+ACC_FORCE_RELEASE = 1.2

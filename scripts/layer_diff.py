@@ -12,9 +12,11 @@ parser.add_argument("--revised", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--metal-layers", required=True, help="GDS layer numbers, with commas, that may change")
 parser.add_argument("--names", default="", help="NUMBER=NAME pairs, with commas, for the report")
+parser.add_argument("--held", default="", help="GDS layer numbers, with commas, of metal and via layers that must not change")
 arguments = parser.parse_args()
 
 metal = {int(number) for number in arguments.metal_layers.split(",") if number}
+held = {int(number) for number in arguments.held.split(",") if number}
 names = dict(pair.split("=") for pair in arguments.names.split(",") if pair)
 
 
@@ -134,9 +136,33 @@ def via_counts(layout):
 
 old_vias = via_counts(reference)
 new_vias = via_counts(revised)
-moved_vias = sum(((old_vias - new_vias) + (new_vias - old_vias)).values())
+moved = (old_vias - new_vias) + (new_vias - old_vias)
+moved_vias = sum(moved.values())
 if moved_vias:
     changed.append(f"via cells: {moved_vias} placements differ")
+
+# Layers of the via cells that moved, each counted once a placement
+via_layers = collections.Counter()
+for (name, _), count in moved.items():
+    layout = reference if reference.cell(name) is not None else revised
+    cell = layout.cell(name)
+    for index in layout.layer_indexes():
+        if not cell.bbox_per_layer(index).empty():
+            via_layers[layout.get_info(index).layer] += count
+for layer in sorted(via_layers):
+    label = names.get(str(layer), str(layer))
+    changed.append(f"{label} {layer}/0 in via cells: {via_layers[layer]} placements")
+
+# Layers that the change must leave alone
+changed_layers = set(via_layers)
+for key in set(old_top) | set(new_top):
+    old_region = old_top.get(key, (db.Region(), []))[0]
+    new_region = new_top.get(key, (db.Region(), []))[0]
+    if key[0] in metal and not (old_region ^ new_region).is_empty():
+        changed_layers.add(key[0])
+for layer in sorted(changed_layers & held):
+    problems.append(f"held layer {names.get(str(layer), str(layer))} ({layer}) differs")
+print("layers changed: " + " ".join(names.get(str(layer), str(layer)) for layer in sorted(changed_layers)))
 
 print(f"layer_diff: {arguments.revised} against {arguments.reference}")
 print(f"base cells compared: {len(reference_base - {arguments.top})}, placed base cells: "

@@ -45,3 +45,24 @@ summary() {
   echo "$1: $passed passed, $failed failed"
   [ "$failed" -eq 0 ]
 }
+
+# Commands beside the steps
+# 'later NAME COMMAND...' runs a command into NAME.run, with its exit status in NAME.status. Put into the
+# background, one or a list of them runs beside the steps; once it is waited for, the step
+# 'result NAME' prints the output and passes on the status.
+later() {
+  local name=$1
+  shift
+  rm -f "$out/$name.status"
+  "$@" > "$out/$name.run" 2>&1
+  echo $? > "$out/$name.status"
+}
+
+result() {
+  cat "$out/$1.run" 2> /dev/null
+  if [ ! -s "$out/$1.status" ]; then
+    echo "$1 did not finish"
+    return 1
+  fi
+  return "$(cat "$out/$1.status")"
+}

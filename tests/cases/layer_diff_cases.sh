@@ -10,8 +10,9 @@ failed=0
 
 expect() {
   local code=$1 message=$2 revised=$3
+  shift 3
   "$KLAYOUT_PYTHON" scripts/layer_diff.py --reference "$out/released.gds" --revised "$out/$revised" --top top \
-    --metal-layers 19,20,21 >"$out/last.log" 2>&1
+    --metal-layers 19,20,21 "$@" >"$out/last.log" 2>&1
   local actual=$?
   if [ "$actual" -eq "$code" ] && grep -qF -- "$message" "$out/last.log"; then
     passed=$((passed + 1))
@@ -29,6 +30,9 @@ expect 1 "problem: top differs on base layer 7/0" base.gds
 expect 1 "problem: base cell CELL differs on 7/0" cell.gds
 expect 1 "layer_diff: FAIL, the layouts are the same" released.gds
 expect 2 "layer_diff: ERROR" missing.gds
+expect 0 "layers changed: 19 20" rewired.gds --held 21
+expect 1 "problem: held layer M2 (20) differs" rewired.gds --held 20 --names 20=M2
+expect 1 "problem: held layer 19 (19) differs" rewired.gds --held 19
 
 echo "layer_diff cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
