@@ -10,12 +10,14 @@ EQCHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQCHECK_LIB_DIR)/asap7
   INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) $(EQCHECK_LIB_DIR)/fakeregfile_128x64.lib
 
-# eqcheck_proof LABEL,NETLIST,RTL,FOLDER,STAGES,FRESH
+# eqcheck_proof LABEL,NETLIST,RTL,FOLDER,STAGES,FRESH,NAME_MAP
 # Writes the reference of the RTL without scan_out, a copy of the netlist without scan_out, and the job
 # from tools/eqcheck.yaml, then runs the proof with scan_en held at 0. Only exit 0 passes. With FRESH
 # set, an RTL file newer than the netlist stops the proof before it starts.
 # The checker refuses paths through a symbolic link and inputs in its own folder, so the job runs in
 # the resolved folder (pwd -P) with every input one folder below it, in in/.
+# NAME_MAP, a file of OLD NEW lines, renames cells of the netlist copy: a metal-only change keeps its spare
+# flops' names, and the checker pairs registers by name before it searches.
 # A reference that holds x (from unique case and the like) needs golden_x: dont_care, or the netlist
 # would have to match every value of the x.
 define eqcheck_proof
@@ -37,6 +39,10 @@ define eqcheck_proof
 	perl -0pe 's/^(\s*)output(\s+\[7:0\]\s+scan_out\s*;)/$$1wire$$2/m; s/(module\s+eacc\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/se' \
 	  $(2) > $$work/in/netlist.v; \
 	if grep -q '^\s*output.*\bscan_out\b' $$work/in/netlist.v; then echo "equivalence $(1): ERROR, scan_out left in the netlist copy"; exit 2; fi; \
+	if [ -n "$(7)" ]; then \
+	  python3 scripts/rename_instances.py $$work/in/netlist.v $(7) > $$work/out/rename.log 2>&1 \
+	    || { echo "equivalence $(1): ERROR, the name map $(7) does not fit"; cat $$work/out/rename.log; exit 2; }; \
+	fi; \
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.findings; then golden_x=dont_care; fi; \
 	hints=; \
