@@ -296,7 +296,7 @@ eqcheck: eqcheck-synth eqcheck-final
 eqcheck-synth:
 	$(call eqcheck_proof,synth,$(BUILD_DIR)/1_synth.v,$(RTL_FILES),$(CHECKS_DIR)/eqcheck/synth,$(BUILD_DIR)/stages,fresh)
 eqcheck-final:
-	$(call eqcheck_proof,final,$(or $(LAST_NETLIST),$(BUILD_DIR)/5_place.v),$(RTL_FILES),$(CHECKS_DIR)/eqcheck/final,$(BUILD_DIR)/stages,fresh)
+	$(call eqcheck_proof,final,$(or $(LAST_NETLIST),$(BUILD_DIR)/5_place.v),$(RTL_FILES),$(CHECKS_DIR)/eqcheck/final,$(BUILD_DIR)/stages,fresh,$(EQCHECK_NAME_MAP))
 
 # one proof on a stand-in design, for the self-test
 eqcheck-case:
@@ -431,7 +431,7 @@ acc-force-synth: $(ACC_FORCE_APPLIED)
 # Layout stage: spare cells of 1.1's routed database rewired by the edits, on the routing layers alone
 # Its outputs are removed first, so that a run that stops early leaves none of the last run's behind.
 ACC_FORCE_LAYOUT = $(addprefix $(ACC_FORCE_DIR)/,9_eco.odb final.def 9_eco.v 9_eco.spef 6_scan_chains.tsv \
-  reports/spare_eco.rpt reports/spare_eco_used.txt)
+  reports/spare_eco.rpt reports/spare_eco_used.txt reports/spare_eco_registers.txt)
 ACC_FORCE_INPUTS = $(ACC_FORCE_BASE)/9_eco.def flow/spare_eco.tcl flow/corners.tcl flow/libraries.tcl \
   scripts/net_diff.py $(ACC_FORCE_EDITS) $(FLOW_SDC)
 ACC_FORCE_SETTINGS = ACC_FORCE_REVISION ACC_FORCE_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS \
@@ -502,7 +502,7 @@ acc-force-fourstate: acc-force-synth
 acc-force-scan-shift: $(ACC_FORCE_DIR)/9_eco.def
 	+$(ACC_FORCE_CHECK) scan-shift
 acc-force-eqcheck: acc-force-synth $(ACC_FORCE_DIR)/9_eco.def
-	+$(ACC_FORCE_CHECK) eqcheck
+	+$(ACC_FORCE_CHECK) eqcheck EQCHECK_NAME_MAP=$(ACC_FORCE_DIR)/reports/spare_eco_registers.txt
 acc-force-spare-report: $(ACC_FORCE_DIR)/9_eco.def
 	+$(ACC_FORCE_CHECK) spare-report LOG_DIR=$(ACC_FORCE_CHECKS)/spares REPORTS_DIR=$(ACC_FORCE_CHECKS)/spares
 acc-force-check-views:

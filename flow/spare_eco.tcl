@@ -126,6 +126,15 @@ proc drive_net {inst_name pin net_name} {
   lappend ::changes [format "%-34s %-3s drives %s" $inst_name $pin $net_name]
 }
 
+# Register of the RTL that a used spare flop implements, for the equivalence check's name map
+set ::registers {}
+proc implements {spare_name register_name} {
+  if {![dict exists $::used_spares $spare_name] || ![[[find_inst $spare_name] getMaster] isSequential]} {
+    error "$spare_name is no used spare flop"
+  }
+  lappend ::registers [list $spare_name $register_name]
+}
+
 # Scan chains
 # A used spare flop joins the chain of its clock between two neighbours: it takes the net that fed the
 # next flop's SI, that flop's SI takes the spare's output, and the spare's SE the next flop's enable.
@@ -371,6 +380,11 @@ foreach name $timed {
 }
 close $report
 puts [exec cat $out_dir/reports/spare_eco.rpt]
+set register_file [open $out_dir/reports/spare_eco_registers.txt w]
+foreach pair $::registers {
+  puts $register_file [join $pair " "]
+}
+close $register_file
 set used_file [open $out_dir/reports/spare_eco_used.txt w]
 puts $used_file [join [lsort [dict keys $::used_spares]] \n]
 close $used_file

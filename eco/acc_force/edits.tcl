@@ -70,6 +70,10 @@ join_pin  spare_CLASS_03_nand2x1_0 A acc_force_sample_n
 join_pin  spare_CLASS_03_nand2x1_0 B acc_force_copy_far_n
 join_pin  {u_classifier.acc_1$_DFF_P_} D acc_force_qualifier
 
+# Registers of the patched RTL's netlist that the two flops implement
+implements spare_REGPORT_00_sdfhx1_0 {u_regfile.acc_force$_DFFE_PP_}
+implements spare_CONTROL_00_sdfhx1_0 {u_control.u_link.acc_force$_DFFE_PP_}
+
 # Scan
 # Each used flop joins a chain of its own clock at the hop that passes closest. Both take scan_en from net8065,
 # the enable branch beside them that lies on M1 to M4.

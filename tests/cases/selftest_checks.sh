@@ -77,5 +77,15 @@ expect 0 "equivalence case: exit 0" equivalence equiv_small_good.v
 expect fail "equivalence case: exit 1" equivalence equiv_small_bad.v
 expect fail "equivalence case: ERROR, no netlist tests/cases/missing.v" equivalence missing.v
 
+# Name map of the equivalence proof's netlist copy
+rename() {
+  cp tests/cases/rename_netlist.v "$out/rename_netlist.v"
+  python3 scripts/rename_instances.py "$out/rename_netlist.v" "tests/cases/$1"
+}
+expect 0 "spare_flop -> u_unit.state\$_DFF_P_" rename rename_good.map
+expect 1 "missing_flop stands 0 times" rename rename_missing.map
+expect 1 "u_unit.other\$_DFF_P_ exists already" rename rename_taken.map
+expect 1 "holds no OLD NEW pairs" rename rename_empty.map
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
