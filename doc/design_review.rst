@@ -8,7 +8,10 @@ with "Mauchline-EACC interface" found six more cases, S1 to S6. Each of these
 was fixed in the plan or the specification. Cases C1 to C7 were found later,
 while the routed layout was being closed, and all but C4, which lies in the
 SRAM's own view, were fixed in the flow. Cases H1 to H7 are the findings of
-a hand-off review of release 1.0, answered in release 1.1. High severity
+a hand-off review of release 1.0, answered in release 1.1. Cases E1 to E5
+come from the review of the plan of release 1.2's metal-only change
+("Mauchline-EACC plan", section Metal-only change), against the change alone,
+and from the trial runs of its layout stage. High severity
 means that a requirement fails or the design cannot be built as planned, and medium means a
 target at risk or a large cost. The last column names the runs that cover
 the case and what they show now. Bench runs are the testbench's ``+test=``
@@ -421,3 +424,54 @@ typical-only view are estimates.
        changed in this release.
      - Release run: ``make check-layout`` hold +8.2 ps at FF, trunk report
        +9.9 ps at the inputs at FF: pass; layout check cases 21 of 21
+   * - E1
+     - The trial layout stage rerouted four nets outside its edit list
+       (``net3383`` and three of the crossing histograms' nets, on M2 to M4),
+       and its report listed and timed only the 37 nets it had touched. The
+       plan said every other net was held.
+     - medium
+     - The stage compares the wiring of every net with release 1.1's DEF
+       (``scripts/net_diff.py``), lists the nets the router moved, times them
+       with the rest and stops on any wire outside M2 to M4 and V1 to V3. A
+       later trial with the qualifier's gates in CLASS_02 moved a neighbour onto
+       M5 and was stopped by that test. The gates now sit in CLASS_03.
+     - Stage report ``spare_eco.rpt``: 0 nets moved, routing differs on M2 to
+       M4 and V1 to V3 only
+   * - E2
+     - A comment of the edits file said every tapped net ran on M1 to M3, where
+       ``net8065``, ``_0176_`` and ``_2192_`` have M4 wires in release 1.1.
+     - low
+     - Corrected to M1 to M4, as the plan gives it.
+     - ``eco/acc_force/edits.tcl``
+   * - E3
+     - The trial's layer comparison wrote no output, so the trial had no layer
+       result on record.
+     - low
+     - The comparison is a build step of its own that keeps its report and
+       fails the build on a held layer (``make acc-force``,
+       ``reports/layer_diff.rpt``).
+     - ``make acc-force``: M1 (in via cells), M2, V1, V2, M3, V3 and M4
+       change, M5 to M9 and V4 to V8 held
+   * - E4
+     - Both spare flops first held the inverse of their RTL registers, since
+       the kit's scan flop has only QN. eqcheck then paired neither with its
+       register and ended without a verdict after 1,875 s. With the polarity
+       mended it still found no relation within 2,400 s, because the flops
+       keep their spare names.
+     - medium
+     - Each flop holds its bit as the RTL does and the logic around it takes
+       QN as the inverse (an OAI22 for the copy, a NAND2 at ``acc_1``). The
+       edits file names the register each flop implements, the stage writes
+       that map, and the final proof renames the two cells in its netlist copy
+       (``scripts/rename_instances.py``), as an equivalence checker's name map
+       does.
+     - ``make acc-force-eqcheck``: EQUIVALENT in 34 s and 47 s; sign-off's
+       ``equiv``: 6 of 6
+   * - E5
+     - The plan named ``u_regfile.acc_force`` as the new crossing's source,
+       which no cell of the ECO netlist carries, and sign-off fails a name
+       that matches nothing.
+     - medium
+     - The register copies' crossing entry of the change's configuration names
+       the spare flop ``spare_REGPORT_00_sdfhx1_0`` in the register's place.
+     - Sign-off ``crossings`` on ``signoff/eacc_acc_force.toml``

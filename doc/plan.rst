@@ -936,3 +936,83 @@ tree and the ECO database held 87,156 cells, against 6,358 and 89,869 on the
 build before that change (record "Scan chains in order of clock arrival"). That
 is about 2.5% above the estimate and about half of the bar, and the synthesized
 count leaves about 38,000 cells of room under what sign-off fits.
+
+
+Metal-only change (release 1.2)
+-------------------------------
+
+Release 1.2 adds ``CONTROL.ACC_FORCE`` (bit 1) and moves ``REVISION`` to 2 on
+the routed database of release 1.1, with its spare cells and no change below
+the metal. The RTL, model and bench changes stand as patches in
+``eco/acc_force``, which the build applies to copies in
+``build/acc_force/src``; the patched RTL is synthesized as the reference for
+the equivalence checks. ``eco/acc_force/edits.tcl`` names every pin that moves
+and ``flow/spare_eco.tcl`` carries it out on ``build/eacc/9_eco.odb``.
+
+The new logic is the RTL's, gate for gate:
+
+============================  ==================================  ==========================================
+Function                      Spare cells                         Taken from the release 1.1 netlist
+============================  ==================================  ==========================================
+register, ``cfg_clk``         REGPORT_00: SDFHx1, AOI22, NOR2,    write-or-reset select of ``CHAN_EN``
+                              INV; CONTROL_00: INV                (``u_regfile._0486_``, inverse ``_0487_``),
+                                                                  ``wdata_q[1]`` (``_0057_``), reset (``_0055_``)
+readback, bit 1               REGPORT_00: 2 NAND2, NOR2, INV;     ``addr_q[7:4]`` flops' QN, ``addr_q[3:0] == 1``
+                              CONTROL_00: NAND2, 2 NOR2           (``_0094_``), input A of the read OR4
+                                                                  ``u_regfile._0605_`` (was ``_0115_``)
+copy, ungated ``smp_clk``     CONTROL_00: SDFHx1, OAI22           inverse take (``u_control.u_link._0035_``),
+                                                                  inverse hold (``_0075_``)
+qualifier                     CONTROL_00: BUFx4; CLASS_03: INV,   ``acc_1`` D (was ``net11974``, ``fe_acc``
+                              NAND2                               behind its hold buffers)
+revision                      revision tie partners of bits 0     bits 0 and 1 of ``ID``
+                              and 1
+============================  ==================================  ==========================================
+
+Both flops hold their bit as the RTL's registers do, and the logic around
+them uses QN as the inverse (the kit's scan flop has only QN), so that the
+equivalence checks pair each flop with its register. The register loads
+``wdata_q[1]`` when ``CHAN_EN`` loads ``wdata_q[0]`` and clears on the register
+reset, so a write to ``CONTROL`` sets both bits at once. The copy loads with
+the other copies on the take of the synchronized request, clears on the sample
+reset and holds through a register reset, so after either reset it reads 0 or
+the refreshed register, exactly as the other copies do. The copy is a
+qualified crossing like them: the register file holds the register still while
+its request is up, and the sign-off configuration of the change names the
+spare flop in the register copies' entry, since the netlist keeps the spare
+cells' names.
+
+``acc_1`` is the only register that reads ``fe_acc``, and every consumer of the
+qualifier (the window candidates, the lanes' window choice, both crossing-time
+counters and the level histogram's slot pointer) reads ``acc_1`` or ``acc_2``
+behind it. Forcing ``acc_1`` therefore forces all of them in the same cycle,
+and ``dec_data``, ``dec_valid`` and the port latencies do not move.
+
+The copy's path crosses the die. It leaves the spare flop at (40.2, 192.5) um,
+is buffered by the BUFx4 of CONTROL_00 at (32.2, 192.0) and runs 78 um down to
+CLASS_03 at (18.4, 130.4), whose NAND2 drives ``acc_1`` at (17.3, 106.4) over
+26 um. CLASS_02, 13 um below ``acc_1``, was tried first, and the router then
+moved a neighbour onto M5 (see below). At SS the path has about 356 ps of
+setup slack in the 667 ps cycle, and at FF about 48 ps of hold slack at
+``acc_1`` (the stage's own report, ``build/acc_force/reports/spare_eco.rpt``).
+
+Each used flop joins a scan chain of its own clock at the hop that passes
+closest: the register between ``u_regfile.clear_value[9]`` and
+``ui_length[6]`` on chain 7 (``cfg_clk``), the copy between
+``u_control.u_link.clear_value[24]`` and ``plane_map[11]`` on chain 2. Each
+chain grows by one flop, and since the kit's scan flop inverts, the stage
+writes the chain table again for the scan shift test and the scan view.
+
+New and rerouted nets keep to M2 to M4 (``SPARE_ECO_LAYERS``), and every other
+net is marked dont_touch while the router runs. The router can still move a
+neighbour aside, in one trial onto M5, so the stage compares the wiring of
+every net with release 1.1's DEF, lists the moved ones in its report, times
+them with the rest and stops on any wire outside the allowed layers. With the
+qualifier's gates in CLASS_03 it moves none. The old logic is tapped only on
+nets that release 1.1 routed on M1 to M4, since the router lays every net whose
+pins change anew and would otherwise take its old M5 wires away
+(``addr_q[7:4]`` comes from the flops rather than from the decoded ``_0070_``,
+which runs on M5, and both flops take ``scan_en`` from ``net8065``). The tie
+nets of the three used groups lose pins and are routed again too, which is
+why M4 and V3 change. The stage stops if any differing wire lies outside M2 to
+M4 and V1 to V3, and the layer comparison of the two GDS files holds M5 to M9
+and V4 to V8 unchanged.
