@@ -265,6 +265,14 @@ dict for {name net} $::released {
   $net setDoNotTouch 1
 }
 
+# The used gates stay dont_touch as the spare gates were, so that no later repair resizes or removes them
+dict for {name master} $::used_spares {
+  set inst [find_inst $name]
+  if {![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 if {[placement_digest] ne $placed_before} {
   error "the metal-only change moved, added or resized cells"
 }

@@ -85,7 +85,7 @@ proc write_mode_sdc {mode source} {
 # Scan chains
 # Each chain is traced back from its scan_out pin through the repeaters and the SI pins of its flops to
 # its scan_in pin, so the view holds the order that is wired, not the order that was planned. Spare cells
-# sit on no chain and are only counted.
+# with their scan input on the group's tie net sit on no chain and are only counted.
 proc scan_driver {net through_gates} {
   set inverters 0
   while {1} {
@@ -135,7 +135,9 @@ proc write_scan_views {} {
   set spares 0
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]]} {
+    # a spare flop that a metal-only change took joins a chain, and counts as a scan flop
+    set scan_in [[$inst findITerm SI] getNet]
+    if {[string match spare_* [$inst getName]] && ($scan_in eq "NULL" || [string match spare_*_low [$scan_in getName]])} {
       incr spares
     } else {
       lappend flops $inst
