@@ -465,7 +465,7 @@ typical-only view are estimates.
        that map, and the final proof renames the two cells in its netlist copy
        (``scripts/rename_instances.py``), as an equivalence checker's name map
        does.
-     - ``make acc-force-eqcheck``: EQUIVALENT in 34 s and 47 s; sign-off's
+     - ``make acc-force-eqcheck``: EQUIVALENT in 27 s and 34 s (release run); sign-off's
        ``equiv``: 6 of 6
    * - E5
      - The plan named ``u_regfile.acc_force`` as the new crossing's source,

@@ -342,7 +342,8 @@ mode is constrained, so capture cycles must be timed by the chip.
 a scan flop of the netlist is missing from the view or listed twice, when an
 order, a port, a length, a clock, the enable or the inversion differs from the
 netlist, or when the netlist does not hold the order that the clock stage
-recorded. Spare flops (``spare_*``) sit on no chain and are only counted.
+recorded. Spare flops (``spare_*``) sit on no chain and are only counted,
+except the two that release 1.2 uses, which join chains 2 and 7.
 
 
 Spare cells and metal-only changes
@@ -369,21 +370,26 @@ file), so a fix can use them without a new clock wire. They are the block's
 scan flop, ``SDFHx1``, with D, SI and SE on the group's tie net, and sit on no
 scan chain; the kit's layout of the plain ``DFFHQNx1`` breaks DRC rule V1.S.4
 on its own. A fix that uses one moves D from the tie net to its logic and
-leaves SE low, and the flop stays off the chains.
+joins the flop to a chain of its own clock by moving SI and SE, as release 1.2
+does.
 
 ``ID`` bits 15:8 hold the metal revision. Each bit is driven by its own tie
 cell, ``u_regfile.u_revision.g_bit[K].g_high.u_tie`` (``TIEHIx1``) or
 ``g_low.u_tie`` (``TIELOx1``), and ``revision_spare_tie_K`` of the other kind
-stands beside it. Release 1.1 reads revision 1. A metal-only change moves the
-loads of the bit's net to the other tie cell, so that software can tell the
-fixed part from the base.
+stands beside it. Release 1.1 reads revision 1 and release 1.2 reads 2. A
+metal-only change moves the loads of the bit's net to the other tie cell, so
+that software can tell the fixed part from the base.
 
-A metal-only ECO reads the released database, disconnects the spare pins from
-the tie net and connects them to the fix, destroys the wires of every net
-whose pins changed, and routes them again with incremental global routing and
-detailed routing. No cell is added, moved or resized, so the GDS must differ
-from the released one only on the metal and via layers. An XOR of the base
-layers against the released GDS confirms it.
+Release 1.2 is such a change. It adds ``CONTROL.ACC_FORCE`` on 17 spare cells
+of the register file's, the ungated control's and one classifier group, and
+moves bits 0 and 1 of the revision ("Mauchline-EACC plan", section Metal-only
+change). Its stage reads the routed database of release 1.1, moves the pins
+that ``eco/acc_force/edits.tcl`` names, destroys the wires of every net that
+lost a pin, and routes the touched nets again on M2 to M4 with incremental
+global routing and detailed routing, every other net held. No cell is added,
+moved or resized, so the GDS differs from release 1.1 only on M1 to M4 and V1
+to V3, which the layer comparison and sign-off's frozen check confirm. A chip
+team that takes release 1.2 needs new masks for those seven layers alone.
 
 
 Power
@@ -471,8 +477,8 @@ Open items
 ----------
 
 Every open item is listed in ``signoff/pending`` with its figure. The release
-run ("Release 1.1 sign-off run") ends SIGNOFF OPEN with one open check, so
-release 1.1 is not signed off:
+run of release 1.2 ("Release 1.2 sign-off run") ends SIGNOFF OPEN on both
+configurations with one open check each, so neither release is signed off:
 
 - DRC rule M4.S.2 counts 52 signal pins of every SRAM against the VDD or VSS
   bar behind each, which the kit's abstract of ``fakeregfile_128x64`` draws

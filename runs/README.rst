@@ -334,6 +334,16 @@ last column.
      - 13,258
      - 85,959
      - `release_1_1`_
+   * - release 1.2, metal-only change on release 1.1 (``make signoff`` of 3893bb0)
+     - sign-off of both releases
+     - +15.0 (sign-off, all corners)
+     -
+     - +9.7 (sign-off, all corners)
+     - no global route (metal-only stage)
+     - 0 (router); 376 M4.S.2 markers (sign-off); 0 judged over the whole die
+     - 13,258
+     - 85,959
+     - `release_1_2`_
 
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
 routing row), and DRC the router's own violations after detailed routing, or sign-off's markers where the
@@ -358,3 +368,4 @@ cell says so.
 .. _mutants_surviving: mutants_surviving.rst
 .. _eco_input_hold: eco_input_hold.rst
 .. _release_1_1: release_1_1.rst
+.. _release_1_2: release_1_2.rst

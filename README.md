@@ -19,9 +19,10 @@ columns of six SRAMs flush north and south, and the readout strip along the
 east edge. The `smp_clk` trunk enters at mid-height of the west edge and feeds
 the gates, and each gate's branch wire runs to the taps of its region. The
 legend gives the markers and the pin colors, by function, on the three pin
-edges. Spare cell groups are the small outlined blocks in every region.
-Both pictures are drawn from the routed database of release 1.1 by
-`make picture-placement` and `make picture-routed`.
+edges. Spare cell groups are the small outlined blocks in every region, and the 17
+spare cells that release 1.2 uses are filled green (top of the CONTROL region
+and CLASS_03). Both pictures are drawn from the routed database of release
+1.2 by `make acc-force-pictures`.
 
 ![Routed layout](doc/layout.png)
 
@@ -31,86 +32,110 @@ port wires on the west, north and east edges.
 
 ## Status
 
-Release 1.1 (tag `v1.1`). **Not signed off.** The whole sign-off run of the
-release (record `runs/release_1_1.rst`), `make signoff` in a clean checkout of
-commit c5215e7, ends SIGNOFF OPEN: 27 checks pass, and `drc` is open, because
+Release 1.2 (tag `v1.2`). **Not signed off.** Release 1.2 adds
+`CONTROL.ACC_FORCE` (bit 1: every cycle's accumulate qualifier taken as 1)
+and reads revision 2 (`ID` `0xEACC0208`), by metal alone on the routed
+database and 17 spare cells of release 1.1: no cell is added, moved or
+resized, and only M1 to M4 and V1 to V3 differ from release 1.1's GDS. The
+whole sign-off run of the release (record `runs/release_1_2.rst`), `make
+signoff` in a clean checkout of commit 3893bb0, ran the command on both
+releases. Release 1.2 (`signoff/eacc_acc_force.toml`) ends SIGNOFF OPEN
+with 28 checks passed, `frozen` among them, and release 1.1
+(`signoff/eacc.toml`), rebuilt byte for byte from the same checkout, ends
+SIGNOFF OPEN with 27 passed, as in its own release run. In both the only open
+item is `drc`, because
 the deck counts M4.S.2 between signal pins and supply bars that the kit's SRAM
 abstract itself draws 24 nm apart (record `runs/drc_m4.rst`). The whole-die
-DRC, which stands in for the command over every window, passes, and so do the
-project's own checks (`make signoff` ends `signoff: 16 passed, 0 failed`,
-counting the build and the command as steps). Release 1.1
-respins the base layers of release 1.0 (tag `v1.0`, record
-`runs/release_1_0.rst`) with the same function: spare cells in every region,
-a metal revision in `ID` (1.1 reads `0xEACC0108`), input hold padding sized
-to each sample input's need, a whole-die DRC that finishes, and the scan
-chains in the hand-off views. The RTL changed only for the revision field
-(`runs/rtl_freeze.rst`). Every figure below comes from that run and its build;
-the SRAM views are typical only, so every figure that rests on them is an
-estimate.
+DRC, which stands in for the command over every window, passes on both GDS
+files, and so do the project's own checks on both (`make signoff` ends
+`signoff: 28 passed, 0 failed`, counting the builds and both commands as steps). Release 1.1 (tag `v1.1`, record
+`runs/release_1_1.rst`) still builds from the same commit with `make eco gds
+views`. Every figure below comes from that run and its build; the SRAM views
+are typical only, so every figure that rests on them is an estimate.
 
-| Target (SS, 0.63 V, 100 C, 5% OCV) | Required | Measured | Run |
+| Target (SS, 0.63 V, 100 C, 5% OCV) | Required | Release 1.2 | Run |
 |---|---|---|---|
-| Eye points per lane and cycle | at least 1 | 1.0004 | sign-off `bench`, `+test=workload` |
-| Decisions per true UI | exactly 1 | 1.0000 | sign-off `bench`, `+test=workload` |
+| Eye points per lane and cycle, `smp_acc` high; and with `ACC_FORCE` set and `smp_acc` low | at least 1 | 1.0004 with `smp_acc` high; one point per lane in every forced cycle with `smp_acc` low | sign-off `bench`, `+test=workload` |
+| Decisions per true UI | exactly 1 | 1.0000, and every UI decided in the forced run | sign-off `bench`, `+test=workload` |
 | Decision latency, port to port | at most 4 cycles | 3 | sign-off `bench`, `+test=workload` |
 | Threshold change to every slicer | at most 7 cycles | 6 | sign-off `bench`, `+test=workload` |
 | Coverage, lines and branches | at least 90% | 99.8%, 99.3% | sign-off `coverage` |
 | Mutants caught, all and control | at least 85% and 70% | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +15.0 ps (the readout's SRAM delay register at SS) | sign-off `slack` |
-| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +9.7 ps (at FF) | sign-off `slack` |
+| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +15.0 ps (the readout's SRAM delay register at SS, as in release 1.1) | sign-off `slack` |
+| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +9.7 ps (at FF, as in release 1.1) | sign-off `slack` |
 | Port registers against their mean arrival | 5% of the period (33.3 ps) | 16.9 ps (FF) | sign-off `clocks` |
 | Clock-pin slew at TT | at most 60 ps | 26.2 ps | sign-off `clocks` |
-| Slew and load of every pin | Liberty limits | 300 ps of 320 ps worst | sign-off `electrical` |
-| Insertion at the 433 port registers, SS | 320 to 360 ps | 328.1 to 343.2 ps, mean 336.1 ps | `make trunk-report` |
-| Port budgets against the neighbors' 340 ps, SS | no negative slack | +57.8 ps in, +42.2 ps out | `make trunk-report` |
-| Largest insertion at any sink | at most 380 ps | 354.7 ps | `make trunk-report` |
-| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 31.5 ps | `make trunk-report` |
-| Gate enable slack at its own gate, SS and FF | positive | 116 ps or more | `make trunk-report` |
-| `smp_clk` flops behind a regional gate | at least 85% | 98.7% | `make check-gates` |
-| SLVT share of cells | at most 28% | 9.01% | `make slvt` |
+| Insertion at the 433 port registers, SS | 320 to 360 ps | 328.1 to 343.2 ps, mean 336.1 ps | `make acc-force-trunk-report` |
+| Port budgets against the neighbors' 340 ps, SS | no negative slack | +57.8 ps in, +42.2 ps out | `make acc-force-trunk-report` |
+| Largest insertion at any sink | at most 380 ps | 354.7 ps | `make acc-force-trunk-report` |
+| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 31.5 ps | `make acc-force-trunk-report` |
+| `smp_clk` flops behind a regional gate | at least 85% | 98.7% | `make acc-force-check-gates` |
+| SLVT share of cells | at most 28% | 9.01% | `make acc-force-slvt` |
 | Static IR drop per rail, SS | at most 3% | VDD 1.14%, VSS 1.26% | sign-off `ir` |
-| Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um) | sign-off `goals` |
+| Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um), as release 1.1 | sign-off `goals` |
+| Unchanged against release 1.1 | cells, clock tree, pins, outline, V4 to M9 | 0 changes on all 17 items; 38 nets routed again | sign-off `frozen` |
+| Layers changed against release 1.1 | metal and via only | M1 (in via cells), V1, M2, V2, M3, V3, M4 | `make acc-force` (`reports/layer_diff.rpt`) |
 | Router violations, opens, shorts | none | 0 | sign-off `routing` |
 | DRC | no rule beyond a stock block's | 376 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open) | sign-off `drc` |
-| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | every rule on 368 of 368 windows: none | `make drc-full` |
+| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | every rule on 368 of 368 windows: none | `make acc-force-drc-full` |
 | LVS | clean | 0 opens, 0 shorts, every port labelled | sign-off `lvs` |
 | Power at the workload | (recorded) | 292.2 mW | sign-off `power` |
-| Spare cells | in every region | 1,098 cells in 61 groups, 149.4 um2, 1.4 uW leakage at TT | `make check-layout`, `make spare-report` |
-| Metal-only change of the revision | base layers unchanged | revision 1 to 3: only two M2 polygons and six vias differ | `make metal-eco` |
-| Hand-off views against sign-off | within 2 ps | within 0.62 ps, scan chains as wired | `make check-views` |
+| Spare cells | in every region | 17 used, 1,020 left of 1,037 (61 tie cells besides) | `make acc-force-spare-report` |
+| Hand-off views against sign-off | within 2 ps | within 0.40 ps, scan chains as wired (chains 2 and 7 one flop longer) | `make acc-force-check-views` |
 
-What is closed: the function at the ports (the bench runs, the four-state
-start-up run, the scan shift of all eight chains, the Murphi models of the
-register crossing and the bank pipeline), equivalence of the synthesized and
-routed netlists with the RTL, timing in both modes at SS, TT and FF, clock
-slew, the trunk targets, IR drop, LVS, a clean route, the spare groups in
-every region and the metal revision.
+What is closed in release 1.2: the function at the ports with `ACC_FORCE`
+(the twelve bench runs with the new cases, the four-state start-up run, the
+scan shift of all eight chains with the two used spare flops on chains 2 and
+7), equivalence of the routed netlist with the patched RTL, the frozen check
+against release 1.1 (cells, clock tree, pins, outline and every layer from V4
+up), timing in both modes at SS, TT and FF, clock slew, the trunk targets, IR
+drop, LVS, a clean route and the hand-off views.
 
 What is open is listed in `signoff/pending`, with its figure and reason:
 
-- `drc`: M4.S.2 between 52 signal pins of every SRAM and the supply bar
-  behind each, 24 nm apart in the kit's own abstract. No layout change clears
-  it, so the row's reason starts with `tool:`, and `make drc-full` stands in
-  for the command over the whole die. The command checks a fifth of the die's
-  windows; tried again with signoff 1.6d in the release run, 376 markers.
+- `drc` of both releases: M4.S.2 between 52 signal pins of every SRAM and the
+  supply bar behind each, 24 nm apart in the kit's own abstract. No layout
+  change clears it, so each row's reason starts with `tool:`, and `make
+  drc-full` stands in for the command over the whole die. The command checks a fifth of the die's windows: 376 markers in each release.
 
 Weak points that are not sign-off items:
 
-- Four mutants survive the mutant check, and no test within the
-  specification can catch them at the ports (record
+- The bench cannot tell at the ports which cycle a change of `ACC_FORCE`
+  lands in, since it moves the counts but no decision. It keeps one model for
+  each cycle that the crossing allows and passes when exactly one matches the
+  readout, so a layout that lands a write at another cycle inside that window
+  also passes, as the specification allows.
+- A copy of `ACC_FORCE` that kept its value through a sample reset passes
+  every run: the copies are invalid until the refresh, which always carries
+  the register's value, so no port shows it. The equivalence proof and
+  sign-off's `equiv` cover that reset.
+- After a register reset the bench checks the level histogram's pointer only
+  modulo 32, because the refresh can land anywhere in a window longer than 32
+  cycles.
+- With the channel disabled in RUN and `smp_acc` high, the RTL steps the
+  level histogram's pointer on the frozen qualifier, where the model of
+  release 1.1 assumes no step. The release 1.1 run that disables the channel
+  uses one sample value per cycle, which hides it; the behaviour is the same
+  in both releases and is now stated in the interface document.
+- Four mutants survive the mutant check, the same in both releases, and no
+  test within the specification can catch them at the ports (record
   `runs/mutants_surviving.rst`). Two are proved to leave their unit's outputs
-  unchanged under the specification's input rules (`make mutant-proofs`), and
-  the LANE7 clock gate held open is caught by `make gate-activity`. The
-  register link mutant moves `cfg_ack` by one `cfg_clk` cycle after a sample
-  reset, a latency that the specification leaves free, and stays a miss.
+  unchanged (`make mutant-proofs`), the LANE7 clock gate held open is caught
+  by `make gate-activity`, and the register link mutant moves `cfg_ack` by one
+  `cfg_clk` cycle, which the specification leaves free, and stays a miss.
+- The router still moves neighbours aside in a metal-only change even when
+  they are held; the stage lists and times them and stops on a wire outside
+  M2 to M4 (none in the release), and one trial with the qualifier's gates in
+  another group was stopped that way (design review E1).
+- The equivalence proof of release 1.2 renames the two used spare flops to the
+  registers they implement in its netlist copy, by the map that the stage
+  writes; without it the checker found no relation in 2,400 s (design review
+  E4). Sign-off's `equiv` needs no map.
 - The latch-up rule ACTIVE.LUP.1 is checked cell by placed cell in a stricter
   form, because the deck's own form does not finish on the whole die.
 - The clock-tree and routing stages still pad the sample inputs past their
   need, and the ECO gives the excess back. They read the constraints before
-  their parasitics, so the port budgets' reference pin is chosen on unloaded
-  wires, a likely cause that this release does not change.
-- A metal fix that uses a spare flop has not been tried; `make metal-eco`
-  moves a revision tie only.
+  their parasitics, a likely cause that neither release changes.
 
 ## Building
 
@@ -126,17 +151,51 @@ stage runs with 8 threads and gives the same database on every run.
 | `make views` | the hand-off views in `build/eacc/views/` | about 4 minutes |
 | `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
 | `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
-| `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 25 minutes |
-| `make signoff` | builds what is missing, runs the whole `signoff run signoff/eacc.toml` with the whole-die DRC beside it, then the own checks and the check of the views against that run (`SIGNOFF_RECORD=1` records the figures) | about 60 to 90 minutes and 36 GB |
+| `make ci` | the test command: function sign-off of both releases, the full flow, the early sign-off, the own checks and the equivalence proofs, the layout of release 1.2 and its frozen check, ending `ci: N passed, M failed` | 27 minutes in a clean clone of commit ae7ef00 on a loaded machine (`ci: 19 passed, 0 failed`) |
+| `make signoff` | builds what is missing of both releases, runs the whole `signoff run` on `signoff/eacc.toml` and then on `signoff/eacc_acc_force.toml`, each with the whole-die DRC of its GDS beside it, then the own checks of both, the check of each release's views against its run and the cases of every own check (`SIGNOFF_RECORD=1` records the figures of both runs) | about two to three hours and 36 GB |
 | `make drc-full` | the whole-die DRC: every rule of the flow's deck on every window, in tiles on six processes, the latch-up rule cell by placed cell, only the SRAM abstracts' own gaps set apart | about 50 to 72 minutes on six processes beside the command |
-| `make spare-report` | count, area, places and leakage of the spare cells of the routed database | under a minute |
-| `make metal-eco` | a metal-only change of the `ID` revision on the routed database, its GDS held to the released one on every base layer (not part of the release) | about 7 minutes |
+| `make spare-report` | count, area, places and leakage of the spare cells of the routed database, and the cells used and left in each group | under a minute |
+| `make acc-force` | release 1.2: the patched sources, their synthesis, the metal-only layout on the routed database of release 1.1, its GDS and the comparison with the GDS of release 1.1 | about 3 minutes and the layout stage |
+| `make acc-force-views` | the hand-off views of release 1.2 in `build/acc_force/views/` | about 4 minutes |
+| `make acc-force-checks` | the own checks of release 1.2, each into its own folder under `build/checks_acc_force/` | about an hour, most of it the whole-die DRC |
 | `make model` | the Murphi models, outside CI | about 4 minutes |
 | `make mutant-proofs` | proofs beside the bench for the surviving mutants, each with cases that must fail | about 15 seconds |
 | `make gate-activity` | the bench's `workload` and `ui_step` runs in the simulator, failing on a regional clock gate that never closes | about 5 seconds |
 
 A failing own check counts as a listed miss only where `signoff/pending`
 names it.
+
+### Release 1.2
+
+Release 1.2 adds `CONTROL.ACC_FORCE` and reads revision 2, by metal alone, on
+the routed database and the spare cells of release 1.1. The change is kept in
+`eco/acc_force/`: patches of the RTL, the model and the testbench, the edits
+of the layout, and the design file of the patched sources. `make acc-force`
+works in `build/acc_force/`. It copies `rtl/`, `model/` and `tb/` to `src/`
+and applies the patches, again whenever a patch or a source changes, and
+synthesizes the patched RTL with the same script and settings as release 1.1.
+The layout stage then rewires spare cells of `build/eacc/9_eco.odb`, and the
+GDS of the result is compared with that of release 1.1, which may differ on
+metal and via layers only (`reports/layer_diff.rpt`). The views and the own
+checks of release 1.2 are the targets of release 1.1, run a second time on
+`build/acc_force/`. No stage, script or setting of release 1.1 changes, so
+release 1.1 still builds byte for byte.
+
+The sign-off of release 1.2 is `signoff/eacc_acc_force.toml`, which includes
+the same locked limits. Its `[frozen]` section compares the final layout with
+that of release 1.1 and fails on any cell that moved, changed or was added,
+on a change of the clock tree, the pins or the outline, and on any wire or
+via from V4 up, since the change routes on M2 to M4 alone. The equivalence
+proof of release 1.2 renames the two used spare flops in its netlist copy to
+the registers they implement, by the map that the layout stage writes
+(`reports/spare_eco_registers.txt`).
+
+CI runs the function sign-off of release 1.2 (lock, design and bench), its
+layout and the frozen check. The following run in `make signoff` only: the
+coverage, mutants and layout checks of release 1.2, its own checks, and the
+cases of the views check and the whole-die DRC (`make
+selftest-signoff-checks`), which took 7.5 of the 10 minutes that all the cases
+took on 4 threads.
 
 ## Hand-off
 
@@ -163,6 +222,7 @@ enable slack at each regional gate and the port budgets against the neighbors'
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's own SDC |
 | `flow/`, `Makefile` | one Tcl script per stage, settings by stage (`flow/settings.mk`) |
 | `tools/` | the tool layer: command lines, the synthesis script, tool versions and which tool runs each step |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration of each release, the locked limits and the pending list |
+| `eco/` | the patches, layout edits and design file of each metal-only change (`eco/acc_force/` for release 1.2) |
 | `scripts/` | the project's own checks (floorplan, gates, trunk report, routed layout, four-state, scan shift, SLVT share, views, whole-die DRC), the feed-point generator and the CI and sign-off drivers |
 | `runs/` | the table of runs and a record of each run that decided something |
