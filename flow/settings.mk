@@ -134,7 +134,7 @@ GDS_ABSTRACTS = ^fakeregfile_128x64$$
 # views times them in OpenROAD's sta, one mode and corner a session, against a sign-off run. Its tolerance
 # (ps) covers the port budgets, because one SDC serves every corner with one reference register for each clock,
 # where sign-off takes the register nearest the mean arrival at each corner (1.7 ps apart at most).
-VIEW_RELEASE = 1.1
+VIEW_RELEASE = 1.3
 VIEW_CORNERS = SS TT FF
 VIEW_EXTRACTOR = openroad
 VIEW_TIMER = sta
@@ -145,11 +145,3 @@ PICTURE_WIDTH = 600
 PICTURE_PLACEMENT_WIDTH = 1200
 PICTURE_MAX_BYTES = 307200
 
-# Release 1.2
-# CONTROL.ACC_FORCE is added by metal alone, on the routed database and the spare cells of release 1.1.
-# New and rerouted nets keep to M2 to M4, so M5 to M9 and V4 to V8 stay as released (GDS layer numbers of
-# the held layers for the comparison). The views carry the new release.
-ACC_FORCE_REVISION = 2
-ACC_FORCE_LAYERS = M2-M4
-ACC_FORCE_HELD_LAYERS = 45,50,55,60,65,70,75,80,85,90
-ACC_FORCE_RELEASE = 1.2

@@ -95,6 +95,7 @@ module eacc #(
   logic        xfer_req;
   logic        xfer_ack;
   logic        reg_chan_en;
+  logic        reg_acc_force;
   logic [15:0] reg_ui_step;
   logic [12:0] reg_ui_length;
   logic [2:0]  reg_loop_gain;
@@ -121,6 +122,7 @@ module eacc #(
     .xfer_req    (xfer_req),
     .xfer_ack    (xfer_ack),
     .chan_en     (reg_chan_en),
+    .acc_force   (reg_acc_force),
     .ui_step     (reg_ui_step),
     .ui_length   (reg_ui_length),
     .loop_gain   (reg_loop_gain),
@@ -148,6 +150,7 @@ module eacc #(
   logic             load_levels;
   logic             flags_enable;
   logic             run;
+  logic             acc_force;
   logic             clr_valid;
   logic [6:0]       clr_word;
   logic [31:0]      clr_value;
@@ -164,6 +167,7 @@ module eacc #(
     .xfer_req       (xfer_req),
     .xfer_ack       (xfer_ack),
     .chan_en_in     (reg_chan_en),
+    .acc_force_in   (reg_acc_force),
     .ui_step_in     (reg_ui_step),
     .ui_length_in   (reg_ui_length),
     .loop_gain_in   (reg_loop_gain),
@@ -188,6 +192,7 @@ module eacc #(
     .load_levels    (load_levels),
     .flags_enable   (flags_enable),
     .run            (run),
+    .acc_force      (acc_force),
     .clr_valid      (clr_valid),
     .clr_word       (clr_word),
     .clr_value      (clr_value),
@@ -276,6 +281,7 @@ module eacc #(
     .fe_center  (fe_center),
     .fe_q       (fe_q),
     .fe_acc     (fe_acc),
+    .acc_force  (acc_force),
     .run        (run),
     .ui_step    (ui_step),
     .plane_map  (plane_map),

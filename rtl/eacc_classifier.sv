@@ -14,6 +14,7 @@ module eacc_classifier #(
   input  logic [31:0]      fe_center,
   input  logic [63:0]      fe_q,
   input  logic             fe_acc,
+  input  logic             acc_force,
   input  logic             run,
   input  logic [15:0]      ui_step,
   input  logic [47:0]      plane_map,
@@ -111,7 +112,7 @@ module eacc_classifier #(
     slice_2  <= slice_1;
     slice_3  <= slice_2;
     slice_4  <= slice_3;
-    acc_1    <= fe_acc;
+    acc_1    <= fe_acc | acc_force;
     acc_2    <= acc_1;
   end
 

@@ -14,6 +14,7 @@ module eacc_control_link (
   input  logic        xfer_req,
   output logic        xfer_ack,
   input  logic        chan_en_in,
+  input  logic        acc_force_in,
   input  logic [15:0] ui_step_in,
   input  logic [12:0] ui_length_in,
   input  logic [2:0]  loop_gain_in,
@@ -25,6 +26,7 @@ module eacc_control_link (
   output logic        valid,
   output logic [4:0]  command,
   output logic        chan_en,
+  output logic        acc_force,
   output logic [15:0] ui_step,
   output logic [12:0] ui_length,
   output logic [2:0]  loop_gain,
@@ -79,6 +81,7 @@ module eacc_control_link (
   always_ff @(posedge clk) begin
     if (rst) begin
       chan_en <= 1'b1;
+      acc_force <= 1'b0;
       ui_step <= 16'h8000;
       ui_length <= 13'h0200;
       loop_gain <= 3'd2;
@@ -87,6 +90,7 @@ module eacc_control_link (
       clear_value <= 32'd0;
     end else if (take) begin
       chan_en <= chan_en_in;
+      acc_force <= acc_force_in;
       ui_step <= ui_step_in;
       ui_length <= ui_length_in;
       loop_gain <= loop_gain_in;

@@ -3,7 +3,8 @@
 // whole set of copies, with the command if any, over a four-phase req/ack handshake
 // to the sample domain. That write is acknowledged only after the handshake has
 // returned to zero and STATUS has caught up. After a reset of either domain the set
-// is sent again before any access is acknowledged.
+// is sent again before any access is acknowledged. Revision 2 adds CONTROL.ACC_FORCE,
+// a copy like CHAN_EN.
 module eacc_regfile #(
   parameter int LANES = 8
 ) (
@@ -20,6 +21,7 @@ module eacc_regfile #(
   output logic        xfer_req,
   input  logic        xfer_ack,
   output logic        chan_en,
+  output logic        acc_force,
   output logic [15:0] ui_step,
   output logic [12:0] ui_length,
   output logic [2:0]  loop_gain,
@@ -49,7 +51,7 @@ module eacc_regfile #(
   localparam logic [7:0] ADDR_LEVEL_INIT3 = 8'h0C;
   localparam logic [7:0] ADDR_CLEAR_VALUE = 8'h0D;
 
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
 
   // ID
   logic [7:0] revision;
@@ -151,7 +153,10 @@ module eacc_regfile #(
     read_value = 32'd0;
     case (addr_q)
       ADDR_ID:          read_value = id_value;
-      ADDR_CONTROL:     read_value[0] = chan_en;
+      ADDR_CONTROL: begin
+        read_value[0] = chan_en;
+        read_value[1] = acc_force;
+      end
       ADDR_STATUS:      read_value[3:0] = {ready_sync, reading_sync, clearing_sync, running_sync};
       ADDR_UI_STEP:     read_value[15:0] = ui_step;
       ADDR_UI_LENGTH:   read_value[12:0] = ui_length;
@@ -271,6 +276,7 @@ module eacc_regfile #(
   always_ff @(posedge clk) begin
     if (rst) begin
       chan_en <= 1'b1;
+      acc_force <= 1'b0;
       ui_step <= 16'h8000;
       ui_length <= 13'h0200;
       loop_gain <= 3'd2;
@@ -279,7 +285,10 @@ module eacc_regfile #(
       clear_value <= 32'd0;
     end else if (take_write) begin
       case (addr_q)
-        ADDR_CONTROL:     chan_en <= wdata_q[0];
+        ADDR_CONTROL: begin
+          chan_en <= wdata_q[0];
+          acc_force <= wdata_q[1];
+        end
         ADDR_UI_STEP:     ui_step <= wdata_q[15:0];
         ADDR_UI_LENGTH:   ui_length <= wdata_q[12:0];
         ADDR_LOOP_GAIN:   loop_gain <= wdata_q[2:0];
@@ -298,7 +307,7 @@ module eacc_regfile #(
 
   // copies and command stay still while the request is up
   property p_payload_stable;
-    @(posedge clk) disable iff (rst !== 1'b0) xfer_req && $past(xfer_req) |-> $stable({chan_en, ui_step, ui_length, loop_gain, plane_map, level_init, clear_value, command});
+    @(posedge clk) disable iff (rst !== 1'b0) xfer_req && $past(xfer_req) |-> $stable({chan_en, acc_force, ui_step, ui_length, loop_gain, plane_map, level_init, clear_value, command});
   endproperty
 
   a_payload_stable: assert property (p_payload_stable);

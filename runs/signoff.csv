@@ -16,20 +16,3 @@ eacc,setup_slack_ns,0.015019
 eacc,synth_cells,72078
 eacc,timed_endpoints,78102
 eacc,wire_length_um,849664
-eacc_acc_force,bench_decided_ui_fraction,1
-eacc_acc_force,bench_decision_latency_cycles,3
-eacc_acc_force,bench_lane_points_per_cycle,1.0004
-eacc_acc_force,bench_threshold_latency_cycles,6
-eacc_acc_force,cell_area_um2,13257.8
-eacc_acc_force,core_area_um2,32360.6
-eacc_acc_force,die_area_um2,33965.6
-eacc_acc_force,excepted_endpoints,984
-eacc_acc_force,exceptions,16
-eacc_acc_force,hold_slack_ns,0.009736
-eacc_acc_force,max_delays_ns,0.6667
-eacc_acc_force,period_ns,0.6667
-eacc_acc_force,power_mw,292.232
-eacc_acc_force,setup_slack_ns,0.015019
-eacc_acc_force,synth_cells,72074
-eacc_acc_force,timed_endpoints,78110
-eacc_acc_force,wire_length_um,850024

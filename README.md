@@ -22,7 +22,7 @@ legend gives the markers and the pin colors, by function, on the three pin
 edges. Spare cell groups are the small outlined blocks in every region, and the 17
 spare cells that release 1.2 uses are filled green (top of the CONTROL region
 and CLASS_03). Both pictures are drawn from the routed database of release
-1.2 by `make acc-force-pictures`.
+1.2 (commit 3893bb0).
 
 ![Routed layout](doc/layout.png)
 
@@ -32,26 +32,28 @@ port wires on the west, north and east edges.
 
 ## Status
 
-Release 1.2 (tag `v1.2`). **Not signed off.** Release 1.2 adds
-`CONTROL.ACC_FORCE` (bit 1: every cycle's accumulate qualifier taken as 1)
-and reads revision 2 (`ID` `0xEACC0208`), by metal alone on the routed
-database and 17 spare cells of release 1.1: no cell is added, moved or
-resized, and only M1 to M4 and V1 to V3 differ from release 1.1's GDS. The
-whole sign-off run of the release (record `runs/release_1_2.rst`), `make
-signoff` in a clean checkout of commit 3893bb0, ran the command on both
-releases. Release 1.2 (`signoff/eacc_acc_force.toml`) ends SIGNOFF OPEN
-with 28 checks passed, `frozen` among them, and release 1.1
-(`signoff/eacc.toml`), rebuilt byte for byte from the same checkout, ends
-SIGNOFF OPEN with 27 passed, as in its own release run. In both the only open
-item is `drc`, because
-the deck counts M4.S.2 between signal pins and supply bars that the kit's SRAM
-abstract itself draws 24 nm apart (record `runs/drc_m4.rst`). The whole-die
-DRC, which stands in for the command over every window, passes on both GDS
-files, and so do the project's own checks on both (`make signoff` ends
-`signoff: 28 passed, 0 failed`, counting the builds and both commands as steps). Release 1.1 (tag `v1.1`, record
-`runs/release_1_1.rst`) still builds from the same commit with `make eco gds
-views`. Every figure below comes from that run and its build; the SRAM views
-are typical only, so every figure that rests on them is an estimate.
+Main is on its way to release 1.3, a respin of the base layers for power with the function of release
+1.2 (`CONTROL.ACC_FORCE`, revision 2, `ID` `0xEACC0208`) now in the RTL. **Not signed off.** The
+figures below are those of release 1.2, from its whole sign-off run (record `runs/release_1_2.rst`,
+`make signoff` in a clean checkout of commit 3893bb0), and do not yet describe the layout that main
+builds. Release 1.2 ended SIGNOFF OPEN with 28 checks passed, and its only open item was `drc`, because
+the deck counts M4.S.2 between signal pins and supply bars that the kit's SRAM abstract itself draws
+24 nm apart (record `runs/drc_m4.rst`). The whole-die DRC, which stands in for the command over every
+window, passed, and so did the project's own checks. The SRAM views are typical only, so every figure
+that rests on them is an estimate.
+
+### Releases
+
+| Release | Built from | Record | What changed | Sign-off |
+|---|---|---|---|---|
+| 1.0 | a1d5e84 | 3e63e85 (`runs/release_1_0.rst`) | the block at full size, eight lanes | SIGNOFF OPEN, `drc` on the SRAM abstract |
+| 1.1 | c5215e7 | 2bf1792 (`runs/release_1_1.rst`) | base-layer respin: spare cells in every region, metal revision in `ID`, input hold sized to need, whole-die DRC | SIGNOFF OPEN, `drc` on the SRAM abstract |
+| 1.2 | 3893bb0 | d60f54d (`runs/release_1_2.rst`) | metal-only change on 1.1's routed database: `CONTROL.ACC_FORCE`, revision 2 | SIGNOFF OPEN, `drc` on the SRAM abstract |
+
+An earlier release is rebuilt from its own commit: check it out into a clean folder, link `build/` to an
+empty folder and run `make signoff` (release 1.2 needs `make acc-force` as well, which its README
+describes). The figures then come out as in its record, since every stage runs with a fixed thread
+count and gives the same database on every run.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Required | Release 1.2 | Run |
 |---|---|---|---|
@@ -65,23 +67,23 @@ are typical only, so every figure that rests on them is an estimate.
 | Hold, `func` and `shift`, SS, TT, FF | no negative slack | +9.7 ps (at FF, as in release 1.1) | sign-off `slack` |
 | Port registers against their mean arrival | 5% of the period (33.3 ps) | 16.9 ps (FF) | sign-off `clocks` |
 | Clock-pin slew at TT | at most 60 ps | 26.2 ps | sign-off `clocks` |
-| Insertion at the 433 port registers, SS | 320 to 360 ps | 328.1 to 343.2 ps, mean 336.1 ps | `make acc-force-trunk-report` |
-| Port budgets against the neighbors' 340 ps, SS | no negative slack | +57.8 ps in, +42.2 ps out | `make acc-force-trunk-report` |
-| Largest insertion at any sink | at most 380 ps | 354.7 ps | `make acc-force-trunk-report` |
-| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 31.5 ps | `make acc-force-trunk-report` |
-| `smp_clk` flops behind a regional gate | at least 85% | 98.7% | `make acc-force-check-gates` |
-| SLVT share of cells | at most 28% | 9.01% | `make acc-force-slvt` |
+| Insertion at the 433 port registers, SS | 320 to 360 ps | 328.1 to 343.2 ps, mean 336.1 ps | `make trunk-report` |
+| Port budgets against the neighbors' 340 ps, SS | no negative slack | +57.8 ps in, +42.2 ps out | `make trunk-report` |
+| Largest insertion at any sink | at most 380 ps | 354.7 ps | `make trunk-report` |
+| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 31.5 ps | `make trunk-report` |
+| `smp_clk` flops behind a regional gate | at least 85% | 98.7% | `make check-gates` |
+| SLVT share of cells | at most 28% | 9.01% | `make slvt` |
 | Static IR drop per rail, SS | at most 3% | VDD 1.14%, VSS 1.26% | sign-off `ir` |
 | Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um), as release 1.1 | sign-off `goals` |
 | Unchanged against release 1.1 | cells, clock tree, pins, outline, V4 to M9 | 0 changes on all 17 items; 38 nets routed again | sign-off `frozen` |
-| Layers changed against release 1.1 | metal and via only | M1 (in via cells), V1, M2, V2, M3, V3, M4 | `make acc-force` (`reports/layer_diff.rpt`) |
+| Layers changed against release 1.1 | metal and via only | M1 (in via cells), V1, M2, V2, M3, V3, M4 | layer comparison of release 1.2's build |
 | Router violations, opens, shorts | none | 0 | sign-off `routing` |
 | DRC | no rule beyond a stock block's | 376 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open) | sign-off `drc` |
-| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | every rule on 368 of 368 windows: none | `make acc-force-drc-full` |
+| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | every rule on 368 of 368 windows: none | `make drc-full` |
 | LVS | clean | 0 opens, 0 shorts, every port labelled | sign-off `lvs` |
 | Power at the workload | (recorded) | 292.2 mW | sign-off `power` |
-| Spare cells | in every region | 17 used, 1,020 left of 1,037 (61 tie cells besides) | `make acc-force-spare-report` |
-| Hand-off views against sign-off | within 2 ps | within 0.40 ps, scan chains as wired (chains 2 and 7 one flop longer) | `make acc-force-check-views` |
+| Spare cells | in every region | 17 used, 1,020 left of 1,037 (61 tie cells besides) | `make spare-report` |
+| Hand-off views against sign-off | within 2 ps | within 0.40 ps, scan chains as wired (chains 2 and 7 one flop longer) | `make check-views` |
 
 What is closed in release 1.2: the function at the ports with `ACC_FORCE`
 (the twelve bench runs with the new cases, the four-state start-up run, the
@@ -127,10 +129,6 @@ Weak points that are not sign-off items:
   they are held; the stage lists and times them and stops on a wire outside
   M2 to M4 (none in the release), and one trial with the qualifier's gates in
   another group was stopped that way (design review E1).
-- The equivalence proof of release 1.2 renames the two used spare flops to the
-  registers they implement in its netlist copy, by the map that the stage
-  writes; without it the checker found no relation in 2,400 s (design review
-  E4). Sign-off's `equiv` needs no map.
 - The latch-up rule ACTIVE.LUP.1 is checked cell by placed cell in a stricter
   form, because the deck's own form does not finish on the whole die.
 - The clock-tree and routing stages still pad the sample inputs past their
@@ -151,51 +149,16 @@ stage runs with 8 threads and gives the same database on every run.
 | `make views` | the hand-off views in `build/eacc/views/` | about 4 minutes |
 | `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
 | `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
-| `make ci` | the test command: function sign-off of both releases, the full flow, the early sign-off, the own checks and the equivalence proofs, the layout of release 1.2 and its frozen check, ending `ci: N passed, M failed` | 27 minutes in a clean clone of commit ae7ef00 on a loaded machine (`ci: 19 passed, 0 failed`) |
-| `make signoff` | builds what is missing of both releases, runs the whole `signoff run` on `signoff/eacc.toml` and then on `signoff/eacc_acc_force.toml`, each with the whole-die DRC of its GDS beside it, then the own checks of both, the check of each release's views against its run and the cases of every own check (`SIGNOFF_RECORD=1` records the figures of both runs) | about two to three hours and 36 GB |
+| `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | under 30 minutes (release 1.2's, with its metal-only layout as well, took 27 minutes on a loaded machine) |
+| `make signoff` | builds what is missing, runs the whole `signoff run` on `signoff/eacc.toml` with the whole-die DRC of the GDS beside it, then the own checks, the check of the views against the run and the cases of every own check (`SIGNOFF_RECORD=1` records the run's figures) | about 80 minutes and 36 GB |
 | `make drc-full` | the whole-die DRC: every rule of the flow's deck on every window, in tiles on six processes, the latch-up rule cell by placed cell, only the SRAM abstracts' own gaps set apart | about 50 to 72 minutes on six processes beside the command |
 | `make spare-report` | count, area, places and leakage of the spare cells of the routed database, and the cells used and left in each group | under a minute |
-| `make acc-force` | release 1.2: the patched sources, their synthesis, the metal-only layout on the routed database of release 1.1, its GDS and the comparison with the GDS of release 1.1 | about 3 minutes and the layout stage |
-| `make acc-force-views` | the hand-off views of release 1.2 in `build/acc_force/views/` | about 4 minutes |
-| `make acc-force-checks` | the own checks of release 1.2, each into its own folder under `build/checks_acc_force/` | about an hour, most of it the whole-die DRC |
 | `make model` | the Murphi models, outside CI | about 4 minutes |
 | `make mutant-proofs` | proofs beside the bench for the surviving mutants, each with cases that must fail | about 15 seconds |
 | `make gate-activity` | the bench's `workload` and `ui_step` runs in the simulator, failing on a regional clock gate that never closes | about 5 seconds |
 
 A failing own check counts as a listed miss only where `signoff/pending`
 names it.
-
-### Release 1.2
-
-Release 1.2 adds `CONTROL.ACC_FORCE` and reads revision 2, by metal alone, on
-the routed database and the spare cells of release 1.1. The change is kept in
-`eco/acc_force/`: patches of the RTL, the model and the testbench, the edits
-of the layout, and the design file of the patched sources. `make acc-force`
-works in `build/acc_force/`. It copies `rtl/`, `model/` and `tb/` to `src/`
-and applies the patches, again whenever a patch or a source changes, and
-synthesizes the patched RTL with the same script and settings as release 1.1.
-The layout stage then rewires spare cells of `build/eacc/9_eco.odb`, and the
-GDS of the result is compared with that of release 1.1, which may differ on
-metal and via layers only (`reports/layer_diff.rpt`). The views and the own
-checks of release 1.2 are the targets of release 1.1, run a second time on
-`build/acc_force/`. No stage, script or setting of release 1.1 changes, so
-release 1.1 still builds byte for byte.
-
-The sign-off of release 1.2 is `signoff/eacc_acc_force.toml`, which includes
-the same locked limits. Its `[frozen]` section compares the final layout with
-that of release 1.1 and fails on any cell that moved, changed or was added,
-on a change of the clock tree, the pins or the outline, and on any wire or
-via from V4 up, since the change routes on M2 to M4 alone. The equivalence
-proof of release 1.2 renames the two used spare flops in its netlist copy to
-the registers they implement, by the map that the layout stage writes
-(`reports/spare_eco_registers.txt`).
-
-CI runs the function sign-off of release 1.2 (lock, design and bench), its
-layout and the frozen check. The following run in `make signoff` only: the
-coverage, mutants and layout checks of release 1.2, its own checks, and the
-cases of the views check and the whole-die DRC (`make
-selftest-signoff-checks`), which took 7.5 of the 10 minutes that all the cases
-took on 4 threads.
 
 ## Hand-off
 
@@ -223,6 +186,5 @@ enable slack at each regional gate and the port budgets against the neighbors'
 | `flow/`, `Makefile` | one Tcl script per stage, settings by stage (`flow/settings.mk`) |
 | `tools/` | the tool layer: command lines, the synthesis script, tool versions and which tool runs each step |
 | `signoff/` | sign-off configuration of each release, the locked limits and the pending list |
-| `eco/` | the patches, layout edits and design file of each metal-only change (`eco/acc_force/` for release 1.2) |
 | `scripts/` | the project's own checks (floorplan, gates, trunk report, routed layout, four-state, scan shift, SLVT share, views, whole-die DRC), the feed-point generator and the CI and sign-off drivers |
 | `runs/` | the table of runs and a record of each run that decided something |
