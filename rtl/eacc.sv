@@ -313,19 +313,20 @@ module eacc #(
     .LANES(LANES),
     .LANE (0)
   ) u_lane0 (
-    .clk       (clk_lane[0]),
-    .rst       (smp_rst),
-    .win_valid (win_valid),
-    .win_x     (win_x),
-    .win_planes(win_planes),
-    .win_pos   (win_pos),
-    .ui_length (ui_length),
-    .clr_valid (clr_valid),
-    .clr_word  (clr_word),
-    .clr_value (clr_value),
-    .rq_valid  (rq_valid[BANKS_PER_LANE*0 +: BANKS_PER_LANE]),
-    .rq_word   (rq_word),
-    .rq_data   (rq_data[64*BANKS_PER_LANE*0 +: 64*BANKS_PER_LANE])
+    .clk        (clk_lane[0]),
+    .test_enable(scan_en),
+    .rst        (smp_rst),
+    .win_valid  (win_valid),
+    .win_x      (win_x),
+    .win_planes (win_planes),
+    .win_pos    (win_pos),
+    .ui_length  (ui_length),
+    .clr_valid  (clr_valid),
+    .clr_word   (clr_word),
+    .clr_value  (clr_value),
+    .rq_valid   (rq_valid[BANKS_PER_LANE*0 +: BANKS_PER_LANE]),
+    .rq_word    (rq_word),
+    .rq_data    (rq_data[64*BANKS_PER_LANE*0 +: 64*BANKS_PER_LANE])
   );
 
   eacc_clock_gate u_gate_lane1 (
@@ -339,19 +340,20 @@ module eacc #(
     .LANES(LANES),
     .LANE (1)
   ) u_lane1 (
-    .clk       (clk_lane[1]),
-    .rst       (smp_rst),
-    .win_valid (win_valid),
-    .win_x     (win_x),
-    .win_planes(win_planes),
-    .win_pos   (win_pos),
-    .ui_length (ui_length),
-    .clr_valid (clr_valid),
-    .clr_word  (clr_word),
-    .clr_value (clr_value),
-    .rq_valid  (rq_valid[BANKS_PER_LANE*1 +: BANKS_PER_LANE]),
-    .rq_word   (rq_word),
-    .rq_data   (rq_data[64*BANKS_PER_LANE*1 +: 64*BANKS_PER_LANE])
+    .clk        (clk_lane[1]),
+    .test_enable(scan_en),
+    .rst        (smp_rst),
+    .win_valid  (win_valid),
+    .win_x      (win_x),
+    .win_planes (win_planes),
+    .win_pos    (win_pos),
+    .ui_length  (ui_length),
+    .clr_valid  (clr_valid),
+    .clr_word   (clr_word),
+    .clr_value  (clr_value),
+    .rq_valid   (rq_valid[BANKS_PER_LANE*1 +: BANKS_PER_LANE]),
+    .rq_word    (rq_word),
+    .rq_data    (rq_data[64*BANKS_PER_LANE*1 +: 64*BANKS_PER_LANE])
   );
 
   eacc_clock_gate u_gate_lane2 (
@@ -365,19 +367,20 @@ module eacc #(
     .LANES(LANES),
     .LANE (2)
   ) u_lane2 (
-    .clk       (clk_lane[2]),
-    .rst       (smp_rst),
-    .win_valid (win_valid),
-    .win_x     (win_x),
-    .win_planes(win_planes),
-    .win_pos   (win_pos),
-    .ui_length (ui_length),
-    .clr_valid (clr_valid),
-    .clr_word  (clr_word),
-    .clr_value (clr_value),
-    .rq_valid  (rq_valid[BANKS_PER_LANE*2 +: BANKS_PER_LANE]),
-    .rq_word   (rq_word),
-    .rq_data   (rq_data[64*BANKS_PER_LANE*2 +: 64*BANKS_PER_LANE])
+    .clk        (clk_lane[2]),
+    .test_enable(scan_en),
+    .rst        (smp_rst),
+    .win_valid  (win_valid),
+    .win_x      (win_x),
+    .win_planes (win_planes),
+    .win_pos    (win_pos),
+    .ui_length  (ui_length),
+    .clr_valid  (clr_valid),
+    .clr_word   (clr_word),
+    .clr_value  (clr_value),
+    .rq_valid   (rq_valid[BANKS_PER_LANE*2 +: BANKS_PER_LANE]),
+    .rq_word    (rq_word),
+    .rq_data    (rq_data[64*BANKS_PER_LANE*2 +: 64*BANKS_PER_LANE])
   );
 
   eacc_clock_gate u_gate_lane3 (
@@ -391,19 +394,20 @@ module eacc #(
     .LANES(LANES),
     .LANE (3)
   ) u_lane3 (
-    .clk       (clk_lane[3]),
-    .rst       (smp_rst),
-    .win_valid (win_valid),
-    .win_x     (win_x),
-    .win_planes(win_planes),
-    .win_pos   (win_pos),
-    .ui_length (ui_length),
-    .clr_valid (clr_valid),
-    .clr_word  (clr_word),
-    .clr_value (clr_value),
-    .rq_valid  (rq_valid[BANKS_PER_LANE*3 +: BANKS_PER_LANE]),
-    .rq_word   (rq_word),
-    .rq_data   (rq_data[64*BANKS_PER_LANE*3 +: 64*BANKS_PER_LANE])
+    .clk        (clk_lane[3]),
+    .test_enable(scan_en),
+    .rst        (smp_rst),
+    .win_valid  (win_valid),
+    .win_x      (win_x),
+    .win_planes (win_planes),
+    .win_pos    (win_pos),
+    .ui_length  (ui_length),
+    .clr_valid  (clr_valid),
+    .clr_word   (clr_word),
+    .clr_value  (clr_value),
+    .rq_valid   (rq_valid[BANKS_PER_LANE*3 +: BANKS_PER_LANE]),
+    .rq_word    (rq_word),
+    .rq_data    (rq_data[64*BANKS_PER_LANE*3 +: 64*BANKS_PER_LANE])
   );
 
   if (LANES == 8) begin : g_upper_lanes
@@ -418,19 +422,20 @@ module eacc #(
       .LANES(LANES),
       .LANE (4)
     ) u_lane4 (
-      .clk       (clk_lane[4]),
-      .rst       (smp_rst),
-      .win_valid (win_valid),
-      .win_x     (win_x),
-      .win_planes(win_planes),
-      .win_pos   (win_pos),
-      .ui_length (ui_length),
-      .clr_valid (clr_valid),
-      .clr_word  (clr_word),
-      .clr_value (clr_value),
-      .rq_valid  (rq_valid[BANKS_PER_LANE*4 +: BANKS_PER_LANE]),
-      .rq_word   (rq_word),
-      .rq_data   (rq_data[64*BANKS_PER_LANE*4 +: 64*BANKS_PER_LANE])
+      .clk        (clk_lane[4]),
+      .test_enable(scan_en),
+      .rst        (smp_rst),
+      .win_valid  (win_valid),
+      .win_x      (win_x),
+      .win_planes (win_planes),
+      .win_pos    (win_pos),
+      .ui_length  (ui_length),
+      .clr_valid  (clr_valid),
+      .clr_word   (clr_word),
+      .clr_value  (clr_value),
+      .rq_valid   (rq_valid[BANKS_PER_LANE*4 +: BANKS_PER_LANE]),
+      .rq_word    (rq_word),
+      .rq_data    (rq_data[64*BANKS_PER_LANE*4 +: 64*BANKS_PER_LANE])
     );
 
     eacc_clock_gate u_gate_lane5 (
@@ -444,19 +449,20 @@ module eacc #(
       .LANES(LANES),
       .LANE (5)
     ) u_lane5 (
-      .clk       (clk_lane[5]),
-      .rst       (smp_rst),
-      .win_valid (win_valid),
-      .win_x     (win_x),
-      .win_planes(win_planes),
-      .win_pos   (win_pos),
-      .ui_length (ui_length),
-      .clr_valid (clr_valid),
-      .clr_word  (clr_word),
-      .clr_value (clr_value),
-      .rq_valid  (rq_valid[BANKS_PER_LANE*5 +: BANKS_PER_LANE]),
-      .rq_word   (rq_word),
-      .rq_data   (rq_data[64*BANKS_PER_LANE*5 +: 64*BANKS_PER_LANE])
+      .clk        (clk_lane[5]),
+      .test_enable(scan_en),
+      .rst        (smp_rst),
+      .win_valid  (win_valid),
+      .win_x      (win_x),
+      .win_planes (win_planes),
+      .win_pos    (win_pos),
+      .ui_length  (ui_length),
+      .clr_valid  (clr_valid),
+      .clr_word   (clr_word),
+      .clr_value  (clr_value),
+      .rq_valid   (rq_valid[BANKS_PER_LANE*5 +: BANKS_PER_LANE]),
+      .rq_word    (rq_word),
+      .rq_data    (rq_data[64*BANKS_PER_LANE*5 +: 64*BANKS_PER_LANE])
     );
 
     eacc_clock_gate u_gate_lane6 (
@@ -470,19 +476,20 @@ module eacc #(
       .LANES(LANES),
       .LANE (6)
     ) u_lane6 (
-      .clk       (clk_lane[6]),
-      .rst       (smp_rst),
-      .win_valid (win_valid),
-      .win_x     (win_x),
-      .win_planes(win_planes),
-      .win_pos   (win_pos),
-      .ui_length (ui_length),
-      .clr_valid (clr_valid),
-      .clr_word  (clr_word),
-      .clr_value (clr_value),
-      .rq_valid  (rq_valid[BANKS_PER_LANE*6 +: BANKS_PER_LANE]),
-      .rq_word   (rq_word),
-      .rq_data   (rq_data[64*BANKS_PER_LANE*6 +: 64*BANKS_PER_LANE])
+      .clk        (clk_lane[6]),
+      .test_enable(scan_en),
+      .rst        (smp_rst),
+      .win_valid  (win_valid),
+      .win_x      (win_x),
+      .win_planes (win_planes),
+      .win_pos    (win_pos),
+      .ui_length  (ui_length),
+      .clr_valid  (clr_valid),
+      .clr_word   (clr_word),
+      .clr_value  (clr_value),
+      .rq_valid   (rq_valid[BANKS_PER_LANE*6 +: BANKS_PER_LANE]),
+      .rq_word    (rq_word),
+      .rq_data    (rq_data[64*BANKS_PER_LANE*6 +: 64*BANKS_PER_LANE])
     );
 
     eacc_clock_gate u_gate_lane7 (
@@ -496,25 +503,27 @@ module eacc #(
       .LANES(LANES),
       .LANE (7)
     ) u_lane7 (
-      .clk       (clk_lane[7]),
-      .rst       (smp_rst),
-      .win_valid (win_valid),
-      .win_x     (win_x),
-      .win_planes(win_planes),
-      .win_pos   (win_pos),
-      .ui_length (ui_length),
-      .clr_valid (clr_valid),
-      .clr_word  (clr_word),
-      .clr_value (clr_value),
-      .rq_valid  (rq_valid[BANKS_PER_LANE*7 +: BANKS_PER_LANE]),
-      .rq_word   (rq_word),
-      .rq_data   (rq_data[64*BANKS_PER_LANE*7 +: 64*BANKS_PER_LANE])
+      .clk        (clk_lane[7]),
+      .test_enable(scan_en),
+      .rst        (smp_rst),
+      .win_valid  (win_valid),
+      .win_x      (win_x),
+      .win_planes (win_planes),
+      .win_pos    (win_pos),
+      .ui_length  (ui_length),
+      .clr_valid  (clr_valid),
+      .clr_word   (clr_word),
+      .clr_value  (clr_value),
+      .rq_valid   (rq_valid[BANKS_PER_LANE*7 +: BANKS_PER_LANE]),
+      .rq_word    (rq_word),
+      .rq_data    (rq_data[64*BANKS_PER_LANE*7 +: 64*BANKS_PER_LANE])
     );
   end
 
   // histograms, SRAM 24 to 26
   eacc_hist u_hist (
     .clk        (clk_hist),
+    .test_enable(scan_en),
     .rst        (smp_rst),
     .cross_valid(cross_valid),
     .cross_class(cross_class),

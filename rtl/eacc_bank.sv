@@ -7,6 +7,7 @@
 // the B2 register.
 module eacc_bank (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst,
   input  logic        upd_valid,
   input  logic [6:0]  upd_word,
@@ -175,14 +176,15 @@ module eacc_bank (
 
   // B4 write of one half, or of both halves for a clear
   eacc_sram u_sram (
-    .clk     (clk),
-    .rd_en   (read_0),
-    .rd_addr (word_0),
-    .rd_data (read_data),
-    .wr_en   (write_3),
-    .wr_addr (word_3),
-    .wr_data ({count_3, count_3}),
-    .wr_mask ({{32{mask_high_3}}, {32{mask_low_3}}})
+    .clk        (clk),
+    .test_enable(test_enable),
+    .rd_en      (read_0),
+    .rd_addr    (word_0),
+    .rd_data    (read_data),
+    .wr_en      (write_3),
+    .wr_addr    (word_3),
+    .wr_data    ({count_3, count_3}),
+    .wr_mask    ({{32{mask_high_3}}, {32{mask_low_3}}})
   );
 
   // Updates, clears and readout reads come in different states

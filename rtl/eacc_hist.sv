@@ -1,6 +1,7 @@
 // Crossing and level histograms, three banks
 module eacc_hist (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         cross_valid,
   input  logic [3:0]   cross_class,
@@ -45,7 +46,8 @@ module eacc_hist (
   assign level_word = {lvl_dec, lvl_amp[5:1]};
 
   eacc_bank u_cross_low (
-    .clk       (clk),
+    .clk        (clk),
+    .test_enable(test_enable),
     .rst       (rst),
     .upd_valid (update[0]),
     .upd_word  (cross_word),
@@ -59,7 +61,8 @@ module eacc_hist (
   );
 
   eacc_bank u_cross_high (
-    .clk       (clk),
+    .clk        (clk),
+    .test_enable(test_enable),
     .rst       (rst),
     .upd_valid (update[1]),
     .upd_word  (cross_word),
@@ -73,7 +76,8 @@ module eacc_hist (
   );
 
   eacc_bank u_level (
-    .clk       (clk),
+    .clk        (clk),
+    .test_enable(test_enable),
     .rst       (rst),
     .upd_valid (update[2]),
     .upd_word  (level_word),

@@ -8,6 +8,7 @@ module eacc_lane #(
   localparam int BANKS_PER_LANE = (LANES == 8) ? 3 : 6
 ) (
   input  logic                        clk,
+  input  logic                        test_enable,
   input  logic                        rst,
   input  logic                        win_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -80,8 +81,9 @@ module eacc_lane #(
 
   for (genvar b = 0; b < BANKS_PER_LANE; b++) begin : g_bank
     eacc_bank u_bank (
-      .clk       (clk),
-      .rst       (rst),
+      .clk        (clk),
+      .test_enable(test_enable),
+      .rst        (rst),
       .upd_valid (update[b]),
       .upd_word  (word),
       .upd_half  (point_amp[0]),
