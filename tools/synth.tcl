@@ -17,7 +17,8 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
 # Every register must have a scan twin (SDFH), so only the QN flops of the H family are used.
-# ICGx1 stays free because the RTL places it behind the clock gate wrapper.
+# The clock gates that the RTL places behind its wrappers stay free: ICGx1 for the regional gates, ICGx5
+# for the SRAM port gates and ICGx8DC for the bank stage gates.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFLQN* DFFASRHQN* SDF* DHL* DLL*
               ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 foreach vt {LVT RVT SLVT} {
@@ -26,6 +27,8 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use ICGx5_ASAP7_75t_SL
+unset_dont_use ICGx8DC_ASAP7_75t_SL
 
 # Registers as written, for the register check of sign-off
 set_register_policy keep
