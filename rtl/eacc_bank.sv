@@ -4,7 +4,8 @@
 // takes the newest of their values instead of the read data. The two older of them are merged into
 // one register at B2 already, which leaves a four-way choice ahead of the increment. Clear writes both
 // halves of a word through the same write registers, and a readout read returns the whole word from
-// the B2 register.
+// the B2 register. The registers of B2 to B4 load in only some cycles, so each stage takes a gated copy of
+// the clock with its load condition as the gate's enable.
 module eacc_bank (
   input  logic        clk,
   input  logic        test_enable,
@@ -54,6 +55,10 @@ module eacc_bank (
   logic [31:0] count_4;
 
   logic [63:0] read_data;
+  logic        data_clk;
+  logic        choice_clk;
+  logic        write_clk;
+  logic        history_clk;
   logic        match_3;
   logic        match_4;
   logic        match_5;
@@ -111,18 +116,32 @@ module eacc_bank (
       update_2 <= update_1;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_1)
-      data_2 <= read_data;
-    if (update_1) begin
-      word_2    <= word_1;
-      half_2    <= half_1;
-      take_3      <= match_3;
-      take_older  <= ~match_3 & (match_4 | match_5);
-      count_older <= ({32{match_4}} & count_3) | ({32{~match_4}} & count_4);
-      take_low    <= ~match_3 & ~match_4 & ~match_5 & ~half_1;
-      take_high   <= ~match_3 & ~match_4 & ~match_5 & half_1;
-    end
+  eacc_bank_clock_gate u_b2_data_gate (
+    .clk        (clk),
+    .enable     (read_1),
+    .test_enable(test_enable),
+    .gclk       (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_2 <= read_data;
+  end
+
+  eacc_bank_clock_gate u_b2_gate (
+    .clk        (clk),
+    .enable     (update_1),
+    .test_enable(test_enable),
+    .gclk       (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
+    word_2      <= word_1;
+    half_2      <= half_1;
+    take_3      <= match_3;
+    take_older  <= ~match_3 & (match_4 | match_5);
+    count_older <= ({32{match_4}} & count_3) | ({32{~match_4}} & count_4);
+    take_low    <= ~match_3 & ~match_4 & ~match_5 & ~half_1;
+    take_high   <= ~match_3 & ~match_4 & ~match_5 & half_1;
   end
 
   assign rq_data = data_2;
@@ -147,13 +166,18 @@ module eacc_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_2 | clr_valid) begin
-      word_3      <= ({7{clr_valid}} & clr_word) | ({7{~clr_valid}} & word_2);
-      count_3     <= ({32{clr_valid}} & clr_value) | ({32{~clr_valid}} & incremented);
-      mask_low_3  <= clr_valid | ~half_2;
-      mask_high_3 <= clr_valid | half_2;
-    end
+  eacc_bank_clock_gate u_b3_gate (
+    .clk        (clk),
+    .enable     (update_2 | clr_valid),
+    .test_enable(test_enable),
+    .gclk       (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    word_3      <= ({7{clr_valid}} & clr_word) | ({7{~clr_valid}} & word_2);
+    count_3     <= ({32{clr_valid}} & clr_value) | ({32{~clr_valid}} & incremented);
+    mask_low_3  <= clr_valid | ~half_2;
+    mask_high_3 <= clr_valid | half_2;
     if (update_2)
       half_3 <= half_2;
   end
@@ -166,12 +190,17 @@ module eacc_bank (
       update_4 <= update_3;
   end
 
-  always_ff @(posedge clk) begin
-    if (update_3) begin
-      word_4  <= word_3;
-      half_4  <= half_3;
-      count_4 <= count_3;
-    end
+  eacc_bank_clock_gate u_b4_gate (
+    .clk        (clk),
+    .enable     (update_3),
+    .test_enable(test_enable),
+    .gclk       (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    word_4  <= word_3;
+    half_4  <= half_3;
+    count_4 <= count_3;
   end
 
   // B4 write of one half, or of both halves for a clear

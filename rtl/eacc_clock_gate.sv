@@ -1,4 +1,4 @@
-// Regional clock gate
+// Clock gate of a region, behind the clock-gate wrapper
 module eacc_clock_gate (
   input  logic clk,
   input  logic enable,

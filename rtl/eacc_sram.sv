@@ -18,14 +18,15 @@ module eacc_sram (
   // The macro draws the same energy on every edge of either clock, whether the port works or idles, so
   // each port sees an edge only in a cycle in which it reads or writes. The enables are the same registers
   // that drive ren_in and wen_in, and the read data holds between reads as it does behind a low ren_in.
-  eacc_clock_gate u_read_gate (
+  // The gate drives the clock pin directly; an ICGx1 gave it 385 ps of slew at SS.
+  eacc_sram_clock_gate u_read_gate (
     .clk        (clk),
     .enable     (rd_en),
     .test_enable(test_enable),
     .gclk       (read_clk)
   );
 
-  eacc_clock_gate u_write_gate (
+  eacc_sram_clock_gate u_write_gate (
     .clk        (clk),
     .enable     (wr_en),
     .test_enable(test_enable),

@@ -12,8 +12,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 VT_TAGS = ("R", "L", "SL")
 
-# The project's own stand-in replaces the kit's model of the clock gate.
-STAND_IN_CELLS = {"ICGx1_ASAP7_75t_R": ROOT / "tb/cells/ICGx1_ASAP7_75t_R.sv"}
+# The project's own stand-ins replace the kit's models of the clock gates.
+STAND_IN_CELLS = {name: ROOT / f"tb/cells/{name}.sv" for name in ("ICGx1_ASAP7_75t_R", "ICGx5_ASAP7_75t_SL", "ICGx8DC_ASAP7_75t_SL")}
 # The RTL places the revision's tie cells; the netlist run takes them from the kit's models.
 RTL_CELLS = [ROOT / f"tb/cells/{name}x1_ASAP7_75t_L.sv" for name in ("TIEHI", "TIELO")]
 SRAM_MODEL = ROOT / "model/fakeregfile_128x64.sv"
