@@ -320,6 +320,15 @@ selftest-checks: selftest-gate-activity
 selftest-gate-activity:
 	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/gate_activity_cases.sh
 
+# Counter bank with its gated SRAM against a reference of its function
+.PHONY: bank-test selftest-bank-test
+bank-test:
+	python3 scripts/bank_test.py --out $(CHECKS_DIR)/bank_test
+
+selftest-checks: selftest-bank-test
+selftest-bank-test:
+	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/bank_test_cases.sh
+
 # Continuous integration (the README's test command)
 .PHONY: ci
 ci:

@@ -1,12 +1,22 @@
 #!/usr/bin/env python3
-"""Count the flops behind each regional clock gate of a gate-level eacc netlist."""
+"""Count the flops behind each regional clock gate of a gate-level eacc netlist and check the port and
+stage gates inside its banks."""
 
 import argparse
 import re
 import sys
 
 SHARE_TARGET = 85.0
-GATE_CELL = re.compile(r"^ICGx1_ASAP7_75t_\w+$")
+GATE_CELL = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
+PORT_GATE = re.compile(r"\.u_(read|write)_gate\.")
+STAGE_GATE = re.compile(r"\.u_b[234](_data)?_gate\.")
+PORT_GATE_PATH = re.compile(r"^(.+)\.u_sram\.u_(read|write)_gate\.u_icg$")
+STAGE_GATE_PATH = re.compile(r"^(.+)\.u_(b2_data|b2|b3|b4)_gate\.u_icg$")
+PORT_ROLES = ["read", "write"]
+STAGE_ROLES = ["b2_data", "b2", "b3", "b4"]
+PORT_PINS = {"read": "rclk", "write": "wclk"}
+ROLE_LABEL = {"read": "read", "write": "write", "b2_data": "B2 data", "b2": "B2", "b3": "B3", "b4": "B4"}
+ROLE_ORDER = {label: position for position, label in enumerate(ROLE_LABEL.values())}
 FLOP_CELL = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
 MACRO_CELL = re.compile(r"^fakeregfile_128x64$")
 REPEATER_CELL = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+$")
@@ -435,13 +445,14 @@ class Design:
         self.flat = flat
         self.ports = {}
         self.drivers = {}
+        self.loads = {}
         for net, port in ports.items():
             self.ports[flat.find(net)] = port
         for index, (cell, name, pins) in enumerate(flat.cells):
             for pin, nets in pins.items():
-                if pin in OUTPUT_PINS:
-                    for net in nets:
-                        self.drivers.setdefault(flat.find(net), []).append((index, pin))
+                table = self.drivers if pin in OUTPUT_PINS else self.loads
+                for net in nets:
+                    table.setdefault(flat.find(net), []).append((index, pin))
 
     def cell(self, index):
         return self.flat.cells[index]
@@ -483,10 +494,75 @@ class Design:
             return ("cell", index)
         return ("loop", None)
 
+    def sinks(self, net):
+        """Loads of a net through repeaters, as (cell index, pin), and output ports by name."""
+        found = []
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            port = self.ports.get(current)
+            if port and port[1] == "output":
+                found.append(("port", port[0]))
+            for index, pin in self.loads.get(current, []):
+                if REPEATER_CELL.match(self.cell(index)[0]) and pin == "A":
+                    queue.append(self.pin_net(index, "Y"))
+                else:
+                    found.append((index, pin))
+        return found
+
+    def cone(self, net, limit=64):
+        """Flops in the logic cone of a net, and whether the cone was cut short."""
+        registers = []
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current is None or current in seen or current in self.flat.constant:
+                continue
+            seen.add(current)
+            if len(seen) > limit:
+                return registers, True
+            for index, pin in self.drivers.get(current, []):
+                cell, name, pins = self.cell(index)
+                if FLOP_CELL.match(cell):
+                    registers.append(index)
+                elif not (GATE_CELL.match(cell) or MACRO_CELL.match(cell)):
+                    queue.extend(self.flat.find(input_net) for input_pin, nets in pins.items()
+                                 if input_pin not in OUTPUT_PINS for input_net in nets)
+        return registers, False
+
+
+# Gate kinds
+# The names are those that the layout flow finds the gates by: a port gate clocks one SRAM port, a stage
+# gate the registers of one bank stage, and every other ICG must be a regional gate.
+
+def gate_kind(name):
+    if PORT_GATE.search(name):
+        return "port"
+    if STAGE_GATE.search(name):
+        return "stage"
+    return "regional"
+
+
+def bank_of(name):
+    match = PORT_GATE_PATH.match(name) or STAGE_GATE_PATH.match(name)
+    return match.groups() if match else (None, None)
+
 
 def region_of(name):
     match = re.search(r"u_gate_([A-Za-z0-9]+)", name)
     return match.group(1).upper() if match else None
+
+
+def bank_region(bank, regions):
+    for part in bank.split("."):
+        if part.startswith("u_") and part[2:].upper() in regions:
+            return part[2:].upper()
+    return None
 
 
 def clock_of(design, net):
@@ -503,6 +579,32 @@ def describe(design, found):
     if kind == "port":
         return what
     return f"{kind} {what or ''}".strip()
+
+
+def register_name(name, bank):
+    name = re.sub(r"\$_\w+_$", "", name)
+    return name[len(bank) + 1:] if bank and name.startswith(bank + ".") else name
+
+
+def table(header, rows, numeric=()):
+    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header) - 1)]
+    lines = ["  ".join(str(header[column]).ljust(widths[column]) for column in range(len(widths))) + "  " + header[-1]]
+    for row in rows:
+        cells = [str(value) for value in row[:-1]]
+        result = "pass" if not row[-1] else "FAIL: " + "; ".join(row[-1])
+        lines.append("  ".join(cells[column].rjust(widths[column]) if column in numeric else cells[column].ljust(widths[column])
+                               for column in range(len(widths))) + "  " + result)
+    return lines
+
+
+def load_name(design, load):
+    if load[0] == "port":
+        return f"port {load[1]}"
+    return f"{design.cell(load[0])[1]}/{load[1]}"
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def check(path, top_name, verbose):
@@ -530,7 +632,9 @@ def check(path, top_name, verbose):
     macros = []
     for index, (cell, name, pins) in enumerate(flat.cells):
         if GATE_CELL.match(cell):
-            gates[index] = {"name": name, "flops": [], "macros": 0}
+            bank, role = bank_of(name)
+            gates[index] = {"name": name, "cell": cell, "kind": gate_kind(name), "bank": bank, "role": role,
+                            "flops": [], "inner_flops": 0, "inner_gates": 0, "macros": set(), "macro_pins": []}
         elif FLOP_CELL.match(cell):
             flops.append(index)
         elif MACRO_CELL.match(cell):
@@ -538,6 +642,18 @@ def check(path, top_name, verbose):
     if not flops:
         raise NetlistError(f"no flop (DFF*, SDF*) in {path}")
 
+    # The regional gate above a bank gate, or None where the chain of gates starts off the trunk
+    def regional_above(index):
+        seen = set()
+        while gates[index]["kind"] != "regional":
+            seen.add(index)
+            found = design.source(design.pin_net(index, "CLK"), through_gates=False)
+            if found[0] != "gate" or found[1] in seen:
+                return None
+            index = found[1]
+        return index
+
+    # Flops by clock
     misses = []
     domains = {}
     gated_smp = 0
@@ -549,11 +665,16 @@ def check(path, top_name, verbose):
             continue
         found = design.source(clock_net, through_gates=False)
         if found[0] == "gate":
-            gate = gates[found[1]]
-            gate["flops"].append(design.cell(index)[1])
+            gates[found[1]]["flops"].append(design.cell(index)[1])
             domain = clock_of(design, design.pin_net(found[1], "CLK"))
+            regional = regional_above(found[1])
+            if regional is not None and regional != found[1]:
+                gates[regional]["inner_flops"] += 1
             if domain == "smp_clk":
-                gated_smp += 1
+                if regional is not None:
+                    gated_smp += 1
+                else:
+                    ungated.append(design.cell(index)[1])
         elif found[0] == "port":
             domain = found[1]
             if domain == "smp_clk":
@@ -562,17 +683,147 @@ def check(path, top_name, verbose):
             domain = f"({found[0]})"
             misses.append(f"flop {design.cell(index)[1]} is clocked by {describe(design, found)}")
         domains[domain] = domains.get(domain, 0) + 1
+
+    # SRAM clock pins and the banks that hold them
+    banks = {}
     for index in macros:
+        name = design.cell(index)[1]
+        if name.endswith(".u_sram.u_macro"):
+            banks[name[:-len(".u_sram.u_macro")]] = index
+        else:
+            misses.append(f"SRAM {name} stands in no bank")
         for pin in ("rclk", "wclk"):
             net = design.pin_net(index, pin)
             found = design.source(net, through_gates=False) if net is not None else ("open", None)
             if found[0] == "gate":
-                gates[found[1]]["macros"] += 1
-                break
+                gates[found[1]]["macro_pins"].append((index, pin))
+                regional = regional_above(found[1])
+                if regional is not None:
+                    gates[regional]["macros"].add(index)
+                if gates[found[1]]["kind"] != "port":
+                    misses.append(f"SRAM {name} {pin} is clocked by the {gates[found[1]]['kind']} gate "
+                                  f"{gates[found[1]]['name']}, not by a port gate")
+            else:
+                misses.append(f"SRAM {name} {pin} is clocked by {describe(design, found)}, not by a port gate")
 
-    rows = []
-    regions = {}
+    # Port and stage gates
+    region_names = {region_of(gate["name"]) for gate in gates.values() if gate["kind"] == "regional"} - {None}
+    bank_rows = {"port": [], "stage": []}
+    present = set()
     for index, gate in gates.items():
+        kind = gate["kind"]
+        if kind == "regional":
+            continue
+        bank, role = gate["bank"], gate["role"]
+        faults = []
+        if bank is None:
+            faults.append("the name gives no bank")
+        else:
+            present.add((bank, role))
+            if bank not in banks:
+                faults.append("stands in no bank with an SRAM")
+        home = bank_region(bank, set(REGION_ORDER) | region_names) if bank else None
+
+        clock = design.source(design.pin_net(index, "CLK"), through_gates=False)
+        if clock[0] == "gate" and gates[clock[1]]["kind"] == "regional":
+            clock_text = region_of(gates[clock[1]]["name"]) or gates[clock[1]]["name"]
+            row_region = clock_text
+            gates[clock[1]]["inner_gates"] += 1
+            if home is None:
+                faults.append("the bank's name gives no region")
+            elif clock_text != home:
+                faults.append(f"clock from the {clock_text} gate, not its region's {home}")
+        elif clock[0] == "gate":
+            clock_text = f"{gates[clock[1]]['kind']} gate"
+            row_region = home or "?"
+            faults.append(f"clock from the {gates[clock[1]]['kind']} gate {gates[clock[1]]['name']}, "
+                          f"not a regional gate")
+        elif clock[0] == "port":
+            clock_text = f"trunk ({clock[1]})"
+            row_region = home or "?"
+            faults.append(f"clock from the trunk ({clock[1]}), not a regional gate")
+        else:
+            clock_text = describe(design, clock)
+            row_region = home or "?"
+            faults.append(f"clock from {clock_text}, not a regional gate")
+
+        enable_net = design.pin_net(index, "ENA")
+        enable = design.source(enable_net, through_gates=False) if enable_net is not None else ("undriven", "ENA")
+        if enable[0] in ("constant", "undriven", "multiple", "loop"):
+            enable_text = describe(design, enable)
+            faults.append(f"enable {enable_text}")
+        elif enable[0] == "port":
+            enable_text = enable[1]
+            faults.append(f"enable from the port {enable_text}, not a register of its own bank")
+        elif enable[0] == "cell" and FLOP_CELL.match(design.cell(enable[1])[0]):
+            enable_text = register_name(design.cell(enable[1])[1], bank)
+            if bank is None or not design.cell(enable[1])[1].startswith(bank + "."):
+                faults.append(f"enable from {design.cell(enable[1])[1]}, not a register of its own bank")
+        elif role == "b3":
+            # The B3 gate opens for an update or a clear, so its enable is an OR of two registers.
+            registers, cut = design.cone(enable_net)
+            own = sorted(register_name(design.cell(register)[1], bank) for register in registers
+                         if bank and design.cell(register)[1].startswith(bank + "."))
+            enable_text = "logic of " + (", ".join(own) if own else "no own register")
+            if cut:
+                faults.append("enable cone too large to trace")
+            elif not own:
+                faults.append(f"enable from {describe(design, enable)}, with no register of its own bank behind it")
+        else:
+            enable_text = describe(design, enable)
+            faults.append(f"enable from {enable_text}, not a register of its own bank")
+
+        test_net = design.pin_net(index, "SE")
+        test = design.source(test_net, through_gates=False) if test_net is not None else ("undriven", "SE")
+        test_text = describe(design, test)
+        if test != ("port", "scan_en"):
+            faults.append(f"test enable {test_text}, not scan_en")
+
+        loads = design.sinks(design.pin_net(index, "GCLK"))
+        if kind == "port":
+            wanted = f"{bank}.u_sram.u_macro/{PORT_PINS[role]}" if bank else "?"
+            found = [load for load in loads if load[0] != "port" and MACRO_CELL.match(design.cell(load[0])[0])]
+            drives = ", ".join(f"{design.cell(load[0])[1]}/{load[1]}" for load in found) or "nothing"
+            if len(loads) != 1 or len(found) != 1 or f"{design.cell(found[0][0])[1]}/{found[0][1]}" != wanted:
+                others = [load for load in loads if load not in found]
+                text = f"drives {drives}"
+                if others:
+                    text += f" and {len(others)} other load(s), first {load_name(design, others[0])}"
+                faults.append(f"{text}, not exactly {wanted}")
+            pins_text = " ".join(load[1] for load in found) or "-"
+        else:
+            size = 0
+            foreign = []
+            for load in loads:
+                if (load[0] != "port" and FLOP_CELL.match(design.cell(load[0])[0]) and load[1] == "CLK"
+                        and bank and design.cell(load[0])[1].startswith(bank + ".")):
+                    size += 1
+                else:
+                    foreign.append(load)
+            if foreign:
+                faults.append(f"drives {len(foreign)} load(s) that are no flop of its own bank, first "
+                              f"{load_name(design, foreign[0])}")
+            if not size:
+                faults.append("no flop")
+            pins_text = size
+        label = bank if bank else gate["name"]
+        bank_rows[kind].append([row_region, label, ROLE_LABEL.get(role, "?"), gate["cell"], clock_text,
+                                enable_text, test_text, pins_text, faults])
+        misses.extend(f"{kind} gate {gate['name']}: {fault}" for fault in faults)
+
+    for bank in sorted(banks):
+        for role in PORT_ROLES + STAGE_ROLES:
+            if (bank, role) not in present:
+                kind = "port" if role in PORT_ROLES else "stage"
+                misses.append(f"bank {bank}: no {ROLE_LABEL[role]} {kind} gate")
+
+
+    # Regional gates
+    regions = {}
+    regional_rows = []
+    for index, gate in gates.items():
+        if gate["kind"] != "regional":
+            continue
         region = region_of(gate["name"]) or "?"
         clock = clock_of(design, design.pin_net(index, "CLK"))
         enable_net = design.pin_net(index, "ENA")
@@ -584,15 +835,16 @@ def check(path, top_name, verbose):
             faults.append(f"enable {describe(design, enable)}")
         if clock != "smp_clk":
             faults.append(f"clock {clock}")
-        if not gate["flops"]:
+        if not gate["flops"] and not gate["inner_flops"]:
             faults.append("no flop")
         if region == "?":
-            faults.append("not a regional gate name")
+            faults.append("not a regional, port or stage gate name")
         elif region in regions:
             faults.append(f"second {region} gate")
         regions[region] = index
-        rows.append((region, gate["name"], clock, describe(design, enable), describe(design, test),
-                     len(gate["flops"]), gate["macros"], faults))
+        regional_rows.append([region, gate["name"], clock, describe(design, enable), describe(design, test),
+                              len(gate["flops"]) + gate["inner_flops"], gate["inner_flops"], gate["inner_gates"],
+                              len(gate["macros"]), faults])
         misses.extend(f"gate {region} ({gate['name']}): {fault}" for fault in faults)
 
     lanes = sorted(int(region[4:]) for region in regions if re.fullmatch(r"LANE\d+", region))
@@ -604,7 +856,9 @@ def check(path, top_name, verbose):
             misses.append(f"no {region} gate")
 
     order = {region: position for position, region in enumerate(REGION_ORDER)}
-    rows.sort(key=lambda row: (order.get(row[0], len(order)), row[1]))
+    regional_rows.sort(key=lambda row: (order.get(row[0], len(order)), row[1]))
+    for rows in bank_rows.values():
+        rows.sort(key=lambda row: (order.get(row[0], len(order)), natural(row[1]), ROLE_ORDER.get(row[2], 0)))
     smp_total = domains.get("smp_clk", 0)
     share = 100.0 * gated_smp / smp_total if smp_total else 0.0
     if smp_total == 0:
@@ -614,14 +868,34 @@ def check(path, top_name, verbose):
 
     print(f"Clock gates in {path} (top {top_name})")
     print()
-    header = ("region", "instance", "clock", "enable from", "test enable", "flops", "macros", "result")
-    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(7)]
-    print("  ".join(str(header[column]).ljust(widths[column]) for column in range(7)) + "  " + header[7])
-    for row in rows:
-        result = "pass" if not row[7] else "FAIL: " + "; ".join(row[7])
-        cells = [str(value) for value in row[:7]]
-        print("  ".join(cells[column].rjust(widths[column]) if column >= 5 else cells[column].ljust(widths[column])
-                        for column in range(7)) + "  " + result)
+    print("Regional gates (flops counts every flop behind the gate, in banks those behind its port and stage gates)")
+    print("\n".join(table(("region", "instance", "clock", "enable from", "test enable", "flops", "in banks",
+                           "bank gates", "SRAMs", "result"), regional_rows, numeric=(5, 6, 7, 8))))
+    print()
+    print("Port gates (pins: the SRAM clock pins that the gate drives)")
+    print("\n".join(table(("region", "bank", "port", "cell", "clock from", "enable from", "test enable", "pins",
+                           "result"), bank_rows["port"])))
+    print()
+    print("Stage gates")
+    print("\n".join(table(("region", "bank", "stage", "cell", "clock from", "enable from", "test enable", "flops",
+                           "result"), bank_rows["stage"], numeric=(7,))))
+    print()
+    kind_rows = []
+    for kind, planned, rows in (("regional", len(expected), regional_rows),
+                                ("port", 2 * len(banks), bank_rows["port"]),
+                                ("stage", 4 * len(banks), bank_rows["stage"])):
+        cells = sorted({gates[index]["cell"] for index in gates if gates[index]["kind"] == kind})
+        count = len(rows)
+        flop_count = sum(len(gate["flops"]) for gate in gates.values() if gate["kind"] == kind)
+        pin_count = sum(len(gate["macro_pins"]) for gate in gates.values() if gate["kind"] == kind)
+        failing = sum(1 for row in rows if row[-1])
+        faults = [f"{failing} failing"] if failing else []
+        if count != planned:
+            faults.append(f"{count} found, {planned} planned")
+        kind_rows.append([kind, " ".join(cells) or "-", count, planned, flop_count, pin_count, faults])
+    print("Summary by kind (flops and SRAM pins driven directly by the gates of the kind)")
+    print("\n".join(table(("kind", "cells", "gates", "planned", "flops", "SRAM pins", "result"), kind_rows,
+                          numeric=(2, 3, 4, 5))))
     print()
     for domain in sorted(domains):
         print(f"{domain}: {domains[domain]} flops")
@@ -629,7 +903,7 @@ def check(path, top_name, verbose):
           f"at least {SHARE_TARGET:.0f}% wanted), ungated: {len(ungated)}")
     if verbose:
         for gate in sorted(gates.values(), key=lambda item: item["name"]):
-            print(f"\n{region_of(gate['name'])} {gate['name']}")
+            print(f"\n{gate['kind']} {gate['name']}")
             for flop in sorted(gate["flops"]):
                 print(f"  {flop}")
         print("\nungated smp_clk")

@@ -38,6 +38,7 @@ step fourstate make fourstate
 step scan_shift make scan-shift
 step equivalence make eqcheck
 step gate_activity make gate-activity
+step bank_test make bank-test
 step mutant_proofs make mutant-proofs
 
 # Each own check fails on its bad inputs

@@ -1,4 +1,5 @@
-# Trunk report of eacc: smp_clk insertion and skew per region, gate enables and port budgets at SS and FF
+# Trunk report of eacc: smp_clk insertion and skew per region and at the SRAM clock pins, gate enables and
+# port budgets at SS and FF
 
 # Errors
 # The script runs inside a catch, so that an error ends it with exit code 2 and never reads as a missed
@@ -26,6 +27,7 @@ for {set lane 0} {$lane < [setting LANES 8]} {incr lane} {
 }
 set expected_gates [setting TRUNK_GATES [concat $expected_gates HIST READ]]
 set neighbor_latency [setting TRUNK_NEIGHBOR_LATENCY 340]
+set stage_gates_per_bank [setting TRUNK_STAGE_GATES_PER_BANK 4]
 set port_budget [setting TRUNK_PORT_BUDGET 433]
 
 proc give_up {message} {
@@ -111,7 +113,11 @@ proc clock_loads {net} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[string match ICG* [$master getName]]} {
-        lappend gates $inst
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend gates $inst
+        } else {
+          lappend others [pin_name $iterm]
+        }
       } elseif {[$master isBlock] || [$master isSequential]} {
         lappend sinks [pin_name $iterm]
         set ::macro([pin_name $iterm]) [$master isBlock]
@@ -125,21 +131,57 @@ proc clock_loads {net} {
   list $sinks $gates $others
 }
 
+# Gates inside the banks
+# A port or stage gate hangs on its region's tree, and its own sinks (one SRAM clock pin, or the registers of
+# one bank stage) count with that region. Any gate below it is a stray.
+set bank_gates [dict create]
+set stage_sinks {}
+set port_sinks {}
+proc bank_gate {gate region} {
+  global bank_gates stage_sinks port_sinks strays
+  set name [$gate getName]
+  if {[regexp {^(.*)\.u_sram\.u_(read|write)_gate\.u_icg$} $name -> bank role]} {
+    set kind port
+  } elseif {[regexp {^(.*)\.u_(b[234](?:_data)?)_gate\.u_icg$} $name -> bank role]} {
+    set kind stage
+  } else {
+    lappend strays $name
+    return {}
+  }
+  lassign [clock_loads [[$gate findITerm GCLK] getNet]] sinks inner others
+  lappend strays {*}$others {*}[lmap inner_gate $inner {$inner_gate getName}]
+  lappend ${kind}_sinks {*}$sinks
+  dict set bank_gates $name [dict create kind $kind bank [string map {\\ {}} $bank] role $role region $region \
+    clock [pin_name [$gate findITerm CLK]] enable [pin_name [$gate findITerm ENA]] sinks [llength $sinks]]
+  return $sinks
+}
+
 # Regions
 set rows [dict create]
 set gates [dict create]
 set strays {}
 lassign [clock_loads [[$block findBTerm smp_clk] getNet]] ungated found strays
 foreach gate $found {
+  if {[is_bank_gate $gate]} {
+    lappend ungated {*}[bank_gate $gate UNGATED]
+    continue
+  }
   if {[regexp {(?:^|\.)u_gate_([a-z]+[0-9]*)\.} [$gate getName] -> unit]} {
     set name [string toupper $unit]
   } else {
     set name [$gate getName]
   }
   lassign [clock_loads [[$gate findITerm GCLK] getNet]] sinks inner others
+  foreach inner_gate $inner {
+    if {[is_bank_gate $inner_gate]} {
+      lappend sinks {*}[bank_gate $inner_gate $name]
+    } else {
+      lappend strays [$inner_gate getName]
+    }
+  }
   dict set rows $name $sinks
   dict set gates $name [list clock [pin_name [$gate findITerm CLK]] enable [pin_name [$gate findITerm ENA]]]
-  lappend strays {*}$others {*}[lmap inner_gate $inner {$inner_gate getName}]
+  lappend strays {*}$others
 }
 foreach name $expected_gates {
   if {![dict exists $rows $name]} {
@@ -209,17 +251,23 @@ foreach tap $taps {
   dict set rows $name [lindex [clock_loads [output_net [$block findInst $tap]]] 0]
 }
 
+# SRAM clock pins and the registers behind stage gates
+dict set rows SRAM_PINS [lmap pin $all_sinks {expr {$macro($pin) ? $pin : [continue]}}]
+dict set rows STAGE_FLOPS $stage_sinks
+set sram_count [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? 1 : [continue]}}]]
+
 dict set rows smp_clk $all_sinks
 foreach clock {rd_clk cfg_clk} {
   lassign [clock_loads [[$block findBTerm $clock] getNet]] sinks inner others
   dict set rows $clock $sinks
   lappend strays {*}$others {*}[lmap inner_gate $inner {$inner_gate getName}]
 }
-set row_order [concat $region_names UNGATED PORTS $tap_names smp_clk rd_clk cfg_clk]
+set row_order [concat $region_names UNGATED PORTS $tap_names SRAM_PINS STAGE_FLOPS smp_clk rd_clk cfg_clk]
 
 # Arrivals with the derate
 # The constraints derate cells and nets by 5% either way, so the early and late arrivals carry it.
-set pins [lsort -unique [concat {*}[dict values $rows] [lmap {name gate} $gates {dict get $gate clock}]]]
+set pins [lsort -unique [concat {*}[dict values $rows] [lmap {name gate} $gates {dict get $gate clock}] \
+  [lmap {name gate} $bank_gates {dict get $gate clock}]]]
 foreach pin $pins {
   set object [get_pins $pin]
   set early($pin) [get_property $object arrival_min_rise]
@@ -232,6 +280,11 @@ dict for {name gate} $gates {
   set object [get_pins [dict get $gate enable]]
   dict set gates $name setup [get_property $object slack_max]
   dict set gates $name hold [get_property $object slack_min]
+}
+dict for {name gate} $bank_gates {
+  set object [get_pins [dict get $gate enable]]
+  dict set bank_gates $name setup [get_property $object slack_max]
+  dict set bank_gates $name hold [get_property $object slack_min]
 }
 
 # Port budgets
@@ -308,9 +361,18 @@ dict for {name sinks} $rows {
 dict for {name gate} $gates {
   dict set gates $name arrival $nominal([dict get $gate clock])
 }
+dict for {name gate} $bank_gates {
+  dict set bank_gates $name arrival $nominal([dict get $gate clock])
+}
+set sram_pins [dict create]
+foreach pin [dict get $rows SRAM_PINS] {
+  dict set sram_pins [string map {\\ {}} $pin] [dict create region [dict get $region_of $pin] nominal $nominal($pin) \
+    early $early($pin) late $late($pin) gated [expr {$pin in $port_sinks}]]
+}
 set figures [dict create corner $corner database $database spef $parasitics rows $row_figures order $row_order \
   regions $region_names gates $gates budgets $budgets strays $strays \
-  ports [dict create count $port_count unregistered $unregistered]]
+  ports [dict create count $port_count unregistered $unregistered] \
+  bank_gates $bank_gates sram_pins $sram_pins srams $sram_count]
 dict set figures complete 1
 if {$corner eq "FF"} {
   set channel [open $::env(TRUNK_FIGURES) w]
@@ -347,6 +409,11 @@ foreach corner {SS FF} {
   foreach name [figure SS order] {
     if {[figure $corner rows $name sinks] != [figure SS rows $name sinks]} {
       give_up "the corners count the sinks of $name apart"
+    }
+  }
+  foreach key {bank_gates sram_pins} {
+    if {[lsort [dict keys [figure $corner $key]]] ne [lsort [dict keys [figure SS $key]]]} {
+      give_up "the corners find different $key"
     }
   }
 }
@@ -391,8 +458,11 @@ line "Skew is the latest nominal arrival less the earliest. The SRAM column coun
 SRAM). FRONT"
 line "includes the port registers. PORTS are the registers at the smp_ and dec_ ports, and PORT_FRONT_n are\
 those on port tap n."
-line "smp_clk covers every sink of the clock. SS and FF use the kit's SS and FF views, and the SRAM's one\
-typical view at both."
+line "Each region counts the sinks behind the port and stage gates of its banks. SRAM_PINS are the SRAM clock\
+pins, each behind"
+line "a port gate, and STAGE_FLOPS the registers behind the stage gates. smp_clk covers every sink of the\
+clock. SS and FF use"
+line "the kit's SS and FF views, and the SRAM's one typical view at both."
 
 foreach corner {SS FF} {
   line
@@ -450,8 +520,8 @@ set row [figure SS rows smp_clk]
 lassign [dict get $row nominal] low average high
 lassign [dict get $row first] first_pin first_region
 lassign [dict get $row last] last_pin last_region
-judge [format "largest insertion: %.1f (%s), at most %s" $high $last_region $max_insertion] \
-  [expr {$high <= $max_insertion}]
+judge [format "largest insertion, SRAM pins and stage flops included: %.1f (%s), at most %s" $high $last_region \
+  $max_insertion] [expr {$high <= $max_insertion}]
 judge [format "smp_clk skew over %s sinks: %.1f, from %.1f (%s) to %.1f (%s), at most %s" \
   [grouped [dict get $row sinks]] [expr {$high - $low}] $low $first_region $high $last_region $max_skew] \
   [expr {$high - $low <= $max_skew}]
@@ -466,6 +536,30 @@ foreach name [figure SS regions] {
 set share [expr {$flops ? 100.0 * $gated / $flops : 0}]
 judge [format "smp_clk flops behind a regional gate: %s of %s (%.1f%%), at least %s%%" [grouped $gated] \
   [grouped $flops] $share $min_gated] [expr {$share >= $min_gated}]
+set srams [figure SS srams]
+set sram_pins [figure SS sram_pins]
+set row [figure SS rows SRAM_PINS]
+set gated_pins [llength [lmap {pin entry} $sram_pins {expr {[dict get $entry gated] ? 1 : [continue]}}]]
+set text [format "SRAM clock pins behind a port gate: %d of %d" $gated_pins [expr {2 * $srams}]]
+if {[dict get $row sinks]} {
+  lassign [dict get $row nominal] low average high
+  append text [format ", %.1f to %.1f" $low $high]
+}
+judge $text [expr {$srams > 0 && $gated_pins == 2 * $srams && [dict size $sram_pins] == 2 * $srams}]
+set bank_gates [figure SS bank_gates]
+foreach kind {port stage} planned [list [expr {2 * $srams}] [expr {$stage_gates_per_bank * $srams}]] {
+  set found [dict filter $bank_gates script {name gate} {expr {[dict get $gate kind] eq $kind}}]
+  set sinks [tcl::mathop::+ 0 {*}[lmap {name gate} $found {dict get $gate sinks}]]
+  set off [lmap {name gate} $found {expr {[dict get $gate region] in [figure SS regions] ? [continue] : $name}}]
+  set loads [expr {$kind eq "port" ? "exactly one sink" : "at least one sink"}]
+  set odd [lmap {name gate} $found {
+    expr {($kind eq "port" ? [dict get $gate sinks] == 1 : [dict get $gate sinks] > 0) ? [continue] : $name}
+  }]
+  judge [format "%s gates: %d, %d planned, with %d sinks%s%s" $kind [dict size $found] $planned $sinks \
+    [expr {[llength $off] ? ", [llength $off] behind no regional gate, first [lindex $off 0]" : ""}] \
+    [expr {[llength $odd] ? ", [llength $odd] without $loads, first [lindex $odd 0]" : ""}]] \
+    [expr {[dict size $found] == $planned && ![llength $off] && ![llength $odd]}]
+}
 
 # Gates
 line
@@ -494,6 +588,76 @@ foreach name [figure SS regions] {
       [ps [dict get $gate hold]]]
   }
   judge $text $passed
+}
+
+# Gates inside the banks
+# The rows are ordered by region, as the regional gates are, and by bank within a region.
+proc bank_order {kind} {
+  set order {}
+  foreach {name gate} [figure SS bank_gates] {
+    if {[dict get $gate kind] ne $kind} continue
+    set region [lsearch -exact [figure SS regions] [dict get $gate region]]
+    set role [lsearch -exact {read write b2_data b2 b3 b4} [dict get $gate role]]
+    lappend order [list $region [dict get $gate bank] $role $name]
+  }
+  set order [lsort -integer -index 2 $order]
+  set order [lsort -dictionary -index 1 $order]
+  lmap entry [lsort -integer -index 0 $order] {lindex $entry 3}
+}
+foreach kind {port stage} title {"Port gates" "Stage gates"} {
+  line
+  line "$title: clock arrival at the gate (nominal) and enable slack against it with the 5% OCV derate (ps)"
+  set role_width [expr {$kind eq "port" ? 5 : 7}]
+  line [format "%-38s %-*s %-6s | %-23s | %s" "" $role_width "" "" SS FF]
+  line [format "%-38s %-*s %-6s | %7s %7s %7s | %7s %7s %7s" bank $role_width $kind region clock setup hold clock \
+    setup hold]
+  set names [bank_order $kind]
+  if {![llength $names]} {
+    line "none found"
+  }
+  foreach name $names {
+    set gate [figure SS bank_gates $name]
+    set text [format "%-38s %-*s %-6s" [dict get $gate bank] $role_width \
+      [string map {b2_data "B2 data" b2 B2 b3 B3 b4 B4} [dict get $gate role]] [dict get $gate region]]
+    set passed [expr {[dict get $gate region] in [figure SS regions]}]
+    foreach corner {SS FF} {
+      set gate [figure $corner bank_gates $name]
+      foreach key {setup hold} {
+        set slack [dict get $gate $key]
+        if {![string is double -strict $slack] || $slack < 0} {
+          set passed 0
+        }
+      }
+      append text [format " | %7s %7s %7s" [ps [dict get $gate arrival]] [ps [dict get $gate setup]] \
+        [ps [dict get $gate hold]]]
+    }
+    judge $text $passed
+  }
+}
+
+# SRAM clock pins
+line
+line "SRAM clock pins: insertion at each pin behind its port gate (ps), judged at SS, nominal"
+line [format "%-38s %-4s %-6s | %-23s | %s" "" "" "" SS FF]
+line [format "%-38s %-4s %-6s | %7s %7s %7s | %7s %7s %7s" bank pin region nominal early late nominal early late]
+if {![dict size $sram_pins]} {
+  line "none found"
+}
+set order [lmap {pin entry} $sram_pins {list [lsearch -exact [figure SS regions] [dict get $entry region]] $pin}]
+foreach pin [lmap entry [lsort -integer -index 0 [lsort -dictionary -index 1 $order]] {lindex $entry 1}] {
+  set entry [figure SS sram_pins $pin]
+  if {![regexp {^(.*)\.u_sram\.u_macro/(\w+)$} $pin -> bank pin_label]} {
+    lassign [split $pin /] bank pin_label
+  }
+  set text [format "%-38s %-4s %-6s" $bank $pin_label [dict get $entry region]]
+  foreach corner {SS FF} {
+    set entry [figure $corner sram_pins $pin]
+    append text [format " | %7.1f %7.1f %7.1f" [dict get $entry nominal] [dict get $entry early] [dict get $entry late]]
+  }
+  if {![figure SS sram_pins $pin gated]} {
+    append text "  no port gate"
+  }
+  judge $text [expr {[figure SS sram_pins $pin nominal] <= $max_insertion && [figure SS sram_pins $pin gated]}]
 }
 
 # Port budgets

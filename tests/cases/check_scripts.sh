@@ -55,6 +55,13 @@ expect 1 "gate CLASS (u_gate_class.u_icg): enable constant 1" python3 scripts/ch
 expect 1 "83.3% of smp_clk flops behind a regional gate, below 85%" python3 scripts/check_gates.py tests/cases/gates_low_share.v
 expect 1 "no READ gate" python3 scripts/check_gates.py tests/cases/gates_missing_region.v
 expect 2 "check_gates: ERROR, cannot read tests/cases/missing.v" python3 scripts/check_gates.py tests/cases/missing.v
+expect 0 "smp_clk flops behind a regional gate: 100 of 112" python3 scripts/check_gates.py tests/cases/gates_good.v
+expect 1 "port gate u_lane0.g_bank[0].u_bank.u_sram.u_write_gate.u_icg: enable constant 1" \
+  python3 scripts/check_gates.py tests/cases/gates_port_tied_enable.v
+expect 1 "port gate u_hist.u_level.u_sram.u_read_gate.u_icg: test enable constant 0, not scan_en" \
+  python3 scripts/check_gates.py tests/cases/gates_port_test_low.v
+expect 1 "stage gate u_lane0.g_bank[0].u_bank.u_b4_gate.u_icg: clock from the trunk (smp_clk), not a regional gate" \
+  python3 scripts/check_gates.py tests/cases/gates_stage_trunk.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

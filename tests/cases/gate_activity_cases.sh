@@ -42,13 +42,66 @@ lane7_open() {
   RTL_FILES="$(ls "$mutant"/*.sv)" activity
 }
 
+# The level bank's write port gate with its enable tied high: a copy of the SRAM wrapper and of the bank
+# under their own names, used by that one bank alone
+port_mutant=$out/level_write_open
+mkdir -p "$port_mutant"
+cp rtl/*.sv "$port_mutant/"
+sed -e 's/^module eacc_sram (/module eacc_sram_open (/' \
+  -e '/u_write_gate (/,/);/s/\.enable     (wr_en),/.enable     (1'"'"'b1),/' rtl/eacc_sram.sv > "$port_mutant/eacc_sram_open.sv"
+sed -e 's/^module eacc_bank (/module eacc_bank_open (/' -e 's/^  eacc_sram u_sram (/  eacc_sram_open u_sram (/' \
+  rtl/eacc_bank.sv > "$port_mutant/eacc_bank_open.sv"
+sed -i 's/^  eacc_bank u_level (/  eacc_bank_open u_level (/' "$port_mutant/eacc_hist.sv"
+if [ "$(grep -c "1'b1)," "$port_mutant/eacc_sram_open.sv")" != 1 ] || grep -q '\.enable  *(wr_en)' "$port_mutant/eacc_sram_open.sv" \
+  || ! grep -q '^  eacc_sram_open u_sram (' "$port_mutant/eacc_bank_open.sv" \
+  || ! grep -q '^  eacc_bank_open u_level (' "$port_mutant/eacc_hist.sv"; then
+  echo "FAILED: the level bank's write gate was not tied open in the copy"
+  failed=$((failed + 1))
+fi
+
+level_write_open() {
+  RTL_FILES="$(ls "$port_mutant"/*.sv)" activity
+}
+
+# Every write port clock straight from the bank's clock, without its gate
+bypass_mutant=$out/write_ungated
+mkdir -p "$bypass_mutant"
+cp rtl/*.sv "$bypass_mutant/"
+sed -i 's/^  eacc_sram_clock_gate u_write_gate (/  eacc_clock_pass u_write_gate (/' "$bypass_mutant/eacc_sram.sv"
+cat >"$bypass_mutant/eacc_clock_pass.sv" <<'VERILOG'
+module eacc_clock_pass (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+  assign gclk = clk;
+endmodule
+VERILOG
+if ! grep -q '^  eacc_clock_pass u_write_gate (' "$bypass_mutant/eacc_sram.sv"; then
+  echo "FAILED: the write gate was not taken out of the copy"
+  failed=$((failed + 1))
+fi
+
+write_ungated() {
+  RTL_FILES="$(ls "$bypass_mutant"/*.sv)" activity
+}
+
 expect 0 "gate_activity: PASS, every gate closes in its runs" activity
 expect 1 "gate_activity: LANE7 never closes in the workload run" lane7_open
+expect 1 "gate_activity: bank gate u_hist.u_level write never closes in the workload run" level_write_open
+expect 1 "gate_activity: FAIL, 1 gate runs without a closed cycle" level_write_open
+expect 2 "gate_activity: ERROR, no activity reported for the write gate of" write_ungated
 expect 1 "gate_activity: FRONT never closes in the workload run" \
   python3 scripts/gate_activity.py --out "$out/runs" --run workload
 expect 2 "gate_activity: ERROR, the nonexistent run did not pass" \
-  python3 scripts/gate_activity.py --out "$out/runs" --run nonexistent
-expect 2 "gate_activity: ERROR, --open workload:LANE9 names no run or no gate" activity --open workload:LANE9
+  python3 scripts/gate_activity.py --out "$out/runs" --run workload --run nonexistent
+expect 2 "gate_activity: ERROR, the port gates are judged in the workload run, which no --run names" \
+  python3 scripts/gate_activity.py --out "$out/runs" --run ui_step
+expect 2 "gate_activity: ERROR, no power window read from" activity --power-config "$out/absent.toml"
+expect 2 "gate_activity: ERROR, --open workload:LANE9 names no run or no regional gate" activity --open workload:LANE9
+expect 2 "gate_activity: ERROR, --open workload:u_hist.u_level names no run or no regional gate" \
+  activity --open workload:u_hist.u_level
 expect 2 "gate_activity: ERROR, simulator not configured" \
   env -u CHECK_SIM python3 scripts/gate_activity.py --out "$out/runs" --run workload
 

@@ -52,5 +52,10 @@ expect 1 "^port registers \([0-9]+\): .*, window 340 to 345 +FAIL$" "^region LAN
   "^FAIL: [0-9]+ target\(s\) missed" -- TRUNK_PORT_WINDOW="340 345" \
   TRUNK_GATES="FRONT CLASS LANE0 LANE1 LANE2 LANE3 LANE4 LANE5 LANE6 LANE7 LANE8 HIST READ"
 
+# A port gate whose enable misses its clock, and more stage gates planned than the banks hold
+expect 1 "^u_hist\.u_level +read +HIST +\|.* FAIL$" "^FAIL: [0-9]+ target\(s\) missed" -- \
+  TRUNK_SDC=tests/cases/trunk_late_port_enable.sdc
+expect 1 "^stage gates: [0-9]+, 135 planned, .* FAIL$" -- TRUNK_STAGE_GATES_PER_BANK=5
+
 echo "trunk report cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
