@@ -100,18 +100,75 @@ proc gather_tree {root} {
   return $moved
 }
 
-# Macro clock pins off the tree
-# The tree builder would give the SRAMs a tree of their own, clocked well ahead of their banks. Their pins
-# are taken off here and hung on their region's tree once it stands.
+# Bank gates off the tree
+# Each SRAM clock pin is driven by a port gate of its own, and the registers of each bank stage by a stage
+# gate. The tree builder would give the gates a tree of their own, clocked well ahead of their banks, so
+# their clock pins are taken off here and hung on their region's tree, through a buffer beside the macro,
+# once it stands. A stage gate drives its registers directly, without a tree.
 set macro_nets [dict create]
+set macro_gates [dict create]
+foreach port_gate [port_gates] {
+  set macro ""
+  foreach iterm [[output_net $port_gate] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro [$iterm getInst]
+    }
+  }
+  if {$macro eq ""} {
+    error "port gate [$port_gate getName] drives no SRAM clock pin"
+  }
+  set pin [$port_gate findITerm CLK]
+  dict set macro_nets $macro [[$pin getNet] getName]
+  dict lappend macro_gates $macro $port_gate
+  $pin disconnect
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach name {rclk wclk} {
-    set pin [$inst findITerm $name]
-    dict set macro_nets $inst [[$pin getNet] getName]
-    $pin disconnect
+  set count [expr {[dict exists $macro_gates $inst] ? [llength [dict get $macro_gates $inst]] : 0}]
+  if {$count != 2} {
+    error "[$inst getName] has $count port gates, not two"
   }
 }
+set macro_stages [dict create]
+foreach stage_gate [stage_gates] {
+  regsub {u_b[234](_data)?_gate\.u_icg$} [$stage_gate getName] {u_sram.u_macro} macro_name
+  set macro [$block findInst $macro_name]
+  if {$macro eq "NULL"} {
+    error "stage gate [$stage_gate getName] stands in no bank with an SRAM"
+  }
+  set pin [$stage_gate findITerm CLK]
+  if {[[$pin getNet] getName] ne [dict get $macro_nets $macro]} {
+    error "stage gate [$stage_gate getName] is not on the clock of its bank's SRAM"
+  }
+  dict lappend macro_stages $macro $stage_gate
+  $pin disconnect
+
+  # The gate stands amid its registers and drives them directly, which the tree builder never sees. A
+  # smaller gate with a leaf buffer for every 16 registers, or with the builder's own tree below it, put
+  # them 25 to 45 ps after the rest of their bank even from the taps' nets. Registers spread over more than
+  # CTS_STAGE_LEAF_SPAN get a leaf buffer for every CTS_STAGE_LEAF_SIZE of them, in order of height, since
+  # the gate alone gave those 69 ps of slew at TT.
+  set flops [lmap iterm [[output_net $stage_gate] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set master [$stage_gate getMaster]
+  set xs [lmap iterm $flops {lindex [pin_location $iterm] 0}]
+  set ys [lmap iterm $flops {lindex [pin_location $iterm] 1}]
+  $stage_gate setLocation [expr {round([mean $xs] - [$master getWidth] / 2.0)}] [expr {round([mean $ys] - [$master getHeight] / 2.0)}]
+  $stage_gate setPlacementStatus PLACED
+  set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set ranked [lsort -real -index 1 [lmap iterm $flops {list $iterm [lindex [pin_location $iterm] 1]}]]
+  set leaves [expr {$spread > [um $::env(CTS_STAGE_LEAF_SPAN)] ? int(ceil([llength $ranked] / double($::env(CTS_STAGE_LEAF_SIZE)))) : 0}]
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set part [lmap item [lrange $ranked [expr {$leaf * [llength $ranked] / $leaves}] \
+      [expr {($leaf + 1) * [llength $ranked] / $leaves - 1}]] {lindex $item 0}]
+    set xs [lmap iterm $part {lindex [pin_location $iterm] 0}]
+    set ys [lmap iterm $part {lindex [pin_location $iterm] 1}]
+    set leaf_cell [add_buffer [cell $::env(CTS_STAGE_LEAF_CELL)] clock_leaf_stage_[incr ::stage_leaves] \
+      [output_net $stage_gate] $part [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+    join_loads_region $leaf_cell
+  }
+  join_loads_region $stage_gate
+}
+
 
 # Trunk
 # One buffer at the pin drives the trunk east to the gates, at double width and spacing (CLOCK_TRUNK).
@@ -460,17 +517,15 @@ proc trim {} {
 }
 trim
 
-# Macro clock pins on their region's tree
-# Each SRAM gets a buffer of its own for both clock pins, inside the region of its bank and fed from the
-# net of the region's tree near it whose arrival suits. The buffer's size then puts the pins CTS_MACRO_LEAD
-# before the mean of the bank's registers, and a delay buffer goes in front where even the slowest size is
-# too early. The sizes start at BUFx8, because a BUFx3 gave the two clock pins 95 ps of slew at TT.
-proc size_for {buffer pin aim} {
+# Bank gates on their region's tree
+# The port gates stand beside the macro's clock pins and drive them directly, since a buffer after the
+# gate would only add delay: an ICGx5 gives a 25 fF pin about 45 ps of slew at SS.
+proc size_for {buffer pins aim} {
   global db
   set best ""
   foreach size $::env(CTS_MACRO_CELLS) {
     $buffer swapMaster [$db findMaster [cell $size]]
-    set miss [expr {[arrival $pin] - $aim}]
+    set miss [expr {[mean [lmap pin $pins {arrival $pin}]] - $aim}]
     if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
       set best [list $size $miss]
     }
@@ -479,42 +534,18 @@ proc size_for {buffer pin aim} {
   return [lindex $best 1]
 }
 
-set hooks [dict create]
-dict for {macro region_net} $macro_nets {
-  set gate ""
-  dict for {name candidate} $gates {
-    if {[[[$candidate findITerm GCLK] getNet] getName] eq $region_net} {
-      set gate $name
-    }
-  }
-  if {$gate eq ""} {
-    error "[$macro getName] was clocked by $region_net, which no regional gate drives"
-  }
-  regsub {u_sram\.u_macro$} [$macro getName] {} bank
-  set root [branch_root $gate]
-  set bank_sinks [lmap sink [tree_sinks $root] {
-    expr {[string first $bank [[$sink getInst] getName]] == 0 ? $sink : [continue]}
-  }]
-  if {![llength $bank_sinks]} {
-    error "no registers of bank $bank on the tree of $gate"
-  }
-  set aim [expr {[mean [lmap sink $bank_sinks {arrival $sink}]] - $::env(CTS_MACRO_LEAD)}]
-  set region [[[lindex $bank_sinks 0] getInst] getRegion]
-  set clock_pins [list [$macro findITerm rclk] [$macro findITerm wclk]]
-  lassign [pin_location [lindex $clock_pins 0]] macro_x macro_y
-  set hook_x [expr {$macro_x - [um 2.0]}]
-  if {$region ne "NULL"} {
-    set hook_x [expr {min($hook_x, [[lindex [$region getBoundaries] 0] xMax] - [um 1.5])}]
-  }
-
-  # Each tree net near the macro offers the arrival at its load nearest the macro
+# A hook buffer for some gate clock pins, fed from the net of the region's tree near (x, y) whose arrival
+# suits and sized so that the mean arrival at the measured pins comes to the aim. A delay buffer goes in
+# front where even the slowest size is too early.
+proc hang_hook {name root loads measured aim region x y hook_delay} {
+  global db
   set offers {}
   foreach net [tree_nets $root] {
     set best ""
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      lassign [pin_location $iterm] x y
-      set span [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+      lassign [pin_location $iterm] load_x load_y
+      set span [expr {abs($load_x - $x) + abs($load_y - $y)}]
       if {$best eq "" || $span < [lindex $best 1]} {
         set best [list $iterm $span]
       }
@@ -524,11 +555,9 @@ dict for {macro region_net} $macro_nets {
     }
   }
   if {![llength $offers]} {
-    error "no net of the $gate tree within $::env(CTS_MACRO_REACH) um of [$macro getName]"
+    error "no net of the tree of [$root getName] within $::env(CTS_MACRO_REACH) um of $name"
   }
 
-  set name clock_macro_[dict size $hooks]
-  set hook_delay $::env(CTS_MACRO_HOOK_DELAY)
   set hook ""
   set tried {}
   set kept ""
@@ -540,7 +569,7 @@ dict for {macro region_net} $macro_nets {
     lassign [lindex $ranked 0] gap net net_arrival
     lappend tried $net
     if {$hook eq ""} {
-      set hook [add_buffer [cell $::env(CTS_MACRO_CELL)] $name $net $clock_pins $hook_x $macro_y]
+      set hook [add_buffer [cell $::env(CTS_MACRO_CELL)] $name $net $loads $x $y]
       if {$region ne "NULL"} {
         $region addInst $hook
       }
@@ -549,7 +578,7 @@ dict for {macro region_net} $macro_nets {
       [$hook findITerm A] connect $net
     }
     estimate_parasitics -placement
-    set miss [size_for $hook [lindex $clock_pins 0] $aim]
+    set miss [size_for $hook $measured $aim]
     if {$kept eq "" || abs($miss) < abs([lindex $kept 1])} {
       set kept [list $net $miss [[$hook getMaster] getName]]
     }
@@ -567,49 +596,182 @@ dict for {macro region_net} $macro_nets {
   while {$miss < -$::env(CTS_MACRO_LEAD) && $extra < 4} {
     incr extra
     set delay [add_buffer [cell $::env(CTS_DELAY_CELL)] ${name}_delay_$extra [[$hook findITerm A] getNet] \
-      [list [$hook findITerm A]] $hook_x $macro_y]
+      [list [$hook findITerm A]] $x $y]
     if {$region ne "NULL"} {
       $region addInst $delay
     }
     estimate_parasitics -placement
-    set miss [size_for $hook [lindex $clock_pins 0] $aim]
+    set miss [size_for $hook $measured $aim]
   }
-  dict set hooks $macro [list $gate $bank]
+  return $hook
+}
+
+# Registers of a bank on its region's tree itself
+proc bank_sinks {root bank} {
+  lmap sink [tree_sinks $root 0] {
+    expr {[string first $bank [[$sink getInst] getName]] == 0 ? $sink : [continue]}
+  }
+}
+
+# A stage gate hangs on the net of its region's tree below the taps whose arrival, with the gate and its
+# leaves, brings its registers nearest the aim. A hook buffer in front cost 25 to 50 ps, and nets above
+# the taps would load the branch, so the gate's own clock pin is the only load added, and the choice of net
+# is the only trim.
+proc hang_stage {stage_gate root aim} {
+  set pin [$stage_gate findITerm CLK]
+  lassign [pin_location $pin] x y
+  set offers {}
+  foreach net [tree_nets $root] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(clock_tap_|clkbuf_)} [$driver getName]]} continue
+    set best ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || $iterm eq $pin} continue
+      lassign [pin_location $iterm] load_x load_y
+      set span [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best eq "" || $span < [lindex $best 1]} {
+        set best [list $iterm $span]
+      }
+    }
+    if {$best ne "" && [lindex $best 1] < [um $::env(CTS_STAGE_REACH)]} {
+      lappend offers [list [expr {abs([arrival [lindex $best 0]] + $::env(CTS_STAGE_GATE_DELAY) - $aim)}] $net]
+    }
+  }
+  if {![llength $offers]} {
+    error "no net of the tree of [$root getName] within $::env(CTS_STAGE_REACH) um of [$stage_gate getName]"
+  }
+  set sinks [tree_sinks [output_net $stage_gate]]
+  set kept ""
+  foreach offer [lrange [lsort -real -index 0 $offers] 0 2] {
+    set net [lindex $offer 1]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $net
+    estimate_parasitics -placement
+    set miss [expr {[mean [lmap sink $sinks {arrival $sink}]] - $aim}]
+    if {$kept eq "" || abs($miss) < abs([lindex $kept 1])} {
+      set kept [list $net $miss]
+    }
+  }
+  if {[$pin getNet] ne [lindex $kept 0]} {
+    $pin disconnect
+    $pin connect [lindex $kept 0]
+  }
+  return [lindex $kept 1]
+}
+
+# Each SRAM gets a hook beside the macro, inside the region of its bank, for its port gates, which puts
+# the clock pins CTS_MACRO_LEAD before the mean of the bank's registers on the region tree. The bank's
+# stage gates then hang on the tree by themselves.
+set hooks [dict create]
+dict for {macro region_net} $macro_nets {
+  set gate ""
+  dict for {name candidate} $gates {
+    if {[[[$candidate findITerm GCLK] getNet] getName] eq $region_net} {
+      set gate $name
+    }
+  }
+  if {$gate eq ""} {
+    error "[$macro getName] was clocked by $region_net, which no regional gate drives"
+  }
+  regsub {u_sram\.u_macro$} [$macro getName] {} bank
+  set root [branch_root $gate]
+  set sinks [bank_sinks $root $bank]
+  if {![llength $sinks]} {
+    error "no registers of bank $bank on the tree of $gate"
+  }
+  set bank_arrival [mean [lmap sink $sinks {arrival $sink}]]
+  set region [[[lindex $sinks 0] getInst] getRegion]
+  set measure [$macro findITerm rclk]
+  lassign [pin_location $measure] macro_x macro_y
+  set hook_x [expr {$macro_x - [um $::env(CTS_MACRO_HOOK_SPAN)]}]
+  set gate_x [expr {$macro_x - [um $::env(CTS_PORT_GATE_SPAN)]}]
+  if {$region ne "NULL"} {
+    set hook_x [expr {min($hook_x, [[lindex [$region getBoundaries] 0] xMax] - [um 1.5])}]
+    set gate_x [expr {min($gate_x, [[lindex [$region getBoundaries] 0] xMax] - [um 1.0])}]
+  }
+  set port_pins {}
+  foreach port_gate [dict get $macro_gates $macro] {
+    set gate_pin [lindex [lmap iterm [[output_net $port_gate] getITerms] {
+      expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+    }] 0]
+    $port_gate setLocation $gate_x [lindex [pin_location $gate_pin] 1]
+    $port_gate setPlacementStatus PLACED
+    if {$region ne "NULL" && [$port_gate getRegion] ne $region} {
+      if {[$port_gate getRegion] ne "NULL"} {
+        [$port_gate getRegion] removeInst $port_gate
+      }
+      $region addInst $port_gate
+    }
+    lappend port_pins [$port_gate findITerm CLK]
+  }
+  set hook [hang_hook clock_macro_[dict size $hooks] $root $port_pins [list $measure] \
+    [expr {$bank_arrival - $::env(CTS_MACRO_LEAD)}] $region $hook_x $macro_y $::env(CTS_MACRO_HOOK_DELAY)]
+  dict set hooks $hook [list $macro $gate $bank]
+  foreach stage_gate [dict get $macro_stages $macro] {
+    hang_stage $stage_gate $root $bank_arrival
+  }
 }
 adopt_by_location
 detailed_placement
 estimate_parasitics -placement
-# Macro buffers once more
-# Placement moves the banks' registers a little, so each macro buffer is sized again against its bank's
-# mean. With moves allowed, a buffer that is still late moves up its tree by one level while that helps,
-# and one that is early gets delay buffers in front. The regions are balanced again after that, since the
-# moved buffers load the upper nets, and a last pass sizes the buffers alone.
+# Hooks once more
+# Placement moves the banks' registers a little, so each hook is sized again against its bank's mean. With
+# moves allowed, a hook that is still late moves up its tree by one level while that helps or makes it
+# early, and one that is early gets delay buffers in front. The regions are balanced again after that, since the moved hooks
+# load the upper nets, and a last pass sizes the hooks alone.
 proc bank_mean {macro} {
   global hooks
-  lassign [dict get $hooks $macro] gate bank
-  mean [lmap sink [tree_sinks [branch_root $gate]] {
-    expr {[string first $bank [[$sink getInst] getName]] == 0 ? [arrival $sink] : [continue]}
-  }]
+  foreach {hook entry} $hooks {
+    lassign $entry hooked gate bank
+    if {$hooked eq $macro} {
+      return [mean [lmap sink [bank_sinks [branch_root $gate] $bank] {arrival $sink}]]
+    }
+  }
+  error "no hook for [$macro getName]"
+}
+
+proc hook_target {hook} {
+  global hooks
+  lassign [dict get $hooks $hook] macro gate bank
+  list [list [$macro findITerm rclk]] [expr {[bank_mean $macro] - $::env(CTS_MACRO_LEAD)}]
+}
+
+# Stage gates again, on the nets as they stand after the hooks and the balance
+proc rehang_stages {} {
+  global hooks macro_stages
+  set misses {}
+  dict for {hook entry} $hooks {
+    lassign $entry macro gate bank
+    foreach stage_gate [dict get $macro_stages $macro] {
+      lappend misses [hang_stage $stage_gate [branch_root $gate] [bank_mean $macro]]
+    }
+  }
+  puts [format "stage gates: %d, registers' mean from their bank's mean %+.1f to %+.1f ps" [llength $misses] \
+    [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
+  settle
 }
 
 proc retune_hooks {moves} {
   global hooks db
-  dict for {macro entry} $hooks {
-    set pin [$macro findITerm rclk]
-    set hook [driver_of [$pin getNet]]
-    set aim [expr {[bank_mean $macro] - $::env(CTS_MACRO_LEAD)}]
-    set miss [size_for $hook $pin $aim]
+  dict for {hook entry} $hooks {
+    lassign [hook_target $hook] pins aim
+    set miss [size_for $hook $pins $aim]
+    set start $miss
     if {!$moves} continue
     while {$miss > $::env(CTS_MACRO_LEAD) / 2.0} {
       set input [[$hook findITerm A] getNet]
       set parent [driver_of $input]
-      if {$parent eq "NULL" || ![regexp {^(BUF|INV)} [[$parent getMaster] getName]]} break
+      if {$parent eq "NULL" || ![regexp {^(BUF|INV)} [[$parent getMaster] getName]]
+          || ![regexp {^(clock_tap_|clkbuf_)} [$parent getName]]} break
       set size [[$hook getMaster] getName]
       [$hook findITerm A] disconnect
       [$hook findITerm A] connect [[$parent findITerm A] getNet]
       estimate_parasitics -placement
-      set higher [size_for $hook $pin $aim]
-      if {abs($higher) >= abs($miss)} {
+      set higher [size_for $hook $pins $aim]
+      # an early hook is kept, since delay buffers in front bring it back
+      if {abs($higher) >= abs($miss) && $higher > -$::env(CTS_MACRO_LEAD)} {
         [$hook findITerm A] disconnect
         [$hook findITerm A] connect $input
         $hook swapMaster [$db findMaster $size]
@@ -619,7 +781,7 @@ proc retune_hooks {moves} {
       set miss $higher
     }
     set extra 0
-    while {$miss < -$::env(CTS_MACRO_LEAD) && $extra < 3} {
+    while {$miss < -$::env(CTS_MACRO_LEAD) && $extra < 4} {
       incr extra
       lassign [pin_location [$hook findITerm A]] x y
       set delay [add_buffer [cell $::env(CTS_DELAY_CELL)] [$hook getName]_late_$extra [[$hook findITerm A] getNet] \
@@ -628,8 +790,9 @@ proc retune_hooks {moves} {
         [$hook getRegion] addInst $delay
       }
       estimate_parasitics -placement
-      set miss [size_for $hook $pin $aim]
+      set miss [size_for $hook $pins $aim]
     }
+    puts [format "hook %s: %+.1f ps from its aim, %+.1f after moves and %d delay buffers" [$hook getName] $start $miss $extra]
   }
   settle
 }
@@ -637,6 +800,7 @@ retune_hooks 1
 balance 3
 trim
 retune_hooks 0
+rehang_stages
 
 # Port taps on target
 # Each port tap is sized last, so that its registers' mean lands on the target itself and not only on
@@ -678,7 +842,8 @@ estimate_parasitics -placement
 # The tree is kept as built
 set tree_cells [list [$trunk_driver getName]]
 foreach root [concat [lmap name [dict keys $branches] {branch_root $name}] \
-                [lmap clock {rd_clk cfg_clk} {[$block findBTerm $clock] getNet}]] {
+                [lmap clock {rd_clk cfg_clk} {[$block findBTerm $clock] getNet}] \
+                [lmap stage_gate [stage_gates] {output_net $stage_gate}]] {
   foreach net [tree_nets $root] {
     set driver [driver_of $net]
     if {$driver ne "NULL"} {
@@ -687,7 +852,7 @@ foreach root [concat [lmap name [dict keys $branches] {branch_root $name}] \
   }
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(delay|macro)_} [$inst getName]]} {
+  if {[regexp {^clock_(delay|macro|leaf_stage)_} [$inst getName]] || [is_bank_gate $inst]} {
     lappend tree_cells [$inst getName]
   }
 }
@@ -803,13 +968,16 @@ dict for {name pin} $branches {
   puts $report [format "%-8s %6d %6d %8d          %6.1f / %6.1f / %6.1f" $name [llength $flops] [expr {$macros / 2}] \
     $delays [mean $flops] [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops]]
 }
-puts $report "macro clock pins against the mean of their bank's registers (ps, SS, nominal):"
-dict for {macro entry} $hooks {
-  set gate [lindex $entry 0]
-  set bank [bank_mean $macro]
+puts $report "macro clock pins and stage registers against the mean of their bank's registers on the region tree (ps, SS, nominal):"
+dict for {hook entry} $hooks {
+  lassign $entry macro gate bank
+  set mean [bank_mean $macro]
   set now [arrival [$macro findITerm rclk]]
-  puts $report [format "  %-48s %-6s bank %6.1f  pins %6.1f  lead %5.1f" [$macro getName] $gate $bank $now \
-    [expr {$bank - $now}]]
+  set stages [lmap stage_gate [dict get $macro_stages $macro] {
+    expr {[mean [lmap sink [tree_sinks [output_net $stage_gate]] {arrival $sink}]] - $mean}
+  }]
+  puts $report [format "  %-48s %-6s bank %6.1f  pins %6.1f  lead %5.1f  stages %+5.1f to %+5.1f" [$macro getName] \
+    $gate $mean $now [expr {$mean - $now}] [tcl::mathfunc::min {*}$stages] [tcl::mathfunc::max {*}$stages]]
 }
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

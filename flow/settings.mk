@@ -38,6 +38,10 @@ export SPARE_SHARE = 1.5
 export SPARE_CELLS = INVx2:2 BUFx4:2 NAND2x1:2 NOR2x1:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 \
   XNOR2x1:1 AO22x1:1 SDFHx1:2
 export SPARE_TIE = TIELOx1
+# Groups per area as release 1.1 placed them, since the bank stage gates took about 7,000 multiplexers out
+# of the lanes and the share alone would now give them fewer
+export SPARE_GROUPS = FRONT 10 CLASS 10 REGPORT 1 CONTROL 1 HIST 2 LANE0 4 LANE1 4 LANE2 4 LANE3 4 LANE4 4 \
+  LANE5 4 LANE6 4 LANE7 4 READ 5
 # The register file's groups stand in the CONTROL region under an area name of their own
 SPARE_SPLIT = REGPORT=CONTROL
 
@@ -70,11 +74,25 @@ export CTS_DELAY_CELL = BUFx4
 export CTS_TRIM_CELLS = BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f
 export CTS_STAGE_DELAY = 20
 export CTS_BALANCE_TOLERANCE = 3
-export CTS_MACRO_CELL = BUFx8
-export CTS_MACRO_CELLS = BUFx8 BUFx10 BUFx12f BUFx16f
+# Each SRAM's buffer drives only its two port gates, which drive the macro's clock pins, so small sizes
+# serve and give the aim a wider range.
+export CTS_MACRO_CELL = BUFx4
+export CTS_MACRO_CELLS = BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8
 export CTS_MACRO_LEAD = 5
 export CTS_MACRO_REACH = 60
-export CTS_MACRO_HOOK_DELAY = 45
+# The hook buffer stands west of the macro's clock pins and its two port gates between, so the first guess
+# of the hook's delay to the pins counts the gate too.
+export CTS_MACRO_HOOK_DELAY = 75
+export CTS_MACRO_HOOK_SPAN = 4.0
+export CTS_PORT_GATE_SPAN = 2.0
+# A stage gate (ICGx8DC) drives its registers directly, or through BUFx6f leaves of 24 where they spread
+# over more than 30 um, and hangs on a tree net within 40 um, with a first guess of 40 ps from that net to
+# its registers.
+export CTS_STAGE_LEAF_SIZE = 24
+export CTS_STAGE_LEAF_SPAN = 30
+export CTS_STAGE_LEAF_CELL = BUFx6f
+export CTS_STAGE_GATE_DELAY = 40
+export CTS_STAGE_REACH = 40
 
 # Hold
 # Delay cells pad the macro inputs only; their delays are at FF (ps).

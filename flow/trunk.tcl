@@ -7,11 +7,45 @@ proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDefUnits])}
 }
 
+# Gates inside a bank, behind its region's gate: a port gate clocks one SRAM port, a stage gate the
+# registers of one bank stage
+proc is_port_gate {inst} {
+  expr {[string match ICG* [[$inst getMaster] getName]] && [regexp {\.u_(read|write)_gate\.} [$inst getName]]}
+}
+
+proc is_stage_gate {inst} {
+  expr {[string match ICG* [[$inst getMaster] getName]] && [regexp {\.u_b[234](_data)?_gate\.} [$inst getName]]}
+}
+
+proc is_bank_gate {inst} {
+  expr {[is_port_gate $inst] || [is_stage_gate $inst]}
+}
+
+proc port_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_port_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc stage_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_stage_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 # Gate instances by region name (FRONT, CLASS, LANE0 to LANE7, HIST, READ)
 proc regional_gates {} {
   set gates [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [is_bank_gate $inst]} continue
     if {![regexp {(?:^|\.)u_gate_([a-z]+[0-9]*)\.} [$inst getName] -> unit]} {
       error "clock gate [$inst getName] belongs to no region"
     }
@@ -116,8 +150,9 @@ proc pin_location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Sinks of a clock net through the buffers of its tree: flop clock pins and macro clock pins
-proc tree_sinks {net} {
+# Sinks of a clock net through the buffers of its tree and, unless asked not to, the gates inside the
+# banks: flop clock pins and macro clock pins
+proc tree_sinks {net {through_gates 1}} {
   set sinks {}
   set queue [list $net]
   while {[llength $queue]} {
@@ -128,7 +163,8 @@ proc tree_sinks {net} {
       set master [[$inst getMaster] getName]
       if {[[$inst getMaster] isBlock] || [string match SDFH* $master]} {
         lappend sinks $iterm
-      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]
+                || ($through_gates && [is_bank_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
         lappend queue [output_net $inst]
       }
     }
