@@ -62,7 +62,11 @@ proc corner_figures {} {
 }
 
 # Timing before the round
+# The constraints are read again on the extracted wires, so that the port budgets count from the port
+# register that is nearest the mean arrival there.
 extract_for_corners $::env(BUILD_DIR)/9_eco_before.spef
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set figures_before [corner_figures]
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]

@@ -60,6 +60,9 @@ close $report
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/8_final.spef
 read_spef $::env(BUILD_DIR)/8_final.spef
+# port budgets from the reference register on extracted wires
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/8_final_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/8_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_final_drv.rpt

@@ -47,7 +47,12 @@ global_route -congestion_report_file $reports/7_congestion.rpt -verbose
 check_overflow $reports/7_congestion.rpt
 
 # Timing repair on global routes
+# The port budgets count from the port register nearest the mean arrival, which the constraints pick when
+# they are read. Read once more on the routed estimate, they pick it on real wires, so the sample inputs
+# are not padded against a register that the wires made early.
 estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 if {$::env(ROUTE_REPAIR_TIMING)} {
