@@ -150,6 +150,9 @@ proc insert_spares {report_file} {
     set cells [area_cells $region $pattern $exclude]
     set logic [llength $cells]
     set groups [expr {max(1, round($logic * $::env(SPARE_SHARE) / 100.0 / $group_size))}]
+    if {[dict exists $::env(SPARE_GROUPS) $name]} {
+      set groups [dict get $::env(SPARE_GROUPS) $name]
+    }
     set clock [area_clock $cells]
     set added 0
     set index 0
