@@ -541,6 +541,8 @@ proc hang_hook {name root loads measured aim region x y hook_delay} {
   global db
   set offers {}
   foreach net [tree_nets $root] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
     set best ""
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -614,11 +616,12 @@ proc bank_sinks {root bank} {
 }
 
 # A stage gate hangs on the net of its region's tree below the taps whose arrival, with the gate and its
-# leaves, brings its registers nearest the aim. A hook buffer in front cost 25 to 50 ps, and nets above
-# the taps would load the branch, so the gate's own clock pin is the only load added, and the choice of net
-# is the only trim.
+# leaves, brings its registers nearest the aim. A hook buffer in front cost 25 to 50 ps, and 108 gates on
+# the branch nets above the taps moved whole regions by 60 ps, so the gate's own clock pin is the only load
+# added, and the choice of net is the only trim.
 proc hang_stage {stage_gate root aim} {
   set pin [$stage_gate findITerm CLK]
+  set start [$pin getNet]
   lassign [pin_location $pin] x y
   set offers {}
   foreach net [tree_nets $root] {
@@ -642,7 +645,11 @@ proc hang_stage {stage_gate root aim} {
   }
   set sinks [tree_sinks [output_net $stage_gate]]
   set kept ""
-  foreach offer [lrange [lsort -real -index 0 $offers] 0 2] {
+  if {$start ne "NULL"} {
+    estimate_parasitics -placement
+    set kept [list $start [expr {[mean [lmap sink $sinks {arrival $sink}]] - $aim}]]
+  }
+  foreach offer [lrange [lsort -real -index 0 $offers] 0 3] {
     set net [lindex $offer 1]
     if {[$pin getNet] ne "NULL"} {
       $pin disconnect
@@ -763,8 +770,10 @@ proc retune_hooks {moves} {
     while {$miss > $::env(CTS_MACRO_LEAD) / 2.0} {
       set input [[$hook findITerm A] getNet]
       set parent [driver_of $input]
-      if {$parent eq "NULL" || ![regexp {^(BUF|INV)} [[$parent getMaster] getName]]
-          || ![regexp {^(clock_tap_|clkbuf_)} [$parent getName]]} break
+      if {$parent eq "NULL" || ![regexp {^(BUF|INV)} [[$parent getMaster] getName]]} break
+      # never onto the regional gate's own output, which drives only its branch buffer
+      set above [driver_of [[$parent findITerm A] getNet]]
+      if {$above eq "NULL" || ![regexp {^(BUF|INV)} [[$above getMaster] getName]]} break
       set size [[$hook getMaster] getName]
       [$hook findITerm A] disconnect
       [$hook findITerm A] connect [[$parent findITerm A] getNet]
