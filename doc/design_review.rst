@@ -9,9 +9,12 @@ was fixed in the plan or the specification. Cases C1 to C7 were found later,
 while the routed layout was being closed, and all but C4, which lies in the
 SRAM's own view, were fixed in the flow. Cases H1 to H7 are the findings of
 a hand-off review of release 1.0, answered in release 1.1. Cases E1 to E5
-come from the review of the plan of release 1.2's metal-only change
-("Mauchline-EACC plan", section Metal-only change), against the change alone,
-and from the trial runs of its layout stage. High severity
+come from the review of the plan of release 1.2's metal-only change (a
+section of the plan of that release, which left the plan with the change's
+own flow), against the change alone, and from the trial runs of its layout
+stage. Cases P1 to P5 come from the review of release 1.3's SRAM port clock
+gates, against the requirements, the plan's section Power and the change
+alone, and cases Q1 onwards from the review of its bank stage gates. High severity
 means that a requirement fails or the design cannot be built as planned, and medium means a
 target at risk or a large cost. The last column names the runs that cover
 the case and what they show now. Bench runs are the testbench's ``+test=``
@@ -237,7 +240,7 @@ typical-only view are estimates.
        pads, centered on the outline, and power over the workload's
        accumulation cycles (8.2 mW per SRAM). M5 at 2.7 um, M7 at 5.4 um,
        M8 and M9 at 7.2 um centered on the bumps ("Mauchline-EACC plan",
-       section Power).
+       section Power grid).
      - sign-off ``ir`` on the rebuilt layout (record "IR drop and the power
        grid"): VDD 2.00% (12.6 mV) and VSS 2.48% (15.6 mV) at the clock
        taps of lane column 0, smallest SRAM power 8.21 mW: passes
@@ -475,3 +478,104 @@ typical-only view are estimates.
      - The register copies' crossing entry of the change's configuration names
        the spare flop ``spare_REGPORT_00_sdfhx1_0`` in the register's place.
      - Sign-off ``crossings`` on ``signoff/eacc_acc_force.toml``
+   * - P1
+     - An ICGx1 drives each 25 fF macro clock pin. A BUFx3 on two pins already
+       gave 95 ps of slew at TT, so the gate gives far more and adds well over
+       the planned 30 ps, which puts the pins late and breaks the clock-pin
+       slew limit. (The first clock tree with ICGx1 gates measured 385 ps of
+       slew and 188 ps of delay at SS.)
+     - high
+     - The port gate is an ICGx5 of its own wrapper (``eacc_sram_clock_gate``),
+       45 ps and 45 ps of slew at SS into the pin. The clock tree stage aims
+       the pins through the gate.
+     - clock tree stage report (``6_cts.rpt``): clock-pin slew at SS 46 ps at
+       worst, at an ``rclk``, none over 50 ps; trunk report of the release
+   * - P2
+     - No check notices a port gate that never gates: with both enables tied
+       to 1 every test passed while the macros took 5,638 edges in cycles
+       whose enable was low. Only the power run, outside CI, would show it.
+     - medium
+     - ``make gate-activity`` fails on a port or stage gate that never closes
+       in the workload, and ``make bank-test`` compares every macro clock
+       edge with the port's enable one cycle earlier. ``make check-gates``
+       checks each bank gate's clock, enable, test enable and loads.
+     - ``make selftest-gate-activity`` (a gate held open fails),
+       ``make selftest-bank-test`` (a gate held open fails all seven tests),
+       ``make selftest-checks`` (gate cases with a tied enable and a low test
+       enable fail)
+   * - P3
+     - The plan gave about 550 ps of enable margin from a gate clock 40 ps
+       early. With 5% OCV, 20 ps of uncertainty and the flop's clock-to-Q the
+       enable has about 445 ps.
+     - low
+     - The plan gives the derated figure.
+     - trunk report: enable slack at every port gate, SS and FF
+   * - P4
+     - The plan's table listed resized SRAM clock buffers that the change did
+       not make, and its standard-cell saving of 3 to 4% is not supported by
+       the listed measures (at most about 2.6%).
+     - low
+     - The buffers beside the SRAMs now start at BUFx2
+       (``CTS_MACRO_CELLS``), and the stage gates were added as the measure
+       that carries the standard-cell target (section Power).
+     - sign-off ``power`` of the release, broken down by
+       ``scripts/power_breakdown.py`` in the release record
+   * - P5
+     - The plan's status paragraph still called the RTL frozen at efb9679,
+       and the clock gate wrapper's header named only regional gates.
+     - low
+     - Both updated.
+     - none needed
+   * - Q1
+     - A stage gate can only choose a net of its region's tree, so its
+       registers land where that net puts them. With a bank at 350.7 ps (the
+       release 1.1 figure) a stage 30 ps late gives 380.7 ps, over the 380 ps
+       limit, and stages 30 ps apart either way in one bank give 60 ps of skew.
+     - high
+     - The clock tree stage tries the four best nets for each gate and keeps
+       the best landing, puts leaves only where the registers spread, and
+       reports the landing of every bank's stages (``6_cts.rpt``). The trunk
+       report counts the stage registers in the regions, the skew and the
+       largest insertion, and fails beyond 380 ps or 60 ps.
+     - trunk report of the release (largest insertion and skew with the
+       stage registers); ``6_cts.rpt``
+   * - Q2
+     - Stage registers that land up to 30 ps off their bank take hold at FF
+       from the bank's other registers: B1 to B2 (8 bits a bank) and B3 to B4
+       (40 bits a bank) fall to -9 and -25 ps at the worst landings, about
+       1,300 to 2,400 delay cells.
+     - medium
+     - Hold repair pads what is short, and the landing is held near the bank's
+       mean (Q1). The hold cells are counted in the clock tree stage report.
+     - sign-off ``slack`` (hold at FF) of the release; hold cells in
+       ``6_cts.rpt``
+   * - Q3
+     - A clear one or two cycles after the last update of a word is
+       overwritten by that update, and a readout read up to three cycles after
+       it returns the old value; the bank's assertions catch neither, and the
+       one that forbids a clear three cycles after the update forbids a case
+       that works. The same holds without the stage gates.
+     - low
+     - No change: a clear or readout starts only from IDLE, after DRAIN has
+       let the updates in flight reach their SRAMs for 32 cycles
+       ("Mauchline-EACC interface", section Sample-domain states), which the
+       bench's ``counters`` and ``control`` runs exercise. Listed as a
+       weakness of the bank's own assertions.
+     - bench runs ``counters`` and ``control``; ``make bank-test`` (three
+       idle cycles before every clear and readout)
+   * - Q4
+     - The plan described ICGx2 stage gates with a leaf level hung through a
+       buffer of the bank, SRAM clock buffers of BUFx8 and up, and every gate
+       open in reset.
+     - low
+     - The plan now describes the ICGx8DC gates hung directly on the tree, the
+       BUFx2 to BUFx8 SRAM buffers, and the bank gates closing in reset, which
+       nothing behind them needs.
+     - none needed
+   * - Q5
+     - The plan's cell and power figures did not follow: at most 5,103 enable
+       multiplexers can go, and the gates' own power was not estimated.
+     - low
+     - The plan gives the multiplexers as about 5,100 and the gates' own power
+       as measured (16 uW an ICGx8DC, 1.8 mW in all).
+     - sign-off ``power`` on the trial layouts and the release

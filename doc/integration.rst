@@ -398,7 +398,7 @@ Power
 The block is fed through its M9 straps from the chip's bump array above it.
 The feed model assumes VDD and VSS bumps in a checkerboard 28.8 um apart over
 the whole outline, each with a 16 um pad that lands on the straps of its own
-rail, as derived in "Mauchline-EACC plan", section Power. With that feed the
+rail, as derived in "Mauchline-EACC plan", section Power grid. With that feed the
 release run ("Release 1.1 sign-off run") reads 1.14% of static drop on VDD
 (7.2 mV) and 1.20% on VSS (7.5 mV) at SS, over the workload's accumulation
 cycles, in which the block draws 292.6 mW. Each SRAM is drawn at its view's

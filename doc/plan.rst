@@ -15,11 +15,13 @@ Cell and macro figures below are read from the kit's Liberty and LEF files, and
 the cell, view and table point are named where they are used. The plan was
 first written with estimates for everything else. Where a run has since
 measured a figure, the measured value stands beside the estimate and names the
-run record under ``runs/`` that gave it, by its title. The RTL is frozen at
-commit efb9679 (record "RTL freeze"). The changes made since then start at the
-power grid and the clock tree, so figures given with a stage report up to scan
-stitching (2_floorplan.rpt, 5_place.rpt, 5a_stitch.rpt) still hold for the
-current build. Figures marked "trunk report" are read from the trunk report of
+run record under ``runs/`` that gave it, by its title. The RTL was frozen at
+commit efb9679 (record "RTL freeze") for releases 1.0 and 1.1. Release 1.2
+added ``CONTROL.ACC_FORCE`` by metal, and release 1.3, a new base-layer
+spin, takes it into the RTL and adds the clock gates inside the banks (section
+Power). Figures given with a stage report up to scan stitching
+(2_floorplan.rpt, 5_place.rpt, 5a_stitch.rpt) are those of release 1.1 unless
+the release 1.3 record gives new ones. Figures marked "trunk report" are read from the trunk report of
 the routed database, which is committed with "Mauchline-EACC integration
 notes", and the figures of the routed layout as released are those of the
 release record. Figures on estimated wires or on the SRAM's typical-only view,
@@ -216,8 +218,9 @@ it, so the project has its own, written from the LEF and Liberty pins.
 The macro has only a typical view: read data 218 ps after ``rclk``, setup and
 hold of 50 ps on every input. Sign-off derates an instance that has only a
 typical view by 10%, so we plan with 240 ps for a read. Every figure that rests
-on this view is an estimate. Both clock pins of a macro are tied to its
-region's gated clock. The macros keep their native orientation (DEF orientation
+on this view is an estimate. Each clock pin of a macro is driven by a port
+gate of its own on its region's gated clock, open only in a cycle in which
+that port reads or writes (section Power). The macros keep their native orientation (DEF orientation
 ``N``), so the pins stay on the west side on the horizontal layer M4. Write
 data is one 32-bit value driven onto both halves, and the write mask comes from
 two flops (one per half).
@@ -434,8 +437,10 @@ READ        state READ, or the synchronized readout reset
 
 The test enable of every gate is ``scan_en``, which has its own buffer tree.
 Every gate has a real enable, so none is tied off by synthesis or left untimed
-in the flow (R3). Because the reset is part of every enable, all gates pass
-clock while the sample domain is in reset, which the synchronous resets need.
+in the flow (R3). Because the reset is part of every enable, all regional
+gates pass clock while the sample domain is in reset, which the synchronous
+resets need. The port and stage gates inside the banks close in reset, since
+no register behind them has a reset (section Power).
 On a disable the control first forces the center flags to zero, and FRONT
 closes only after the zero ``dec_valid`` has reached the output registers. The
 ports then read zero, and the classifier sees no frozen flags (S5, and
@@ -459,8 +464,9 @@ HIST, the ungated branch and ``cfg_clk``, whose leaves then gave up to
 106.4 ps of clock-pin slew at TT against sign-off's 60 ps. Each tap now joins
 the region of most of its registers, and once the builder has finished, every
 tree cell moves to the middle of its loads and joins their region. The SRAM
-clock buffers are BUFx8 to BUFx16f, because a BUFx3 gave the clock pins of an
-SRAM 95 ps. The stage report gives the clock-pin slew at SS and TT. In the TT
+clock buffers were BUFx8 to BUFx16f while they drove the macro pins, because a
+BUFx3 gave the clock pins of an SRAM 95 ps. Since release 1.3 they drive only
+the two port gates and are BUFx2 to BUFx8 (section Power). The stage report gives the clock-pin slew at SS and TT. In the TT
 timing of sign-off's clock check the worst is now 46.0 ps, at an SRAM
 ``rclk``, though the check had not finished when this was recorded (record
 "Clock closure: leaf slew and skew on the routed database").
@@ -581,9 +587,9 @@ kit's delay cells (14 to 31 ps each at FF). At SS the same cells add about
 channel keeps room for 2,000 to 6,000 padding cells, and the cell estimate
 includes them. The bank's address and data registers sit beside the pins.
 
-The clock tree stage gives each macro's two clock pins a buffer on its
-region's tree, moved and sized so that the pins come just before the mean of
-the bank's registers. On the build of commit 63456a5 they came between 1.7 ps
+The clock tree stage gives each macro a buffer on its region's tree, which
+feeds the macro's two port gates, moved and sized so that the pins come just
+before the mean of the bank's registers. On the build of commit 63456a5 they came between 1.7 ps
 after and 18.5 ps before that mean, and three macros led by more than the
 planned 10 ps (11.4, 16.7 and 18.5 ps, 6_cts.rpt). These buffers have since
 become BUFx8 or larger (section Clock trunk and regional gates), and the
@@ -618,6 +624,105 @@ closure: leaf slew and skew on the routed database").
 
 Power
 -----
+
+At the workload (sign-off ``power``: the bench's ``workload`` run on the
+routed netlist, mode ``func``, SS, over the 1,590 ns of its accumulation
+window) release 1.2 drew 292.2 mW. Three quarters of it are the SRAMs' clock
+pins. The macro's Liberty view charges 1.345 pJ on every rising and every
+falling edge of ``rclk`` and of ``wclk``, whether the port reads, writes or
+idles, so each pin costs 4.04 mW at 1.5 GHz and each macro 8.07 mW. The
+breakdown below is ``scripts/power_breakdown.py`` on the instance table of
+that run. Clock cells are the trunk, the taps, the builder's buffers and the
+gates; everything else that is not a register counts as combinational, the
+timing and hold repair buffers included.
+
+=======================================  ============  ============
+Group (release 1.2, workload, SS)        Power         Share
+=======================================  ============  ============
+SRAM clock pins and accesses             218.5 mW      74.8%
+SRAM leakage                             3.5 mW        1.2%
+clock tree and gates                     15.9 mW       5.4%
+registers (17,608 flops)                 35.1 mW       12.0%
+combinational (67,000 cells)             17.6 mW       6.0%
+standard-cell leakage                    1.6 mW        0.6%
+standard cells in all                    70.2 mW       24.0%
+=======================================  ============  ============
+
+Most macro clock edges do no work. In the workload every bank's read and
+write enables were high in these shares of the cycles (activity of the same
+run): the banks of plane 0 99.7%, of planes 1 and 2 37.0% and 37.7%, the two
+crossing banks 50%, the level bank nearly 100%. The plane table's reset value
+sends a point to 1.75 of its lane's three planes on average.
+
+Of the register power, about 1.6 uW per flop is its clock pin alone (an
+``SDFHx1`` LVT whose data never changes draws 1.58 uW), about 28 mW in all, so
+a flop pays mostly for being clocked. Flops that the workload leaves constant,
+such as the slicer's phase pipeline and the lanes' clear words, have no enable
+in the RTL and would need one.
+
+Measures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ===================  ==========================================
+Measure                                Expected saving      Cost
+=====================================  ===================  ==========================================
+port clock gates on every SRAM         about 89 mW          54 ICGx5 cells, a gate delay of about
+(``rclk`` and ``wclk`` each behind     (218.5 to about      45 ps between each SRAM's clock buffer and
+an ICG enabled by the port's own       129 mW at the        its pins, taken back by hanging the buffer
+read or write register)                workload's shares)   earlier on its region's tree
+stage clock gates in every bank        about 3.4 mW of      108 ICGx8DC cells (76 um2), each about
+(the B2 data register, the B2 choice   register clock       16 uW of its own; about 5,100 feedback
+registers, the B3 write registers and  power, less the      multiplexers go, since a gated register
+the B4 history, 189 flops a bank)      gates' 1.8 mW        needs none
+SRAM clock buffers resized             about 0.3 mW         none: each now drives two gate clock pins
+                                                            of 2.2 fF instead of two macro pins of
+                                                            25 fF, so it starts at BUFx2
+threshold swap by slack after the      about half the       setup slack down to a margin on the
+ECO (LVT to RVT, SLVT to LVT)          standard-cell        swapped paths, no area
+                                       leakage, a little
+                                       internal power
+=====================================  ===================  ==========================================
+
+The port gates change the clock structure only at the macros. Each stands
+beside its macro's clock pin and drives it directly (an ICGx5 gives the 25 fF
+pin about 45 ps of slew at SS, an ICGx1 gave 385 ps). They take the bank's
+clock from the SRAM clock buffer, which the clock tree stage hangs on the
+region's tree so that the pins still come about 5 ps before the mean of the
+bank's registers. The enables are ``read_0`` and ``write_3``, the same flops
+that drive ``ren_in`` and ``wen_in``. With the gate's clock about 50 ps
+before the bank's registers at SS, 5% OCV and 20 ps of uncertainty, an enable
+has about 445 ps after its flop's clock-to-Q, and hold at the gate is met by
+that clock-to-Q alone. With a gate closed the read port holds its data, as it
+does behind a low ``ren_in``, and the write port writes nothing, so the
+function does not change.
+
+The stage gates clock the bank's registers of B2 to B4, each stage by its
+own load condition: ``read_1`` for the read data register, ``update_1`` for
+the forwarding choice, ``update_2`` or a clear for the write registers and
+``update_3`` for the history of the last write. Each gated value loads in
+exactly the cycle in which the enable loaded it before and is read only in
+the next, so the forwarding does not change. In the workload the banks of
+planes 1 and 2 hold these registers in about 63% of the cycles and the
+crossing banks in half, while the banks of plane 0 and the level bank load
+them nearly every cycle and pay for their gates. Each gate (ICGx8DC) stands
+amid its registers and drives them directly, through a BUFx6f for every 24 of
+them where they spread over more than 30 um. It hangs directly on the net of
+its region's tree below the taps that lands its registers nearest the mean of
+the bank's other registers. A smaller gate with a leaf level, or behind a
+buffer of the bank, put them 25 to 45 ps late even from the taps' nets, and
+nets above the taps would load the branch. The gates close in reset, which
+nothing behind them needs, since none of their registers has a reset. In
+shift ``scan_en`` opens every port and stage gate, as it opens the regional
+gates.
+
+Measured on trial layouts with sign-off's power check (records in the
+release 1.3 record), the port gates alone gave 202.0 mW (SRAMs 129.1 mW,
+standard cells 69.4 mW), and with the stage gates 197.6 mW (standard cells
+65.0 mW, 7.4% below release 1.2, 79,891 cells against 85,986). The leakage
+swap is then needed for the standard cells' 10%.
+
+Power grid
+----------
 
 ==========  =========  ===================  ==============================================
 Layer       Width      Pitch of a pair      Use
@@ -936,83 +1041,3 @@ tree and the ECO database held 87,156 cells, against 6,358 and 89,869 on the
 build before that change (record "Scan chains in order of clock arrival"). That
 is about 2.5% above the estimate and about half of the bar, and the synthesized
 count leaves about 38,000 cells of room under what sign-off fits.
-
-
-Metal-only change (release 1.2)
--------------------------------
-
-Release 1.2 adds ``CONTROL.ACC_FORCE`` (bit 1) and moves ``REVISION`` to 2 on
-the routed database of release 1.1, with its spare cells and no change below
-the metal. The RTL, model and bench changes stand as patches in
-``eco/acc_force``, which the build applies to copies in
-``build/acc_force/src``; the patched RTL is synthesized as the reference for
-the equivalence checks. ``eco/acc_force/edits.tcl`` names every pin that moves
-and ``flow/spare_eco.tcl`` carries it out on ``build/eacc/9_eco.odb``.
-
-The new logic is the RTL's, gate for gate:
-
-============================  ==================================  ==========================================
-Function                      Spare cells                         Taken from the release 1.1 netlist
-============================  ==================================  ==========================================
-register, ``cfg_clk``         REGPORT_00: SDFHx1, AOI22, NOR2,    write-or-reset select of ``CHAN_EN``
-                              INV; CONTROL_00: INV                (``u_regfile._0486_``, inverse ``_0487_``),
-                                                                  ``wdata_q[1]`` (``_0057_``), reset (``_0055_``)
-readback, bit 1               REGPORT_00: 2 NAND2, NOR2, INV;     ``addr_q[7:4]`` flops' QN, ``addr_q[3:0] == 1``
-                              CONTROL_00: NAND2, 2 NOR2           (``_0094_``), input A of the read OR4
-                                                                  ``u_regfile._0605_`` (was ``_0115_``)
-copy, ungated ``smp_clk``     CONTROL_00: SDFHx1, OAI22           inverse take (``u_control.u_link._0035_``),
-                                                                  inverse hold (``_0075_``)
-qualifier                     CONTROL_00: BUFx4; CLASS_03: INV,   ``acc_1`` D (was ``net11974``, ``fe_acc``
-                              NAND2                               behind its hold buffers)
-revision                      revision tie partners of bits 0     bits 0 and 1 of ``ID``
-                              and 1
-============================  ==================================  ==========================================
-
-Both flops hold their bit as the RTL's registers do, and the logic around
-them uses QN as the inverse (the kit's scan flop has only QN), so that the
-equivalence checks pair each flop with its register. The register loads
-``wdata_q[1]`` when ``CHAN_EN`` loads ``wdata_q[0]`` and clears on the register
-reset, so a write to ``CONTROL`` sets both bits at once. The copy loads with
-the other copies on the take of the synchronized request, clears on the sample
-reset and holds through a register reset, so after either reset it reads 0 or
-the refreshed register, exactly as the other copies do. The copy is a
-qualified crossing like them: the register file holds the register still while
-its request is up, and the sign-off configuration of the change names the
-spare flop in the register copies' entry, since the netlist keeps the spare
-cells' names.
-
-``acc_1`` is the only register that reads ``fe_acc``, and every consumer of the
-qualifier (the window candidates, the lanes' window choice, both crossing-time
-counters and the level histogram's slot pointer) reads ``acc_1`` or ``acc_2``
-behind it. Forcing ``acc_1`` therefore forces all of them in the same cycle,
-and ``dec_data``, ``dec_valid`` and the port latencies do not move.
-
-The copy's path crosses the die. It leaves the spare flop at (40.2, 192.5) um,
-is buffered by the BUFx4 of CONTROL_00 at (32.2, 192.0) and runs 78 um down to
-CLASS_03 at (18.4, 130.4), whose NAND2 drives ``acc_1`` at (17.3, 106.4) over
-26 um. CLASS_02, 13 um below ``acc_1``, was tried first, and the router then
-moved a neighbour onto M5 (see below). At SS the path has about 356 ps of
-setup slack in the 667 ps cycle, and at FF about 48 ps of hold slack at
-``acc_1`` (the stage's own report, ``build/acc_force/reports/spare_eco.rpt``).
-
-Each used flop joins a scan chain of its own clock at the hop that passes
-closest: the register between ``u_regfile.clear_value[9]`` and
-``ui_length[6]`` on chain 7 (``cfg_clk``), the copy between
-``u_control.u_link.clear_value[24]`` and ``plane_map[11]`` on chain 2. Each
-chain grows by one flop, and since the kit's scan flop inverts, the stage
-writes the chain table again for the scan shift test and the scan view.
-
-New and rerouted nets keep to M2 to M4 (``SPARE_ECO_LAYERS``), and every other
-net is marked dont_touch while the router runs. The router can still move a
-neighbour aside, in one trial onto M5, so the stage compares the wiring of
-every net with release 1.1's DEF, lists the moved ones in its report, times
-them with the rest and stops on any wire outside the allowed layers. With the
-qualifier's gates in CLASS_03 it moves none. The old logic is tapped only on
-nets that release 1.1 routed on M1 to M4, since the router lays every net whose
-pins change anew and would otherwise take its old M5 wires away
-(``addr_q[7:4]`` comes from the flops rather than from the decoded ``_0070_``,
-which runs on M5, and both flops take ``scan_en`` from ``net8065``). The tie
-nets of the three used groups lose pins and are routed again too, which is
-why M4 and V3 change. The stage stops if any differing wire lies outside M2 to
-M4 and V1 to V3, and the layer comparison of the two GDS files holds M5 to M9
-and V4 to V8 unchanged.
