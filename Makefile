@@ -13,6 +13,8 @@ export BUILD_DIR FLOW_SDC
 export REPORTS_DIR = $(BUILD_DIR)/reports
 export LOG_DIR = $(BUILD_DIR)/logs
 STAMP_DIR = $(BUILD_DIR)/stamps
+# The routed layout as released: the ECO round, then the leakage recovery
+export LAYOUT = $(BUILD_DIR)/10_vt
 
 .PHONY: all synth floorplan pdn scan place stitch cts trunk-report picture check-floorplan check-gates clean FORCE
 all: place
@@ -81,11 +83,11 @@ $(BUILD_DIR)/6_cts.def: $(STAMP_DIR)/6_cts
 # Trunk report on the routed database with its extracted parasitics, or on the database that TRUNK_DB names
 # Only the routed database with its own SPEF writes the committed report; any other, or a build folder given
 # on the command line, goes to the build's reports.
-TRUNK_DB ?= $(BUILD_DIR)/9_eco.odb
-TRUNK_SPEF ?= $(BUILD_DIR)/9_eco.spef
+TRUNK_DB ?= $(LAYOUT).odb
+TRUNK_SPEF ?= $(LAYOUT).spef
 TRUNK_OTHER_INPUTS = $(filter-out file,$(origin TRUNK_DB) $(origin TRUNK_SPEF))$(filter command line,$(origin BUILD_DIR))
 TRUNK_REPORT ?= $(if $(TRUNK_OTHER_INPUTS),$(REPORTS_DIR)/trunk.rpt,doc/trunk_report.txt)
-trunk-report: $(BUILD_DIR)/9_eco.def scripts/trunk_report.tcl
+trunk-report: $(LAYOUT).def scripts/trunk_report.tcl
 	@mkdir -p $(LOG_DIR)
 	TRUNK_DB=$(TRUNK_DB) TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_SDC=$(FUNC_SDC) TRUNK_REPORT=$(TRUNK_REPORT) TRUNK_WORK=$(LOG_DIR) \
 	  NUM_CORES=$(THREADS) $(PNR) scripts/trunk_report.tcl > $(LOG_DIR)/trunk_report.log 2>&1; status=$$?; \
@@ -95,9 +97,9 @@ trunk-report: $(BUILD_DIR)/9_eco.def scripts/trunk_report.tcl
 
 # Spare cells of the routed database
 .PHONY: spare-report
-spare-report: $(BUILD_DIR)/9_eco.def flow/spare_report.tcl
+spare-report: $(LAYOUT).def flow/spare_report.tcl
 	@mkdir -p $(LOG_DIR)
-	SPARE_DB=$(BUILD_DIR)/9_eco.odb SPARE_REPORT=$(REPORTS_DIR)/spares.rpt $(PNR) flow/spare_report.tcl \
+	SPARE_DB=$(LAYOUT).odb SPARE_REPORT=$(REPORTS_DIR)/spares.rpt $(PNR) flow/spare_report.tcl \
 	  > $(LOG_DIR)/spare_report.log 2>&1 || { tail -20 $(LOG_DIR)/spare_report.log; exit 1; }
 	@cat $(REPORTS_DIR)/spares.rpt
 
@@ -105,7 +107,7 @@ spare-report: $(BUILD_DIR)/9_eco.def flow/spare_report.tcl
 .PHONY: selftest-trunk-report
 selftest-checks: selftest-trunk-report
 selftest-trunk-report: scripts/trunk_report.tcl
-	TRUNK_TOOL="$(PNR)" TRUNK_DB=$(BUILD_DIR)/9_eco.odb TRUNK_SPEF=$(BUILD_DIR)/9_eco.spef NUM_CORES=$(THREADS) \
+	TRUNK_TOOL="$(PNR)" TRUNK_DB=$(LAYOUT).odb TRUNK_SPEF=$(LAYOUT).spef NUM_CORES=$(THREADS) \
 	  CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/trunk_cases.sh
 
 # Picture of the placed block
@@ -126,32 +128,47 @@ $(STAMP_DIR)/7_route: $(BUILD_DIR)/6_cts.def flow/route.tcl flow/corners.tcl flo
 	$(call write_stamp,$(BUILD_DIR)/6_cts.def flow/route.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),$(ROUTE_SETTINGS) PNR_EXE)
 $(STAMP_DIR)/8_final: $(BUILD_DIR)/7_route.def flow/final.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
 	$(call write_stamp,$(BUILD_DIR)/7_route.def flow/final.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),ASAP7_USE_VT PNR_EXE)
-$(STAMP_DIR)/gds: $(BUILD_DIR)/9_eco.def flow/gds.py FORCE
-	$(call write_stamp,$(BUILD_DIR)/9_eco.def flow/gds.py,GDS_LEFS GDS_CELL_FILES GDS_ABSTRACTS GDS_TECH KLAYOUT_PYTHON)
+$(STAMP_DIR)/gds: $(LAYOUT).def flow/gds.py FORCE
+	$(call write_stamp,$(LAYOUT).def flow/gds.py,GDS_LEFS GDS_CELL_FILES GDS_ABSTRACTS GDS_TECH KLAYOUT_PYTHON)
 $(STAMP_DIR)/9_eco: $(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
 	$(call write_stamp,$(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),$(ECO_SETTINGS) PNR_EXE)
-$(STAMP_DIR)/views: $(BUILD_DIR)/9_eco.def flow/views.tcl $(CONSTRAINT_FILES) FORCE
-	$(call write_stamp,$(BUILD_DIR)/9_eco.def flow/views.tcl flow/libraries.tcl $(CONSTRAINT_FILES),VIEW_CORNERS VIEW_RELEASE VIEW_EXTRACTOR PNR_EXE)
+$(STAMP_DIR)/views: $(LAYOUT).def flow/views.tcl $(CONSTRAINT_FILES) FORCE
+	$(call write_stamp,$(LAYOUT).def flow/views.tcl flow/libraries.tcl $(CONSTRAINT_FILES),VIEW_CORNERS VIEW_RELEASE VIEW_EXTRACTOR PNR_EXE)
 
 route: $(BUILD_DIR)/7_route.def
 $(BUILD_DIR)/7_route.def: $(STAMP_DIR)/7_route
 	$(PNR) flow/route.tcl > $(LOG_DIR)/7_route.log 2>&1 || { tail -20 $(LOG_DIR)/7_route.log; exit 1; }
 
 # The DEF is written before the timing, so a failed run removes it again, or the next make would take
-# it as done. The ECO stage writes final.def, the layout that sign-off reads.
+# it as done. The leakage recovery stage writes final.def, the layout that sign-off reads.
 final: $(BUILD_DIR)/8_final.def
 $(BUILD_DIR)/8_final.def: $(STAMP_DIR)/8_final
 	$(PNR) flow/final.tcl > $(LOG_DIR)/8_final.log 2>&1 || { tail -20 $(LOG_DIR)/8_final.log; rm -f $@; exit 1; }
 
 gds: $(BUILD_DIR)/$(DESIGN).gds
 $(BUILD_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD_DIR)/9_eco.def --tech $(GDS_TECH) --top $(DESIGN) \
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(LAYOUT).def --tech $(GDS_TECH) --top $(DESIGN) \
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELL_FILES),--cells $(gds)) \
 	  --abstract '$(GDS_ABSTRACTS)' --out $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
 eco: $(BUILD_DIR)/9_eco.def
 $(BUILD_DIR)/9_eco.def: $(STAMP_DIR)/9_eco
 	$(PNR) flow/eco.tcl > $(LOG_DIR)/9_eco.log 2>&1 || { tail -20 $(LOG_DIR)/9_eco.log; rm -f $@; exit 1; }
+
+# Leakage recovery on the ECO's database
+# The stage reads the ECO's SPEF, so that goes into its stamp too. Its database is the released layout
+# (LAYOUT), and it writes final.def, which sign-off reads.
+.PHONY: vt
+VT_SETTINGS = ECO_HOLD_MARGIN $(sort $(filter VT_SWAP_%,$(.VARIABLES))) FUNC_SDC SHIFT_SDC ASAP7_USE_VT
+VT_INPUTS = $(BUILD_DIR)/9_eco.def $(BUILD_DIR)/9_eco.spef flow/vt_swap.tcl flow/trunk.tcl flow/libraries.tcl $(CONSTRAINT_FILES)
+
+$(STAMP_DIR)/10_vt: $(VT_INPUTS) FORCE
+	$(call write_stamp,$(VT_INPUTS),$(VT_SETTINGS) PNR_EXE)
+
+vt: $(BUILD_DIR)/10_vt.def
+$(BUILD_DIR)/10_vt.def: $(STAMP_DIR)/10_vt
+	FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/vt_swap.tcl > $(LOG_DIR)/10_vt.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/10_vt.log; rm -f $@; exit 1; }
 
 # One session for each view step
 # The extraction runs in OpenROAD, as sign-off's does (flow/settings.mk gives the reason)
@@ -184,10 +201,10 @@ $(VIEW_SCAN) &: $(STAMP_DIR)/views
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_SDC)
 	VIEWS_STEP=$* $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_$*.log; rm -f $@; exit 1; }
-$(VIEWS_DIR)/$(DESIGN).odb: $(BUILD_DIR)/9_eco.def
+$(VIEWS_DIR)/$(DESIGN).odb: $(LAYOUT).def
 	@mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/9_eco.odb $@
-$(VIEWS_DIR)/$(DESIGN).def: $(BUILD_DIR)/9_eco.def
+	cp $(LAYOUT).odb $@
+$(VIEWS_DIR)/$(DESIGN).def: $(LAYOUT).def
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(DESIGN).gds
@@ -217,13 +234,13 @@ selftest-check-views:
 # by region with the trunk, gates, taps, spares and pins
 .PHONY: picture-placement
 picture-routed: doc/layout.png
-doc/layout.png: $(BUILD_DIR)/9_eco.def flow/picture_routed.tcl
+doc/layout.png: $(LAYOUT).def flow/picture_routed.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) flow/picture_routed.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 	@test $$(stat -c %s $@) -le $(PICTURE_MAX_BYTES) || { echo "$@ is over $(PICTURE_MAX_BYTES) bytes"; rm -f $@; exit 1; }
 
 picture-placement: doc/layout_placement.png
-doc/layout_placement.png: $(BUILD_DIR)/9_eco.def flow/picture_placement.py
+doc/layout_placement.png: $(LAYOUT).def flow/picture_placement.py
 	$(KLAYOUT_PYTHON) flow/picture_placement.py --def $< $(foreach lef,$(GDS_LEFS),--lef $(lef)) --width $(PICTURE_PLACEMENT_WIDTH) \
 	  $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
 	  --out $@ > $(LOG_DIR)/picture_placement.log 2>&1 || { tail -20 $(LOG_DIR)/picture_placement.log; exit 1; }
@@ -232,8 +249,8 @@ doc/layout_placement.png: $(BUILD_DIR)/9_eco.def flow/picture_placement.py
 
 clean: clean-route
 clean-route:
-	rm -rf $(BUILD_DIR)/7_* $(BUILD_DIR)/8_* $(BUILD_DIR)/9_* $(BUILD_DIR)/final.def $(BUILD_DIR)/$(DESIGN).gds $(VIEWS_DIR) \
-	  $(STAMP_DIR)/7_route $(STAMP_DIR)/8_final $(STAMP_DIR)/gds $(STAMP_DIR)/9_eco $(STAMP_DIR)/views
+	rm -rf $(BUILD_DIR)/7_* $(BUILD_DIR)/8_* $(BUILD_DIR)/9_* $(BUILD_DIR)/10_* $(BUILD_DIR)/final.def $(BUILD_DIR)/$(DESIGN).gds \
+	  $(VIEWS_DIR) $(STAMP_DIR)/7_route $(STAMP_DIR)/8_final $(STAMP_DIR)/gds $(STAMP_DIR)/9_eco $(STAMP_DIR)/10_vt $(STAMP_DIR)/views
 
 # Checks of the layout and the netlist
 # A check script that is missing fails the target.
@@ -261,7 +278,7 @@ include tools/checks.mk tools/eqcheck.mk
 CHECKS_DIR = build/checks
 
 # the newest netlist that the flow has written, up to detailed routing
-FLOW_NETLISTS = $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 5_place.v 5a_stitch.v 6_cts.v 7_route.v 8_final.v 9_eco.v))
+FLOW_NETLISTS = $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 5_place.v 5a_stitch.v 6_cts.v 7_route.v 8_final.v 9_eco.v 10_vt.v))
 LAST_NETLIST ?= $(lastword $(FLOW_NETLISTS))
 SCAN_NETLIST ?= $(lastword $(filter-out %/1_synth.v %/5_place.v,$(FLOW_NETLISTS)))
 # The clock tree stage stitches the chains again and writes its own chain list, which every later netlist keeps
@@ -345,8 +362,8 @@ CHECK_LAYOUT_DIR = build/checklayout
 ROUTE_REPORT ?= $(REPORTS_DIR)/7_route.rpt
 ROUTE_DRC_REPORT ?= $(REPORTS_DIR)/7_route_drc.rpt
 
-check-layout: $(BUILD_DIR)/9_eco.def
-	python3 scripts/check_layout.py $(BUILD_DIR)/9_eco.odb --flow-sdc $(FLOW_SDC) \
+check-layout: $(LAYOUT).def
+	python3 scripts/check_layout.py $(LAYOUT).odb --flow-sdc $(FLOW_SDC) \
 	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
 	  --route-report $(ROUTE_REPORT) --drc-report $(ROUTE_DRC_REPORT) \
 	  --pending signoff/pending --design $(SIGNOFF_NAME) --tool "$(PNR)" --spare-split "$(SPARE_SPLIT)" --out $(CHECK_LAYOUT_DIR)

@@ -485,7 +485,6 @@ if {[llength $unrouted] > 0} {
 # Database, DEF and netlist, before the next extraction
 write_db $::env(BUILD_DIR)/9_eco.odb
 write_def $::env(BUILD_DIR)/9_eco.def
-file copy -force $::env(BUILD_DIR)/9_eco.def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/9_eco.v
 
 # Timing after the round

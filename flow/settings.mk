@@ -136,6 +136,21 @@ export ECO_INPUT_HOLD_TARGET = 13
 export ECO_INPUT_HOLD_MARGIN = 3
 export ECO_INPUT_CELLS = BUFx2 BUFx3 BUFx4
 
+# Leakage recovery
+# Cells off the clock network step up from SLVT to LVT to RVT where setup and hold keep their margins in both
+# modes at SS, TT and FF. RVT stays out of ASAP7_USE_VT, so that no earlier stage places it. A batch takes a
+# share of the candidates left, at least VT_SWAP_BATCH cells, and a cell is tried only with
+# VT_SWAP_SLACK_FLOOR over the setup margin (ps). The setup margin is release 1.2's setup slack at sign-off,
+# so that no path gives setup margin to leakage that it had before; the ECO's own 5 ps took sign-off's
+# setup from +10.1 to +3.6 ps on a trial.
+export VT_SWAP_SETUP_MARGIN = 15
+export VT_SWAP_LADDER = SL L R
+export VT_SWAP_PASSES = 2
+export VT_SWAP_BATCH = 500
+export VT_SWAP_BATCH_SHARE = 0.25
+export VT_SWAP_SLACK_FLOOR = 2
+export VT_SWAP_ROUNDS = 10
+
 # GDS
 # The SRAM has no layout in the kit and is streamed as its LEF pins
 GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -18,7 +18,7 @@ switch $step {
     foreach lef $::env(VIEW_LEFS) {
       read_lef $lef
     }
-    read_def $::env(BUILD_DIR)/9_eco.def
+    read_def $::env(LAYOUT).def
   }
   func - shift { set step_corners $corners }
   scan { set step_corners SS }
@@ -223,7 +223,7 @@ switch $step {
     }
   }
   func {
-    read_db $::env(BUILD_DIR)/9_eco.odb
+    read_db $::env(LAYOUT).odb
     foreach corner $corners {
       read_spef -corner $corner $views/${design}_$corner.spef
     }
@@ -257,18 +257,18 @@ switch $step {
     write_verilog -remove_cells $physical $views/$design.v
   }
   shift {
-    read_db $::env(BUILD_DIR)/9_eco.odb
+    read_db $::env(LAYOUT).odb
     foreach corner $corners {
       read_spef -corner $corner $views/${design}_$corner.spef
     }
     write_mode_sdc shift $::env(SHIFT_SDC)
   }
   scan {
-    read_db $::env(BUILD_DIR)/9_eco.odb
+    read_db $::env(LAYOUT).odb
     write_scan_views
   }
   default {
-    read_db $::env(BUILD_DIR)/9_eco.odb
+    read_db $::env(LAYOUT).odb
     read_spef $views/${design}_$step.spef
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_MODEL_SDC)
