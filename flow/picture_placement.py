@@ -28,6 +28,7 @@ MARKERS = [
     # name, fill, frame, size (um)
     ("trunk", 0x000000, 0x000000, 2.4),
     ("gate", 0xe41a1c, 0xe41a1c, 3.6),
+    ("bank gate", 0xff7f00, 0xe41a1c, 1.8),
     ("port tap", 0xff00ff, 0xff00ff, 2.8),
     ("tap", None, 0x000000, 1.6),
     ("spare", 0xffffff, 0x000000, 2.8),
@@ -194,7 +195,7 @@ for name, master, x, y, orient, region in cells:
     elif name.startswith("spare_"):
         marker = "spare"
     elif master.startswith("ICG"):
-        marker = "gate"
+        marker = "bank gate" if re.search(r"\.u_(read|write|b[234](_data)?)_gate\.", name) else "gate"
     elif name.startswith("clock_tap_port_"):
         marker = "port tap"
     elif name.startswith("clock_tap_"):
@@ -286,7 +287,8 @@ entries = [("region", name, region_layers[name]) for name in ("FRONT", "CLASS", 
 entries += [("lanes", "LANE0 to LANE7", (region_layers["LANE0"], region_layers["LANE1"])),
             ("region", "no region", outside_layer), ("region", "SRAM", macro_layer), ("gap", "", None),
             ("wire", "smp_clk trunk and branch wires", trunk_layer)]
-labels = {"trunk": "trunk and branch buffers", "gate": "regional gates", "port tap": "port register taps",
+labels = {"trunk": "trunk and branch buffers", "gate": "regional gates", "bank gate": "port and stage gates",
+          "port tap": "port register taps",
           "tap": "region taps", "spare": "spare cells", "used spare": "spare cells of the change"}
 for name, _, _, size in MARKERS:
     if name == "used spare" and not used_spares:
