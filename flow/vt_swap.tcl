@@ -465,6 +465,34 @@ if {$slew_after > $slew_before || $capacitance_after > $capacitance_before} {
     $capacitance_before -> $capacitance_after"
 }
 
+# Fillers beside RVT cells
+# The kit's RVT cells draw their gates 0.5 nm lower than its LVT and SLVT fillers. A one-site filler of
+# those between two RVT cells leaves a sliver in which the gate pitch rule (GATE.S.1) sees an 88 nm gap,
+# as the whole-die DRC of the first release 1.3 build found. Every filler that abuts an RVT cell takes the
+# RVT filler of its size.
+set cell_edges [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} continue
+  set box [$inst getBBox]
+  dict set cell_edges [list [$box yMin] [$box xMin]] $master
+  dict set cell_edges [list [$box yMin] [$box xMax]] $master
+}
+set refilled 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER(xp5)?)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> filler]} continue
+  set box [$inst getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    set key [list [$box yMin] $x]
+    if {[dict exists $cell_edges $key] && [string match *_ASAP7_75t_R [dict get $cell_edges $key]]} {
+      $inst swapMaster [[ord::get_db] findMaster ${filler}_ASAP7_75t_R]
+      incr refilled
+      break
+    }
+  }
+}
+puts "fillers beside RVT cells made RVT: $refilled"
+
 # Database, DEF, netlist and parasitics
 # No wire has changed, so the ECO's SPEF stands for the new database too.
 write_db $::env(BUILD_DIR)/10_vt.odb
@@ -492,6 +520,7 @@ puts $report "cells swapped:"
 foreach pair [lsort [dict keys $pairs]] {
   puts $report [format "  %-8s %6d" $pair [dict get $pairs $pair]]
 }
+puts $report "fillers beside RVT cells made RVT: $refilled"
 puts $report "flavours of the standard cells without fillers and taps:"
 puts $report "  before  [shares $counts_before]"
 puts $report "  after   [shares $counts_after]"
