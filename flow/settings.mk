@@ -11,9 +11,6 @@ export NUM_CORES = 8
 
 # Floorplan
 export CORE_UTILIZATION = 62
-# Release 1.1's core, held since: the stage gates of release 1.3 took about 7,600 cells out, and 62%
-# would have shrunk the die to 149.04 x 220.32 um, off the bump sites of the IR analysis
-export CORE_OUTLINE = 146.88 220.32
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 2.16
 export MACRO_ROWS_HALO_X = 1.08
