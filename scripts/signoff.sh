@@ -28,7 +28,7 @@ wait "$drc_full_run"
 verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)
 
 # Own checks
-step views make check-views SIGNOFF_REPORT="$out/eacc/report.json"
+step views --listed check_views make check-views SIGNOFF_REPORT="$out/eacc/report.json"
 step layout make check-layout
 step floorplan make check-floorplan
 step gates make check-gates
