@@ -466,10 +466,9 @@ if {$slew_after > $slew_before || $capacitance_after > $capacitance_before} {
 }
 
 # Fillers beside RVT cells
-# The kit's RVT cells draw their gates 0.5 nm lower than its LVT and SLVT fillers. A one-site filler of
-# those between two RVT cells leaves a sliver in which the gate pitch rule (GATE.S.1) sees an 88 nm gap,
-# as the whole-die DRC of the first release 1.3 build found. Every filler that abuts an RVT cell takes the
-# RVT filler of its size.
+# Every filler that abuts an RVT cell takes the RVT filler of its size. This was meant to clear a GATE.S.1
+# spot of the whole-die DRC, a one-site filler between two RVT INVx1 cells, and does not: the RVT filler
+# draws its gate like the LVT one, 0.5 nm short of the INVx1's (signoff/pending, drc_full).
 set cell_edges [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
