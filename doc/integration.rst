@@ -395,18 +395,47 @@ team that takes release 1.2 needs new masks for those seven layers alone.
 Power
 -----
 
+At the workload (sign-off ``power``: the bench's ``workload`` run on the
+routed netlist, mode ``func``, SS, over the 1,590 ns of its accumulation
+window) release 1.3 draws 192.75 mW, against 292.2 mW in release 1.2. The
+figures rest on the SRAM's typical-only view and are estimates. The
+release record ("Release 1.3 sign-off run") has the run, and
+``scripts/power_breakdown.py`` splits its instance table:
+
+=======================================  ============  ============
+Group (workload, SS)                     Release 1.2   Release 1.3
+=======================================  ============  ============
+SRAM clock pins and accesses             218.51 mW     129.09 mW
+SRAM leakage                             3.48 mW       3.48 mW
+clock tree and gates                     15.86 mW      14.73 mW
+registers                                35.13 mW      30.23 mW
+combinational                            17.64 mW      14.41 mW
+standard-cell leakage                    1.62 mW       0.80 mW
+standard cells in all                    70.25 mW      60.18 mW
+total                                    292.23 mW     192.75 mW
+=======================================  ============  ============
+
+Most of the saving is the SRAM clock pins. Each macro's ``rclk`` and
+``wclk`` now sit behind a port gate of their own that passes an edge only in
+a cycle in which the port reads or writes, so the power follows the plane
+table. At its reset value a point goes to 1.75 of its lane's three planes on
+average, and the banks of planes 1 and 2 see about 37% of the edges. A chip
+that maps every class to all three planes draws up to about 10 mW more per
+lane, about 80 mW for the block, and one that maps fewer draws less. The
+stage gates of the banks follow the same shares. Standard-cell leakage is
+half of release 1.2's, since 77% of the cells are now RVT.
+
 The block is fed through its M9 straps from the chip's bump array above it.
 The feed model assumes VDD and VSS bumps in a checkerboard 28.8 um apart over
 the whole outline, each with a 16 um pad that lands on the straps of its own
-rail, as derived in "Mauchline-EACC plan", section Power grid. With that feed the
-release run ("Release 1.1 sign-off run") reads 1.14% of static drop on VDD
-(7.2 mV) and 1.20% on VSS (7.5 mV) at SS, over the workload's accumulation
-cycles, in which the block draws 292.6 mW. Each SRAM is drawn at its view's
-own power there, about 8.2 mW, well above the 3 mW per macro that the requirements
-assume. The chip's bumps must sit on these sites, or the drop must be checked
-again with the chip's own bump map.
-The static IR limit of 3% per rail at SS covers the block alone, so the chip's
-own drop down to the straps must be budgeted on top of it.
+rail, as derived in "Mauchline-EACC plan", section Power grid. With that feed
+the release run reads 1.40% of static drop on VDD (8.8 mV) and 1.01% on VSS (6.3 mV) of static drop at SS over the workload's
+accumulation cycles. Each SRAM is drawn at its view's own power there, 3.1
+to 8.2 mW depending on its ports' activity, above the 3 mW per macro that
+the requirements assume. The chip's bumps must sit on these sites, or the
+drop must be checked again with the chip's own bump map. The static IR limit
+of 3% per rail at SS covers the block alone, so the chip's own drop down to
+the straps must be budgeted on top of it.
 
 
 SRAM view

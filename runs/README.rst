@@ -344,6 +344,56 @@ last column.
      - 13,258
      - 85,959
      - `release_1_2`_
+   * - release 1.3 trial, SRAM port gates alone (working tree of 40d1afa)
+     - ECO
+     - +16.2 (flow, SS)
+     - 0
+     - +9.9 (flow, FF)
+     - 0
+     - 0
+     -
+     - 86,434
+     - `power_recovery`_
+   * - release 1.3 trial, port and stage gates (working tree of 26a3ed4)
+     - ECO
+     - +12.7 (flow, SS)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - 0
+     - 12,764
+     - 79,850
+     - `power_recovery`_
+   * - release 1.3 trial, sample inputs padded by the clock tree stage (port-gate layout of f760c53)
+     - ECO
+     -
+     -
+     - inputs 6.5 to 35.2 at FF routed
+     - 0
+     - 0
+     -
+     - 86,022
+     - `input_hold_padding`_
+   * - release 1.3, first run (``make signoff`` of fe33857): ``ir`` failed on a smaller die, 11 GATE.S.1 markers
+     - sign-off
+     - +12.1 (sign-off, all corners)
+     -
+     - +9.7 (sign-off, all corners)
+     - 0
+     - 0 (router); 464 M4.S.2 markers (sign-off); 11 judged over the whole die
+     - 12,719
+     - 79,650
+     - `release_1_3`_
+   * - release 1.3 (``make signoff`` of 7282cf3 in the first run's build folder)
+     - sign-off
+     - +12.1 (sign-off, all corners)
+     -
+     - +9.7 (sign-off, all corners)
+     - 0
+     - 0 (router); 464 M4.S.2 markers (sign-off); 11 GATE.S.1 judged over the whole die
+     - 12,719
+     - 79,650
+     - `release_1_3`_
 
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
 routing row), and DRC the router's own violations after detailed routing, or sign-off's markers where the
@@ -369,3 +419,6 @@ cell says so.
 .. _eco_input_hold: eco_input_hold.rst
 .. _release_1_1: release_1_1.rst
 .. _release_1_2: release_1_2.rst
+.. _power_recovery: power_recovery.rst
+.. _input_hold_padding: input_hold_padding.rst
+.. _release_1_3: release_1_3.rst

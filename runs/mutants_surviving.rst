@@ -191,3 +191,37 @@ What was not checked
   their offset table.
 - No proof shows that the LANE7 gate stuck open leaves the ports unchanged. The gate check only shows
   that it no longer closes.
+
+Release 1.3
+-----------
+
+The RTL of release 1.3 puts each SRAM port and each bank stage behind a clock gate, and sign-off's mutant
+check draws its 30 mutants from the new netlist. ``signoff run signoff/eacc.toml --only
+lock,design,bench,coverage,mutants -j 4`` on commit fe33857, before its release run, caught 27 of 30
+(90%) and 17 of the 20 control mutants (85%), both above their bars. Six survive, with new numbers::
+
+   survivor 5 (all): rtl/eacc_classifier_windows.sv:58: bit 7 of ... in the logic of
+        u_classifier.u_windows.down_high
+   survivor 20 (all): rtl/eacc_clock_gate.sv:9: g_upper_lanes.u_gate_lane7.enable stuck at 1
+   survivor 21 (all): rtl/eacc_sram_clock_gate.sv:9: u_lane3.g_bank[1].u_bank.write_3 stuck at 1 at pin
+        ENA of u_lane3.g_bank[1].u_bank.u_sram.u_write_gate.u_icg
+   survivor 98 (control): rtl/eacc_control_link.sv:59: u_control.u_link.ack_stage stuck at 0
+   survivor 102 (control): rtl/eacc_interp.sv:193: u_smp_reset.rst stuck at 0 as the condition of
+        'valid_4 <= 1'b0;'
+   survivor 107 (control): rtl/eacc_bank.sv:82: u_readout.rq_valid[4] stuck at 1 in
+        'upd_valid | rq_valid', in the logic of u_lane1.g_bank[1].u_bank.word_0
+
+Survivors 5, 20, 98 and 102 are the four above under new numbers, and the proofs and the gate check
+still stand for them. The two new ones:
+
+- Survivor 21 holds one SRAM's write port gate open. Like the LANE7 gate it costs only power: the write
+  port still writes only with ``wen_in`` high. ``make gate-activity`` now fails on any port or stage gate
+  that never closes in the workload, and its case that holds the level bank's write gate open fails as it
+  should, so this mutant is caught there.
+- Survivor 107 makes one bank's ``word_0`` load in every cycle instead of only with an update or a readout
+  read. ``word_0`` is read only as the SRAM's read address in the cycle after ``read_0`` is set and by
+  ``word_1`` in the cycle after ``update_0`` is set, and both are set only in cycles in which the mutant
+  loads exactly what the design loads. So no cycle can show the difference, and no test can catch it. No
+  proof was run for it; it is listed as a weakness of the mutant check.
+
+The release run's own mutant check is in the release 1.3 record.

@@ -18,11 +18,11 @@ histogram half column with the 12 regional gates and control, four lane
 columns of six SRAMs flush north and south, and the readout strip along the
 east edge. The `smp_clk` trunk enters at mid-height of the west edge and feeds
 the gates, and each gate's branch wire runs to the taps of its region. The
+small orange squares are the 162 clock gates inside the banks: two port gates
+beside each SRAM's pins and four stage gates amid each bank's registers. The
 legend gives the markers and the pin colors, by function, on the three pin
-edges. Spare cell groups are the small outlined blocks in every region, and the 17
-spare cells that release 1.2 uses are filled green (top of the CONTROL region
-and CLASS_03). Both pictures are drawn from the routed database of release
-1.2 (commit 3893bb0).
+edges. Spare cell groups are the small outlined blocks in every region. Both
+pictures are drawn from the routed database of release 1.3 (commit fe33857).
 
 ![Routed layout](doc/layout.png)
 
@@ -32,15 +32,30 @@ port wires on the west, north and east edges.
 
 ## Status
 
-Main is on its way to release 1.3, a respin of the base layers for power with the function of release
-1.2 (`CONTROL.ACC_FORCE`, revision 2, `ID` `0xEACC0208`) now in the RTL. **Not signed off.** The
-figures below are those of release 1.2, from its whole sign-off run (record `runs/release_1_2.rst`,
-`make signoff` in a clean checkout of commit 3893bb0), and do not yet describe the layout that main
-builds. Release 1.2 ended SIGNOFF OPEN with 28 checks passed, and its only open item was `drc`, because
-the deck counts M4.S.2 between signal pins and supply bars that the kit's SRAM abstract itself draws
-24 nm apart (record `runs/drc_m4.rst`). The whole-die DRC, which stands in for the command over every
-window, passed, and so did the project's own checks. The SRAM views are typical only, so every figure
-that rests on them is an estimate.
+Release 1.3 (record `runs/release_1_3.rst`). **Not signed off.** Release 1.3
+respins the base layers of release 1.1 to cut power, with the function of
+release 1.2 (`CONTROL.ACC_FORCE`, revision 2, `ID` `0xEACC0208`) in the RTL.
+Each SRAM's read and write clock passes an edge only in a cycle in which that
+port works, each bank's pipeline stages take a gated clock, and the cells off
+the clock network step up to higher thresholds where slack allows. Power at
+the workload fell from 292.2 to 192.75 mW, and the standard cells' share from
+70.25 to 60.18 mW.
+
+The first whole sign-off run, `make signoff` in a clean checkout of commit
+fe33857, ended SIGNOFF FAIL with 26 checks passed: `ir` failed because two of
+its feed points, placed for release 1.1's die, fell off the smaller die's
+straps, and the whole-die DRC found one GATE.S.1 spot at a one-site filler between
+two RVT cells. Commit 7282cf3 writes the feed points again for the die and
+makes fillers beside RVT cells RVT, which did not clear the GATE.S.1 spot. A second `make signoff` ran
+in the same clone, checked out at 7282cf3, whose build redid only the leakage
+stage, the GDS and the views: it ended SIGNOFF OPEN with 27 checks passed, `ir` among them (VDD 1.40%, VSS 1.01%). The only open sign-off item is `drc`,
+because the deck counts M4.S.2 between signal pins and supply bars that the
+kit's SRAM abstract itself draws 24 nm apart (record `runs/drc_m4.rst`).
+The die is smaller than
+release 1.1's, 149.04 by 220.32 um (32,836 um2) against 151.2 by 224.64 um, because the
+floorplan sizes it by utilization and the stage gates took 7,600 cells out.
+The SRAM views are typical only, so every figure that rests on them, power
+among them, is an estimate.
 
 ### Releases
 
@@ -49,91 +64,104 @@ that rests on them is an estimate.
 | 1.0 | a1d5e84 | 3e63e85 (`runs/release_1_0.rst`) | the block at full size, eight lanes | SIGNOFF OPEN, `drc` on the SRAM abstract |
 | 1.1 | c5215e7 | 2bf1792 (`runs/release_1_1.rst`) | base-layer respin: spare cells in every region, metal revision in `ID`, input hold sized to need, whole-die DRC | SIGNOFF OPEN, `drc` on the SRAM abstract |
 | 1.2 | 3893bb0 | d60f54d (`runs/release_1_2.rst`) | metal-only change on 1.1's routed database: `CONTROL.ACC_FORCE`, revision 2 | SIGNOFF OPEN, `drc` on the SRAM abstract |
+| 1.3 | 7282cf3 (first run fe33857) | the commit that adds `runs/release_1_3.rst` | base-layer respin for power: 1.2's function in the RTL, SRAM port clock gates, bank stage clock gates, leakage recovery by threshold swap | SIGNOFF OPEN, `drc` on the SRAM abstract (first run of fe33857: FAIL on `ir`) |
 
 An earlier release is rebuilt from its own commit: check it out into a clean folder, link `build/` to an
 empty folder and run `make signoff` (release 1.2 needs `make acc-force` as well, which its README
 describes). The figures then come out as in its record, since every stage runs with a fixed thread
 count and gives the same database on every run.
 
-| Target (SS, 0.63 V, 100 C, 5% OCV) | Required | Release 1.2 | Run |
-|---|---|---|---|
-| Eye points per lane and cycle, `smp_acc` high; and with `ACC_FORCE` set and `smp_acc` low | at least 1 | 1.0004 with `smp_acc` high; one point per lane in every forced cycle with `smp_acc` low | sign-off `bench`, `+test=workload` |
-| Decisions per true UI | exactly 1 | 1.0000, and every UI decided in the forced run | sign-off `bench`, `+test=workload` |
-| Decision latency, port to port | at most 4 cycles | 3 | sign-off `bench`, `+test=workload` |
-| Threshold change to every slicer | at most 7 cycles | 6 | sign-off `bench`, `+test=workload` |
-| Coverage, lines and branches | at least 90% | 99.8%, 99.3% | sign-off `coverage` |
-| Mutants caught, all and control | at least 85% and 70% | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +15.0 ps (the readout's SRAM delay register at SS, as in release 1.1) | sign-off `slack` |
-| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +9.7 ps (at FF, as in release 1.1) | sign-off `slack` |
-| Port registers against their mean arrival | 5% of the period (33.3 ps) | 16.9 ps (FF) | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 26.2 ps | sign-off `clocks` |
-| Insertion at the 433 port registers, SS | 320 to 360 ps | 328.1 to 343.2 ps, mean 336.1 ps | `make trunk-report` |
-| Port budgets against the neighbors' 340 ps, SS | no negative slack | +57.8 ps in, +42.2 ps out | `make trunk-report` |
-| Largest insertion at any sink | at most 380 ps | 354.7 ps | `make trunk-report` |
-| `smp_clk` skew, SRAM clock pins included | at most 60 ps | 31.5 ps | `make trunk-report` |
-| `smp_clk` flops behind a regional gate | at least 85% | 98.7% | `make check-gates` |
-| SLVT share of cells | at most 28% | 9.01% | `make slvt` |
-| Static IR drop per rail, SS | at most 3% | VDD 1.14%, VSS 1.26% | sign-off `ir` |
-| Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um), as release 1.1 | sign-off `goals` |
-| Unchanged against release 1.1 | cells, clock tree, pins, outline, V4 to M9 | 0 changes on all 17 items; 38 nets routed again | sign-off `frozen` |
-| Layers changed against release 1.1 | metal and via only | M1 (in via cells), V1, M2, V2, M3, V3, M4 | layer comparison of release 1.2's build |
-| Router violations, opens, shorts | none | 0 | sign-off `routing` |
-| DRC | no rule beyond a stock block's | 376 M4.S.2 markers inside the SRAM abstracts on 74 of 368 windows (open) | sign-off `drc` |
-| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | every rule on 368 of 368 windows: none | `make drc-full` |
-| LVS | clean | 0 opens, 0 shorts, every port labelled | sign-off `lvs` |
-| Power at the workload | (recorded) | 292.2 mW | sign-off `power` |
-| Spare cells | in every region | 17 used, 1,020 left of 1,037 (61 tie cells besides) | `make spare-report` |
-| Hand-off views against sign-off | within 2 ps | within 0.40 ps, scan chains as wired (chains 2 and 7 one flop longer) | `make check-views` |
+| Target (SS, 0.63 V, 100 C, 5% OCV) | Required | Release 1.3 | Release 1.2 | Run |
+|---|---|---|---|---|
+| Eye points per lane and cycle, `smp_acc` high; and with `ACC_FORCE` set and `smp_acc` low | at least 1 | 1.0004; one point per lane in every forced cycle | the same | sign-off `bench`, `+test=workload` |
+| Decisions per true UI | exactly 1 | 1.0000 | 1.0000 | sign-off `bench` |
+| Decision latency, port to port | at most 4 cycles | 3 | 3 | sign-off `bench` |
+| Threshold change to every slicer | at most 7 cycles | 6 | 6 | sign-off `bench` |
+| Coverage, lines and branches | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% | sign-off `coverage` |
+| Mutants caught, all and control | at least 85% and 70% | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +12.1 ps (`func` SS) | +15.0 ps | sign-off `slack` |
+| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +9.7 ps (FF) | +9.7 ps | sign-off `slack` |
+| Port registers against their mean arrival | 5% of the period (33.3 ps) | 15.0 ps (SS) | 16.9 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 39.0 ps | 26.2 ps | sign-off `clocks` |
+| Insertion at the 433 port registers, SS | 320 to 360 ps | 337.4 to 346.2 ps, mean 341.2 ps | 328.1 to 343.2 ps | `make trunk-report` |
+| Port budgets against the neighbors' 340 ps, SS | no negative slack | +34.5 ps in, +43.0 ps out | +57.8, +42.2 ps | `make trunk-report` |
+| Largest insertion at any sink, SRAM pins and stage registers included | at most 380 ps | 367.5 ps | 354.7 ps | `make trunk-report` |
+| `smp_clk` skew, SRAM pins and stage registers included | at most 60 ps | 52.6 ps | 31.5 ps | `make trunk-report` |
+| `smp_clk` flops behind a regional gate | at least 85% | 98.7% | 98.7% | `make check-gates` |
+| Enable of every regional, port and stage gate against its own clock | no negative slack | every gate met at SS and FF | regional gates met | `make trunk-report` |
+| SLVT share of cells | at most 28% | 5.51% | 9.01% | `make slvt` |
+| Static IR drop per rail, SS | at most 3% | VDD 1.40%, VSS 1.01% | VDD 1.14%, VSS 1.26% | sign-off `ir` |
+| Die area | at most 34,000 um2 | 32,836 um2 (149.04 x 220.32 um) | 33,965.6 um2 | sign-off `goals` |
+| Router violations, opens, shorts | none | 0 | 0 | sign-off `routing` |
+| DRC | no rule beyond a stock block's | 464 M4.S.2 markers inside the SRAM abstracts on 74 windows (open) | 376 M4.S.2 (open) | sign-off `drc` |
+| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | 11 GATE.S.1 markers at one place (listed); every other rule on 345 of 345 windows: none | none | `make drc-full` |
+| LVS | clean | 0 opens, 0 shorts, every port labelled | clean | sign-off `lvs` |
+| Power at the workload (release 1.3's own target) | at most 210 mW | 192.75 mW | 292.2 mW | sign-off `power` |
+| Standard-cell power (own target) | 10% below release 1.2 | 60.18 mW, 14.3% below | 70.25 mW | sign-off `power`, `scripts/power_breakdown.py` |
+| Standard-cell leakage (own target) | 20% below release 1.2 | 0.80 mW, 51% below | 1.62 mW | the same |
+| Spare cells (own target) | release 1.1's count in every region | 1,037 in 61 groups with their tie cells, none used | 1,020 left of 1,037 | `make spare-report` |
+| Same outline as release 1.1 (own target) | 151.2 x 224.64 um | missed: 149.04 x 220.32 um | held | sign-off `goals` |
+| Hand-off views against sign-off | within 2 ps | @VIEWSFIG@ | within 0.40 ps | `make check-views` |
 
-What is closed in release 1.2: the function at the ports with `ACC_FORCE`
-(the twelve bench runs with the new cases, the four-state start-up run, the
-scan shift of all eight chains with the two used spare flops on chains 2 and
-7), equivalence of the routed netlist with the patched RTL, the frozen check
-against release 1.1 (cells, clock tree, pins, outline and every layer from V4
-up), timing in both modes at SS, TT and FF, clock slew, the trunk targets, IR
-drop, LVS, a clean route and the hand-off views.
+What is closed in release 1.3: the function at the ports (the twelve bench
+runs, the four-state start-up run, the scan shift of all eight chains, the
+gated bank's unit test), equivalence of the routed netlist with the RTL,
+timing in both modes at SS, TT and FF, clock slew, the trunk targets with the
+SRAM pins and the stage registers counted, the gate enables, a clean route,
+LVS, and the three power targets.
 
 What is open is listed in `signoff/pending`, with its figure and reason:
 
-- `drc` of both releases: M4.S.2 between 52 signal pins of every SRAM and the
-  supply bar behind each, 24 nm apart in the kit's own abstract. No layout
-  change clears it, so each row's reason starts with `tool:`, and `make
-  drc-full` stands in for the command over the whole die. The command checks a fifth of the die's windows: 376 markers in each release.
+- `drc`: M4.S.2 between 52 signal pins of every SRAM and the supply bar
+  behind each, 24 nm apart in the kit's own abstract. No layout change clears
+  it, so the row's reason starts with `tool:`, and `make drc-full` stands in
+  for the command over the whole die.
+- `check_views`: the hand-off views give functional setup at TT 2.9 ps above
+  sign-off's, over the check's 2 ps, because one SDC a mode refers the port
+  budgets to one register for all corners.
+- `outline`: the die is 149.04 by 220.32 um, not release 1.1's (see below).
+- `drc_full`: 11 GATE.S.1 markers at one place, where the kit's RVT INVx1
+  draws its gates 0.5 nm past a one-site filler's; the spot lies outside the
+  windows that sign-off's `drc` draws.
 
 Weak points that are not sign-off items:
 
+- The second sign-off run of 7282cf3 reused the first run's build folder, in which
+  only the leakage stage, the GDS and the views were redone; it was not a clean
+  checkout of its own.
+- The outline is not release 1.1's: held there, the stage gates' tree
+  reached 71.5 ps of skew and the leakage stage did not finish in 25
+  minutes (one attempt, record `runs/release_1_3.rst`). Its pins stand where
+  the floorplan script puts them on the smaller die.
+- Skew rose from 31.5 to 52.6 ps and the largest insertion from 354.7 to
+  367.5 ps, since a stage gate's only trim is the choice of its tree net
+  (design review Q1). Setup at SS fell from +15.0 to +12.1 ps and the input
+  port budget from +57.8 to +34.5 ps.
+- The stage gates of the banks of plane 0 and of the level bank cost
+  0.92 mW at the workload and save nothing there, since those banks load
+  nearly every cycle; the plane table decides which banks work.
+- The clock-tree and routing stages still pad the sample inputs past their
+  need, and the ECO gives the excess back. The cause is now known: the hold
+  repair pads these paths as if they were 5 to 15 ps worse than the timer
+  reports. A fix that pads them in the clock tree stage was tried but left
+  one input under the ECO's margin, so it is not in this release (record
+  `runs/input_hold_padding.rst`).
 - The bench cannot tell at the ports which cycle a change of `ACC_FORCE`
-  lands in, since it moves the counts but no decision. It keeps one model for
-  each cycle that the crossing allows and passes when exactly one matches the
-  readout, so a layout that lands a write at another cycle inside that window
-  also passes, as the specification allows.
-- A copy of `ACC_FORCE` that kept its value through a sample reset passes
-  every run: the copies are invalid until the refresh, which always carries
-  the register's value, so no port shows it. The equivalence proof and
-  sign-off's `equiv` cover that reset.
-- After a register reset the bench checks the level histogram's pointer only
-  modulo 32, because the refresh can land anywhere in a window longer than 32
-  cycles.
+  lands in, since it moves the counts but no decision, and it checks the
+  level histogram's pointer after a register reset only modulo 32.
 - With the channel disabled in RUN and `smp_acc` high, the RTL steps the
-  level histogram's pointer on the frozen qualifier, where the model of
-  release 1.1 assumes no step. The release 1.1 run that disables the channel
-  uses one sample value per cycle, which hides it; the behaviour is the same
-  in both releases and is now stated in the interface document.
-- Four mutants survive the mutant check, the same in both releases, and no
-  test within the specification can catch them at the ports (record
-  `runs/mutants_surviving.rst`). Two are proved to leave their unit's outputs
-  unchanged (`make mutant-proofs`), the LANE7 clock gate held open is caught
-  by `make gate-activity`, and the register link mutant moves `cfg_ack` by one
-  `cfg_clk` cycle, which the specification leaves free, and stays a miss.
-- The router still moves neighbours aside in a metal-only change even when
-  they are held; the stage lists and times them and stops on a wire outside
-  M2 to M4 (none in the release), and one trial with the qualifier's gates in
-  another group was stopped that way (design review E1).
+  level histogram's pointer on the frozen qualifier, as stated in the
+  interface document.
+- Six mutants survive the mutant check (record `runs/mutants_surviving.rst`):
+  two are proved to leave their unit's outputs unchanged, two hold a clock
+  gate open and are caught by `make gate-activity`, the register link mutant
+  moves `cfg_ack` by one `cfg_clk` cycle, which the specification leaves
+  free, and one lets a bank's read address register load in idle cycles,
+  where nothing reads it. The bank's own assertions do not catch a clear or
+  read too soon after an update, which the control never issues (design
+  review Q3).
 - The latch-up rule ACTIVE.LUP.1 is checked cell by placed cell in a stricter
   form, because the deck's own form does not finish on the whole die.
-- The clock-tree and routing stages still pad the sample inputs past their
-  need, and the ECO gives the excess back. They read the constraints before
-  their parasitics, a likely cause that neither release changes.
 
 ## Building
 
@@ -145,7 +173,7 @@ stage runs with 8 threads and gives the same database on every run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make synth floorplan pdn scan place stitch cts route final eco gds` | one stage each, from the RTL to the ECO'd database and its GDS; a stage runs again only when the content of its inputs changes | about 15 minutes in all |
+| `make synth floorplan pdn scan place stitch cts route final eco vt gds` | one stage each, from the RTL to the ECO'd database, its leakage recovery (`build/eacc/10_vt.*`, the released layout) and its GDS; a stage runs again only when the content of its inputs changes | about 15 minutes in all (15.5 in the release run) |
 | `make views` | the hand-off views in `build/eacc/views/` | about 4 minutes |
 | `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
 | `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
@@ -155,7 +183,9 @@ stage runs with 8 threads and gives the same database on every run.
 | `make spare-report` | count, area, places and leakage of the spare cells of the routed database, and the cells used and left in each group | under a minute |
 | `make model` | the Murphi models, outside CI | about 4 minutes |
 | `make mutant-proofs` | proofs beside the bench for the surviving mutants, each with cases that must fail | about 15 seconds |
-| `make gate-activity` | the bench's `workload` and `ui_step` runs in the simulator, failing on a regional clock gate that never closes | about 5 seconds |
+| `make gate-activity` | the bench's `workload` and `ui_step` runs in the simulator, failing on a regional clock gate that never closes, or a port or stage gate inside a bank that never closes in the workload; it prints each bank gate's closed share and its clock edges per cycle of the workload's accumulation | about 10 seconds |
+| `make bank-test` | one counter bank with its gated SRAM and stage gates in the simulator, against a reference of its function: reset, clear, forwarding, random traffic, saturation and the port clock edges | under a second |
+| `python3 scripts/power_breakdown.py RUN/power/instances.tsv ...` | the power of one or more sign-off runs by group (SRAMs, clock tree and gates, registers, combinational, leakage) | seconds |
 
 A failing own check counts as a listed miss only where `signoff/pending`
 names it.
@@ -180,7 +210,7 @@ enable slack at each regional gate and the port budgets against the neighbors'
 |---|---|
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the design review table, integration notes, the trunk report, the protocol models |
 | `rtl/` | SystemVerilog, one module per file; top `eacc.sv` |
-| `tb/`, `model/` | the top-level testbench, the reference model, the SRAM simulation model, the Murphi models, the gate activity counter |
+| `tb/`, `model/` | the top-level testbench, the reference model, the SRAM simulation model, the Murphi models, the gate activity counter, the bank unit testbench |
 | `formal/` | the proofs of the surviving mutants on their units, with their miters |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's own SDC |
 | `flow/`, `Makefile` | one Tcl script per stage, settings by stage (`flow/settings.mk`) |
