@@ -65,7 +65,12 @@ held), and the command, with ``--record``, took 47 minutes::
 ``ir`` now passes, VDD 1.40% (8.8 mV, at an SRAM of LANE5) and VSS 1.01% (6.3 mV), and the only open item
 is ``drc``, with its ``tool:`` row: 464 M4.S.2 markers inside the SRAM abstracts on the 74 windows that the
 command draws. Timing, power and every other figure equal the first run's, since the fixes changed only
-fillers and feed points. @SECOND_OWN@
+fillers and feed points. The own checks of the second run passed as in the first:
+routed layout, floorplan, gates, trunk report (the same figures, skew 52.6 ps), SLVT share, four-state run,
+scan shift, equivalence (EQUIVALENT), gate activity, bank unit test, mutant proofs and spare report. The
+views check failed again with the same 2.9 ps at TT, a listed miss now, and the whole-die DRC found the
+same 11 GATE.S.1 markers, which the clone's pending list did not yet name. The cases of the own checks
+were still running when this record was written.
 
 Figures
 -------

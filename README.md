@@ -101,7 +101,7 @@ count and gives the same database on every run.
 | Standard-cell leakage (own target) | 20% below release 1.2 | 0.80 mW, 51% below | 1.62 mW | the same |
 | Spare cells (own target) | release 1.1's count in every region | 1,037 in 61 groups with their tie cells, none used | 1,020 left of 1,037 | `make spare-report` |
 | Same outline as release 1.1 (own target) | 151.2 x 224.64 um | missed: 149.04 x 220.32 um | held | sign-off `goals` |
-| Hand-off views against sign-off | within 2 ps | @VIEWSFIG@ | within 0.40 ps | `make check-views` |
+| Hand-off views against sign-off | within 2 ps | within 1.2 ps but functional setup at TT, 2.9 ps (listed); scan chains as wired | within 0.40 ps | `make check-views` |
 
 What is closed in release 1.3: the function at the ports (the twelve bench
 runs, the four-state start-up run, the scan shift of all eight chains, the
