@@ -201,7 +201,8 @@ SDC afresh in OpenSTA and compares the worst setup and hold of each mode and
 corner with a sign-off run's, within 2 ps, and traces every scan chain again
 in the netlist against the scan view. The trunk report
 (`doc/trunk_report.txt`) gives insertion and skew per region at SS and FF, the
-enable slack at each regional gate and the port budgets against the neighbors'
+insertion at every SRAM clock pin, the enable slack at each regional, port and
+stage gate, and the port budgets against the neighbors'
 340 ps. `doc/integration.rst` has the notes for the chip team.
 
 ## Where things are
