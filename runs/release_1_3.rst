@@ -69,8 +69,9 @@ fillers and feed points. The own checks of the second run passed as in the first
 routed layout, floorplan, gates, trunk report (the same figures, skew 52.6 ps), SLVT share, four-state run,
 scan shift, equivalence (EQUIVALENT), gate activity, bank unit test, mutant proofs and spare report. The
 views check failed again with the same 2.9 ps at TT, a listed miss now, and the whole-die DRC found the
-same 11 GATE.S.1 markers, which the clone's pending list did not yet name. The cases of the own checks
-were still running when this record was written.
+same 11 GATE.S.1 markers, which the clone's pending list did not yet name. The cases of every own check
+passed. The run ended ``signoff: 15 passed, 1 failed`` (the whole-die DRC), with the views as its one
+listed miss.
 
 Figures
 -------
