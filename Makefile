@@ -170,36 +170,44 @@ $(BUILD_DIR)/10_vt.def: $(STAMP_DIR)/10_vt
 	FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/vt_swap.tcl > $(LOG_DIR)/10_vt.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/10_vt.log; rm -f $@; exit 1; }
 
-# One session for each view step
+# One session for each view step, with one corner's libraries at most
 # The extraction runs in OpenROAD, as sign-off's does (flow/settings.mk gives the reason)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-VIEWS_MODEL_SDC = $(REPORTS_DIR)/views_model.sdc
+VIEW_SDCS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEW_MODEL_SDCS = $(foreach corner,$(VIEW_CORNERS),$(REPORTS_DIR)/views_model_$(corner).sdc)
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEW_LEFS="$(GDS_LEFS)" VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_RELEASE=$(VIEW_RELEASE) \
-  VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) NUM_CORES=$(THREADS)
+  NUM_CORES=$(THREADS)
 
 VIEW_SCAN = $(VIEWS_DIR)/$(DESIGN)_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.tsv
 
-views: $(foreach suffix,odb def gds lef v,$(VIEWS_DIR)/$(DESIGN).$(suffix)) $(VIEW_SPEFS) \
-  $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-  $(VIEW_SCAN)
+views: $(foreach suffix,odb def gds lef v,$(VIEWS_DIR)/$(DESIGN).$(suffix)) $(VIEW_SPEFS) $(VIEW_SDCS) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEW_SCAN)
 $(VIEW_SPEFS) &: $(STAMP_DIR)/views
 	@mkdir -p $(VIEWS_DIR) $(REPORTS_DIR)
 	VIEWS_STEP=parasitics $(VIEW_ENV) $(VIEW_EXTRACTOR) -threads $(THREADS) -no_splash -no_init -exit flow/views.tcl \
 	  > $(LOG_DIR)/views_parasitics.log 2>&1 || { tail -20 $(LOG_DIR)/views_parasitics.log; rm -f $(VIEW_SPEFS); exit 1; }
-# The func step writes its SDC, the constraints of the timing models, the abstract and the netlist
-$(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_MODEL_SDC) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEW_SPEFS)
-	VIEWS_STEP=func FUNC_SDC=$(FUNC_SDC) $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_func.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/views_func.log; rm -f $(VIEWS_DIR)/$(DESIGN)_func.sdc; exit 1; }
-$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEW_SPEFS)
-	VIEWS_STEP=shift SHIFT_SDC=$(SHIFT_SDC) $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_shift.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/views_shift.log; rm -f $@; exit 1; }
-# The scan step writes the chains as wired, in a scan DEF and a table of their ports
+# Each mode and corner has its own SDC. The func step of a corner also writes the constraints of that
+# corner's timing model, which make keeps.
+.SECONDARY: $(VIEW_MODEL_SDCS)
+$(VIEWS_DIR)/$(DESIGN)_func_%.sdc $(REPORTS_DIR)/views_model_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.spef
+	VIEWS_STEP=func VIEWS_CORNER=$* FUNC_SDC=$(FUNC_SDC) VIEWS_MODEL_SDC=$(REPORTS_DIR)/views_model_$*.sdc $(VIEW_ENV) \
+	  $(PNR) flow/views.tcl > $(LOG_DIR)/views_func_$*.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_func_$*.log; rm -f $(VIEWS_DIR)/$(DESIGN)_func_$*.sdc $(REPORTS_DIR)/views_model_$*.sdc; exit 1; }
+$(VIEWS_DIR)/$(DESIGN)_shift_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.spef
+	VIEWS_STEP=shift VIEWS_CORNER=$* SHIFT_SDC=$(SHIFT_SDC) $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_shift_$*.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_shift_$*.log; rm -f $@; exit 1; }
+# The abstract step writes the LEF and the netlist, and the scan step the chains as wired, in a scan DEF and
+# a table of their ports
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMP_DIR)/views
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_STEP=abstract $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_abstract.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_abstract.log; rm -f $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v; exit 1; }
 $(VIEW_SCAN) &: $(STAMP_DIR)/views
 	@mkdir -p $(VIEWS_DIR)
 	VIEWS_STEP=scan $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_scan.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_scan.log; rm -f $(VIEW_SCAN); exit 1; }
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_MODEL_SDC)
-	VIEWS_STEP=$* $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(REPORTS_DIR)/views_model_%.sdc
+	VIEWS_STEP=$* VIEWS_MODEL_SDC=$(REPORTS_DIR)/views_model_$*.sdc $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_$*.log; rm -f $@; exit 1; }
 $(VIEWS_DIR)/$(DESIGN).odb: $(LAYOUT).def
 	@mkdir -p $(VIEWS_DIR)

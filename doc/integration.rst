@@ -196,8 +196,8 @@ asynchronous and get no input delay. Inside the block each is bounded to
 
 Sign-off counts every budget from the mean clock arrival at the port registers
 of its clock, and derates that arrival like any clock path. The hand-off SDC
-does the same through one reference register per clock, given with
-``-reference_pin`` on every port delay. The neighbor, however, sees the
+of each corner does the same through one reference register per clock, given
+with ``-reference_pin`` on every port delay. The neighbor, however, sees the
 ``smp_`` and ``dec_`` pins against its own registers at 340 ps. The trunk
 report therefore also times those budgets against a fixed 340 ps without
 derate. Because 340 ps is an SS figure, only the SS rows are judged:
@@ -332,10 +332,11 @@ takes the order from the DEF alone must apply it itself.
 ``scan_en`` must be held at 1 for the whole shift. It drives SE of every scan
 flop and the test enable of the 12 regional clock gates, so every gate is open
 and every flop takes SI. Each chain shifts on the rising edge of its own
-clock, at most 100 MHz, with the 5 ns budgets of ``eacc_shift.sdc`` on
-``scan_in``, ``scan_out`` and ``scan_en``. That SDC is the shift mode's only
-timing view (it holds ``scan_en`` at 1 by ``set_case_analysis``). No capture
-mode is constrained, so capture cycles must be timed by the chip.
+clock, at most 100 MHz, with the 5 ns budgets of the shift SDC of each corner
+(``eacc_shift_SS.sdc`` at SS) on ``scan_in``, ``scan_out`` and ``scan_en``.
+These SDCs are the shift mode's only timing views (they hold ``scan_en`` at 1
+by ``set_case_analysis``). No capture mode is constrained, so capture cycles
+must be timed by the chip.
 
 ``make check-views`` traces every chain again in ``eacc.v``, from each
 ``scan_in`` of the view forwards through repeaters and SI pins. It fails when
@@ -476,23 +477,46 @@ Hand-off views
      - netlist with the scan chains stitched, without fill, decap and tap
        cells
    * - ``eacc_SS.lib``, ``eacc_TT.lib``, ``eacc_FF.lib``
-     - timing models, one session each, written from the ``func`` constraints
-       without ``set_driving_cell``, because the chip's own cells drive these
-       ports
+     - timing models, one session each, written from the ``func`` SDC of the
+       same corner without ``set_driving_cell``, because the chip's own cells
+       drive these ports
    * - ``eacc_SS.spef``, ``eacc_TT.spef``, ``eacc_FF.spef``
      - OpenROAD's extraction with the kit's only rule set, so the three files
        hold one extraction
-   * - ``eacc_func.sdc``, ``eacc_shift.sdc``
-     - plain SDC without paths or helper procedures, time in ps, propagated
-       clocks, port delays referenced to one register per clock with
-       ``-reference_pin``
+   * - ``eacc_func_SS.sdc``, ``eacc_func_TT.sdc``, ``eacc_func_FF.sdc``,
+       ``eacc_shift_SS.sdc``, ``eacc_shift_TT.sdc``, ``eacc_shift_FF.sdc``
+     - plain SDC of each mode and corner without paths or helper procedures,
+       time in ps, propagated clocks, port delays referenced to one register
+       per clock with ``-reference_pin``
    * - ``eacc_scan.def``, ``eacc_scan.tsv``
      - the scan chains in a DEF ``SCANCHAINS`` section and as a table of
        ports, clock, enable, length and inversion (section Scan view)
 
+Each SDC belongs to one corner, and its title line names the mode and the
+corner. The reference register of each clock is the one nearest the mean
+clock arrival at that corner, as in sign-off, so it differs between the
+corners (for the ``smp_`` and ``dec_`` ports of ``func`` it is a different
+register at each of the three). A chip reads the views of one corner
+together:
+
+======  ====================  =====================  ================  ===============
+Corner  Functional SDC        Shift SDC              Parasitics        Timing model
+======  ====================  =====================  ================  ===============
+SS      ``eacc_func_SS.sdc``  ``eacc_shift_SS.sdc``  ``eacc_SS.spef``  ``eacc_SS.lib``
+TT      ``eacc_func_TT.sdc``  ``eacc_shift_TT.sdc``  ``eacc_TT.spef``  ``eacc_TT.lib``
+FF      ``eacc_func_FF.sdc``  ``eacc_shift_FF.sdc``  ``eacc_FF.spef``  ``eacc_FF.lib``
+======  ====================  =====================  ================  ===============
+
+A register chosen at another corner moves the port budgets by a few
+picoseconds. In release 1.3 one SDC a mode served all three corners with one
+register per clock, and functional setup at TT came out 2.9 ps away from
+sign-off's.
+
 ``make check-views`` times the netlist, SPEF and SDC of every mode and corner
-afresh in OpenSTA and compares the worst setup and hold with those of a
-sign-off run, within 2 ps. It also holds the scan view to the netlist.
+afresh in OpenSTA, each corner with its own SDC, and compares the worst setup
+and hold with those of a sign-off run, within 2 ps. It also checks that every
+SDC is plain and names its own mode and corner, and it holds the scan view to
+the netlist.
 
 Two limits are known. The Liberty models leave out the exceptions given with
 ``-through`` or ``-to``, so they can be tighter than the block's own timing.

@@ -164,9 +164,10 @@ GDS_ABSTRACTS = ^fakeregfile_128x64$$
 # Hand-off views
 # The router's own extraction read 8% more wire capacitance than sign-off's and took fast-corner hold 6 ps
 # away from it, so the views' SPEF comes from OpenROAD's extraction, which sign-off runs. The check of the
-# views times them in OpenROAD's sta, one mode and corner a session, against a sign-off run. Its tolerance
-# (ps) covers the port budgets, because one SDC serves every corner with one reference register for each clock,
-# where sign-off takes the register nearest the mean arrival at each corner (1.7 ps apart at most).
+# views times them in OpenROAD's sta, one mode and corner a session with that corner's own SDC, against a
+# sign-off run. Its tolerance (ps) covers the port budgets, because the router's session and sign-off can
+# pick different smp_clk registers whose clock arrivals, midway between early and late, lie within 0.02 ps
+# of each other, while their late arrivals lay up to 0.9 ps apart on release 1.3's layout.
 VIEW_RELEASE = 1.3
 VIEW_CORNERS = SS TT FF
 VIEW_EXTRACTOR = openroad

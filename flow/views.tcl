@@ -1,6 +1,7 @@
 # Hand-off views of eacc
-# One session for each step, because a timing view written with several corners loaded takes the slow
-# corner's clock-to-output into the fast one.
+# One session for each step, with one corner's libraries at most. A timing view written with several corners
+# loaded takes the slow corner's clock-to-output into the fast one, and the port budgets of an SDC take their
+# reference register from every corner loaded.
 set platform $::env(PLATFORM_DIR)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
@@ -8,53 +9,43 @@ set step $::env(VIEWS_STEP)
 set corners $::env(VIEW_CORNERS)
 file mkdir $views
 
-# Libraries of the step's corners
+# Libraries of the step's corner
 # The extraction reads the layout first, because OpenROAD sets cells apart only in a linked design, and
 # the slow corner then for the units of the via resistances. The SRAM has a typical view only, used at
 # every corner.
 switch $step {
   parasitics {
-    set step_corners SS
+    set step_corner SS
     foreach lef $::env(VIEW_LEFS) {
       read_lef $lef
     }
     read_def $::env(LAYOUT).def
   }
-  func - shift { set step_corners $corners }
-  scan { set step_corners SS }
-  default { set step_corners [list $step] }
-}
-if {[llength $step_corners] > 1} {
-  define_corners {*}$step_corners
+  func - shift { set step_corner $::env(VIEWS_CORNER) }
+  abstract - scan { set step_corner SS }
+  default { set step_corner $step }
 }
 rename read_liberty read_kit_liberty
 proc read_liberty {path} {
-  foreach corner $::step_corners {
-    set file [string map [list _SS_ _${corner}_] $path]
-    if {[llength $::step_corners] > 1} {
-      read_kit_liberty -corner $corner $file
-    } else {
-      read_kit_liberty $file
-    }
-  }
+  read_kit_liberty [string map [list _SS_ _${::step_corner}_] $path]
 }
 source flow/libraries.tcl
 rename read_liberty {}
 rename read_kit_liberty read_liberty
 
-# Constraints of one mode as flat SDC
+# Constraints of one mode and corner as flat SDC
 # The project's constraints source helpers and place port budgets against the mean clock arrival at the
-# registers. write_sdc leaves plain commands with the numbers and the reference register, which is chosen
-# near the mean at every corner at once. The writer's own header names the tool and the libraries, so it
-# is replaced. With several corners loaded it also names the slow library of each port driver, and writes
-# the SRAM's derates once for each corner's copy of its view; one SDC serves every corner, so the library
-# names go and repeated derates are written once.
-proc write_mode_sdc {mode source} {
+# registers. write_sdc leaves plain commands with the numbers and the reference register. The helper picks
+# that register from every corner loaded, so each corner's SDC comes from a session with only that corner's
+# libraries and SPEF, as sign-off times it. The writer's own header names the tool and the libraries, so it
+# is replaced. The port drivers lose their library name, which the chip's own libraries need not share, and
+# a derate that the writer repeats is written once.
+proc write_mode_sdc {mode corner source} {
   global views design
   set ::clock_tree_built 1
   read_sdc $source
   set_propagated_clock [all_clocks]
-  set file $views/${design}_$mode.sdc
+  set file $views/${design}_${mode}_$corner.sdc
   write_sdc $file.raw
 
   set input [open $file.raw]
@@ -75,7 +66,7 @@ proc write_mode_sdc {mode source} {
     error "$file.raw names the path [string trim $path]"
   }
   set output [open $file w]
-  puts $output "# $design constraints, mode $mode, release $::env(VIEW_RELEASE)"
+  puts $output "# $design constraints, mode $mode, corner $corner, release $::env(VIEW_RELEASE)"
   puts $output "set_units -time ps -capacitance fF"
   puts $output $text
   close $output
@@ -224,24 +215,31 @@ switch $step {
   }
   func {
     read_db $::env(LAYOUT).odb
-    foreach corner $corners {
-      read_spef -corner $corner $views/${design}_$corner.spef
-    }
-    write_mode_sdc func $::env(FUNC_SDC)
+    read_spef $views/${design}_$step_corner.spef
+    write_mode_sdc func $step_corner $::env(FUNC_SDC)
 
-    # Constraints of the timing models
+    # Constraints of the corner's timing model
     # The port drivers go, because the top's own cells drive these ports and a driver here would be
     # counted into every arc of the model.
-    set source [open $views/${design}_func.sdc]
+    set sdc $views/${design}_func_$step_corner.sdc
+    set source [open $sdc]
     set text [string map [list "\\\n" " "] [read $source]]
     close $source
     set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
     if {[llength $kept] == [llength [split $text \n]]} {
-      error "no set_driving_cell line in $views/${design}_func.sdc"
+      error "no set_driving_cell line in $sdc"
     }
     set model [open $::env(VIEWS_MODEL_SDC) w]
     puts $model [join $kept \n]
     close $model
+  }
+  shift {
+    read_db $::env(LAYOUT).odb
+    read_spef $views/${design}_$step_corner.spef
+    write_mode_sdc shift $step_corner $::env(SHIFT_SDC)
+  }
+  abstract {
+    read_db $::env(LAYOUT).odb
 
     # Abstract and netlist
     # Fill, decap and tap cells have no timing view and stay out of the netlist.
@@ -255,13 +253,6 @@ switch $step {
       }
     }
     write_verilog -remove_cells $physical $views/$design.v
-  }
-  shift {
-    read_db $::env(LAYOUT).odb
-    foreach corner $corners {
-      read_spef -corner $corner $views/${design}_$corner.spef
-    }
-    write_mode_sdc shift $::env(SHIFT_SDC)
   }
   scan {
     read_db $::env(LAYOUT).odb

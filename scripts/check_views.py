@@ -41,7 +41,8 @@ def view_files(views, design, modes, corners):
         files[f"lib/{corner}"] = os.path.join(views, f"{design}_{corner}.lib")
         files[f"spef/{corner}"] = os.path.join(views, f"{design}_{corner}.spef")
     for mode in modes:
-        files[f"sdc/{mode}"] = os.path.join(views, f"{design}_{mode}.sdc")
+        for corner in corners:
+            files[f"sdc/{mode}/{corner}"] = os.path.join(views, f"{design}_{mode}_{corner}.sdc")
     files["scan/def"] = os.path.join(views, f"{design}_scan.def")
     files["scan/table"] = os.path.join(views, f"{design}_scan.tsv")
     return files
@@ -70,12 +71,20 @@ def content_faults(kind, path, design):
     return [] if test() else [message]
 
 
-# Plain SDC: known commands only, no variable, helper, script or absolute path; returns faults and the time unit
-def sdc_faults(path):
+# Plain SDC of one mode and corner: a title line that names both, known commands only, no variable, helper,
+# script or absolute path; returns faults and the time unit
+def sdc_faults(path, design, mode, corner):
     faults = []
     unit = None
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
+    title = text.split("\n", 1)[0].strip()
+    found = re.match(r"#\s*(\S+) constraints, mode (\S+?), corner (\S+?)(,|$)", title)
+    if not found:
+        faults.append(f"title line '{title[:60]}' names no mode and corner")
+    elif found.group(1, 2, 3) != (design, mode, corner):
+        faults.append(f"title line names {found.group(1)} mode {found.group(2)} corner {found.group(3)}, "
+                      f"not {design} mode {mode} corner {corner}")
     for number, line in enumerate(text.split("\n"), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -92,7 +101,8 @@ def sdc_faults(path):
         for path_word in re.findall(r"(?:^|[\s{\[\"])((?:/|~/)[^\s}\]\"]*)", line):
             faults.append(f"line {number}: absolute path {path_word}")
         if command == "set_driving_cell" and re.search(r"\s-library\s", line):
-            faults.append(f"line {number}: set_driving_cell names a library, which holds at one corner only")
+            faults.append(f"line {number}: set_driving_cell names a library, "
+                          "which the chip's own libraries need not share")
         if command == "set_units":
             found = re.search(r"-time\s+(\S+)", line)
             if found:
@@ -195,7 +205,7 @@ def time_session(args, mode, corner, files, libraries):
     script = os.path.join(folder, "time.tcl")
     with open(script, "w") as handle:
         handle.write(SESSION.format(libraries=" ".join(libraries), netlist=files["v"], design=args.design,
-                                    spef=files[f"spef/{corner}"], sdc=files[f"sdc/{mode}"],
+                                    spef=files[f"spef/{corner}"], sdc=files[f"sdc/{mode}/{corner}"],
                                     clock_gates=args.clock_gates))
     log = os.path.join(folder, "time.log")
     start = time.monotonic()
@@ -223,7 +233,7 @@ def time_session(args, mode, corner, files, libraries):
         setup, hold = (float(value) * scale for value in slack.groups())
     except ValueError:
         raise CheckError(f"{mode} {corner}: slack '{slack.group(0)}' unparsed in {log}")
-    sdc_name = os.path.basename(files[f"sdc/{mode}"])
+    sdc_name = os.path.basename(files[f"sdc/{mode}/{corner}"])
     warnings = [line for line in text.split("\n") if sdc_name in line and re.search(r"warning|error", line, re.I)]
     return {
         "setup": setup, "hold": hold, "seconds": seconds, "log": log, "sdc_warnings": warnings,
@@ -616,19 +626,22 @@ def run(args):
     scan_lines, scan_failures = scan_check(files, args.design, args.chain_list)
     failures += scan_failures
 
-    # Constraints as plain SDC, and the main mode's clocks against sign-off's periods
-    units = {}
-    for mode in modes:
-        faults, units[mode] = sdc_faults(files[f"sdc/{mode}"])
-        failures += [f"sdc/{mode} {fault}" for fault in faults]
+    # Constraints as plain SDC, and the main mode's clocks at every corner against sign-off's periods
     main = modes[0]
-    for clock, period in clock_periods(files[f"sdc/{main}"]).items():
-        name = f"period_{clock}_ns"
-        if name in figures and units[main]:
-            ours = period * TIME_UNITS[units[main]]
-            theirs = signoff_figure(figures, name)
-            if abs(ours - theirs) > 0.05:
-                failures.append(f"sdc/{main} {clock} period {ours:.2f} ps, sign-off {theirs:.2f} ps")
+    for mode in modes:
+        for corner in corners:
+            sdc = f"sdc/{mode}/{corner}"
+            faults, unit = sdc_faults(files[sdc], args.design, mode, corner)
+            failures += [f"{sdc} {fault}" for fault in faults]
+            if mode != main or unit is None:
+                continue
+            for clock, period in clock_periods(files[sdc]).items():
+                name = f"period_{clock}_ns"
+                if name in figures:
+                    ours = period * TIME_UNITS[unit]
+                    theirs = signoff_figure(figures, name)
+                    if abs(ours - theirs) > 0.05:
+                        failures.append(f"{sdc} {clock} period {ours:.2f} ps, sign-off {theirs:.2f} ps")
 
     # One timer session for each mode and corner
     results = {}
@@ -659,7 +672,7 @@ def run(args):
                     failures.append(f"{check}/{mode}/{corner} {gap:+.3f} ps from sign-off, over {args.tolerance} ps")
             if result["unannotated"]:
                 failures.append(f"spef/{corner} {result['unannotated']} drivers without parasitics ({mode})")
-            failures += [f"sdc/{mode} {corner}: {warning.strip()}" for warning in result["sdc_warnings"]]
+            failures += [f"sdc/{mode}/{corner} {warning.strip()}" for warning in result["sdc_warnings"]]
     lines.append(f"total {time.monotonic() - started:.0f} s, {args.jobs} sessions at a time")
     lines += scan_lines
     return lines, failures, errors

@@ -29,14 +29,17 @@ expect() {
   fi
 }
 
-# views NAME [SDC [REPORT [LEFT_OUT]]]: a views folder of the small block, with the func SDC and the sign-off
-# report given, and one view left out, then the check on it at SS and FF. The scan views and the chain list
-# are those that scan_def, scan_table and chain_list name.
+# views NAME [SS_SDC [FF_SDC [REPORT [LEFT_OUT]]]]: a views folder of the small block, with the func SDC of
+# each corner and the sign-off report given, and one view left out, then the check on it at SS and FF. The
+# scan views and the chain list are those that scan_def, scan_table and chain_list name. The FF SDC refers
+# the port budgets to another register and takes 5 ps off the output delay, so that a swap of the two shows
+# in the timing as well as in the title line.
 scan_def=views_case_scan.def
 scan_table=views_case_scan.tsv
 chain_list=views_case_chains.tsv
 views() {
-  local name=$1 sdc=${2:-views_case_func.sdc} report=${3:-views_case_report.json} left_out=${4:-}
+  local name=$1 ss_sdc=${2:-views_case_func_SS.sdc} ff_sdc=${3:-views_case_func_FF.sdc}
+  local report=${4:-views_case_report.json} left_out=${5:-}
   local folder=$out/$name
   rm -rf "$folder"
   mkdir -p "$folder"
@@ -49,7 +52,8 @@ views() {
     cp tests/cases/views_case.lib "$folder/views_case_$corner.lib"
     cp tests/cases/views_case.spef "$folder/views_case_$corner.spef"
   done
-  cp "tests/cases/$sdc" "$folder/views_case_func.sdc"
+  cp "tests/cases/$ss_sdc" "$folder/views_case_func_SS.sdc"
+  cp "tests/cases/$ff_sdc" "$folder/views_case_func_FF.sdc"
   [ -n "$left_out" ] && rm "$folder/$left_out"
   python3 scripts/check_views.py "$folder" --design views_case --report "tests/cases/$report" --modes func \
     --corners "SS FF" --liberty-dir "$PLATFORM_DIR/lib/NLDM" --timer "${VIEW_TIMER:-sta}" --jobs 2 --tolerance 1 \
@@ -62,17 +66,23 @@ scan() {
 }
 
 expect 0 "check_views: PASS" views good
-expect 1 "fail: sdc/func clk period 250.00 ps, sign-off 200.00 ps" views period views_case_period.sdc
+expect 1 "fail: sdc/func/SS clk period 250.00 ps, sign-off 200.00 ps" views period views_case_period.sdc
 expect 1 "fail: setup/func/SS" views period views_case_period.sdc
-expect 1 "fail: sdc/func line 8: source is no plain SDC command" views helper views_case_helper.sdc
-expect 1 "fail: sdc/func line 8: absolute path /opt/signoff/sdc.tcl" views helper views_case_helper.sdc
-expect 1 "fail: sdc/func line 10: variable outside braces" views helper views_case_helper.sdc
-expect 2 "fail: sdc/func line 12: set_driving_cell names a library, which holds at one corner only" \
-  views library views_case_library.sdc
-expect 2 "check_views: ERROR, missing $out/spef/views_case_FF.spef" views spef views_case_func.sdc \
-  views_case_report.json views_case_FF.spef
+expect 1 "fail: sdc/func/SS line 8: source is no plain SDC command" views helper views_case_helper.sdc
+expect 1 "fail: sdc/func/SS line 8: absolute path /opt/signoff/sdc.tcl" views helper views_case_helper.sdc
+expect 1 "fail: sdc/func/SS line 10: variable outside braces" views helper views_case_helper.sdc
+expect 2 "fail: sdc/func/FF line 12: set_driving_cell names a library, which the chip's own libraries need not share" \
+  views library views_case_func_SS.sdc views_case_library.sdc
+expect 2 "check_views: ERROR, missing $out/spef/views_case_FF.spef" views spef views_case_func_SS.sdc \
+  views_case_func_FF.sdc views_case_report.json views_case_FF.spef
 expect 2 "check_views: ERROR, no figure hold_slack_func_FF_ns in the sign-off report" views figure \
-  views_case_func.sdc views_case_report_partial.json
+  views_case_func_SS.sdc views_case_func_FF.sdc views_case_report_partial.json
+
+# The SS SDC in the place of the FF one
+expect 1 "fail: sdc/func/FF title line names views_case mode func corner SS, not views_case mode func corner FF" \
+  views corners views_case_func_SS.sdc views_case_func_SS.sdc
+expect 1 "fail: setup/func/FF -5.145 ps from sign-off, over 1.0 ps" \
+  views corners views_case_func_SS.sdc views_case_func_SS.sdc
 
 # Scan views against the netlist's chains
 expect 1 "fail: chain0 position 0: view lists capture, the netlist has launch" scan swapped views_case_scan_swapped.def

@@ -1,4 +1,4 @@
-# views_case constraints, mode func, with the port budgets left to a helper
+# views_case constraints, mode func, corner SS, with the port budgets left to a helper
 set_units -time ps -capacitance fF
 current_design views_case
 create_clock -name clk -period 200 [get_ports {clk}]

@@ -194,12 +194,16 @@ names it.
 
 `make views` writes the routed database (`eacc.odb`), `eacc.def`, `eacc.gds`,
 an abstract `eacc.lef`, the netlist, Liberty and SPEF at SS, TT and FF, plain
-SDC for `func` and `shift`, and the scan chains as wired (`eacc_scan.def`, a
-DEF `SCANCHAINS` section, and `eacc_scan.tsv`, a table of each chain's ports,
-clock, length and inversion). `make check-views` times the netlist, SPEF and
-SDC afresh in OpenSTA and compares the worst setup and hold of each mode and
-corner with a sign-off run's, within 2 ps, and traces every scan chain again
-in the netlist against the scan view. The trunk report
+SDC for `func` and `shift` at each corner, and the scan chains as wired
+(`eacc_scan.def`, a DEF `SCANCHAINS` section, and `eacc_scan.tsv`, a table of
+each chain's ports, clock, length and inversion). Each corner's views go
+together: `eacc_func_TT.sdc` and `eacc_shift_TT.sdc` are timed with
+`eacc_TT.spef`, and `eacc_TT.lib` is written from `eacc_func_TT.sdc`, because
+the port budgets refer to the register nearest the mean clock arrival at that
+corner (integration notes, section Hand-off views). `make check-views` times
+the netlist, SPEF and SDC afresh in OpenSTA and compares the worst setup and
+hold of each mode and corner with a sign-off run's, within 2 ps, and traces
+every scan chain again in the netlist against the scan view. The trunk report
 (`doc/trunk_report.txt`) gives insertion and skew per region at SS and FF, the
 insertion at every SRAM clock pin, the enable slack at each regional, port and
 stage gate, and the port budgets against the neighbors'
