@@ -130,8 +130,9 @@ $(STAMP_DIR)/8_final: $(BUILD_DIR)/7_route.def flow/final.tcl flow/corners.tcl f
 	$(call write_stamp,$(BUILD_DIR)/7_route.def flow/final.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),ASAP7_USE_VT PNR_EXE)
 $(STAMP_DIR)/gds: $(LAYOUT).def flow/gds.py FORCE
 	$(call write_stamp,$(LAYOUT).def flow/gds.py,GDS_LEFS GDS_CELL_FILES GDS_ABSTRACTS GDS_TECH KLAYOUT_PYTHON)
-$(STAMP_DIR)/9_eco: $(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC) FORCE
-	$(call write_stamp,$(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl $(FLOW_SDC),$(ECO_SETTINGS) PNR_EXE)
+ECO_INPUTS = $(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl scripts/check_gate_spacing.py $(FLOW_SDC)
+$(STAMP_DIR)/9_eco: $(ECO_INPUTS) FORCE
+	$(call write_stamp,$(ECO_INPUTS),$(ECO_SETTINGS) GDS_CELL_FILES KLAYOUT_PYTHON PNR_EXE)
 $(STAMP_DIR)/views: $(LAYOUT).def flow/views.tcl $(CONSTRAINT_FILES) FORCE
 	$(call write_stamp,$(LAYOUT).def flow/views.tcl flow/libraries.tcl $(CONSTRAINT_FILES),VIEW_CORNERS VIEW_RELEASE VIEW_EXTRACTOR PNR_EXE)
 
@@ -151,9 +152,11 @@ $(BUILD_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELL_FILES),--cells $(gds)) \
 	  --abstract '$(GDS_ABSTRACTS)' --out $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 
+# The round runs the gate spacing check on DEFs of its own, with the kit's GDS
 eco: $(BUILD_DIR)/9_eco.def
 $(BUILD_DIR)/9_eco.def: $(STAMP_DIR)/9_eco
-	$(PNR) flow/eco.tcl > $(LOG_DIR)/9_eco.log 2>&1 || { tail -20 $(LOG_DIR)/9_eco.log; rm -f $@; exit 1; }
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) GDS_CELL_FILES="$(GDS_CELL_FILES)" $(PNR) flow/eco.tcl > $(LOG_DIR)/9_eco.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/9_eco.log; rm -f $@; exit 1; }
 
 # Leakage recovery on the ECO's database
 # The stage reads the ECO's SPEF, so that goes into its stamp too. Its database is the released layout
@@ -411,3 +414,12 @@ drc-full: $(BUILD_DIR)/$(DESIGN).gds
 selftest-signoff-checks: selftest-drc-full
 selftest-drc-full:
 	CHECKS_DIR=$(CHECKS_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) DRC_DECK=$(DRC_DECK) bash tests/cases/drc_full_cases.sh
+
+# Gate ends at open row edges (GATE.S.1) in the placed rows of the released layout, from the kit's GDS
+.PHONY: check-gate-spacing selftest-check-gate-spacing
+check-gate-spacing: $(LAYOUT).def
+	$(KLAYOUT_PYTHON) scripts/check_gate_spacing.py --def $< $(foreach file,$(GDS_CELL_FILES),--gds $(file))
+
+selftest-checks: selftest-check-gate-spacing
+selftest-check-gate-spacing:
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) GDS_CELL_FILES="$(GDS_CELL_FILES)" bash tests/cases/gate_spacing_cases.sh

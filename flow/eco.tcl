@@ -407,6 +407,155 @@ set inputs_over [llength [lmap bterm [input_ports] {
 }]]
 set inputs_before [input_figures]
 
+# Gate ends at open row edges
+# The kit's gates reach 3.5 to 5.5 nm past a cell's edge. Where the row across that edge has no site (core
+# edge, macro halo, row end), a one-site filler between two cells whose facing gates reach 5.5 nm leaves an
+# 88 nm gate gap in a 0.5 nm sliver, which the DRC deck flags as GATE.S.1. The gate spacing check finds these
+# places in a DEF written with the fillers in, and the round clears each one by moving the cells on one side
+# of the filler one site away from it, so that the gap takes two sites.
+set gate_def $::env(BUILD_DIR)/9_eco_gates.def
+set gate_table $::env(BUILD_DIR)/9_eco_gates.tsv
+
+proc gate_places {def} {
+  set command [list $::env(KLAYOUT_PYTHON) scripts/check_gate_spacing.py --def $def --places $::gate_table]
+  foreach file $::env(GDS_CELL_FILES) {
+    lappend command --gds $file
+  }
+  # Exit 1 means places were found, anything else other than 0 means the check did not run
+  if {[catch {exec {*}$command 2>@1} output options]} {
+    lassign [dict get $options -errorcode] kind process code
+    if {$kind ne "CHILDSTATUS" || $code != 1} {
+      error "gate spacing check failed on $def: $output"
+    }
+  }
+  puts [regsub {\s*child process exited abnormally$} $output {}]
+  set handle [open $::gate_table]
+  set lines [lrange [split [string trim [read $handle]] \n] 1 end]
+  close $handle
+  lmap line $lines {split $line \t}
+}
+
+proc box_overlaps {box other} {
+  lassign $box left bottom right top
+  lassign $other other_left other_bottom other_right other_top
+  expr {$left < $other_right && $other_left < $right && $bottom < $other_top && $other_bottom < $top}
+}
+
+proc box_encloses {box other} {
+  lassign $box left bottom right top
+  lassign $other other_left other_bottom other_right other_top
+  expr {$left <= $other_left && $other_right <= $right && $bottom <= $other_bottom && $other_top <= $top}
+}
+
+# A cell in a region must stay inside one of its boxes, and any cell must not enter another region
+proc region_allows {inst shift} {
+  set box [$inst getBBox]
+  set old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set new [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
+  set own [$inst getRegion]
+  set inside 0
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach boundary [$region getBoundaries] {
+      set limits [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+      if {$region eq $own} {
+        set inside [expr {$inside || [box_encloses $limits $new]}]
+      } elseif {[box_overlaps $limits $new] && ![box_overlaps $limits $old]} {
+        return 0
+      }
+    }
+  }
+  expr {$own eq "NULL" || $inside}
+}
+
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells to move one site in a direction (-1 west, 1 east) from a cell beside a place: the cell and those
+# that abut it in that direction, up to the first free site. Returns the cells and the free sites beyond
+# them, or nothing where that side has no legal move.
+proc push_from {inst direction} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set row ""
+  foreach candidate [$block getRows] {
+    set limits [$candidate getBBox]
+    if {[$limits yMin] == [$box yMin] && [$limits xMin] <= [$box xMin] && [$box xMax] <= [$limits xMax]} {
+      set row $candidate
+      break
+    }
+  }
+  if {$row eq ""} {
+    return {}
+  }
+  set site [[$row getSite] getWidth]
+  set limits [$row getBBox]
+  set cells {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other isPlaced] && [$other_box yMin] <= [$box yMin] && [$box yMin] < [$other_box yMax]} {
+      lappend cells [list [$other_box xMin] [$other_box xMax] $other]
+    }
+  }
+  set cells [lsort -integer -index 0 $cells]
+  set index [lsearch -exact -index 2 $cells $inst]
+  set run [list $inst]
+  set edge [expr {$direction > 0 ? [$box xMax] : [$box xMin]}]
+  set end [expr {$direction > 0 ? [$limits xMax] : [$limits xMin]}]
+  while 1 {
+    incr index $direction
+    set free [expr {abs($end - $edge)}]
+    if {$index < 0 || $index >= [llength $cells]} break
+    lassign [lindex $cells $index] left right other
+    set gap [expr {$direction > 0 ? $left - $edge : $edge - $right}]
+    if {$gap > 0} {
+      set free [expr {min($gap, $free)}]
+      break
+    }
+    if {[llength $run] >= $::gate_push_limit} {
+      return {}
+    }
+    lappend run $other
+    set edge [expr {$direction > 0 ? $right : $left}]
+  }
+  if {$free < $site} {
+    return {}
+  }
+  set shift [expr {$direction * $site}]
+  foreach cell $run {
+    if {[$cell getPlacementStatus] ne "PLACED" || [[$cell getMaster] isBlock] || ![region_allows $cell $shift]} {
+      return {}
+    }
+  }
+  list $run [expr {$free / $site}] $shift
+}
+
+# Moved cells lose the wires of their nets, which the incremental routing connects again
+proc shift_cells {cells shift} {
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+# At most this many cells move for one place
+set gate_push_limit 4
+write_def $gate_def
+set gate_before [llength [gate_places $gate_def]]
+file delete $gate_def
+
 # Repair round
 # Only new and resized cells may move. Every other cell is locked around the legalization and set back to
 # placed after it, so the routing around it stays. The fillers come out first to leave room and go back
@@ -415,7 +564,8 @@ set inputs_before [input_figures]
 set rounds 0
 set resized 0
 set trim [dict create ports 0 removed 0 resized 0 nets 0]
-if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before > 0 || $clock_off || $inputs_over} {
+if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before > 0 || $clock_off || $inputs_over ||
+    $gate_before} {
   incr rounds
   remove_fillers
   set masters [dict create]
@@ -456,6 +606,72 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before
   foreach inst $standing {
     $inst setPlacementStatus PLACED
   }
+
+  # Gate ends at open row edges, checked with the fillers in
+  # A move whose cells flank a place in the next check made that place, so it is undone and its side of the
+  # first place is not tried again. The passes end when a check finds no place or a pass changes nothing.
+  set gate_counts {}
+  set gate_refused [dict create]
+  set gate_moves [dict create]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    filler_placement $::env(FILL_CELLS)
+    write_def $gate_def
+    set places [gate_places $gate_def]
+    set spacers [lmap place $places {
+      set inst [$block findInst [lindex $place 6]]
+      expr {$inst ne "NULL" && [[$inst getMaster] getType] eq "CORE_SPACER"}
+    }]
+    remove_fillers
+    lappend gate_counts [llength $places]
+    set changed 0
+    set moved_last [dict create]
+    dict for {key move} $gate_moves {
+      if {[lindex $move 3] == $pass - 1} {
+        foreach inst [lindex $move 0] {
+          dict set moved_last [$inst getName] $key
+        }
+      }
+    }
+    foreach place $places spacer $spacers {
+      lassign $place x y side gate_length neighbour_length left gate right
+      set made [lmap name [list $left $right] {
+        expr {[dict exists $moved_last $name] ? [dict get $moved_last $name] : [continue]}
+      }]
+      foreach key $made {
+        if {![dict exists $gate_moves $key]} continue
+        lassign [dict get $gate_moves $key] cells free shift
+        shift_cells $cells [expr {-$shift}]
+        dict unset gate_moves $key
+        dict set gate_refused $key 1
+        set changed 1
+      }
+      if {[llength $made]} continue
+      set best ""
+      if {$spacer} {
+        foreach {name direction} [list $left -1 $right 1] {
+          set key "$left $right $direction"
+          set inst [$block findInst $name]
+          if {[dict exists $gate_refused $key] || $inst eq "NULL"} continue
+          set push [push_from $inst $direction]
+          if {$push eq ""} continue
+          lassign $push cells free shift
+          # Prefer no single free site left behind, then data cells over clock cells, then fewer cells
+          set clock_cells [llength [lmap cell $cells {expr {[is_clock_cell $cell] ? 1 : [continue]}}]]
+          set cost [expr {($free == 2) * 100 + $clock_cells * 10 + [llength $cells]}]
+          if {$best eq "" || $cost < [lindex $best 1]} {
+            set best [list $key $cost $cells $free $shift]
+          }
+        }
+      }
+      if {$best eq ""} continue
+      lassign $best key cost cells free shift
+      shift_cells $cells $shift
+      dict set gate_moves $key [list $cells $free $shift $pass]
+      set changed 1
+    }
+    if {![llength $places] || !$changed} break
+  }
+  file delete $gate_def
   global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
   file delete $reports/9_eco_drc.rpt
@@ -486,6 +702,7 @@ if {[llength $unrouted] > 0} {
 write_db $::env(BUILD_DIR)/9_eco.odb
 write_def $::env(BUILD_DIR)/9_eco.def
 write_verilog $::env(BUILD_DIR)/9_eco.v
+set gate_after [expr {$rounds > 0 ? [gate_places $::env(BUILD_DIR)/9_eco.def] : {}}]
 
 # Timing after the round
 set report [open $reports/9_eco.rpt w]
@@ -503,6 +720,22 @@ if {$rounds > 0} {
   puts $report "after:\n[corner_figures]"
   puts $report "cells added [expr {[placed_cells] - $cells_before}], resized $resized, fillers not counted"
   puts $report "router violations $violations"
+  set moved {}
+  dict for {key move} $gate_moves {
+    lassign $move cells free shift
+    foreach inst $cells {
+      lappend moved "[$inst getName] [expr {$shift > 0 ? {east} : {west}}]"
+    }
+  }
+  puts $report "GATE.S.1 places (gate ends at open row edges): $gate_before before the round,\
+    [llength $gate_after] in 9_eco.def"
+  puts $report "  places in each check after legalization: [join $gate_counts {, }]"
+  puts $report "  cells moved one site: [expr {[llength $moved] ? [join $moved {, }] : {none}}]"
+  puts $report "  moves undone: [dict size $gate_refused]"
+  foreach place $gate_after {
+    lassign $place x y side gate_length neighbour_length left gate right
+    puts $report "  not cleared: ($x, $y) um, $side the row edge, $left | $gate | $right"
+  }
   puts $report "pins over their slew limit: $slew_before before, [sta::max_slew_violation_count] after"
   puts $report "inputs of $::env(ECO_INPUT_PORTS), hold target $input_target ps:"
   puts $report "  before the round      $inputs_before"
@@ -519,6 +752,7 @@ if {$rounds > 0} {
   }
   puts $report "clock changes: [expr {[llength $clock_changes] ? [join $clock_changes {, }] : {none}}]"
 } else {
+  puts $report "GATE.S.1 places (gate ends at open row edges): 0"
   puts $report "no repair needed: the database is written unchanged"
 }
 close $report

@@ -466,9 +466,10 @@ if {$slew_after > $slew_before || $capacitance_after > $capacitance_before} {
 }
 
 # Fillers beside RVT cells
-# Every filler that abuts an RVT cell takes the RVT filler of its size. This was meant to clear a GATE.S.1
-# spot of the whole-die DRC, a one-site filler between two RVT INVx1 cells, and does not: the RVT filler
-# draws its gate like the LVT one, 0.5 nm short of the INVx1's (signoff/pending, drc_full).
+# Every filler that abuts an RVT cell takes the RVT filler of its size. This does not bear on the gate
+# pitch rule (GATE.S.1), because the kit draws the gates of a cell alike in all three flavours. No swap of
+# this stage can make or clear a short gate end at an open row edge, which the ECO round clears by moving
+# cells.
 set cell_edges [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -30,6 +30,7 @@ verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)
 # Own checks
 step views --listed check_views make check-views SIGNOFF_REPORT="$out/eacc/report.json"
 step layout make check-layout
+step gate_spacing make check-gate-spacing
 step floorplan make check-floorplan
 step gates make check-gates
 step trunk --listed trunk_report make trunk-report
