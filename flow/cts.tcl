@@ -935,12 +935,92 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set macro_hold_padded [tcl::mathfunc::min {*}[lmap pin [macro_inputs] {hold_slack $pin}]]
 
+# Hold padding at the sample inputs
+# These paths launch at the reference register of the port budget and are captured at a port register. The
+# two clocks share only the trunk, so the derate on the rest of both trees sets their hold. The hold repair
+# pads them well past its margin, by a whole buffer on about half of them with SS and FF in one session, so
+# they get the kit's delay cells at the register here instead, sized to the larger deficit of the two
+# corners, and the hold repair leaves them out. A delay cell gives about twice its FF delay at SS on a hold
+# path and 2.3 times on a setup path, where the late derate counts, and an input gets no cell that would
+# take its setup at SS under HOLD_INPUT_SETUP_MARGIN.
+# An input whose pin stands far from its register loses hold once routed: its long port net goes to the
+# upper layers and comes out faster than estimated here, and the port registers farthest from their pins
+# get their clock later on routed wires. So the hold margin of each input grows with the distance from its
+# pin to its register (HOLD_INPUT_GUARD, ps per um at SS and at FF).
+set input_pattern "^([join $::env(HOLD_INPUT_PORTS) |])(\\\[|$)"
+set input_ports [lmap bterm [$block getBTerms] {
+  expr {[$bterm getIoType] eq "INPUT" && [regexp $input_pattern [$bterm getName]] ? $bterm : [continue]}
+}]
+set sample_inputs [get_ports [lmap bterm $input_ports {$bterm getName}]]
+proc input_slack {bterm side corner} {
+  get_property [lindex [find_timing_paths -from [get_ports [$bterm getName]] -path_delay $side -corner $corner] 0] slack
+}
+
+# loads at the end of the buffers in series from the pin
+proc input_loads {bterm} {
+  set net [$bterm getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $loads
+    }
+    set net [output_net $inst]
+  }
+}
+
+set input_margins [dict create]
+lassign $::env(HOLD_INPUT_GUARD) guard_slow guard_fast
+foreach bterm $input_ports {
+  set box [$bterm getBBox]
+  lassign [pin_location [lindex [input_loads $bterm] 0]] x y
+  set distance [microns [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]]
+  dict set input_margins $bterm [list [expr {$margin + $guard_slow * $distance}] [expr {$margin + $guard_fast * $distance}]]
+}
+set input_pads 0
+set input_short [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set padded 0
+  foreach bterm $input_ports {
+    lassign [dict get $input_margins $bterm] margin_slow margin_fast
+    set deficit [expr {max($margin_fast - [input_slack $bterm min fast], ($margin_slow - [input_slack $bterm min slow]) / 2.0)}]
+    if {$deficit <= 0} continue
+    set room [expr {[input_slack $bterm max slow] - $::env(HOLD_INPUT_SETUP_MARGIN)}]
+    set choice ""
+    foreach pad $pad_cells delay $::env(HOLD_INPUT_DELAYS) {
+      if {2.3 * $delay > $room} break
+      set choice $pad
+      if {$delay >= $deficit} break
+    }
+    if {$choice eq ""} {
+      dict set input_short [$bterm getName] $deficit
+      continue
+    }
+    dict unset input_short [$bterm getName]
+    set loads [input_loads $bterm]
+    lassign [pin_location [lindex $loads 0]] x y
+    set inst [add_buffer $choice hold_input_$input_pads [[lindex $loads 0] getNet] $loads [expr {$x - [um 1.0]}] $y]
+    [output_net $inst] setSigType SIGNAL
+    join_loads_region $inst
+    incr input_pads
+    incr padded
+  }
+  if {!$padded} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {name deficit} $input_short {
+  puts [format "note: %s stays %.1f ps short of its hold margin, because its setup at SS leaves no room for a delay cell" $name $deficit]
+}
+
 source flow/restitch.tcl
 restitch_chains
 
 # Hold repair
 set cells_before_hold [llength [$block getInsts]]
+set_false_path -hold -from $sample_inputs
 repair_timing -hold -hold_margin $margin
+unset_path_exceptions -hold -from $sample_inputs
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 # Legal placement
@@ -995,7 +1075,12 @@ puts $report "setup after the tree: wns [format %.1f $tree_wns] ps, tns [format 
 puts $report "setup after repair: wns [format %.1f [worst_slack -max]] ps, tns [format %.1f [total_negative_slack -max]] ps"
 puts $report "hold worst (both corners): [format %.1f [worst_slack -min]] ps, tns [format %.1f [total_negative_slack -min]] ps"
 puts $report "hold at macro inputs: before padding [format %.1f $macro_hold_before] ps, after padding [format %.1f $macro_hold_padded] ps, after repair [format %.1f [tcl::mathfunc::min {*}[lmap pin [macro_inputs] {hold_slack $pin}]]] ps"
-puts $report "padding: $pads delay cells at macro inputs, $hold_buffers cells from hold repair"
+puts $report "padding: $pads delay cells at macro inputs, $input_pads at sample inputs, $hold_buffers cells from hold repair"
+set input_fast [lmap bterm $input_ports {input_slack $bterm min fast}]
+puts $report [format "hold at sample inputs: FF %.1f to %.1f ps, SS from %.1f ps; setup at SS from %.1f ps; %d short of their margin" \
+  [tcl::mathfunc::min {*}$input_fast] [tcl::mathfunc::max {*}$input_fast] \
+  [tcl::mathfunc::min {*}[lmap bterm $input_ports {input_slack $bterm min slow}]] \
+  [tcl::mathfunc::min {*}[lmap bterm $input_ports {input_slack $bterm max slow}]] [dict size $input_short]]
 puts $report "cells added after the tree: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # Clock-pin slew

@@ -231,13 +231,14 @@ set_propagated_clock [all_clocks]
 set clock_changes {}
 
 # Input hold at the sample ports
-# The clock tree and routing stages repair hold with SS and FF in one session, where the hold repair takes
-# the input paths about 18 ps worse at FF than the timer reports, and it pads by whole buffers of 10 to
-# 14 ps. So the sample inputs reach this stage with 25 to 47 ps of hold at FF, which their setup at SS
-# pays for. Each input of ECO_INPUT_PORTS that is more than ECO_INPUT_HOLD_MARGIN over the target at FF
-# gives back delay cells, whole buffers first and then sizes, while every corner keeps
-# ECO_INPUT_HOLD_TARGET. SS is held to it too, because with fewer cells its larger clock derate makes it
-# as tight as FF. The buffer at the pin stays, and dont_touch cells are left alone.
+# The clock tree stage pads the sample inputs with delay cells, in steps of about 7 ps at FF, to a margin
+# that grows with the distance from pin to register, and the routed wires move them by a few ps either way.
+# So some reach this stage over the target, and those under this stage's hold margin come out of the hold
+# repair above well past it, which their setup at SS pays for. Each input of ECO_INPUT_PORTS that is more
+# than ECO_INPUT_HOLD_MARGIN over the target at FF gives back delay cells, whole buffers first and then
+# sizes, while every corner keeps ECO_INPUT_HOLD_TARGET. SS is held to it too, because with fewer cells its
+# larger clock derate makes it as tight as FF. The buffer at the pin stays, and dont_touch cells are left
+# alone.
 set input_target $::env(ECO_INPUT_HOLD_TARGET)
 set input_margin $::env(ECO_INPUT_HOLD_MARGIN)
 set input_masters {}

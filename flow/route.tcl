@@ -55,11 +55,42 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
+
+# Sample inputs
+# The clock tree stage pads these to its margins at both corners, and the routed wires keep them there.
+# Global routes put the branch of their port registers up to 15 ps later than the routed wires do, so the
+# repairs here would pad them again. Their cells and nets from the pin to the port register stay as they
+# are through the repairs, and hold repair leaves them out.
+set input_pattern "^([join $::env(HOLD_INPUT_PORTS) |])(\\\[|$)"
+set input_names {}
+set input_cells {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp $input_pattern [$bterm getName]]} continue
+  lappend input_names [$bterm getName]
+  set net [$bterm getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    lappend input_cells [$inst getName]
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+set sample_inputs [get_ports $input_names]
+set input_paths [concat [get_cells $input_cells] [get_nets -of_objects [get_cells $input_cells]]]
+proc input_slacks {ports side corner} {
+  lmap port $ports {get_property [lindex [find_timing_paths -from $port -path_delay $side -corner $corner] 0] slack}
+}
+
 if {$::env(ROUTE_REPAIR_TIMING)} {
   global_route -start_incremental
+  set_dont_touch $input_paths
+  set_false_path -hold -from $sample_inputs
   repair_design
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+  unset_path_exceptions -hold -from $sample_inputs
+  unset_dont_touch $input_paths
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt
   check_overflow $reports/7_congestion_repair.rpt
@@ -70,6 +101,8 @@ report_checks -path_delay min -group_path_count 3 > $reports/7_global_hold.rpt
 set global_setup [worst_slack -max]
 set global_hold [worst_slack -min]
 set global_tns [total_negative_slack -max]
+set input_fast [input_slacks $sample_inputs min fast]
+set input_slow [input_slacks $sample_inputs min slow]
 
 # Detailed route
 file delete $reports/7_route_drc.rpt
@@ -98,6 +131,8 @@ set violations [regexp -all -line {^violation type} [read $drc]]
 close $drc
 set report [open $reports/7_route.rpt w]
 puts $report "global route: setup wns [format %.1f $global_setup] ps, tns [format %.1f $global_tns] ps, hold worst [format %.1f $global_hold] ps"
+puts $report [format "global route: sample inputs hold at FF %.1f to %.1f ps, at SS from %.1f ps" \
+  [tcl::mathfunc::min {*}$input_fast] [tcl::mathfunc::max {*}$input_fast] [tcl::mathfunc::min {*}$input_slow]]
 puts $report "router violations $violations"
 puts $report "antenna violations $antenna_count"
 close $report

@@ -101,6 +101,14 @@ export HOLD_PAD_CELLS = HB1xp67 HB2xp67 HB3xp67 HB4xp67
 export HOLD_PAD_DELAYS = 14 19 25 31
 export HOLD_PAD_FANOUT = 4
 export HOLD_PAD_DRIVER = BUFx4
+# The sample inputs take the same delay cells at their port registers, which give these delays into a
+# register's D pin at FF (ps), and keep 10 ps of setup at SS. Each input's hold margin grows by the guard for
+# every um from its pin to its register (ps per um, SS and FF). Padded to the plain margin, the inputs lost
+# up to 0.21 ps per um at SS and 0.18 at FF from this stage's estimate to the routed wires.
+export HOLD_INPUT_PORTS = smp_data smp_phase smp_acc
+export HOLD_INPUT_DELAYS = 11 18 26 33
+export HOLD_INPUT_SETUP_MARGIN = 10
+export HOLD_INPUT_GUARD = 0.22 0.2
 
 # Routing
 # Every overflow edge of the congestion maps lay at the SRAM columns or in the readout strip. Over the

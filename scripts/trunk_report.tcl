@@ -198,7 +198,8 @@ foreach name $region_names {
 }
 
 # Port registers
-# A register at a smp_ or dec_ port reaches it through port buffers and inverters alone.
+# A register at a smp_ or dec_ port reaches it through port buffers and inverters alone, and at a sample
+# input through the hold delay cells (HB) that the clock tree stage puts in front of it.
 proc through_repeaters {net direction} {
   set found {}
   set queue [list $net]
@@ -210,13 +211,13 @@ proc through_repeaters {net direction} {
       if {$direction eq "in" && [$iterm isInputSignal]} {
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
           lappend found $inst
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
           lappend queue [output_net $inst]
         }
       } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
         if {[string match SDFH* $master]} {
           lappend found $inst
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
           lappend queue [[$inst findITerm A] getNet]
         }
       }
