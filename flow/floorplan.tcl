@@ -113,6 +113,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set tap_total [expr {$rows * ($core_width / $tap_distance + 12) * $tap_area}]
 }
 
+# A respin keeps its release's outline, so that the chip's bumps and the block's pins stay where they are
+if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
+  lassign $::env(CORE_OUTLINE) core_width core_height
+  puts "core held at $core_width x $core_height um, which the utilization would make [format %.2f [expr {sqrt($core_area / $aspect)}]] um wide"
+}
+
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $core_width}]

@@ -11,6 +11,10 @@ export NUM_CORES = 8
 
 # Floorplan
 export CORE_UTILIZATION = 62
+# The respin keeps release 1.1's core, so that the die stays 151.2 x 224.64 um under the chip's bumps and
+# pins. Sized at 62%, the core would have shrunk the die to 149.04 x 220.32 um, since the stage gates took
+# about 7,600 cells out.
+export CORE_OUTLINE = 146.88 220.32
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 2.16
 export MACRO_ROWS_HALO_X = 1.08
