@@ -793,7 +793,7 @@ proc retune_hooks {moves} {
     while {$miss < -$::env(CTS_MACRO_LEAD) && $extra < 4} {
       incr extra
       lassign [pin_location [$hook findITerm A]] x y
-      set delay [add_buffer [cell $::env(CTS_DELAY_CELL)] [$hook getName]_late_$extra [[$hook findITerm A] getNet] \
+      set delay [add_buffer [cell $::env(CTS_DELAY_CELL)] [$hook getName]_late_[incr ::delay_serial] [[$hook findITerm A] getNet] \
         [list [$hook findITerm A]] $x $y]
       if {[$hook getRegion] ne "NULL"} {
         [$hook getRegion] addInst $delay
@@ -810,6 +810,88 @@ balance 3
 trim
 retune_hooks 0
 rehang_stages
+
+# Region taps on target
+# The taps were evened before the hooks and stage gates hung on their trees, and those loads later left
+# the plain registers of one tap up to 50 ps from those of the next in the same region, the taps trimmed
+# to the weakest sizes furthest. Once every load stands, each tap is aimed at the target on the registers
+# that it drives without a gate between, and the stage registers on its tree move with it.
+proc plain_tap_mean {tap} {
+  mean [lmap sink [tree_sinks [output_net $tap] 0] {
+    expr {[[[$sink getInst] getMaster] isBlock] ? [continue] : [arrival $sink]}
+  }]
+}
+
+# A hook that moved up its tree may share the delay's output with the tap, so every load moves
+proc remove_tap_delay {tap label} {
+  global padding
+  set pin [$tap findITerm A]
+  set buffer [driver_of [$pin getNet]]
+  if {![regexp {^clock_delay_} [$buffer getName]]} {
+    return 0
+  }
+  set output [$pin getNet]
+  set input [[$buffer findITerm A] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  dict incr padding $label -1
+  return 1
+}
+
+proc aim_region_taps {stages} {
+  global taps port_taps target db
+  set port_list [lmap entry $port_taps {lindex $entry 1}]
+  set before {}
+  set after {}
+  dict for {name list} $taps {
+    foreach tap $list {
+      if {$tap in $port_list} continue
+      set need [expr {$target - [plain_tap_mean $tap]}]
+      lappend before [expr {-$need}]
+      set count [expr {!$stages ? 0 : $need > 0 ? int(floor($need / $::env(CTS_STAGE_DELAY) + 0.4)) :
+        int(ceil($need / $::env(CTS_STAGE_DELAY) - 0.4))}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_delay [$tap findITerm A] $name
+      }
+      for {set index 0} {$index > $count} {incr index -1} {
+        if {![remove_tap_delay $tap $name]} break
+      }
+      if {$count != 0} {
+        estimate_parasitics -placement
+      }
+      set best ""
+      foreach size $::env(CTS_TAP_CELLS) {
+        $tap swapMaster [$db findMaster [cell $size]]
+        set miss [expr {[plain_tap_mean $tap] - $target}]
+        if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
+          set best [list $size $miss]
+        }
+      }
+      $tap swapMaster [$db findMaster [cell [lindex $best 0]]]
+      lappend after [lindex $best 1]
+    }
+  }
+  settle
+  set placed [lmap tap [concat {*}[dict values $taps]] {expr {$tap in $port_list ? [continue] : [plain_tap_mean $tap] - $target}}]
+  puts [format "region taps: %d, plain registers' mean from the target %+.1f to %+.1f ps before, %+.1f to %+.1f sized,\
+    %+.1f to %+.1f legalized" [llength $after] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [tcl::mathfunc::min {*}$placed] [tcl::mathfunc::max {*}$placed]]
+}
+# The stage gates then hang again on the moved nets, which changes the taps' loads once more. Two more
+# rounds of that, with tap sizes alone, settled within about 10 ps on the held core, and the hooks follow
+# last, with delay buffers where a hook has come out early.
+aim_region_taps 1
+rehang_stages
+aim_region_taps 0
+rehang_stages
+aim_region_taps 0
+retune_hooks 1
 
 # Port taps on target
 # Each port tap is sized last, so that its registers' mean lands on the target itself and not only on
