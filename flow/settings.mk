@@ -162,6 +162,10 @@ export VT_SWAP_BATCH = 500
 export VT_SWAP_BATCH_SHARE = 0.25
 export VT_SWAP_SLACK_FLOOR = 2
 export VT_SWAP_ROUNDS = 10
+# Loss allowed to an end below its margin or its slack before the stage, in all batches together, and to an
+# end already short of that in one batch (ps)
+export VT_SWAP_TOLERANCE = 0.2
+export VT_SWAP_BATCH_DRIFT = 0.005
 
 # GDS
 # The SRAM has no layout in the kit and is streamed as its LEF pins

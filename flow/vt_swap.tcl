@@ -131,6 +131,29 @@ proc drives_clock {inst} {
   return 0
 }
 
+# Flops beside the reference registers
+# The port budgets refer to a register's clock pin (at_mean_arrival, -reference_pin). A flop swapped below
+# the same leaf buffer's parent loads that part of the tree differently and moves every port path of the
+# clock at once, with no cell of the batch on or near those paths, so these flops keep their flavour.
+set reference_flops [dict create]
+foreach mode [dict keys $modes] {
+  set_mode $mode
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set options [at_mean_arrival $clock]
+    set index [lsearch -exact $options -reference_pin]
+    if {$index < 0} continue
+    set reference [$block findInst [get_full_name [get_property [lindex $options $index+1] instance]]]
+    set top [[$reference findITerm CLK] getNet]
+    set leaf_driver [driver_of $top]
+    if {$leaf_driver ne "NULL" && [regexp {^(BUF|INV)} [[$leaf_driver getMaster] getName]]} {
+      set top [[$leaf_driver findITerm A] getNet]
+    }
+    foreach sink [tree_sinks $top 0] {
+      dict set reference_flops [$sink getInst] 1
+    }
+  }
+}
+
 set candidates {}
 set excluded [dict create]
 foreach inst [$block getInsts] {
@@ -138,6 +161,8 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} continue
   if {[string match ICG* [$master getName]] || [drives_clock $inst]} {
     dict incr excluded clock
+  } elseif {[dict exists $reference_flops $inst]} {
+    dict incr excluded reference
   } elseif {[string match spare_* [$inst getName]]} {
     dict incr excluded spare
   } elseif {[$inst isDoNotTouch]} {
@@ -198,16 +223,57 @@ proc record_ends {side margin} {
   return $record
 }
 
+# Floor of an end: its margin, or its slack before the stage where that was lower
+# A swapped flop changes the load of its clock leaf, and every flop below the leaf's parent then moves by a
+# few hundredths of a ps, with no cell of the batch on or near their paths. Ends on their margin or under it
+# sent whole batches back for that, and the stage stalled, so each end may lose VT_SWAP_TOLERANCE below
+# its floor.
+proc end_floor {side scene endpoint} {
+  if {$side eq "max"} {
+    set margin $::setup_margin
+    set record $::setup_record
+  } else {
+    set margin $::hold_margin
+    set record $::hold_record
+  }
+  set floor [expr {$margin - $::env(VT_SWAP_TOLERANCE)}]
+  if {[dict exists $record $scene $endpoint]} {
+    set floor [expr {[dict get $record $scene $endpoint] - $::env(VT_SWAP_TOLERANCE)}]
+  }
+  return $floor
+}
+
+# Ends below their floor as they stand: {side scene endpoint} to slack
+# Once the drift of many batches has taken an end past the tolerance, no batch can find its cause and every
+# later batch went back whole. A batch is therefore judged on such an end only against its slack before the
+# batch, which it may not lower by more than VT_SWAP_BATCH_DRIFT.
+proc short_ends {} {
+  set short [dict create]
+  foreach {side margin} [list max $::setup_margin min $::hold_margin] {
+    foreach scene $::scenes {
+      foreach end [ends_under $side $margin $scene] {
+        lassign $end endpoint slack
+        if {$slack < [end_floor $side $scene $endpoint]} {
+          dict set short [list $side $scene $endpoint] $slack
+        }
+      }
+    }
+  }
+  return $short
+}
+set short_before [dict create]
+
 # Paths that miss, each with the slack that it lacks: {side path shortfall}
 proc missing_paths {} {
   set missing {}
-  foreach {side margin record} [list max $::setup_margin $::setup_record min $::hold_margin $::hold_record] {
+  foreach {side margin} [list max $::setup_margin min $::hold_margin] {
     foreach scene $::scenes {
       foreach end [ends_under $side $margin $scene] {
         lassign $end endpoint slack path
-        set target $margin
-        if {[dict exists $record $scene $endpoint]} {
-          set target [expr {[dict get $record $scene $endpoint] - 0.01}]
+        set target [end_floor $side $scene $endpoint]
+        set key [list $side $scene $endpoint]
+        if {[dict exists $::short_before $key]} {
+          set target [expr {min($target, [dict get $::short_before $key] - $::env(VT_SWAP_BATCH_DRIFT))}]
         }
         if {$slack < $target} {
           lappend missing [list $side $path [expr {$target - $slack}]]
@@ -360,6 +426,10 @@ proc settle {} {
     incr rounds
     set cells [concat [culprits $missing [expr {$rounds > $::env(VT_SWAP_ROUNDS)}]] [slew_culprits $slews]]
     if {![llength $cells]} {
+      lassign [lindex [lsort -real -decreasing -index 2 $missing] 0] side path shortfall
+      if {$path ne ""} {
+        puts [format "  batch back whole: %s end %s short by %.3f ps" $side [get_full_name [get_property $path endpoint]] $shortfall]
+      }
       set ::whole_batch [dict keys $::batch]
       swap_back $::whole_batch
       continue
@@ -404,6 +474,7 @@ for {set pass 1} {$pass <= $::env(VT_SWAP_PASSES)} {incr pass} {
     if {![llength $ranked]} break
     set ranked [lsort -real -decreasing -index 1 $ranked]
     set size [expr {min($limit, max($::env(VT_SWAP_BATCH), int(ceil([llength $ranked] * $::env(VT_SWAP_BATCH_SHARE)))))}]
+    set short_before [short_ends]
     set batch [dict create]
     foreach entry [lrange $ranked 0 $size-1] {
       set inst [lindex $entry 0]
@@ -444,6 +515,7 @@ for {set pass 1} {$pass <= $::env(VT_SWAP_PASSES)} {incr pass} {
 set rereads 0
 set restored 0
 while {1} {
+  set short_before [short_ends]
   read_constraints
   incr rereads
   set batch [dict filter $original script {inst master} {expr {[$inst getMaster] ne $master}}]
