@@ -398,9 +398,9 @@ Power
 
 At the workload (sign-off ``power``: the bench's ``workload`` run on the
 routed netlist, mode ``func``, SS, over the 1,590 ns of its accumulation
-window) release 1.3 draws 192.75 mW, against 292.2 mW in release 1.2. The
+window) release 1.3 draws 191.64 mW, against 292.2 mW in release 1.2. The
 figures rest on the SRAM's typical-only view and are estimates. The
-release record ("Release 1.3 sign-off run") has the run, and
+release record ("Release 1.3 sign-off run", its third run of commit 3481ef5) has the run, and
 ``scripts/power_breakdown.py`` splits its instance table:
 
 =======================================  ============  ============
@@ -408,12 +408,12 @@ Group (workload, SS)                     Release 1.2   Release 1.3
 =======================================  ============  ============
 SRAM clock pins and accesses             218.51 mW     129.09 mW
 SRAM leakage                             3.48 mW       3.48 mW
-clock tree and gates                     15.86 mW      14.73 mW
-registers                                35.13 mW      30.23 mW
-combinational                            17.64 mW      14.41 mW
-standard-cell leakage                    1.62 mW       0.80 mW
-standard cells in all                    70.25 mW      60.18 mW
-total                                    292.23 mW     192.75 mW
+clock tree and gates                     15.86 mW      14.61 mW
+registers                                35.13 mW      30.01 mW
+combinational                            17.64 mW      13.68 mW
+standard-cell leakage                    1.62 mW       0.77 mW
+standard cells in all                    70.25 mW      59.07 mW
+total                                    292.23 mW     191.64 mW
 =======================================  ============  ============
 
 Most of the saving is the SRAM clock pins. Each macro's ``rclk`` and
@@ -430,7 +430,7 @@ The block is fed through its M9 straps from the chip's bump array above it.
 The feed model assumes VDD and VSS bumps in a checkerboard 28.8 um apart over
 the whole outline, each with a 16 um pad that lands on the straps of its own
 rail, as derived in "Mauchline-EACC plan", section Power grid. With that feed
-the release run reads 1.40% of static drop on VDD (8.8 mV) and 1.01% on VSS (6.3 mV) of static drop at SS over the workload's
+the release run reads 1.12% of static drop on VDD (7.0 mV) and 1.16% on VSS (7.3 mV) at SS over the workload's
 accumulation cycles. Each SRAM is drawn at its view's own power there, 3.1
 to 8.2 mW depending on its ports' activity, above the 3 mW per macro that
 the requirements assume. The chip's bumps must sit on these sites, or the

@@ -715,6 +715,23 @@ nothing behind them needs, since none of their registers has a reset. In
 shift ``scan_en`` opens every port and stage gate, as it opens the regional
 gates.
 
+The hooks and the stage gates load the nets of the taps' trees, and they
+hang there only after the stage has evened the taps of each region. On a
+layout with release 1.1's core that left the registers of one tap up to 50 ps
+from those of the next (record "Release 1.1's outline held"). The stage
+therefore aims each region tap at 340 ps once every load stands, on the
+registers that it drives without a gate between, hangs the stage gates again
+on the moved nets, sizes the taps twice more and retunes the hooks last. On
+the held core the taps then lie within 11 ps of the target, and the skew
+over every sink of ``smp_clk``, SRAM pins and stage registers included, is
+42.5 ps in the trial build.
+
+The leakage swap times the port budgets through a reference register's clock
+pin, so the flops below that register's leaf parent keep their flavour: a
+swap there would move every port path at once, where no cell of the batch
+lies. Each path may lose at most 0.2 ps below its margin, or below its slack
+before the stage where that was lower.
+
 Measured on trial layouts with sign-off's power check (records in the
 release 1.3 record), the port gates alone gave 202.0 mW (SRAMs 129.1 mW,
 standard cells 69.4 mW), and with the stage gates 197.6 mW (standard cells

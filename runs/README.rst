@@ -395,6 +395,47 @@ last column.
      - 79,650
      - `release_1_3`_
 
+   * - release 1.3 trial, release 1.1's core held, first attempt (088eb30): skew 71.5 ps, leakage stage stalled
+     - ECO
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     - `outline_held`_
+   * - release 1.3 trial, inputs padded at the port registers with a guard by distance (first layout's placement)
+     - leakage stage
+     - +15.0 (flow, SS)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - 0
+     -
+     - 87,885
+     - `input_hold_padding`_
+   * - release 1.3 trial, core held, taps aimed after the loads (working tree of 3481ef5)
+     - leakage stage
+     - +6.4 (flow, SS)
+     - 0
+     - +9.8 (flow, FF)
+     - 0
+     - 0
+     -
+     -
+     - `outline_held`_
+   * - release 1.3, third run (``make signoff`` of 3481ef5, clean clone): SIGNOFF OPEN, die 151.2 x 224.64 um
+     - sign-off
+     - +11.6 (sign-off, all corners)
+     -
+     - +9.5 (sign-off, all corners)
+     - 0
+     - 0 (router); 392 M4.S.2 markers (sign-off); none judged over the whole die
+     - 12,630
+     - 78,909
+     - `release_1_3`_
+
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
 routing row), and DRC the router's own violations after detailed routing, or sign-off's markers where the
 cell says so.
@@ -422,3 +463,4 @@ cell says so.
 .. _power_recovery: power_recovery.rst
 .. _input_hold_padding: input_hold_padding.rst
 .. _release_1_3: release_1_3.rst
+.. _outline_held: outline_held.rst

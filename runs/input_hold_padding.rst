@@ -1,5 +1,5 @@
 Sample-input hold padding at the clock tree and routing stages (input_hold_padding)
-==================================================================================
+===================================================================================
 
 The clock tree and routing stages pad the sample inputs (``smp_data``, ``smp_phase``, ``smp_acc``, 337
 ports) past their need, and the ECO gives the excess back (record "ECO input hold"). Release 1.3 first

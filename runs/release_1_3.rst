@@ -73,6 +73,40 @@ same 11 GATE.S.1 markers, which the clone's pending list did not yet name. The c
 passed. The run ended ``signoff: 15 passed, 1 failed`` (the whole-die DRC), with the views as its one
 listed miss.
 
+The third run
+-------------
+
+The open items of the second run were then worked off in the flow (commits 4b17f85 to 3481ef5):
+
+- The die holds release 1.1's outline again (record "Release 1.1's outline held"). The clock tree stage
+  aims every region tap at 340 ps once the hooks and stage gates hang on the trees, which took the skew on
+  the held core from 71.5 to 42.5 ps, and the leakage stage no longer stalls. The IR feed points written
+  from the held layout equal release 1.1's.
+- The ECO round moves a cell one site where a one-site filler stands between two cells whose gates reach
+  past an open row edge, and ``make check-gate-spacing`` finds such places in the released layout. The
+  GATE.S.1 spot had been in the routing stage's placement already, not made by the leakage stage; the
+  RVT filler swap could not clear it, since the kit draws the gates of a cell alike in every flavour.
+- The clock tree stage pads the sample inputs at their port registers, with a hold margin that grows with
+  the distance from pin to register, instead of leaving it to the hold repair (record "Sample-input hold
+  padding").
+- The views' SDC is written one corner a session.
+
+``make signoff SIGNOFF_RECORD=1`` ran in a clean clone of commit 3481ef5 with an empty ``build/`` and an
+empty ``HOME``. The build took 18.6 minutes (the clock tree stage now sizes the taps three times), the
+command 49.8 minutes beside the whole-die DRC (the run took 94.6 minutes in all, with the own checks and
+their cases), and the command ended::
+
+   SIGNOFF OPEN eacc (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+The only open sign-off item is ``drc`` with its ``tool:`` row, 392 M4.S.2 markers inside the SRAM abstracts
+on the 74 windows drawn. The whole-die DRC judged no marker on any of its 368 windows, with only the SRAM abstracts'
+own 7,803 gaps set apart. The views check failed on functional setup at TT (below, under "Checks"), a
+listed miss. Every other own check passed, and so did the cases of every own check. The run ended::
+
+   listed misses: 1 (see signoff/pending)
+   signoff: 17 passed, 0 failed
+
 Figures
 -------
 
@@ -81,120 +115,148 @@ Figures
 
    * - Figure (sign-off unless named)
      - Release 1.2
-     - Release 1.3
+     - Release 1.3, second run (7282cf3)
+     - Release 1.3, third run (3481ef5)
    * - power at the workload, SS
      - 292.23 mW
      - 192.75 mW
+     - 191.64 mW
    * - SRAM clock pins and accesses
      - 218.51 mW
      - 129.09 mW
+     - 129.09 mW
    * - SRAM leakage
+     - 3.48 mW
      - 3.48 mW
      - 3.48 mW
    * - clock tree and gates
      - 15.86 mW
      - 14.73 mW
+     - 14.61 mW
    * - registers
      - 35.13 mW
      - 30.23 mW
+     - 30.01 mW
    * - combinational
      - 17.64 mW
      - 14.41 mW
+     - 13.68 mW
    * - standard-cell leakage
      - 1.62 mW
      - 0.80 mW
+     - 0.77 mW (52% below)
    * - standard cells in all
      - 70.25 mW
      - 60.18 mW (14.3% below)
+     - 59.07 mW (15.9% below)
    * - static IR drop, SS
      - VDD 1.14%, VSS 1.26%
      - VDD 1.40%, VSS 1.01%
+     - VDD 1.12%, VSS 1.16%
    * - setup, worst of both modes and three corners
      - +15.0 ps
      - +12.1 ps (``func`` SS, ``smp_data`` input)
+     - +11.6 ps (``func`` SS, interpolator of LANE5)
    * - hold at SS / FF
      - +11.3 / +9.7 ps
      - +23.6 / +9.7 ps
+     - +24.9 / +9.5 ps
    * - port registers against their mean, worst corner
      - 16.9 ps
      - 15.0 ps (SS)
+     - 17.7 ps (FF)
    * - clock-pin slew at TT
      - 26.2 ps
      - 39.0 ps
+     - 38.4 ps
    * - insertion at the port registers, SS (trunk report)
      - 328.1 to 343.2 ps
      - 337.4 to 346.2 ps, mean 341.2 ps
+     - 329.5 to 349.2 ps, mean 337.3 ps
    * - largest insertion, SRAM pins and stage registers included
      - 354.7 ps
      - 367.5 ps (a spare flop of LANE3)
+     - 362.5 ps (a stage register of LANE2)
    * - ``smp_clk`` skew
      - 31.5 ps
      - 52.6 ps
+     - 42.5 ps
    * - SRAM clock pins, SS (trunk report)
      - bank mean less 0 to 10 ps
      - 315.5 to 341.6 ps, each behind its port gate
+     - 320.0 to 347.4 ps, each behind its port gate
    * - SLVT share (``make slvt``)
      - 9.01%
      - 5.51% (RVT 76.6%, LVT 17.9%)
+     - 5.23% (RVT 77.4%, LVT 17.3%)
    * - cells, standard-cell area
      - 85,959, 13,258 um2
      - 79,650, 12,719 um2
+     - 78,909, 12,630 um2
    * - die
      - 151.2 x 224.64 um
      - 149.04 x 220.32 um
+     - 151.2 x 224.64 um
    * - spare cells
      - 1,020 left of 1,037
      - 1,037 in 61 groups, as release 1.1 placed them
+     - 1,037 in 61 groups, none used
 
-The figures are those of the second run, which equal the first run's but for ``ir``.
+The second run's figures equal the first run's but for ``ir``. Power rests on the SRAM's typical-only view
+and is an estimate.
 
 Worst paths
 -----------
 
-Setup at SS is worst at the sample inputs, as in every release: ``smp_data[73]`` into
-``u_front.u_slicer.sample_port[73]`` has +12.1 ps in ``func`` against the neighbors' budget, with the input
-hold delay cells on the path. Inside the block the multiplier of the interpolators (``product_*`` into
-``scaled_4``) is the closest, at about +13 ps after the ECO. Hold is worst at FF on scan hops inside the
-interpolator (``product_0[13]`` to ``product_0[9]/SI``, +14.7 ps at TT, +9.7 ps at FF), which the ECO pads
-to its 10 ps margin. The leakage stage kept 15 ps of setup on every path it touched, so the worst paths
-keep their LVT and SLVT cells.
+In the third run setup at SS is worst inside the interpolators: ``length_copy[5]`` into
+``offset_table[2][7]`` of LANE5 has +11.6 ps in ``func`` and ``taps_2[31]`` into ``product_3[11]`` of LANE4
++12.4 ps, through the full-adder chain of the offset sum. The sample inputs follow at +13.3 ps
+(``smp_data[175]`` into ``u_front.u_slicer.sample_port[175]``), where the second run had its worst path
+at +12.1 ps; the inputs now carry their hold delay cells from the clock tree stage. Hold is worst at FF
+on the scan hops between the decision registers (``dec_data[51]`` to ``dec_valid[25]``, +9.5 ps), which the
+ECO pads to its 10 ps margin in its own timing. The leakage stage kept 15 ps of setup on every path that it
+touched, so the worst paths keep their LVT and SLVT cells.
 
 Checks
 ------
 
 The first run's own checks ended ``signoff: 14 passed, 3 failed`` (the command, the views and the
-whole-die DRC). Every other own check passed on the layout of fe33857: the routed layout check, the
-floorplan check (utilization, keep-outs, pin sides, macro orientation, chains and layers), ``check-gates`` (12 regional, 54 port and 108 stage gates, 98.7% of ``smp_clk`` flops
-behind a regional gate), the trunk report (every target met, skew 52.6 ps), the SLVT share (5.51%), the
-four-state run, the scan shift of all eight chains (17,488 flops), equivalence of the synthesized and the
-final netlist with the RTL (EQUIVALENT, 29 s and 31 s), the gate activity (every gate closes in its runs),
-the bank unit test (7 tests), the mutant proofs and the spare report. The cases of every own check passed
-(620 s).
+whole-die DRC), the second run's ``15 passed, 1 failed`` (the whole-die DRC). In the third run every own
+check passed but the views: the routed layout check, the new gate spacing check (no place in 436,040
+components), the floorplan check (151.2 by 224.64 um), ``check-gates`` (12 regional, 54 port and 108 stage
+gates, 98.7% of ``smp_clk`` flops behind a regional gate), the trunk report (every target met, skew
+42.5 ps), the SLVT share (5.23%), the four-state run, the scan shift of all eight chains (17,488 flops),
+equivalence of the synthesized and the final netlist with the RTL (EQUIVALENT), the gate activity, the
+bank unit test, the mutant proofs, the spare report and the whole-die DRC.
 
 The views check timed the hand-off views afresh in OpenSTA::
 
    mode   corner  setup ours  sign-off   diff   hold ours  sign-off   diff  (ps)
-   func   SS         12.111    12.111  0.000     23.609    23.609 -0.000
-   func   TT         73.341    70.407  2.934     14.672    14.672 -0.000
-   func   FF        100.588    99.404  1.184      9.729     9.729 -0.000
-   fail: setup/func/TT +2.934 ps from sign-off, over 2.0 ps
+   func   SS         11.645    11.645  0.000     24.939    24.939  0.000
+   func   TT         69.601    74.029 -4.428     14.863    14.863 -0.000
+   func   FF        103.185   103.551 -0.366      9.511     9.511  0.000
+   shift  SS        125.907   125.907  0.000     24.939    24.939  0.000
+   fail: setup/func/TT -4.428 ps from sign-off, over 2.0 ps
 
-The worst functional setup path at TT is a sample input against the port budget. The views' SDC refers
-every corner to one register, the one nearest the mean arrival at SS, TT and FF at once, where sign-off
-takes the register nearest the mean at each corner; with the stage registers among the candidates they lie
-2.9 ps apart at TT. The other eleven figures agree within 1.2 ps, and the scan view traces every chain. The
-miss stands in ``signoff/pending`` (``check_views``).
+Each corner's SDC now comes from a session with that corner alone, which took the second run's 2.9 ps at
+TT to 0.33 ps on its database. On the third run's database the port budgets of ``smp_clk`` still refer to
+another register than sign-off's at every corner (at TT ``u_lane0.g_bank[0].u_bank.count_3[30]`` against
+``u_front.u_slicer.odd_multiple[95]``), since the register nearest the mean arrival is a near tie among
+some 17,000, and the view step's session (the layout tool on its own database) ranks them a little
+differently from sign-off's. The ``rd_clk`` and ``cfg_clk`` references agree. The miss stands in
+``signoff/pending`` (``check_views``).
 
 The mutant check caught 27 of 30 (90%) and 17 of the 20 control mutants (85%). The six survivors are
 described in the record "The four surviving mutants". Coverage was 99.77% of lines and 99.31% of
 branches, the two uncovered lines in the register file as before.
 
-
 What was not checked
 --------------------
 
-- The second run reused the first run's build folder, so it was not a clean checkout of 7282cf3; a
-  whole ``make signoff`` from an empty ``build/`` of that commit was not run within the session.
 - Power rests on the SRAM's typical-only view and is an estimate; the activity comes from a run without
   cell delays, so glitch power is left out.
-- The outline target of release 1.3 (release 1.1's outline) was missed after one attempt.
+- The guard of the sample-input padding was measured on the first layout's placement and not again on the
+  held core. The routed inputs of the third run reached the ECO with 5.5 to 24.1 ps of hold at FF, over the
+  routing stage's 5 ps, and left it with 7.4 to 19.7 ps, under the ECO's own 10 ps margin on a few inputs;
+  sign-off's hold at FF is +9.5 ps on other paths.
+- The commits after 3481ef5 change documents, records and the pending list only.

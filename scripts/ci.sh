@@ -28,6 +28,7 @@ step early signoff run signoff/eacc.toml --early build/eacc/5a_stitch.def --out 
 
 # The project's own checks of the layout
 step layout make check-layout
+step gate_spacing make check-gate-spacing
 step floorplan make check-floorplan
 step gates make check-gates
 step trunk --listed trunk_report make trunk-report

@@ -22,7 +22,7 @@ small orange squares are the 162 clock gates inside the banks: two port gates
 beside each SRAM's pins and four stage gates amid each bank's registers. The
 legend gives the markers and the pin colors, by function, on the three pin
 edges. Spare cell groups are the small outlined blocks in every region. Both
-pictures are drawn from the routed database of release 1.3 (commit fe33857).
+pictures are drawn from the routed database of release 1.3 (commit 3481ef5).
 
 ![Routed layout](doc/layout.png)
 
@@ -38,22 +38,18 @@ release 1.2 (`CONTROL.ACC_FORCE`, revision 2, `ID` `0xEACC0208`) in the RTL.
 Each SRAM's read and write clock passes an edge only in a cycle in which that
 port works, each bank's pipeline stages take a gated clock, and the cells off
 the clock network step up to higher thresholds where slack allows. Power at
-the workload fell from 292.2 to 192.75 mW, and the standard cells' share from
-70.25 to 60.18 mW.
+the workload fell from 292.2 to 191.64 mW, and the standard cells' share from
+70.25 to 59.07 mW.
 
-The first whole sign-off run, `make signoff` in a clean checkout of commit
-fe33857, ended SIGNOFF FAIL with 26 checks passed: `ir` failed because two of
-its feed points, placed for release 1.1's die, fell off the smaller die's
-straps, and the whole-die DRC found one GATE.S.1 spot at a one-site filler between
-two RVT cells. Commit 7282cf3 writes the feed points again for the die and
-makes fillers beside RVT cells RVT, which did not clear the GATE.S.1 spot. A second `make signoff` ran
-in the same clone, checked out at 7282cf3, whose build redid only the leakage
-stage, the GDS and the views: it ended SIGNOFF OPEN with 27 checks passed, `ir` among them (VDD 1.40%, VSS 1.01%). The only open sign-off item is `drc`,
-because the deck counts M4.S.2 between signal pins and supply bars that the
-kit's SRAM abstract itself draws 24 nm apart (record `runs/drc_m4.rst`).
-The die is smaller than
-release 1.1's, 149.04 by 220.32 um (32,836 um2) against 151.2 by 224.64 um, because the
-floorplan sizes it by utilization and the stage gates took 7,600 cells out.
+`make signoff SIGNOFF_RECORD=1` in a clean checkout of commit 3481ef5, with
+an empty build folder, ended SIGNOFF OPEN with 27 checks passed. The only open
+sign-off item is `drc`, because the deck counts M4.S.2 between signal pins and
+supply bars that the kit's SRAM abstract itself draws 24 nm apart (record
+`runs/drc_m4.rst`). The die keeps release 1.1's outline of 151.2 by 224.64 um,
+and the whole-die DRC judged no marker. The one own check that missed is the
+check of the hand-off views, at functional setup at TT (below). Two earlier
+runs of release 1.3, of commits fe33857 and 7282cf3, ended SIGNOFF FAIL and
+SIGNOFF OPEN on a smaller die with a GATE.S.1 spot; the record keeps them.
 The SRAM views are typical only, so every figure that rests on them, power
 among them, is an estimate.
 
@@ -64,7 +60,7 @@ among them, is an estimate.
 | 1.0 | a1d5e84 | 3e63e85 (`runs/release_1_0.rst`) | the block at full size, eight lanes | SIGNOFF OPEN, `drc` on the SRAM abstract |
 | 1.1 | c5215e7 | 2bf1792 (`runs/release_1_1.rst`) | base-layer respin: spare cells in every region, metal revision in `ID`, input hold sized to need, whole-die DRC | SIGNOFF OPEN, `drc` on the SRAM abstract |
 | 1.2 | 3893bb0 | d60f54d (`runs/release_1_2.rst`) | metal-only change on 1.1's routed database: `CONTROL.ACC_FORCE`, revision 2 | SIGNOFF OPEN, `drc` on the SRAM abstract |
-| 1.3 | 7282cf3 (first run fe33857) | the commit that adds `runs/release_1_3.rst` | base-layer respin for power: 1.2's function in the RTL, SRAM port clock gates, bank stage clock gates, leakage recovery by threshold swap | SIGNOFF OPEN, `drc` on the SRAM abstract (first run of fe33857: FAIL on `ir`) |
+| 1.3 | 3481ef5 (earlier runs fe33857, 7282cf3) | the commit that adds the third run to `runs/release_1_3.rst` | base-layer respin for power: 1.2's function in the RTL, SRAM port clock gates, bank stage clock gates, leakage recovery by threshold swap, release 1.1's outline | SIGNOFF OPEN, `drc` on the SRAM abstract (fe33857: FAIL on `ir`) |
 
 An earlier release is rebuilt from its own commit: check it out into a clean folder, link `build/` to an
 empty folder and run `make signoff` (release 1.2 needs `make acc-force` as well, which its README
@@ -79,36 +75,37 @@ count and gives the same database on every run.
 | Threshold change to every slicer | at most 7 cycles | 6 | 6 | sign-off `bench` |
 | Coverage, lines and branches | at least 90% | 99.8%, 99.3% | 99.8%, 99.3% | sign-off `coverage` |
 | Mutants caught, all and control | at least 85% and 70% | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +12.1 ps (`func` SS) | +15.0 ps | sign-off `slack` |
-| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +9.7 ps (FF) | +9.7 ps | sign-off `slack` |
-| Port registers against their mean arrival | 5% of the period (33.3 ps) | 15.0 ps (SS) | 16.9 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 39.0 ps | 26.2 ps | sign-off `clocks` |
-| Insertion at the 433 port registers, SS | 320 to 360 ps | 337.4 to 346.2 ps, mean 341.2 ps | 328.1 to 343.2 ps | `make trunk-report` |
-| Port budgets against the neighbors' 340 ps, SS | no negative slack | +34.5 ps in, +43.0 ps out | +57.8, +42.2 ps | `make trunk-report` |
-| Largest insertion at any sink, SRAM pins and stage registers included | at most 380 ps | 367.5 ps | 354.7 ps | `make trunk-report` |
-| `smp_clk` skew, SRAM pins and stage registers included | at most 60 ps | 52.6 ps | 31.5 ps | `make trunk-report` |
+| Setup, `func` and `shift`, SS, TT, FF | no negative slack | +11.6 ps (`func` SS) | +15.0 ps | sign-off `slack` |
+| Hold, `func` and `shift`, SS, TT, FF | no negative slack | +9.5 ps (FF) | +9.7 ps | sign-off `slack` |
+| Port registers against their mean arrival | 5% of the period (33.3 ps) | 17.7 ps (FF) | 16.9 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 38.4 ps | 26.2 ps | sign-off `clocks` |
+| Insertion at the 433 port registers, SS | 320 to 360 ps | 329.5 to 349.2 ps, mean 337.3 ps | 328.1 to 343.2 ps | `make trunk-report` |
+| Port budgets against the neighbors' 340 ps, SS | no negative slack | +31.0 ps in, +34.7 ps out | +57.8, +42.2 ps | `make trunk-report` |
+| Largest insertion at any sink, SRAM pins and stage registers included | at most 380 ps | 362.5 ps | 354.7 ps | `make trunk-report` |
+| `smp_clk` skew, SRAM pins and stage registers included | at most 60 ps | 42.5 ps | 31.5 ps | `make trunk-report` |
 | `smp_clk` flops behind a regional gate | at least 85% | 98.7% | 98.7% | `make check-gates` |
 | Enable of every regional, port and stage gate against its own clock | no negative slack | every gate met at SS and FF | regional gates met | `make trunk-report` |
-| SLVT share of cells | at most 28% | 5.51% | 9.01% | `make slvt` |
-| Static IR drop per rail, SS | at most 3% | VDD 1.40%, VSS 1.01% | VDD 1.14%, VSS 1.26% | sign-off `ir` |
-| Die area | at most 34,000 um2 | 32,836 um2 (149.04 x 220.32 um) | 33,965.6 um2 | sign-off `goals` |
+| SLVT share of cells | at most 28% | 5.23% | 9.01% | `make slvt` |
+| Static IR drop per rail, SS | at most 3% | VDD 1.12%, VSS 1.16% | VDD 1.14%, VSS 1.26% | sign-off `ir` |
+| Die area | at most 34,000 um2 | 33,965.6 um2 (151.2 x 224.64 um) | 33,965.6 um2 | sign-off `goals` |
 | Router violations, opens, shorts | none | 0 | 0 | sign-off `routing` |
-| DRC | no rule beyond a stock block's | 464 M4.S.2 markers inside the SRAM abstracts on 74 windows (open) | 376 M4.S.2 (open) | sign-off `drc` |
-| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | 11 GATE.S.1 markers at one place (listed); every other rule on 345 of 345 windows: none | none | `make drc-full` |
+| DRC | no rule beyond a stock block's | 392 M4.S.2 markers inside the SRAM abstracts on 74 windows (open) | 376 M4.S.2 (open) | sign-off `drc` |
+| DRC of the whole die, every rule | no marker outside the SRAM abstracts' own gaps | none, on 368 of 368 windows | none | `make drc-full` |
 | LVS | clean | 0 opens, 0 shorts, every port labelled | clean | sign-off `lvs` |
-| Power at the workload (release 1.3's own target) | at most 210 mW | 192.75 mW | 292.2 mW | sign-off `power` |
-| Standard-cell power (own target) | 10% below release 1.2 | 60.18 mW, 14.3% below | 70.25 mW | sign-off `power`, `scripts/power_breakdown.py` |
-| Standard-cell leakage (own target) | 20% below release 1.2 | 0.80 mW, 51% below | 1.62 mW | the same |
+| Power at the workload (release 1.3's own target) | at most 210 mW | 191.64 mW | 292.2 mW | sign-off `power` |
+| Standard-cell power (own target) | 10% below release 1.2 | 59.07 mW, 15.9% below | 70.25 mW | sign-off `power`, `scripts/power_breakdown.py` |
+| Standard-cell leakage (own target) | 20% below release 1.2 | 0.77 mW, 52% below | 1.62 mW | the same |
 | Spare cells (own target) | release 1.1's count in every region | 1,037 in 61 groups with their tie cells, none used | 1,020 left of 1,037 | `make spare-report` |
-| Same outline as release 1.1 (own target) | 151.2 x 224.64 um | missed: 149.04 x 220.32 um | held | sign-off `goals` |
-| Hand-off views against sign-off | within 2 ps | within 1.2 ps but functional setup at TT, 2.9 ps (listed); scan chains as wired | within 0.40 ps | `make check-views` |
+| Same outline as release 1.1 (own target) | 151.2 x 224.64 um | 151.2 x 224.64 um | held | sign-off `goals` |
+| Hand-off views against sign-off | within 2 ps | within 0.4 ps but functional setup at TT, 4.4 ps (listed); scan chains as wired | within 0.40 ps | `make check-views` |
 
 What is closed in release 1.3: the function at the ports (the twelve bench
 runs, the four-state start-up run, the scan shift of all eight chains, the
 gated bank's unit test), equivalence of the routed netlist with the RTL,
 timing in both modes at SS, TT and FF, clock slew, the trunk targets with the
 SRAM pins and the stage registers counted, the gate enables, a clean route,
-LVS, and the three power targets.
+LVS, the whole-die DRC, release 1.1's outline, and the three power targets.
+These figures come from the run of commit 3481ef5.
 
 What is open is listed in `signoff/pending`, with its figure and reason:
 
@@ -116,36 +113,29 @@ What is open is listed in `signoff/pending`, with its figure and reason:
   behind each, 24 nm apart in the kit's own abstract. No layout change clears
   it, so the row's reason starts with `tool:`, and `make drc-full` stands in
   for the command over the whole die.
-- `check_views`: the hand-off views give functional setup at TT 2.9 ps above
-  sign-off's, over the check's 2 ps, because one SDC a mode refers the port
-  budgets to one register for all corners.
-- `outline`: the die is 149.04 by 220.32 um, not release 1.1's (see below).
-- `drc_full`: 11 GATE.S.1 markers at one place, where the kit's RVT INVx1
-  draws its gates 0.5 nm past a one-site filler's; the spot lies outside the
-  windows that sign-off's `drc` draws.
+- `check_views`: the hand-off views give functional setup at TT 4.4 ps below
+  sign-off's, over the check's 2 ps. Each corner's SDC is written with that
+  corner alone, but the port budgets of `smp_clk` refer to the register
+  nearest the mean arrival, a near tie among some 17,000 registers, and the
+  view step ranks them a little differently from sign-off.
 
 Weak points that are not sign-off items:
 
-- The second sign-off run of 7282cf3 reused the first run's build folder, in which
-  only the leakage stage, the GDS and the views were redone; it was not a clean
-  checkout of its own.
-- The outline is not release 1.1's: held there, the stage gates' tree
-  reached 71.5 ps of skew and the leakage stage did not finish in 25
-  minutes (one attempt, record `runs/release_1_3.rst`). Its pins stand where
-  the floorplan script puts them on the smaller die.
-- Skew rose from 31.5 to 52.6 ps and the largest insertion from 354.7 to
-  367.5 ps, since a stage gate's only trim is the choice of its tree net
-  (design review Q1). Setup at SS fell from +15.0 to +12.1 ps and the input
-  port budget from +57.8 to +34.5 ps.
+- Skew rose from release 1.2's 31.5 to 42.5 ps and the largest insertion from
+  354.7 to 362.5 ps, since a stage gate's only trim is the choice of its tree
+  net (design review Q1). Setup at SS fell from +15.0 to +11.6 ps and the
+  input port budget from +57.8 to +31.0 ps.
 - The stage gates of the banks of plane 0 and of the level bank cost
   0.92 mW at the workload and save nothing there, since those banks load
   nearly every cycle; the plane table decides which banks work.
-- The clock-tree and routing stages still pad the sample inputs past their
-  need, and the ECO gives the excess back. The cause is now known: the hold
-  repair pads these paths as if they were 5 to 15 ps worse than the timer
-  reports. A fix that pads them in the clock tree stage was tried but left
-  one input under the ECO's margin, so it is not in this release (record
-  `runs/input_hold_padding.rst`).
+- The sample inputs are padded by the clock tree stage with a margin that
+  grows with the distance from pin to register (record
+  `runs/input_hold_padding.rst`). Its rate was measured on the first layout of
+  release 1.3, and a few inputs leave the ECO under its own 10 ps hold margin
+  at FF (7.4 ps, flow timing), though over sign-off's.
+- The leakage stage leaves 239 flops beside the port budgets' reference
+  registers at their first flavour, and lets a path lose up to 0.2 ps below
+  its margin (record `runs/outline_held.rst`).
 - The bench cannot tell at the ports which cycle a change of `ACC_FORCE`
   lands in, since it moves the counts but no decision, and it checks the
   level histogram's pointer after a register reset only modulo 32.
@@ -173,12 +163,12 @@ stage runs with 8 threads and gives the same database on every run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make synth floorplan pdn scan place stitch cts route final eco vt gds` | one stage each, from the RTL to the ECO'd database, its leakage recovery (`build/eacc/10_vt.*`, the released layout) and its GDS; a stage runs again only when the content of its inputs changes | about 15 minutes in all (15.5 in the release run) |
+| `make synth floorplan pdn scan place stitch cts route final eco vt gds` | one stage each, from the RTL to the ECO'd database, its leakage recovery (`build/eacc/10_vt.*`, the released layout) and its GDS; a stage runs again only when the content of its inputs changes | about 19 minutes in all (18.6 with the views in the release run) |
 | `make views` | the hand-off views in `build/eacc/views/` | about 4 minutes |
 | `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
 | `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
 | `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | under 30 minutes (release 1.2's, with its metal-only layout as well, took 27 minutes on a loaded machine) |
-| `make signoff` | builds what is missing, runs the whole `signoff run` on `signoff/eacc.toml` with the whole-die DRC of the GDS beside it, then the own checks, the check of the views against the run and the cases of every own check (`SIGNOFF_RECORD=1` records the run's figures) | about 80 minutes and 36 GB |
+| `make signoff` | builds what is missing, runs the whole `signoff run` on `signoff/eacc.toml` with the whole-die DRC of the GDS beside it, then the own checks, the check of the views against the run and the cases of every own check (`SIGNOFF_RECORD=1` records the run's figures) | about 95 minutes and 36 GB (94.6 in the release run of 3481ef5) |
 | `make drc-full` | the whole-die DRC: every rule of the flow's deck on every window, in tiles on six processes, the latch-up rule cell by placed cell, only the SRAM abstracts' own gaps set apart | about 50 to 72 minutes on six processes beside the command |
 | `make spare-report` | count, area, places and leakage of the spare cells of the routed database, and the cells used and left in each group | under a minute |
 | `make model` | the Murphi models, outside CI | about 4 minutes |
