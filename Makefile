@@ -194,10 +194,11 @@ $(VIEW_SPEFS) &: $(STAMP_DIR)/views
 .SECONDARY: $(VIEW_MODEL_SDCS)
 $(VIEWS_DIR)/$(DESIGN)_func_%.sdc $(REPORTS_DIR)/views_model_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.spef
 	VIEWS_STEP=func VIEWS_CORNER=$* FUNC_SDC=$(FUNC_SDC) VIEWS_MODEL_SDC=$(REPORTS_DIR)/views_model_$*.sdc $(VIEW_ENV) \
-	  $(PNR) flow/views.tcl > $(LOG_DIR)/views_func_$*.log 2>&1 \
+	  $(VIEW_EXTRACTOR) -threads $(THREADS) -no_splash -no_init -exit flow/views.tcl > $(LOG_DIR)/views_func_$*.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_func_$*.log; rm -f $(VIEWS_DIR)/$(DESIGN)_func_$*.sdc $(REPORTS_DIR)/views_model_$*.sdc; exit 1; }
 $(VIEWS_DIR)/$(DESIGN)_shift_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.spef
-	VIEWS_STEP=shift VIEWS_CORNER=$* SHIFT_SDC=$(SHIFT_SDC) $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_shift_$*.log 2>&1 \
+	VIEWS_STEP=shift VIEWS_CORNER=$* SHIFT_SDC=$(SHIFT_SDC) $(VIEW_ENV) $(VIEW_EXTRACTOR) -threads $(THREADS) -no_splash -no_init \
+	  -exit flow/views.tcl > $(LOG_DIR)/views_shift_$*.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_shift_$*.log; rm -f $@; exit 1; }
 # The abstract step writes the LEF and the netlist, and the scan step the chains as wired, in a scan DEF and
 # a table of their ports

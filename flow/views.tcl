@@ -21,7 +21,13 @@ switch $step {
     }
     read_def $::env(LAYOUT).def
   }
-  func - shift { set step_corner $::env(VIEWS_CORNER) }
+  func - shift {
+    set step_corner $::env(VIEWS_CORNER)
+    foreach lef $::env(VIEW_LEFS) {
+      read_lef $lef
+    }
+    read_def $::env(LAYOUT).def
+  }
   abstract - scan { set step_corner SS }
   default { set step_corner $step }
 }
@@ -37,7 +43,9 @@ rename read_kit_liberty read_liberty
 # The project's constraints source helpers and place port budgets against the mean clock arrival at the
 # registers. write_sdc leaves plain commands with the numbers and the reference register. The helper picks
 # that register from every corner loaded, so each corner's SDC comes from a session with only that corner's
-# libraries and SPEF, as sign-off times it. The writer's own header names the tool and the libraries, so it
+# libraries and SPEF, as sign-off times it. The register nearest the mean is a near tie among thousands,
+# and the layout tool's session ranked them differently from sign-off's timer (4.4 ps of setup at TT on
+# release 1.3), so these steps run in the extraction's tool on the DEF, whose timer ranks them as sign-off's. The writer's own header names the tool and the libraries, so it
 # is replaced. The port drivers lose their library name, which the chip's own libraries need not share, and
 # a derate that the writer repeats is written once.
 proc write_mode_sdc {mode corner source} {
@@ -214,7 +222,6 @@ switch $step {
     }
   }
   func {
-    read_db $::env(LAYOUT).odb
     read_spef $views/${design}_$step_corner.spef
     write_mode_sdc func $step_corner $::env(FUNC_SDC)
 
@@ -234,7 +241,6 @@ switch $step {
     close $model
   }
   shift {
-    read_db $::env(LAYOUT).odb
     read_spef $views/${design}_$step_corner.spef
     write_mode_sdc shift $step_corner $::env(SHIFT_SDC)
   }
