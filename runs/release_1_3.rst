@@ -102,7 +102,8 @@ their cases), and the command ended::
 The only open sign-off item is ``drc`` with its ``tool:`` row, 392 M4.S.2 markers inside the SRAM abstracts
 on the 74 windows drawn. The whole-die DRC judged no marker on any of its 368 windows, with only the SRAM abstracts'
 own 7,803 gaps set apart. The views check failed on functional setup at TT (below, under "Checks"), a
-listed miss. Every other own check passed, and so did the cases of every own check. The run ended::
+listed miss (fixed since, below under "Checks"). Every other own check passed, and so did the cases of every
+own check. The run ended::
 
    listed misses: 1 (see signoff/pending)
    signoff: 17 passed, 0 failed
@@ -243,8 +244,23 @@ TT to 0.33 ps on its database. On the third run's database the port budgets of `
 another register than sign-off's at every corner (at TT ``u_lane0.g_bank[0].u_bank.count_3[30]`` against
 ``u_front.u_slicer.odd_multiple[95]``), since the register nearest the mean arrival is a near tie among
 some 17,000, and the view step's session (the layout tool on its own database) ranks them a little
-differently from sign-off's. The ``rd_clk`` and ``cfg_clk`` references agree. The miss stands in
-``signoff/pending`` (``check_views``).
+differently from sign-off's. The ``rd_clk`` and ``cfg_clk`` references agree. An OpenROAD session with the kit's
+Liberty, on sign-off's database with either the views' SPEF or sign-off's own, picked sign-off's register. Commit e24b9fb therefore writes the hand-off SDC in OpenROAD, and ``make views`` and
+``make check-views`` ran again on a copy of the release database against this run's report, with the
+reference registers now those of sign-off at every corner::
+
+   mode   corner  setup ours  sign-off   diff   hold ours  sign-off   diff  (ps)
+   func   SS         11.645    11.645  0.000     24.939    24.939  0.000
+   func   TT         74.029    74.029  0.000     14.863    14.863 -0.000
+   func   FF        103.551   103.551  0.000      9.511     9.511  0.000
+   shift  SS        125.907   125.907  0.000     24.939    24.939  0.000
+   shift  TT        313.005   313.005  0.000     14.863    14.863 -0.000
+   shift  FF        414.474   414.474 -0.000      9.511     9.511  0.000
+   check_views: PASS
+
+The ``check_views`` row left ``signoff/pending`` with that commit. A whole ``make signoff`` of e24b9fb was
+not run; it changes only the views' SDC step, so the layout and the command's figures are those of
+3481ef5.
 
 The mutant check caught 27 of 30 (90%) and 17 of the 20 control mutants (85%). The six survivors are
 described in the record "The four surviving mutants". Coverage was 99.77% of lines and 99.31% of
@@ -259,4 +275,5 @@ What was not checked
   held core. The routed inputs of the third run reached the ECO with 5.5 to 24.1 ps of hold at FF, over the
   routing stage's 5 ps, and left it with 7.4 to 19.7 ps, under the ECO's own 10 ps margin on a few inputs;
   sign-off's hold at FF is +9.5 ps on other paths.
-- The commits after 3481ef5 change documents, records and the pending list only.
+- The commits after 3481ef5 change documents, records and the pending list, add the gate spacing check to
+  CI, and write the views' SDC in OpenROAD (commit e24b9fb, checked on the release database as above).

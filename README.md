@@ -47,7 +47,9 @@ sign-off item is `drc`, because the deck counts M4.S.2 between signal pins and
 supply bars that the kit's SRAM abstract itself draws 24 nm apart (record
 `runs/drc_m4.rst`). The die keeps release 1.1's outline of 151.2 by 224.64 um,
 and the whole-die DRC judged no marker. The one own check that missed is the
-check of the hand-off views, at functional setup at TT (below). Two earlier
+check of the hand-off views, at functional setup at TT; commit e24b9fb writes
+their SDC in OpenROAD, and the views of the same database then equal sign-off
+in all twelve figures against the same run. Two earlier
 runs of release 1.3, of commits fe33857 and 7282cf3, ended SIGNOFF FAIL and
 SIGNOFF OPEN on a smaller die with a GATE.S.1 spot; the record keeps them.
 The SRAM views are typical only, so every figure that rests on them, power
@@ -97,15 +99,16 @@ count and gives the same database on every run.
 | Standard-cell leakage (own target) | 20% below release 1.2 | 0.77 mW, 52% below | 1.62 mW | the same |
 | Spare cells (own target) | release 1.1's count in every region | 1,037 in 61 groups with their tie cells, none used | 1,020 left of 1,037 | `make spare-report` |
 | Same outline as release 1.1 (own target) | 151.2 x 224.64 um | 151.2 x 224.64 um | held | sign-off `goals` |
-| Hand-off views against sign-off | within 2 ps | within 0.4 ps but functional setup at TT, 4.4 ps (listed); scan chains as wired | within 0.40 ps | `make check-views` |
+| Hand-off views against sign-off | within 2 ps | 0.000 ps in all twelve figures (views of e24b9fb on the database of 3481ef5; the release run's views missed by 4.4 ps at TT); scan chains as wired | within 0.40 ps | `make check-views` |
 
 What is closed in release 1.3: the function at the ports (the twelve bench
 runs, the four-state start-up run, the scan shift of all eight chains, the
 gated bank's unit test), equivalence of the routed netlist with the RTL,
 timing in both modes at SS, TT and FF, clock slew, the trunk targets with the
 SRAM pins and the stage registers counted, the gate enables, a clean route,
-LVS, the whole-die DRC, release 1.1's outline, and the three power targets.
-These figures come from the run of commit 3481ef5.
+LVS, the whole-die DRC, release 1.1's outline, the three power targets and the
+hand-off views. These figures come from the run of commit 3481ef5, the views'
+from commit e24b9fb on that run's database.
 
 What is open is listed in `signoff/pending`, with its figure and reason:
 
@@ -113,11 +116,6 @@ What is open is listed in `signoff/pending`, with its figure and reason:
   behind each, 24 nm apart in the kit's own abstract. No layout change clears
   it, so the row's reason starts with `tool:`, and `make drc-full` stands in
   for the command over the whole die.
-- `check_views`: the hand-off views give functional setup at TT 4.4 ps below
-  sign-off's, over the check's 2 ps. Each corner's SDC is written with that
-  corner alone, but the port budgets of `smp_clk` refer to the register
-  nearest the mean arrival, a near tie among some 17,000 registers, and the
-  view step ranks them a little differently from sign-off.
 
 Weak points that are not sign-off items:
 
