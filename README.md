@@ -165,7 +165,7 @@ stage runs with 8 threads and gives the same database on every run.
 | `make views` | the hand-off views in `build/eacc/views/` | about 4 minutes |
 | `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
 | `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
-| `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | under 30 minutes (release 1.2's, with its metal-only layout as well, took 27 minutes on a loaded machine) |
+| `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 30 minutes (29.5 in a clean clone of e70e6f6 with an empty `HOME`, ending `ci: 17 passed, 0 failed`) |
 | `make signoff` | builds what is missing, runs the whole `signoff run` on `signoff/eacc.toml` with the whole-die DRC of the GDS beside it, then the own checks, the check of the views against the run and the cases of every own check (`SIGNOFF_RECORD=1` records the run's figures) | about 95 minutes and 36 GB (94.6 in the release run of 3481ef5) |
 | `make drc-full` | the whole-die DRC: every rule of the flow's deck on every window, in tiles on six processes, the latch-up rule cell by placed cell, only the SRAM abstracts' own gaps set apart | about 50 to 72 minutes on six processes beside the command |
 | `make spare-report` | count, area, places and leakage of the spare cells of the routed database, and the cells used and left in each group | under a minute |
