@@ -5,21 +5,21 @@
 # well ahead of its qualifier, which takes at least two destination cycles.
 
 # FIFO words and write pointer into the rd_clk domain
-set_max_delay 666.7 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks rd_clk]
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks rd_clk]
 # the capture edge is unrelated to the launch edge, so a hold check has no meaning
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks rd_clk]
 
 # FIFO read pointer into the smp_clk domain
-set_max_delay 666.7 -ignore_clock_latency -from [get_clocks rd_clk] -to [get_clocks smp_clk]
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks rd_clk] -to [get_clocks smp_clk]
 # the capture edge is unrelated to the launch edge, so a hold check has no meaning
 set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks smp_clk]
 
 # register copies and the transfer request into the smp_clk domain
-set_max_delay 666.7 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks smp_clk]
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks smp_clk]
 # the capture edge is unrelated to the launch edge, so a hold check has no meaning
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks smp_clk]
 
 # transfer acknowledge and STATUS bits into the cfg_clk domain
-set_max_delay 666.7 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks cfg_clk]
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks cfg_clk]
 # the capture edge is unrelated to the launch edge, so a hold check has no meaning
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks cfg_clk]

@@ -1,5 +1,8 @@
-# eacc scan shift mode
+# eacc scan shift mode, one mode for both speed grades
 set sdc_dir [file dirname [info script]]
+# The resets and crossings are bounded by one functional sample clock period (resets.tcl, crossings.tcl).
+# Both grades share this mode, so it takes the faster grade's period, 571.4 ps.
+set smp_period 571.4
 
 # Clocks
 # The tester drives all three clock ports at 100 MHz in shift.

@@ -24,7 +24,7 @@ Clocks and resets
      - Port side
      - What it clocks
    * - ``smp_clk``
-     - 1.5 GHz (666.7 ps)
+     - 1.5 GHz (666.7 ps) or 1.75 GHz (571.4 ps), by speed grade
      - west
      - sample path, level tracker, classifier, lanes, banks, histograms,
        readout sequencer, FIFO write side
@@ -36,6 +36,32 @@ Clocks and resets
      - 100 MHz
      - north
      - register port and register file
+
+One die serves two ADC options and is binned at test into two speed grades,
+which differ only in the ``smp_clk`` frequency (the ADC rate divided by 32)
+and in the port budgets that follow it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ADC rate
+     - ``smp_clk``
+     - ``smp_`` and ``dec_`` budgets
+   * - 1.5 GHz
+     - 48 GS/s
+     - 1.5 GHz (666.7 ps)
+     - 433 ps
+   * - 56 GS/s
+     - 56 GS/s
+     - 1.75 GHz (571.4 ps)
+     - 371 ps
+
+The neighbors take 65% of the ``smp_clk`` period at either grade, against
+their own clock arriving 340 ps after the clock pin. Everything else is the
+same at both grades: ``rd_clk``, ``cfg_clk``, scan shift at 100 MHz, the
+registers and ``ID``, and every latency, which is counted in ``smp_clk``
+cycles.
 
 The three clocks are asynchronous to each other. Each domain has an active-low
 reset pin (``smp_rst_n``, ``rd_rst_n``, ``cfg_rst_n``). A pin may change at any
@@ -233,7 +259,8 @@ Ports
      - scan chain outputs, zero in the RTL (chains are stitched in layout)
 
 Ports on ``smp_clk`` are sampled and driven by registers at the ports, which
-is what the 433 ps external delays of the specification assume. The same holds
+is what the external delays of the specification assume (433 ps at the
+1.5 GHz grade, 371 ps at the 56 GS/s grade). The same holds
 for ``rd_clk`` and ``cfg_clk``.
 
 
