@@ -140,12 +140,14 @@ export ECO_SETUP_MARGIN = 5
 # Slew margin of the ECO's design repair against the Liberty limit (percent)
 export ECO_SLEW_MARGIN = 5
 # Sample inputs with more hold at FF than the target and margin give back delay cells down to the target
-# at every corner (ps). The target keeps 3 ps over the hold margin, because the ECO times the changed nets
-# on estimates, and their routes took up to 2.6 ps of hold at SS. Cells on those paths may take these
-# sizes, no wider than they stand.
+# at every corner (ps). Cells on those paths may take these sizes, no wider than they stand. At the 56 GS/s
+# grade an input's setup at SS and hold at FF add up to only 16 to 26 ps at sign-off, and the inputs with
+# the least setup (+1.6 ps) held 15 to 17 ps at FF there, 2 to 3 ps over the ECO's own timing with a target
+# of 13. So the target is the ECO's hold margin itself, although the routes of trimmed nets can take up to
+# 2.6 ps from it at SS.
 export ECO_INPUT_PORTS = smp_data smp_phase smp_acc
-export ECO_INPUT_HOLD_TARGET = 13
-export ECO_INPUT_HOLD_MARGIN = 3
+export ECO_INPUT_HOLD_TARGET = 10
+export ECO_INPUT_HOLD_MARGIN = 2
 export ECO_INPUT_CELLS = BUFx2 BUFx3 BUFx4
 
 # Leakage recovery
@@ -166,6 +168,10 @@ export VT_SWAP_ROUNDS = 10
 # end already short of that in one batch (ps)
 export VT_SWAP_TOLERANCE = 0.2
 export VT_SWAP_BATCH_DRIFT = 0.005
+# A port path may lose this much (ps) with no swapped cell on or near it: the register nearest the mean
+# clock arrival, which its budget refers to, moves with the clock loads of swapped flops (about 0.3 ps
+# at the 56 GS/s grade, where the decision outputs sit under the setup margin).
+export VT_SWAP_PORT_DRIFT = 0.5
 
 # GDS
 # The SRAM has no layout in the kit and is streamed as its LEF pins

@@ -262,6 +262,8 @@ proc short_ends {} {
   return $short
 }
 set short_before [dict create]
+set standing_misses 0
+set port_drifts 0
 
 # Paths that miss, each with the slack that it lacks: {side path shortfall}
 proc missing_paths {} {
@@ -276,7 +278,7 @@ proc missing_paths {} {
           set target [expr {min($target, [dict get $::short_before $key] - $::env(VT_SWAP_BATCH_DRIFT))}]
         }
         if {$slack < $target} {
-          lappend missing [list $side $path [expr {$target - $slack}]]
+          lappend missing [list $side $path [expr {$target - $slack}] $key $slack]
         }
       }
     }
@@ -414,6 +416,24 @@ proc swap_back {cells} {
 # Swap back until no path misses and no pin is newly over its slew limit; returns the rounds taken
 # After VT_SWAP_ROUNDS rounds every cell of the batch on or beside a path that still misses goes back.
 # Where none is found, the slower slews have come from further off, and the whole batch goes back.
+# Misses that are all on paths from or to a port, each within VT_SWAP_PORT_DRIFT
+proc port_drift_only {missing} {
+  if {![llength $missing]} {
+    return 0
+  }
+  foreach entry $missing {
+    lassign $entry side path shortfall
+    if {$path eq "" || $shortfall > $::env(VT_SWAP_PORT_DRIFT)} {
+      return 0
+    }
+    if {![sta::Pin_is_top_level_port [get_property $path endpoint]]
+        && ![sta::Pin_is_top_level_port [get_property $path startpoint]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc settle {} {
   set ::whole_batch {}
   set rounds 0
@@ -425,6 +445,33 @@ proc settle {} {
     }
     incr rounds
     set cells [concat [culprits $missing [expr {$rounds > $::env(VT_SWAP_ROUNDS)}]] [slew_culprits $slews]]
+    # With every cell of the batch back, a miss that stands came from no cell of it (the reference
+    # register of the port budgets drifts with the flops' clock loads of earlier batches). Taking back
+    # nothing more would loop for ever, so such an end keeps its slack as it stands as its floor.
+    if {![llength $cells] && ![dict size $::batch]} {
+      foreach entry $missing {
+        lassign $entry side path shortfall key slack
+        puts [format "  miss stands with the batch back whole: %s end %s short by %.3f ps, kept at its slack" \
+          $side [lindex $key 2] $shortfall]
+        dict set ::short_before $key [expr {$slack + $::env(VT_SWAP_BATCH_DRIFT)}]
+        incr ::standing_misses
+      }
+      return $rounds
+    }
+    # A port path that misses by a few tenths of a ps with no cell of the batch on or near it has moved
+    # with the reference register of its budget, which drifts as swapped flops load their clock leaves
+    # less. Taking the whole batch back for it took back every swap of the stage at the 56 GS/s grade,
+    # where the decision outputs sit under the margin, so such an end keeps its slack instead.
+    if {![llength $cells] && [port_drift_only $missing]} {
+      foreach entry $missing {
+        lassign $entry side path shortfall key slack
+        puts [format "  port end moved with its reference: %s end %s short by %.3f ps, kept at its slack" \
+          $side [lindex $key 2] $shortfall]
+        dict set ::short_before $key [expr {$slack + $::env(VT_SWAP_BATCH_DRIFT)}]
+        incr ::port_drifts
+      }
+      return $rounds
+    }
     if {![llength $cells]} {
       lassign [lindex [lsort -real -decreasing -index 2 $missing] 0] side path shortfall
       if {$path ne ""} {
@@ -608,6 +655,8 @@ puts $report "pins over their slew limit: $slew_before before, $slew_after after
   over their capacitance limit: $capacitance_before before, $capacitance_after after"
 puts $report "parasitics: [file tail $spef] for every corner; SDC read again $rereads times after the swaps,\
   $restored cells taken back then"
+puts $report "port ends moved with their reference and kept at their slack: $port_drifts;\
+  ends whose miss stood with their batch back whole, kept at their slack: $standing_misses"
 puts $report "batches $batches; run time [expr {$swap_start - $start_time}] s to load and time, $swap_time s to swap,\
   [expr {[clock seconds] - $start_time}] s in all, on $thread_count threads"
 close $report
