@@ -349,10 +349,11 @@ selftest-checks: selftest-gate-activity
 selftest-gate-activity:
 	CHECKS_DIR=$(CHECKS_DIR) bash tests/cases/gate_activity_cases.sh
 
-# Counter bank with its gated SRAM against a reference of its function
+# Counter bank with its gated SRAM against a reference of its function, with and without its stage gates
 .PHONY: bank-test selftest-bank-test
 bank-test:
-	python3 scripts/bank_test.py --out $(CHECKS_DIR)/bank_test
+	python3 scripts/bank_test.py --stage-gates 1 --out $(CHECKS_DIR)/bank_test/stage_gates
+	python3 scripts/bank_test.py --stage-gates 0 --out $(CHECKS_DIR)/bank_test/stage_enables
 
 selftest-checks: selftest-bank-test
 selftest-bank-test:

@@ -102,9 +102,10 @@ proc gather_tree {root} {
 
 # Bank gates off the tree
 # Each SRAM clock pin is driven by a port gate of its own, and the registers of each bank stage by a stage
-# gate. The tree builder would give the gates a tree of their own, clocked well ahead of their banks, so
-# their clock pins are taken off here and hung on their region's tree, through a buffer beside the macro,
-# once it stands. A stage gate drives its registers directly, without a tree.
+# gate where the bank has them. The tree builder would give the gates a tree of their own, clocked well
+# ahead of their banks, so their clock pins are taken off here and hung on their region's tree, through a
+# buffer beside the macro, once it stands. A stage gate drives its registers directly, without a tree. The
+# banks without stage gates clock those registers from the region's tree, as their others.
 set macro_nets [dict create]
 set macro_gates [dict create]
 foreach port_gate [port_gates] {
@@ -130,8 +131,11 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_stages [dict create]
+foreach macro [dict keys $macro_gates] {
+  dict set macro_stages $macro {}
+}
 foreach stage_gate [stage_gates] {
-  regsub {u_b[234](_data)?_gate\.u_icg$} [$stage_gate getName] {u_sram.u_macro} macro_name
+  regsub {(g_stage_gates\.)?u_b[234](_data)?_gate\.u_icg$} [$stage_gate getName] {u_sram.u_macro} macro_name
   set macro [$block findInst $macro_name]
   if {$macro eq "NULL"} {
     error "stage gate [$stage_gate getName] stands in no bank with an SRAM"
@@ -616,9 +620,9 @@ proc bank_sinks {root bank} {
 }
 
 # A stage gate hangs on the net of its region's tree below the taps whose arrival, with the gate and its
-# leaves, brings its registers nearest the aim. A hook buffer in front cost 25 to 50 ps, and 108 gates on
-# the branch nets above the taps moved whole regions by 60 ps, so the gate's own clock pin is the only load
-# added, and the choice of net is the only trim.
+# leaves, brings its registers nearest the aim. A hook buffer in front cost 25 to 50 ps, and release 1.3's
+# 108 gates on the branch nets above the taps moved whole regions by 60 ps, so the gate's own clock pin is
+# the only load added, and the choice of net is the only trim.
 proc hang_stage {stage_gate root aim} {
   set pin [$stage_gate findITerm CLK]
   set start [$pin getNet]
@@ -755,8 +759,12 @@ proc rehang_stages {} {
       lappend misses [hang_stage $stage_gate [branch_root $gate] [bank_mean $macro]]
     }
   }
-  puts [format "stage gates: %d, registers' mean from their bank's mean %+.1f to %+.1f ps" [llength $misses] \
-    [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
+  if {[llength $misses]} {
+    puts [format "stage gates: %d, registers' mean from their bank's mean %+.1f to %+.1f ps" [llength $misses] \
+      [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
+  } else {
+    puts "stage gates: none"
+  }
   settle
 }
 
@@ -1147,8 +1155,10 @@ dict for {hook entry} $hooks {
   set stages [lmap stage_gate [dict get $macro_stages $macro] {
     expr {[mean [lmap sink [tree_sinks [output_net $stage_gate]] {arrival $sink}]] - $mean}
   }]
-  puts $report [format "  %-48s %-6s bank %6.1f  pins %6.1f  lead %5.1f  stages %+5.1f to %+5.1f" [$macro getName] \
-    $gate $mean $now [expr {$mean - $now}] [tcl::mathfunc::min {*}$stages] [tcl::mathfunc::max {*}$stages]]
+  set stage_text [expr {[llength $stages] ? [format "stages %+5.1f to %+5.1f" [tcl::mathfunc::min {*}$stages] \
+    [tcl::mathfunc::max {*}$stages]] : "no stage gates"}]
+  puts $report [format "  %-48s %-6s bank %6.1f  pins %6.1f  lead %5.1f  %s" [$macro getName] \
+    $gate $mean $now [expr {$mean - $now}] $stage_text]
 }
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -12,8 +12,8 @@ export NUM_CORES = 8
 # Floorplan
 export CORE_UTILIZATION = 62
 # The respin keeps release 1.1's core, so that the die stays 151.2 x 224.64 um under the chip's bumps and
-# pins. Sized at 62%, the core would have shrunk the die to 149.04 x 220.32 um, since the stage gates took
-# about 7,600 cells out.
+# pins. Sized at 62%, the core would have shrunk the die to 149.04 x 220.32 um, since the stage gates of
+# release 1.3, then in every bank, took about 7,600 cells out.
 export CORE_OUTLINE = 146.88 220.32
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 2.16
@@ -42,8 +42,8 @@ export SPARE_SHARE = 1.5
 export SPARE_CELLS = INVx2:2 BUFx4:2 NAND2x1:2 NOR2x1:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 \
   XNOR2x1:1 AO22x1:1 SDFHx1:2
 export SPARE_TIE = TIELOx1
-# Groups per area as release 1.1 placed them, since the bank stage gates took about 7,000 multiplexers out
-# of the lanes and the share alone would now give them fewer
+# Groups per area as release 1.1 placed them, since the bank stage gates took multiplexers out of the lanes
+# (about 7,000 with gates in every bank) and the share alone would now give them fewer
 export SPARE_GROUPS = FRONT 10 CLASS 10 REGPORT 1 CONTROL 1 HIST 2 LANE0 4 LANE1 4 LANE2 4 LANE3 4 LANE4 4 \
   LANE5 4 LANE6 4 LANE7 4 READ 5
 # The register file's groups stand in the CONTROL region under an area name of their own
@@ -91,7 +91,8 @@ export CTS_MACRO_HOOK_SPAN = 4.0
 export CTS_PORT_GATE_SPAN = 2.0
 # A stage gate (ICGx8DC) drives its registers directly, or through BUFx6f leaves of 24 where they spread
 # over more than 30 um, and hangs on a tree net within 40 um, with a first guess of 40 ps from that net to
-# its registers.
+# its registers. The banks of plane 0 and the level bank have no stage gates, and their stage registers
+# are sinks of their region's tree like the rest of the bank.
 export CTS_STAGE_LEAF_SIZE = 24
 export CTS_STAGE_LEAF_SPAN = 30
 export CTS_STAGE_LEAF_CELL = BUFx6f

@@ -5,8 +5,12 @@
 // one register at B2 already, which leaves a four-way choice ahead of the increment. Clear writes both
 // halves of a word through the same write registers, and a readout read returns the whole word from
 // the B2 register. The registers of B2 to B4 load in only some cycles, so each stage takes a gated copy of
-// the clock with its load condition as the gate's enable.
-module eacc_bank (
+// the clock with its load condition as the gate's enable. A bank that loads them in nearly every cycle is
+// built with STAGE_GATES at 0, and then those registers take the bank's clock with the same load
+// conditions as register enables.
+module eacc_bank #(
+  parameter int STAGE_GATES = 1
+) (
   input  logic        clk,
   input  logic        test_enable,
   input  logic        rst,
@@ -55,10 +59,6 @@ module eacc_bank (
   logic [31:0] count_4;
 
   logic [63:0] read_data;
-  logic        data_clk;
-  logic        choice_clk;
-  logic        write_clk;
-  logic        history_clk;
   logic        match_3;
   logic        match_4;
   logic        match_5;
@@ -108,40 +108,12 @@ module eacc_bank (
   assign match_4 = update_3 & (word_1 == word_3) & (half_1 == half_3);
   assign match_5 = update_4 & (word_1 == word_4) & (half_1 == half_4);
 
-  // B2 data register and forwarding choice
+  // B2 valid
   always_ff @(posedge clk) begin
     if (rst)
       update_2 <= 1'b0;
     else
       update_2 <= update_1;
-  end
-
-  eacc_bank_clock_gate u_b2_data_gate (
-    .clk        (clk),
-    .enable     (read_1),
-    .test_enable(test_enable),
-    .gclk       (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    data_2 <= read_data;
-  end
-
-  eacc_bank_clock_gate u_b2_gate (
-    .clk        (clk),
-    .enable     (update_1),
-    .test_enable(test_enable),
-    .gclk       (choice_clk)
-  );
-
-  always_ff @(posedge choice_clk) begin
-    word_2      <= word_1;
-    half_2      <= half_1;
-    take_3      <= match_3;
-    take_older  <= ~match_3 & (match_4 | match_5);
-    count_older <= ({32{match_4}} & count_3) | ({32{~match_4}} & count_4);
-    take_low    <= ~match_3 & ~match_4 & ~match_5 & ~half_1;
-    take_high   <= ~match_3 & ~match_4 & ~match_5 & half_1;
   end
 
   assign rq_data = data_2;
@@ -166,23 +138,7 @@ module eacc_bank (
     end
   end
 
-  eacc_bank_clock_gate u_b3_gate (
-    .clk        (clk),
-    .enable     (update_2 | clr_valid),
-    .test_enable(test_enable),
-    .gclk       (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    word_3      <= ({7{clr_valid}} & clr_word) | ({7{~clr_valid}} & word_2);
-    count_3     <= ({32{clr_valid}} & clr_value) | ({32{~clr_valid}} & incremented);
-    mask_low_3  <= clr_valid | ~half_2;
-    mask_high_3 <= clr_valid | half_2;
-    if (update_2)
-      half_3 <= half_2;
-  end
-
-  // Values written in the last two cycles
+  // B4 history valid
   always_ff @(posedge clk) begin
     if (rst)
       update_4 <= 1'b0;
@@ -190,17 +146,102 @@ module eacc_bank (
       update_4 <= update_3;
   end
 
-  eacc_bank_clock_gate u_b4_gate (
-    .clk        (clk),
-    .enable     (update_3),
-    .test_enable(test_enable),
-    .gclk       (history_clk)
-  );
+  // Stage registers of B2 to B4
+  if (STAGE_GATES != 0) begin : g_stage_gates
+    logic data_clk;
+    logic choice_clk;
+    logic write_clk;
+    logic history_clk;
 
-  always_ff @(posedge history_clk) begin
-    word_4  <= word_3;
-    half_4  <= half_3;
-    count_4 <= count_3;
+    eacc_bank_clock_gate u_b2_data_gate (
+      .clk        (clk),
+      .enable     (read_1),
+      .test_enable(test_enable),
+      .gclk       (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_2 <= read_data;
+    end
+
+    eacc_bank_clock_gate u_b2_gate (
+      .clk        (clk),
+      .enable     (update_1),
+      .test_enable(test_enable),
+      .gclk       (choice_clk)
+    );
+
+    always_ff @(posedge choice_clk) begin
+      word_2      <= word_1;
+      half_2      <= half_1;
+      take_3      <= match_3;
+      take_older  <= ~match_3 & (match_4 | match_5);
+      count_older <= ({32{match_4}} & count_3) | ({32{~match_4}} & count_4);
+      take_low    <= ~match_3 & ~match_4 & ~match_5 & ~half_1;
+      take_high   <= ~match_3 & ~match_4 & ~match_5 & half_1;
+    end
+
+    eacc_bank_clock_gate u_b3_gate (
+      .clk        (clk),
+      .enable     (update_2 | clr_valid),
+      .test_enable(test_enable),
+      .gclk       (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      word_3      <= ({7{clr_valid}} & clr_word) | ({7{~clr_valid}} & word_2);
+      count_3     <= ({32{clr_valid}} & clr_value) | ({32{~clr_valid}} & incremented);
+      mask_low_3  <= clr_valid | ~half_2;
+      mask_high_3 <= clr_valid | half_2;
+      if (update_2)
+        half_3 <= half_2;
+    end
+
+    eacc_bank_clock_gate u_b4_gate (
+      .clk        (clk),
+      .enable     (update_3),
+      .test_enable(test_enable),
+      .gclk       (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      word_4  <= word_3;
+      half_4  <= half_3;
+      count_4 <= count_3;
+    end
+  end else begin : g_stage_enables
+    always_ff @(posedge clk) begin
+      if (read_1)
+        data_2 <= read_data;
+      if (update_1) begin
+        word_2      <= word_1;
+        half_2      <= half_1;
+        take_3      <= match_3;
+        take_older  <= ~match_3 & (match_4 | match_5);
+        count_older <= ({32{match_4}} & count_3) | ({32{~match_4}} & count_4);
+        take_low    <= ~match_3 & ~match_4 & ~match_5 & ~half_1;
+        take_high   <= ~match_3 & ~match_4 & ~match_5 & half_1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (update_2 | clr_valid) begin
+        word_3      <= ({7{clr_valid}} & clr_word) | ({7{~clr_valid}} & word_2);
+        count_3     <= ({32{clr_valid}} & clr_value) | ({32{~clr_valid}} & incremented);
+        mask_low_3  <= clr_valid | ~half_2;
+        mask_high_3 <= clr_valid | half_2;
+      end
+      if (update_2)
+        half_3 <= half_2;
+    end
+
+    always_ff @(posedge clk) begin
+      if (update_3) begin
+        word_4  <= word_3;
+        half_4  <= half_3;
+        count_4 <= count_3;
+      end
+    end
   end
 
   // B4 write of one half, or of both halves for a clear

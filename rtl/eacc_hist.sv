@@ -75,7 +75,10 @@ module eacc_hist (
     .rq_data   (rq_data[127:64])
   );
 
-  eacc_bank u_level (
+  // The level bank takes a point in nearly every cycle and has no stage gates
+  eacc_bank #(
+    .STAGE_GATES (0)
+  ) u_level (
     .clk        (clk),
     .test_enable(test_enable),
     .rst       (rst),

@@ -79,8 +79,13 @@ module eacc_lane #(
 
   assign word = {point_pos[1:0], point_amp[5:1]};
 
+  // With the plane table's reset value plane 0 takes a point in nearly every cycle, so at eight lanes its
+  // bank loads the stage registers in nearly every cycle and has no stage gates. At four lanes each of its
+  // two banks takes about half the points and keeps its gates.
   for (genvar b = 0; b < BANKS_PER_LANE; b++) begin : g_bank
-    eacc_bank u_bank (
+    eacc_bank #(
+      .STAGE_GATES ((LANES == 8 && b == 0) ? 0 : 1)
+    ) u_bank (
       .clk        (clk),
       .test_enable(test_enable),
       .rst        (rst),

@@ -24,7 +24,7 @@ class CheckError(Exception):
 
 
 def simulator_command():
-    names = ("CHECK_SIM", "CHECK_SIM_TOP", "CHECK_SIM_FILES", "CHECK_SIM_SEED")
+    names = ("CHECK_SIM", "CHECK_SIM_TOP", "CHECK_SIM_FILES", "CHECK_SIM_SEED", "CHECK_SIM_PARAMETER")
     missing = [name for name in names if not os.environ.get(name)]
     if missing:
         raise CheckError(f"simulator not configured ({', '.join(missing)} unset); run through make")
@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--rtl-dir", default=str(ROOT / "rtl"), help="folder with the bank, wrapper and gate")
     parser.add_argument("--out", default="build/checks/bank_test")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--stage-gates", type=int, choices=(0, 1), default=1,
+                        help="STAGE_GATES of the bank: 1 with the stage clock gates, 0 with register enables")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -50,6 +52,7 @@ def main():
         file_list.write_text("".join(f"{name.resolve()}\n" for name in files))
         command = words["CHECK_SIM"] + words["CHECK_SIM_TOP"] + ["bank_tb"] + words["CHECK_SIM_FILES"]
         command += [str(file_list)] + words["CHECK_SIM_SEED"] + [str(args.seed)]
+        command += words["CHECK_SIM_PARAMETER"] + [f"STAGE_GATES={args.stage_gates}"]
         log = out / "sim.log"
         print(f"bank_test: {' '.join(shlex.quote(word) for word in command)}")
         with log.open("w") as handle:
@@ -77,6 +80,8 @@ def main():
             what = f"no result for {', '.join(missing)}" if missing else \
                 f"results of unknown tests {', '.join(unknown)}" if unknown else "no summary line"
             raise CheckError(f"{what} (exit {result.returncode}, log {log}):\n{tail}")
+        if not summary[0].endswith(f", STAGE_GATES {args.stage_gates}"):
+            raise CheckError(f"the bench ran another bank than STAGE_GATES {args.stage_gates}: {summary[0]}")
     except CheckError as error:
         print(f"bank_test: ERROR, {error}")
         return 2
@@ -101,9 +106,10 @@ def main():
         print(f"bank_test: FAIL, simulator exit {result.returncode} (log {log})")
         return 1
     if failed:
-        print(f"bank_test: FAIL, {len(failed)} of {len(TESTS)} tests: {', '.join(failed)}")
+        print(f"bank_test: FAIL, {len(failed)} of {len(TESTS)} tests: {', '.join(failed)} (STAGE_GATES "
+              f"{args.stage_gates})")
         return 1
-    print(f"bank_test: PASS, {len(TESTS)} tests")
+    print(f"bank_test: PASS, {len(TESTS)} tests (STAGE_GATES {args.stage_gates})")
     return 0
 
 

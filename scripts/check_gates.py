@@ -11,7 +11,7 @@ GATE_CELL = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 PORT_GATE = re.compile(r"\.u_(read|write)_gate\.")
 STAGE_GATE = re.compile(r"\.u_b[234](_data)?_gate\.")
 PORT_GATE_PATH = re.compile(r"^(.+)\.u_sram\.u_(read|write)_gate\.u_icg$")
-STAGE_GATE_PATH = re.compile(r"^(.+)\.u_(b2_data|b2|b3|b4)_gate\.u_icg$")
+STAGE_GATE_PATH = re.compile(r"^(.+)\.g_stage_gates\.u_(b2_data|b2|b3|b4)_gate\.u_icg$")
 PORT_ROLES = ["read", "write"]
 STAGE_ROLES = ["b2_data", "b2", "b3", "b4"]
 PORT_PINS = {"read": "rclk", "write": "wclk"}
@@ -558,6 +558,14 @@ def region_of(name):
     return match.group(1).upper() if match else None
 
 
+# Banks built without stage gates (STAGE_GATES at 0 in the RTL), since they load their stage registers in
+# nearly every cycle: the level bank, and at eight lanes the bank of plane 0 in every lane
+def has_stage_gates(bank, lanes):
+    if bank == "u_hist.u_level":
+        return False
+    return not (lanes == 8 and re.fullmatch(r"(g_\w+\.)?u_lane\d+\.g_bank\[0\]\.u_bank", bank))
+
+
 def bank_region(bank, regions):
     for part in bank.split("."):
         if part.startswith("u_") and part[2:].upper() in regions:
@@ -708,6 +716,8 @@ def check(path, top_name, verbose):
 
     # Port and stage gates
     region_names = {region_of(gate["name"]) for gate in gates.values() if gate["kind"] == "regional"} - {None}
+    lane_count = sum(1 for region in region_names if re.fullmatch(r"LANE\d+", region))
+    gated_banks = {bank for bank in banks if has_stage_gates(bank, lane_count)}
     bank_rows = {"port": [], "stage": []}
     present = set()
     for index, gate in gates.items():
@@ -722,6 +732,8 @@ def check(path, top_name, verbose):
             present.add((bank, role))
             if bank not in banks:
                 faults.append("stands in no bank with an SRAM")
+            elif kind == "stage" and bank not in gated_banks:
+                faults.append("in a bank planned without stage gates")
         home = bank_region(bank, set(REGION_ORDER) | region_names) if bank else None
 
         clock = design.source(design.pin_net(index, "CLK"), through_gates=False)
@@ -812,7 +824,7 @@ def check(path, top_name, verbose):
         misses.extend(f"{kind} gate {gate['name']}: {fault}" for fault in faults)
 
     for bank in sorted(banks):
-        for role in PORT_ROLES + STAGE_ROLES:
+        for role in PORT_ROLES + (STAGE_ROLES if bank in gated_banks else []):
             if (bank, role) not in present:
                 kind = "port" if role in PORT_ROLES else "stage"
                 misses.append(f"bank {bank}: no {ROLE_LABEL[role]} {kind} gate")
@@ -883,7 +895,7 @@ def check(path, top_name, verbose):
     kind_rows = []
     for kind, planned, rows in (("regional", len(expected), regional_rows),
                                 ("port", 2 * len(banks), bank_rows["port"]),
-                                ("stage", 4 * len(banks), bank_rows["stage"])):
+                                ("stage", len(STAGE_ROLES) * len(gated_banks), bank_rows["stage"])):
         cells = sorted({gates[index]["cell"] for index in gates if gates[index]["kind"] == kind})
         count = len(rows)
         flop_count = sum(len(gate["flops"]) for gate in gates.values() if gate["kind"] == kind)
@@ -893,6 +905,10 @@ def check(path, top_name, verbose):
         if count != planned:
             faults.append(f"{count} found, {planned} planned")
         kind_rows.append([kind, " ".join(cells) or "-", count, planned, flop_count, pin_count, faults])
+    ungated_banks = sorted(set(banks) - gated_banks, key=natural)
+    print(f"Banks planned without stage gates ({len(ungated_banks)} of {len(banks)}): "
+          f"{', '.join(ungated_banks) or 'none'}")
+    print()
     print("Summary by kind (flops and SRAM pins driven directly by the gates of the kind)")
     print("\n".join(table(("kind", "cells", "gates", "planned", "flops", "SRAM pins", "result"), kind_rows,
                           numeric=(2, 3, 4, 5))))

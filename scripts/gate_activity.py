@@ -20,14 +20,22 @@ SMP_PERIOD_NS = 0.6667
 GATE_LINE = re.compile(r"^GATE (\S+) known (\d+) closed (\d+) window (\d+) edges (\d+)\s*$")
 
 # Gates inside the banks, by the kind of bank, with the bank count of the plan's memory table: the port
-# gates of the SRAM wrapper and the stage gates of the bank
+# gates of the SRAM wrapper and the stage gates of the bank. The banks of plane 0 and the level bank load
+# their stage registers in nearly every cycle and are built without stage gates.
 PORT_RUN = "workload"
-PORT_PATH = re.compile(r"^eacc_tb\.dut\.(?P<bank>\S+?)\.(u_sram\.u_(?P<port>read|write)|u_(?P<stage>b2_data|b2|b3|b4))"
-                       r"_gate\.u_activity$")
-BANK_KINDS = [("plane", re.compile(r"^(g_\w+\.)?u_lane\d+\.g_bank\[\d+\]\.u_bank$"), 24),
-              ("crossing", re.compile(r"^u_hist\.u_cross_(low|high)$"), 2),
-              ("level", re.compile(r"^u_hist\.u_level$"), 1)]
-PORTS = ["read", "write", "b2_data", "b2", "b3", "b4"]
+PORT_PATH = re.compile(r"^eacc_tb\.dut\.(?P<bank>\S+?)\.(u_sram\.u_(?P<port>read|write)"
+                       r"|g_stage_gates\.u_(?P<stage>b2_data|b2|b3|b4))_gate\.u_activity$")
+BANK_KINDS = [("plane 0", re.compile(r"^(g_\w+\.)?u_lane\d+\.g_bank\[0\]\.u_bank$"), 8, False),
+              ("plane 1/2", re.compile(r"^(g_\w+\.)?u_lane\d+\.g_bank\[[12]\]\.u_bank$"), 16, True),
+              ("crossing", re.compile(r"^u_hist\.u_cross_(low|high)$"), 2, True),
+              ("level", re.compile(r"^u_hist\.u_level$"), 1, False)]
+PORT_GATES = ["read", "write"]
+STAGE_GATES = ["b2_data", "b2", "b3", "b4"]
+
+
+def kind_ports(kind):
+    staged = next(entry[3] for entry in BANK_KINDS if entry[0] == kind)
+    return PORT_GATES + (STAGE_GATES if staged else [])
 
 
 class CheckError(Exception):
@@ -58,7 +66,7 @@ def gate_key(path):
     match = PORT_PATH.match(path)
     if match:
         bank = match.group("bank")
-        for kind, pattern, _ in BANK_KINDS:
+        for kind, pattern, _, _ in BANK_KINDS:
             if pattern.match(bank):
                 return ("port", re.sub(r"\.u_bank$", "", bank), match.group("port") or match.group("stage"), kind)
         raise CheckError(f"activity line from a bank outside the plan {path}")
@@ -114,16 +122,20 @@ def simulate(test, files, out_dir, seed, window):
     missing = [gate for gate in GATES if gate not in regional]
     if missing:
         raise CheckError(f"no activity reported for {', '.join(missing)} in the {test} run (log {log})")
-    for kind, _, count in BANK_KINDS:
+    for kind, _, count, _ in BANK_KINDS:
         banks = {bank for (bank, _), entry in ports.items() if entry["kind"] == kind}
         if len(banks) != count:
             raise CheckError(f"{len(banks)} {kind} banks report port gates in the {test} run, the plan has {count}"
                              f" (log {log})")
         for bank in sorted(banks):
-            for port in PORTS:
+            for port in kind_ports(kind):
                 if (bank, port) not in ports:
                     raise CheckError(f"no activity reported for the {port} gate of {bank} in the {test} run"
                                      f" (log {log})")
+            for port in STAGE_GATES:
+                if port not in kind_ports(kind) and (bank, port) in ports:
+                    raise CheckError(f"activity reported for the {port} gate of {bank} in the {test} run, a bank"
+                                     f" planned without stage gates (log {log})")
     if window:
         for (bank, port), entry in ports.items():
             if entry["cycles"] == 0:
@@ -186,7 +198,7 @@ def main():
 
     # Port gates: share of cycles closed per run, and edges per cycle in the accumulation window
     ports = results[PORT_RUN][1]
-    names = sorted(ports, key=lambda name: ([kind for kind, _, _ in BANK_KINDS].index(ports[name]["kind"]),
+    names = sorted(ports, key=lambda name: ([entry[0] for entry in BANK_KINDS].index(ports[name]["kind"]),
                                             [int(n) for n in re.findall(r"\d+", name[0])], name))
     window_label = f"edges {window_from:g}-{window_to:g} ns"
     width = max(len(f"{bank} {port}") for bank, port in names) + 2
@@ -211,8 +223,8 @@ def main():
     print()
     print(f"{'kind':<16}{'gates':>6}" + "".join(f"{'closed ' + test + ' mean (min)':>30}" for test in args.run))
     figures = []
-    for kind, _, _ in BANK_KINDS:
-        for port in PORTS:
+    for kind, _, _, _ in BANK_KINDS:
+        for port in kind_ports(kind):
             members = [name for name in names if name[1] == port and ports[name]["kind"] == kind]
             cells = []
             for test in args.run:
@@ -230,11 +242,11 @@ def main():
     print()
     print(f"Port clock edges per cycle in the {window_run} run's accumulation, {window_from:g} to {window_to:g} ns"
           f" ({'/'.join(str(count) for count in sorted(cycles))} cycles), mean over the gates of a kind:")
-    table = ["=========  =====  =====  ======  ======  ======",
-             "Bank kind  Port   Gates  Mean    Min     Max",
-             "=========  =====  =====  ======  ======  ======"]
+    table = ["=========  =======  =====  ======  ======  ======",
+             "Bank kind  Port     Gates  Mean    Min     Max",
+             "=========  =======  =====  ======  ======  ======"]
     for kind, port, count, mean, low, high, _ in figures:
-        table.append(f"{kind:<9}  {port:<5}  {count:>5}  {mean:5.1f}%  {low:5.1f}%  {high:5.1f}%")
+        table.append(f"{kind:<9}  {port:<7}  {count:>5}  {mean:5.1f}%  {low:5.1f}%  {high:5.1f}%")
     table.append(table[0])
     print("\n".join(table))
     out = Path(args.out)

@@ -28,6 +28,12 @@ for {set lane 0} {$lane < [setting LANES 8]} {incr lane} {
 set expected_gates [setting TRUNK_GATES [concat $expected_gates HIST READ]]
 set neighbor_latency [setting TRUNK_NEIGHBOR_LATENCY 340]
 set stage_gates_per_bank [setting TRUNK_STAGE_GATES_PER_BANK 4]
+# Banks built without stage gates, as glob patterns: the level bank, and at eight lanes plane 0 of every lane
+set ungated_banks {u_hist.u_level}
+if {[setting LANES 8] == 8} {
+  lappend ungated_banks {*u_lane[0-9].g_bank\[0\].u_bank}
+}
+set ungated_banks [setting TRUNK_UNGATED_BANKS $ungated_banks]
 set port_budget [setting TRUNK_PORT_BUDGET 433]
 
 proc give_up {message} {
@@ -133,7 +139,8 @@ proc clock_loads {net} {
 
 # Gates inside the banks
 # A port or stage gate hangs on its region's tree, and its own sinks (one SRAM clock pin, or the registers of
-# one bank stage) count with that region. Any gate below it is a stray.
+# one bank stage) count with that region. Any gate below it is a stray. The stage gates stand in the bank's
+# g_stage_gates scope, and directly in the bank in release 1.3's layout.
 set bank_gates [dict create]
 set stage_sinks {}
 set port_sinks {}
@@ -142,7 +149,7 @@ proc bank_gate {gate region} {
   set name [$gate getName]
   if {[regexp {^(.*)\.u_sram\.u_(read|write)_gate\.u_icg$} $name -> bank role]} {
     set kind port
-  } elseif {[regexp {^(.*)\.u_(b[234](?:_data)?)_gate\.u_icg$} $name -> bank role]} {
+  } elseif {[regexp {^(.*?)(?:\.g_stage_gates)?\.u_(b[234](?:_data)?)_gate\.u_icg$} $name -> bank role]} {
     set kind stage
   } else {
     lappend strays $name
@@ -255,7 +262,9 @@ foreach tap $taps {
 # SRAM clock pins and the registers behind stage gates
 dict set rows SRAM_PINS [lmap pin $all_sinks {expr {$macro($pin) ? $pin : [continue]}}]
 dict set rows STAGE_FLOPS $stage_sinks
-set sram_count [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? 1 : [continue]}}]]
+set sram_banks [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [regsub {\.u_sram\.u_macro$} [string map {\\ {}} [$inst getName]] {}] : [continue]}
+}]
 
 dict set rows smp_clk $all_sinks
 foreach clock {rd_clk cfg_clk} {
@@ -373,7 +382,7 @@ foreach pin [dict get $rows SRAM_PINS] {
 set figures [dict create corner $corner database $database spef $parasitics rows $row_figures order $row_order \
   regions $region_names gates $gates budgets $budgets strays $strays \
   ports [dict create count $port_count unregistered $unregistered] \
-  bank_gates $bank_gates sram_pins $sram_pins srams $sram_count]
+  bank_gates $bank_gates sram_pins $sram_pins srams [llength $sram_banks] sram_banks $sram_banks]
 dict set figures complete 1
 if {$corner eq "FF"} {
   set channel [open $::env(TRUNK_FIGURES) w]
@@ -548,19 +557,40 @@ if {[dict get $row sinks]} {
 }
 judge $text [expr {$srams > 0 && $gated_pins == 2 * $srams && [dict size $sram_pins] == 2 * $srams}]
 set bank_gates [figure SS bank_gates]
-foreach kind {port stage} planned [list [expr {2 * $srams}] [expr {$stage_gates_per_bank * $srams}]] {
+proc planned_ungated {bank} {
+  foreach pattern $::ungated_banks {
+    if {[string match $pattern $bank]} {
+      return 1
+    }
+  }
+  return 0
+}
+set gated_banks [lmap bank [figure SS sram_banks] {expr {[planned_ungated $bank] ? [continue] : $bank}}]
+foreach kind {port stage} planned [list [expr {2 * $srams}] [expr {$stage_gates_per_bank * [llength $gated_banks]}]] {
   set found [dict filter $bank_gates script {name gate} {expr {[dict get $gate kind] eq $kind}}]
+  set unplanned [lmap {name gate} $found {
+    expr {$kind eq "stage" && [dict get $gate bank] ni $gated_banks ? $name : [continue]}
+  }]
+  set short [lmap bank [expr {$kind eq "stage" ? $gated_banks : {}}] {
+    set count [llength [lmap {name gate} $found {expr {[dict get $gate bank] eq $bank ? 1 : [continue]}}]]
+    expr {$count == $stage_gates_per_bank ? [continue] : $bank}
+  }]
   set sinks [tcl::mathop::+ 0 {*}[lmap {name gate} $found {dict get $gate sinks}]]
   set off [lmap {name gate} $found {expr {[dict get $gate region] in [figure SS regions] ? [continue] : $name}}]
   set loads [expr {$kind eq "port" ? "exactly one sink" : "at least one sink"}]
   set odd [lmap {name gate} $found {
     expr {($kind eq "port" ? [dict get $gate sinks] == 1 : [dict get $gate sinks] > 0) ? [continue] : $name}
   }]
-  judge [format "%s gates: %d, %d planned, with %d sinks%s%s" $kind [dict size $found] $planned $sinks \
+  judge [format "%s gates: %d, %d planned, with %d sinks%s%s%s%s" $kind [dict size $found] $planned $sinks \
     [expr {[llength $off] ? ", [llength $off] behind no regional gate, first [lindex $off 0]" : ""}] \
-    [expr {[llength $odd] ? ", [llength $odd] without $loads, first [lindex $odd 0]" : ""}]] \
-    [expr {[dict size $found] == $planned && ![llength $off] && ![llength $odd]}]
+    [expr {[llength $odd] ? ", [llength $odd] without $loads, first [lindex $odd 0]" : ""}] \
+    [expr {[llength $unplanned] ? ", [llength $unplanned] in banks planned without, first [lindex $unplanned 0]" : ""}] \
+    [expr {[llength $short] ? ", [llength $short] banks without $stage_gates_per_bank, first [lindex $short 0]" : ""}]] \
+    [expr {[dict size $found] == $planned && ![llength $off] && ![llength $odd] && ![llength $unplanned] \
+      && ![llength $short]}]
 }
+line [format "  banks planned without stage gates: %d of %d (%s)" [expr {$srams - [llength $gated_banks]}] $srams \
+  [join $ungated_banks ", "]]
 
 # Gates
 line

@@ -1,5 +1,7 @@
 // Unit testbench of the counter bank with its gated SRAM
-module bank_tb;
+module bank_tb #(
+  parameter int STAGE_GATES = 1
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -39,7 +41,9 @@ module bank_tb;
   logic [6:0]  rq_word = '0;
   logic [63:0] rq_data;
 
-  eacc_bank dut (
+  eacc_bank #(
+    .STAGE_GATES(STAGE_GATES)
+  ) dut (
     .clk        (clk),
     .test_enable(test_enable),
     .rst        (rst),
@@ -595,8 +599,8 @@ module bank_tb;
     test_reset_traffic();
     test_gate_edges();
 
-    $display("BANK %s, %0d tests passed, %0d failed, %0d cycles", failed_tests == 0 ? "PASS" : "FAIL",
-             passed_tests, failed_tests, cycle);
+    $display("BANK %s, %0d tests passed, %0d failed, %0d cycles, STAGE_GATES %0d",
+             failed_tests == 0 ? "PASS" : "FAIL", passed_tests, failed_tests, cycle, STAGE_GATES);
     $finish;
   end
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Runs the bank unit test on the RTL and on copies of the bank, wrapper and gate with one fault each: every
-# fault must fail the tests named with it, and the RTL must pass.
+# Runs the bank unit test on the RTL and on copies of the bank, wrapper and gate with one fault each, with
+# and without the bank's stage gates: every fault must fail the tests named with it, and the RTL must pass.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -41,11 +41,11 @@ plant() {
 }
 
 bank_test() {
-  python3 scripts/bank_test.py --out "$out/$1" --rtl-dir "$out/$1"
+  python3 scripts/bank_test.py --out "$out/$1/stage_gates_$stage_gates" --rtl-dir "$out/$1" --stage-gates "$stage_gates"
 }
 
 good() {
-  python3 scripts/bank_test.py --out "$out/good"
+  python3 scripts/bank_test.py --out "$out/good/stage_gates_$stage_gates" --stage-gates "$stage_gates"
 }
 
 # Read gate enabled one stage late, from a copy of the read register
@@ -84,30 +84,39 @@ plant first_read_lost eacc_bank.sv '/^  logic        read_0;/a\
     reset_late <= rst;
 s/^      read_0   <= upd_valid | rq_valid;/      read_0   <= (upd_valid | rq_valid) \& ~reset_late;/'
 
+# The read data register loaded by updates instead of reads, behind its gate or as its enable
+plant data_on_update eacc_bank.sv 's/^      \.enable     (read_1),/      .enable     (update_1),/
+s/^      if (read_1)$/      if (update_1)/'
+
 # A bank assertion that fires on legal traffic, which the simulator's exit code carries
 plant assertion eacc_bank.sv 's/!(update_2 \&\& clr_valid)/!(update_2 \&\& upd_valid)/'
 
 # A bank that does not compile
 plant broken eacc_bank.sv 's/^endmodule/endmodul/'
 
-expect 0 good "bank_test: PASS, 7 tests" "bank_test: reset_traffic PASS"
-expect 1 "bank_test read_gate_late" "bank_test: first_cycle FAIL" "bank_test: clear_all FAIL" \
-  "bank_test: random FAIL" "bank_test: gate_edges FAIL"
-expect 1 "bank_test write_gate_late" "bank_test: first_cycle FAIL" "bank_test: clear_all FAIL" \
-  "bank_test: forwarding FAIL" "bank_test: gate_edges FAIL"
-expect 1 "bank_test gates_no_test_enable" "bank_test: gate_edges FAIL" "bank_test: random PASS" \
-  "rclk edges with the read enable and test_enable at 1" "test_enable high:"
-expect 1 "bank_test read_gate_open" "bank_test: gate_edges FAIL" "rclk edges with the read enable and test_enable at 0" \
-  "test_enable low:"
-expect 1 "bank_test forward_oldest_lost" "bank_test: forwarding FAIL" "bank_test: random FAIL" \
-  "bank_test: clear_all PASS"
-expect 1 "bank_test no_saturation" "bank_test: saturation FAIL" "bank_test: forwarding PASS"
-expect 1 "bank_test clear_low_half" "bank_test: clear_all FAIL" "bank_test: random FAIL" "memory word"
-expect 1 "bank_test first_read_lost" "bank_test: first_cycle FAIL" "bank_test: reset_traffic FAIL" \
-  "bank_test: random PASS"
-expect 1 "bank_test assertion" "bank_test: FAIL, simulator exit 1"
-expect 2 "bank_test broken" "bank_test: ERROR, no result for first_cycle"
+for stage_gates in 1 0; do
+  expect 0 good "bank_test: PASS, 7 tests (STAGE_GATES $stage_gates)" "bank_test: reset_traffic PASS"
+  expect 1 "bank_test read_gate_late" "bank_test: first_cycle FAIL" "bank_test: clear_all FAIL" \
+    "bank_test: random FAIL" "bank_test: gate_edges FAIL"
+  expect 1 "bank_test write_gate_late" "bank_test: first_cycle FAIL" "bank_test: clear_all FAIL" \
+    "bank_test: forwarding FAIL" "bank_test: gate_edges FAIL"
+  expect 1 "bank_test gates_no_test_enable" "bank_test: gate_edges FAIL" "bank_test: random PASS" \
+    "rclk edges with the read enable and test_enable at 1" "test_enable high:"
+  expect 1 "bank_test read_gate_open" "bank_test: gate_edges FAIL" \
+    "rclk edges with the read enable and test_enable at 0" "test_enable low:"
+  expect 1 "bank_test forward_oldest_lost" "bank_test: forwarding FAIL" "bank_test: random FAIL" \
+    "bank_test: clear_all PASS"
+  expect 1 "bank_test no_saturation" "bank_test: saturation FAIL" "bank_test: forwarding PASS"
+  expect 1 "bank_test clear_low_half" "bank_test: clear_all FAIL" "bank_test: random FAIL" "memory word"
+  expect 1 "bank_test first_read_lost" "bank_test: first_cycle FAIL" "bank_test: reset_traffic FAIL" \
+    "bank_test: random PASS"
+  expect 1 "bank_test data_on_update" "bank_test: clear_all FAIL" "(STAGE_GATES $stage_gates)"
+  expect 1 "bank_test assertion" "bank_test: FAIL, simulator exit 1"
+  expect 2 "bank_test broken" "bank_test: ERROR, no result for first_cycle"
+done
 expect 2 "env -u CHECK_SIM python3 scripts/bank_test.py --out $out/unset" "bank_test: ERROR, simulator not configured"
+expect 2 "env -u CHECK_SIM_PARAMETER python3 scripts/bank_test.py --out $out/unset" \
+  "bank_test: ERROR, simulator not configured (CHECK_SIM_PARAMETER unset)"
 expect 2 "python3 scripts/bank_test.py --out $out/absent --rtl-dir $out/absent" "bank_test: ERROR, missing file"
 
 echo "$passed passed, $failed failed"

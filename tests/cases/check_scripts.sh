@@ -56,12 +56,17 @@ expect 1 "83.3% of smp_clk flops behind a regional gate, below 85%" python3 scri
 expect 1 "no READ gate" python3 scripts/check_gates.py tests/cases/gates_missing_region.v
 expect 2 "check_gates: ERROR, cannot read tests/cases/missing.v" python3 scripts/check_gates.py tests/cases/missing.v
 expect 0 "smp_clk flops behind a regional gate: 100 of 112" python3 scripts/check_gates.py tests/cases/gates_good.v
-expect 1 "port gate u_lane0.g_bank[0].u_bank.u_sram.u_write_gate.u_icg: enable constant 1" \
+expect 1 "port gate u_lane0.g_bank[1].u_bank.u_sram.u_write_gate.u_icg: enable constant 1" \
   python3 scripts/check_gates.py tests/cases/gates_port_tied_enable.v
 expect 1 "port gate u_hist.u_level.u_sram.u_read_gate.u_icg: test enable constant 0, not scan_en" \
   python3 scripts/check_gates.py tests/cases/gates_port_test_low.v
-expect 1 "stage gate u_lane0.g_bank[0].u_bank.u_b4_gate.u_icg: clock from the trunk (smp_clk), not a regional gate" \
+expect 1 "stage gate u_lane0.g_bank[1].u_bank.g_stage_gates.u_b4_gate.u_icg: clock from the trunk (smp_clk), not a regional gate" \
   python3 scripts/check_gates.py tests/cases/gates_stage_trunk.v
+expect 0 "Banks planned without stage gates (1 of 2): u_hist.u_level" python3 scripts/check_gates.py tests/cases/gates_good.v
+expect 1 "bank u_lane0.g_bank[1].u_bank: no B3 stage gate" python3 scripts/check_gates.py tests/cases/gates_stage_missing.v
+expect 1 "3 found, 4 planned" python3 scripts/check_gates.py tests/cases/gates_stage_missing.v
+expect 1 "stage gate u_hist.u_level.g_stage_gates.u_b2_data_gate.u_icg: in a bank planned without stage gates" \
+  python3 scripts/check_gates.py tests/cases/gates_stage_unplanned.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

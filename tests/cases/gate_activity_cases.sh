@@ -49,12 +49,13 @@ mkdir -p "$port_mutant"
 cp rtl/*.sv "$port_mutant/"
 sed -e 's/^module eacc_sram (/module eacc_sram_open (/' \
   -e '/u_write_gate (/,/);/s/\.enable     (wr_en),/.enable     (1'"'"'b1),/' rtl/eacc_sram.sv > "$port_mutant/eacc_sram_open.sv"
-sed -e 's/^module eacc_bank (/module eacc_bank_open (/' -e 's/^  eacc_sram u_sram (/  eacc_sram_open u_sram (/' \
+sed -e 's/^module eacc_bank #(/module eacc_bank_open #(/' -e 's/^  eacc_sram u_sram (/  eacc_sram_open u_sram (/' \
   rtl/eacc_bank.sv > "$port_mutant/eacc_bank_open.sv"
-sed -i 's/^  eacc_bank u_level (/  eacc_bank_open u_level (/' "$port_mutant/eacc_hist.sv"
+sed -i 's/^  eacc_bank #(/  eacc_bank_open #(/' "$port_mutant/eacc_hist.sv"
 if [ "$(grep -c "1'b1)," "$port_mutant/eacc_sram_open.sv")" != 1 ] || grep -q '\.enable  *(wr_en)' "$port_mutant/eacc_sram_open.sv" \
   || ! grep -q '^  eacc_sram_open u_sram (' "$port_mutant/eacc_bank_open.sv" \
-  || ! grep -q '^  eacc_bank_open u_level (' "$port_mutant/eacc_hist.sv"; then
+  || ! grep -q '^module eacc_bank_open #(' "$port_mutant/eacc_bank_open.sv" \
+  || ! grep -A 2 '^  eacc_bank_open #(' "$port_mutant/eacc_hist.sv" | grep -q '^  ) u_level ('; then
   echo "FAILED: the level bank's write gate was not tied open in the copy"
   failed=$((failed + 1))
 fi
@@ -87,11 +88,43 @@ write_ungated() {
   RTL_FILES="$(ls "$bypass_mutant"/*.sv)" activity
 }
 
+# Every B4 stage gate with its enable tied high
+history_mutant=$out/history_open
+mkdir -p "$history_mutant"
+cp rtl/*.sv "$history_mutant/"
+sed -i '/u_b4_gate (/,/);/s/\.enable     (update_3),/.enable     (1'"'"'b1),/' "$history_mutant/eacc_bank.sv"
+if [ "$(grep -c "1'b1)," "$history_mutant/eacc_bank.sv")" != 1 ]; then
+  echo "FAILED: the B4 gate enable was not tied in the copy"
+  failed=$((failed + 1))
+fi
+
+history_open() {
+  RTL_FILES="$(ls "$history_mutant"/*.sv)" activity
+}
+
+# The level bank built with stage gates, which the plan leaves out of it
+staged_mutant=$out/level_staged
+mkdir -p "$staged_mutant"
+cp rtl/*.sv "$staged_mutant/"
+sed -i 's/^    \.STAGE_GATES (0)$/    .STAGE_GATES (1)/' "$staged_mutant/eacc_hist.sv"
+if ! grep -q '^    \.STAGE_GATES (1)$' "$staged_mutant/eacc_hist.sv"; then
+  echo "FAILED: the level bank kept its setting in the copy"
+  failed=$((failed + 1))
+fi
+
+level_staged() {
+  RTL_FILES="$(ls "$staged_mutant"/*.sv)" activity
+}
+
 expect 0 "gate_activity: PASS, every gate closes in its runs" activity
 expect 1 "gate_activity: LANE7 never closes in the workload run" lane7_open
 expect 1 "gate_activity: bank gate u_hist.u_level write never closes in the workload run" level_write_open
 expect 1 "gate_activity: FAIL, 1 gate runs without a closed cycle" level_write_open
 expect 2 "gate_activity: ERROR, no activity reported for the write gate of" write_ungated
+expect 1 "gate_activity: bank gate u_hist.u_cross_low b4 never closes in the workload run" history_open
+expect 1 "gate_activity: FAIL, 18 gate runs without a closed cycle" history_open
+expect 2 "gate_activity: ERROR, activity reported for the b2_data gate of u_hist.u_level in the workload run" level_staged
+expect 2 "a bank planned without stage gates" level_staged
 expect 1 "gate_activity: FRONT never closes in the workload run" \
   python3 scripts/gate_activity.py --out "$out/runs" --run workload
 expect 2 "gate_activity: ERROR, the nonexistent run did not pass" \

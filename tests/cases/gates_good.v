@@ -1,4 +1,5 @@
-// Twelve regional gates with six flops each, and two banks with their port and stage gates: passes
+// Twelve regional gates with six flops each, a bank with its port and stage gates, and the level bank with
+// its port gates alone: passes
 
 module region (clk, d, q);
   input clk;
@@ -82,10 +83,10 @@ module bank (clk, test_enable, valid, clear, q);
 
   sram u_sram (.clk(clk), .test_enable(test_enable), .read_enable(read_0), .write_enable(write_3), .data(read_data));
 
-  stage_gate u_b2_data_gate (.clk(clk), .enable(read_1), .test_enable(test_enable), .gclk(data_clk));
-  stage_gate u_b2_gate (.clk(clk), .enable(update_1), .test_enable(test_enable), .gclk(choice_clk));
-  stage_gate u_b3_gate (.clk(clk), .enable(write_enable), .test_enable(test_enable), .gclk(write_clk));
-  stage_gate u_b4_gate (.clk(clk), .enable(update_3), .test_enable(test_enable), .gclk(history_clk));
+  stage_gate \g_stage_gates.u_b2_data_gate  (.clk(clk), .enable(read_1), .test_enable(test_enable), .gclk(data_clk));
+  stage_gate \g_stage_gates.u_b2_gate  (.clk(clk), .enable(update_1), .test_enable(test_enable), .gclk(choice_clk));
+  stage_gate \g_stage_gates.u_b3_gate  (.clk(clk), .enable(write_enable), .test_enable(test_enable), .gclk(write_clk));
+  stage_gate \g_stage_gates.u_b4_gate  (.clk(clk), .enable(update_3), .test_enable(test_enable), .gclk(history_clk));
   DFFHQNx1_ASAP7_75t_R data_2_reg0 (.CLK(data_clk), .D(read_data), .QN(data_2[0]));
   DFFHQNx1_ASAP7_75t_R data_2_reg1 (.CLK(data_clk), .D(data_2[0]), .QN(data_2[1]));
   DFFHQNx1_ASAP7_75t_R word_2_reg0 (.CLK(choice_clk), .D(data_2[1]), .QN(word_2[0]));
@@ -94,6 +95,47 @@ module bank (clk, test_enable, valid, clear, q);
   DFFHQNx1_ASAP7_75t_R count_3_reg1 (.CLK(write_clk), .D(count_3[0]), .QN(count_3[1]));
   DFFHQNx1_ASAP7_75t_R count_4_reg0 (.CLK(history_clk), .D(count_3[1]), .QN(count_4[0]));
   DFFHQNx1_ASAP7_75t_R count_4_reg1 (.CLK(history_clk), .D(count_4[0]), .QN(count_4[1]));
+  assign q = count_4[1];
+endmodule
+
+module bank_enabled (clk, test_enable, valid, clear, q);
+  input clk;
+  input test_enable;
+  input valid;
+  input clear;
+  output q;
+  wire read_0_n, read_1_n, update_1_n, update_2_n, update_3_n, write_3_n;
+  wire read_0, read_1, update_1, update_2, update_3, write_3, write_enable;
+  wire read_data;
+  wire [1:0] data_2;
+  wire [1:0] word_2;
+  wire [1:0] count_3;
+  wire [1:0] count_4;
+
+  DFFHQNx1_ASAP7_75t_R read_0_reg (.CLK(clk), .D(valid), .QN(read_0_n));
+  DFFHQNx1_ASAP7_75t_R read_1_reg (.CLK(clk), .D(read_0), .QN(read_1_n));
+  DFFHQNx1_ASAP7_75t_R update_1_reg (.CLK(clk), .D(read_0), .QN(update_1_n));
+  DFFHQNx1_ASAP7_75t_R update_2_reg (.CLK(clk), .D(update_1), .QN(update_2_n));
+  DFFHQNx1_ASAP7_75t_R update_3_reg (.CLK(clk), .D(update_2), .QN(update_3_n));
+  DFFHQNx1_ASAP7_75t_R write_3_reg (.CLK(clk), .D(write_enable), .QN(write_3_n));
+  INVx1_ASAP7_75t_R read_0_inverter (.A(read_0_n), .Y(read_0));
+  INVx1_ASAP7_75t_R read_1_inverter (.A(read_1_n), .Y(read_1));
+  INVx1_ASAP7_75t_R update_1_inverter (.A(update_1_n), .Y(update_1));
+  INVx1_ASAP7_75t_R update_2_inverter (.A(update_2_n), .Y(update_2));
+  INVx1_ASAP7_75t_R update_3_inverter (.A(update_3_n), .Y(update_3));
+  INVx1_ASAP7_75t_R write_3_inverter (.A(write_3_n), .Y(write_3));
+  OR2x2_ASAP7_75t_R write_or (.A(update_2), .B(clear), .Y(write_enable));
+
+  sram u_sram (.clk(clk), .test_enable(test_enable), .read_enable(read_0), .write_enable(write_3), .data(read_data));
+
+  DFFHQNx1_ASAP7_75t_R data_2_reg0 (.CLK(clk), .D(read_data), .QN(data_2[0]));
+  DFFHQNx1_ASAP7_75t_R data_2_reg1 (.CLK(clk), .D(data_2[0]), .QN(data_2[1]));
+  DFFHQNx1_ASAP7_75t_R word_2_reg0 (.CLK(clk), .D(data_2[1]), .QN(word_2[0]));
+  DFFHQNx1_ASAP7_75t_R word_2_reg1 (.CLK(clk), .D(word_2[0]), .QN(word_2[1]));
+  DFFHQNx1_ASAP7_75t_R count_3_reg0 (.CLK(clk), .D(word_2[1]), .QN(count_3[0]));
+  DFFHQNx1_ASAP7_75t_R count_3_reg1 (.CLK(clk), .D(count_3[0]), .QN(count_3[1]));
+  DFFHQNx1_ASAP7_75t_R count_4_reg0 (.CLK(clk), .D(count_3[1]), .QN(count_4[0]));
+  DFFHQNx1_ASAP7_75t_R count_4_reg1 (.CLK(clk), .D(count_4[0]), .QN(count_4[1]));
   assign q = count_4[1];
 endmodule
 
@@ -147,7 +189,7 @@ module eacc (smp_clk, smp_rst_n, scan_en, data_in, data_out);
   region u_hist (.clk(gclk[10]), .d(data_in), .q(data_out[10]));
   region u_read (.clk(gclk[11]), .d(data_in), .q(data_out[11]));
 
-  bank \u_lane0.g_bank[0].u_bank  (.clk(lane0_clk), .test_enable(scan_en), .valid(data_in), .clear(smp_rst_n),
+  bank \u_lane0.g_bank[1].u_bank  (.clk(lane0_clk), .test_enable(scan_en), .valid(data_in), .clear(smp_rst_n),
     .q(data_out[12]));
-  bank \u_hist.u_level  (.clk(gclk[10]), .test_enable(scan_en), .valid(data_in), .clear(smp_rst_n), .q(data_out[13]));
+  bank_enabled \u_hist.u_level  (.clk(gclk[10]), .test_enable(scan_en), .valid(data_in), .clear(smp_rst_n), .q(data_out[13]));
 endmodule

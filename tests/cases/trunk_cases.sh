@@ -52,10 +52,13 @@ expect 1 "^port registers \([0-9]+\): .*, window 340 to 345 +FAIL$" "^region LAN
   "^FAIL: [0-9]+ target\(s\) missed" -- TRUNK_PORT_WINDOW="340 345" \
   TRUNK_GATES="FRONT CLASS LANE0 LANE1 LANE2 LANE3 LANE4 LANE5 LANE6 LANE7 LANE8 HIST READ"
 
-# A port gate whose enable misses its clock, and more stage gates planned than the banks hold
+# A port gate whose enable misses its clock, more stage gates planned than the banks hold, and every bank
+# planned without stage gates
 expect 1 "^u_hist\.u_level +read +HIST +\|.* FAIL$" "^FAIL: [0-9]+ target\(s\) missed" -- \
   TRUNK_SDC=tests/cases/trunk_late_port_enable.sdc
-expect 1 "^stage gates: [0-9]+, 135 planned, .* FAIL$" -- TRUNK_STAGE_GATES_PER_BANK=5
+expect 1 "^stage gates: [0-9]+, 90 planned, .*, 18 banks without 5, first .* FAIL$" -- TRUNK_STAGE_GATES_PER_BANK=5
+expect 1 "^stage gates: [0-9]+, 0 planned, .*, [0-9]+ in banks planned without, first .* FAIL$" \
+  "^  banks planned without stage gates: 27 of 27" -- TRUNK_UNGATED_BANKS="*"
 
 echo "trunk report cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -172,7 +172,7 @@ stage runs with 8 threads and gives the same database on every run.
 | `make model` | the Murphi models, outside CI | about 4 minutes |
 | `make mutant-proofs` | proofs beside the bench for the surviving mutants, each with cases that must fail | about 15 seconds |
 | `make gate-activity` | the bench's `workload` and `ui_step` runs in the simulator, failing on a regional clock gate that never closes, or a port or stage gate inside a bank that never closes in the workload; it prints each bank gate's closed share and its clock edges per cycle of the workload's accumulation | about 10 seconds |
-| `make bank-test` | one counter bank with its gated SRAM and stage gates in the simulator, against a reference of its function: reset, clear, forwarding, random traffic, saturation and the port clock edges | under a second |
+| `make bank-test` | one counter bank with its gated SRAM in the simulator, once with its stage gates and once with register enables in their place, against a reference of its function: reset, clear, forwarding, random traffic, saturation and the port clock edges | under a second |
 | `python3 scripts/power_breakdown.py RUN/power/instances.tsv ...` | the power of one or more sign-off runs by group (SRAMs, clock tree and gates, registers, combinational, leakage) | seconds |
 
 A failing own check counts as a listed miss only where `signoff/pending`
