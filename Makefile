@@ -16,6 +16,14 @@ STAMP_DIR = $(BUILD_DIR)/stamps
 # The routed layout as released: the ECO round, then the leakage recovery
 export LAYOUT = $(BUILD_DIR)/10_vt
 
+# Speed grade of the targets that serve one grade at a time
+# A grade's sign-off run, timing views and trunk report carry the name of its sign-off configuration.
+$(if $(and $(filter 1,$(words $(GRADE))),$(filter $(GRADE),$(GRADES))),,$(error GRADE=$(GRADE) is not one of $(GRADES)))
+grade_name = $(basename $(notdir $(SIGNOFF_CONFIG_$(1))))
+grade_suffix = $(patsubst $(DESIGN)%,%,$(call grade_name,$(1)))
+FUNC_SDC = $(FUNC_SDC_$(GRADE))
+SIGNOFF_NAME = $(call grade_name,$(GRADE))
+
 .PHONY: all synth floorplan pdn scan place stitch cts trunk-report picture check-floorplan check-gates clean FORCE
 all: place
 
@@ -80,19 +88,23 @@ cts: $(BUILD_DIR)/6_cts.def
 $(BUILD_DIR)/6_cts.def: $(STAMP_DIR)/6_cts
 	$(PNR) flow/cts.tcl > $(LOG_DIR)/6_cts.log 2>&1 || { tail -20 $(LOG_DIR)/6_cts.log; exit 1; }
 
-# Trunk report on the routed database with its extracted parasitics, or on the database that TRUNK_DB names
-# Only the routed database with its own SPEF writes the committed report; any other, or a build folder given
-# on the command line, goes to the build's reports.
+# Trunk report of one speed grade (GRADE) on the routed database with its extracted parasitics, or on the
+# database that TRUNK_DB names
+# Only the routed database with its own SPEF writes the committed report (doc/trunk_report.txt for 1.5 GHz,
+# doc/trunk_report_56g.txt); any other, or a build folder given on the command line, goes to the build's reports.
 TRUNK_DB ?= $(LAYOUT).odb
 TRUNK_SPEF ?= $(LAYOUT).spef
 TRUNK_OTHER_INPUTS = $(filter-out file,$(origin TRUNK_DB) $(origin TRUNK_SPEF))$(filter command line,$(origin BUILD_DIR))
-TRUNK_REPORT ?= $(if $(TRUNK_OTHER_INPUTS),$(REPORTS_DIR)/trunk.rpt,doc/trunk_report.txt)
+TRUNK_SUFFIX = $(call grade_suffix,$(GRADE))
+TRUNK_REPORT ?= $(if $(TRUNK_OTHER_INPUTS),$(REPORTS_DIR)/trunk$(TRUNK_SUFFIX).rpt,doc/trunk_report$(TRUNK_SUFFIX).txt)
+TRUNK_LOG = $(LOG_DIR)/trunk_report$(TRUNK_SUFFIX).log
 trunk-report: $(LAYOUT).def scripts/trunk_report.tcl
 	@mkdir -p $(LOG_DIR)
-	TRUNK_DB=$(TRUNK_DB) TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_SDC=$(FUNC_SDC) TRUNK_REPORT=$(TRUNK_REPORT) TRUNK_WORK=$(LOG_DIR) \
-	  NUM_CORES=$(THREADS) $(PNR) scripts/trunk_report.tcl > $(LOG_DIR)/trunk_report.log 2>&1; status=$$?; \
-	  if grep -q '^eacc trunk report' $(LOG_DIR)/trunk_report.log; then \
-	    sed -n '/^eacc trunk report/,$$p' $(LOG_DIR)/trunk_report.log; else tail -5 $(LOG_DIR)/trunk_report.log; fi; \
+	TRUNK_DB=$(TRUNK_DB) TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_SDC=$(FUNC_SDC) TRUNK_GRADE="$(GRADE_TITLE_$(GRADE))" \
+	  TRUNK_REPORT=$(TRUNK_REPORT) TRUNK_WORK=$(LOG_DIR)/trunk_$(GRADE) NUM_CORES=$(THREADS) $(PNR) scripts/trunk_report.tcl \
+	  > $(TRUNK_LOG) 2>&1; status=$$?; \
+	  if grep -q '^eacc trunk report' $(TRUNK_LOG); then \
+	    sed -n '/^eacc trunk report/,$$p' $(TRUNK_LOG); else tail -5 $(TRUNK_LOG); fi; \
 	  exit $$status
 
 # Spare cells of the routed database
@@ -133,8 +145,10 @@ $(STAMP_DIR)/gds: $(LAYOUT).def flow/gds.py FORCE
 ECO_INPUTS = $(BUILD_DIR)/8_final.def flow/eco.tcl flow/corners.tcl flow/libraries.tcl scripts/check_gate_spacing.py $(FLOW_SDC)
 $(STAMP_DIR)/9_eco: $(ECO_INPUTS) FORCE
 	$(call write_stamp,$(ECO_INPUTS),$(ECO_SETTINGS) GDS_CELL_FILES KLAYOUT_PYTHON PNR_EXE)
+VIEW_SETTINGS = VIEW_CORNERS VIEW_RELEASE VIEW_EXTRACTOR GRADES \
+  $(foreach grade,$(GRADES),GRADE_TITLE_$(grade) FUNC_SDC_$(grade) SIGNOFF_CONFIG_$(grade)) SHIFT_SDC PNR_EXE
 $(STAMP_DIR)/views: $(LAYOUT).def flow/views.tcl $(CONSTRAINT_FILES) FORCE
-	$(call write_stamp,$(LAYOUT).def flow/views.tcl flow/libraries.tcl $(CONSTRAINT_FILES),VIEW_CORNERS VIEW_RELEASE VIEW_EXTRACTOR PNR_EXE)
+	$(call write_stamp,$(LAYOUT).def flow/views.tcl flow/libraries.tcl $(CONSTRAINT_FILES),$(VIEW_SETTINGS))
 
 route: $(BUILD_DIR)/7_route.def
 $(BUILD_DIR)/7_route.def: $(STAMP_DIR)/7_route
@@ -162,7 +176,7 @@ $(BUILD_DIR)/9_eco.def: $(STAMP_DIR)/9_eco
 # The stage reads the ECO's SPEF, so that goes into its stamp too. Its database is the released layout
 # (LAYOUT), and it writes final.def, which sign-off reads.
 .PHONY: vt
-VT_SETTINGS = ECO_HOLD_MARGIN $(sort $(filter VT_SWAP_%,$(.VARIABLES))) FUNC_SDC SHIFT_SDC ASAP7_USE_VT
+VT_SETTINGS = ECO_HOLD_MARGIN $(sort $(filter VT_SWAP_%,$(.VARIABLES))) VT_FUNC_SDC SHIFT_SDC ASAP7_USE_VT
 VT_INPUTS = $(BUILD_DIR)/9_eco.def $(BUILD_DIR)/9_eco.spef flow/vt_swap.tcl flow/trunk.tcl flow/libraries.tcl $(CONSTRAINT_FILES)
 
 $(STAMP_DIR)/10_vt: $(VT_INPUTS) FORCE
@@ -170,36 +184,51 @@ $(STAMP_DIR)/10_vt: $(VT_INPUTS) FORCE
 
 vt: $(BUILD_DIR)/10_vt.def
 $(BUILD_DIR)/10_vt.def: $(STAMP_DIR)/10_vt
-	FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/vt_swap.tcl > $(LOG_DIR)/10_vt.log 2>&1 \
+	FUNC_SDC=$(VT_FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/vt_swap.tcl > $(LOG_DIR)/10_vt.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/10_vt.log; rm -f $@; exit 1; }
 
 # One session for each view step, with one corner's libraries at most
-# The extraction runs in OpenROAD, as sign-off's does (flow/settings.mk gives the reason)
+# The extraction runs in OpenROAD, as sign-off's does (flow/settings.mk gives the reason). Each speed grade
+# has SDC and Liberty views of its own, named as its sign-off run (eacc_func_SS.sdc, eacc_56g_SS.lib); the
+# parasitics, abstract, netlist, layout and scan views serve both grades.
+VIEW_NAMES = $(foreach grade,$(GRADES),$(call grade_name,$(grade)))
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-VIEW_SDCS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
-VIEW_MODEL_SDCS = $(foreach corner,$(VIEW_CORNERS),$(REPORTS_DIR)/views_model_$(corner).sdc)
+VIEW_SDCS = $(foreach name,$(VIEW_NAMES),$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(name)_$(mode)_$(corner).sdc)))
+VIEW_LIBS = $(foreach name,$(VIEW_NAMES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(name)_$(corner).lib))
+VIEW_MODEL_SDCS = $(foreach name,$(VIEW_NAMES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS_DIR)/views_model_$(name)_$(corner).sdc))
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEW_LEFS="$(GDS_LEFS)" VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_RELEASE=$(VIEW_RELEASE) \
   NUM_CORES=$(THREADS)
+VIEW_TOOL = $(VIEW_EXTRACTOR) -threads $(THREADS) -no_splash -no_init -exit
 
 VIEW_SCAN = $(VIEWS_DIR)/$(DESIGN)_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.tsv
 
-views: $(foreach suffix,odb def gds lef v,$(VIEWS_DIR)/$(DESIGN).$(suffix)) $(VIEW_SPEFS) $(VIEW_SDCS) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEW_SCAN)
+views: $(foreach suffix,odb def gds lef v,$(VIEWS_DIR)/$(DESIGN).$(suffix)) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SCAN)
 $(VIEW_SPEFS) &: $(STAMP_DIR)/views
 	@mkdir -p $(VIEWS_DIR) $(REPORTS_DIR)
-	VIEWS_STEP=parasitics $(VIEW_ENV) $(VIEW_EXTRACTOR) -threads $(THREADS) -no_splash -no_init -exit flow/views.tcl \
+	VIEWS_STEP=parasitics $(VIEW_ENV) $(VIEW_TOOL) flow/views.tcl \
 	  > $(LOG_DIR)/views_parasitics.log 2>&1 || { tail -20 $(LOG_DIR)/views_parasitics.log; rm -f $(VIEW_SPEFS); exit 1; }
-# Each mode and corner has its own SDC. The func step of a corner also writes the constraints of that
-# corner's timing model, which make keeps.
+
+# grade_views GRADE NAME CORNER: the SDC of each mode and the timing model of one grade at one corner
+# The func step also writes the constraints of the corner's timing model, which make keeps.
+define grade_views
+$(VIEWS_DIR)/$(2)_func_$(3).sdc $(REPORTS_DIR)/views_model_$(2)_$(3).sdc &: $(VIEWS_DIR)/$(DESIGN)_$(3).spef
+	VIEWS_STEP=func VIEWS_CORNER=$(3) VIEWS_NAME=$(2) VIEWS_GRADE="$(GRADE_TITLE_$(1))" FUNC_SDC=$(FUNC_SDC_$(1)) \
+	  VIEWS_MODEL_SDC=$(REPORTS_DIR)/views_model_$(2)_$(3).sdc $(VIEW_ENV) $(VIEW_TOOL) flow/views.tcl \
+	  > $(LOG_DIR)/views_$(2)_func_$(3).log 2>&1 || { tail -20 $(LOG_DIR)/views_$(2)_func_$(3).log; \
+	  rm -f $(VIEWS_DIR)/$(2)_func_$(3).sdc $(REPORTS_DIR)/views_model_$(2)_$(3).sdc; exit 1; }
+$(VIEWS_DIR)/$(2)_shift_$(3).sdc: $(VIEWS_DIR)/$(DESIGN)_$(3).spef
+	VIEWS_STEP=shift VIEWS_CORNER=$(3) VIEWS_NAME=$(2) VIEWS_GRADE="$(GRADE_TITLE_$(1))" SHIFT_SDC=$(SHIFT_SDC) \
+	  $(VIEW_ENV) $(VIEW_TOOL) flow/views.tcl > $(LOG_DIR)/views_$(2)_shift_$(3).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/views_$(2)_shift_$(3).log; rm -f $(VIEWS_DIR)/$(2)_shift_$(3).sdc; exit 1; }
+$(VIEWS_DIR)/$(2)_$(3).lib: $(VIEWS_DIR)/$(DESIGN)_$(3).spef $(REPORTS_DIR)/views_model_$(2)_$(3).sdc
+	VIEWS_STEP=model VIEWS_CORNER=$(3) VIEWS_NAME=$(2) VIEWS_GRADE="$(GRADE_TITLE_$(1))" \
+	  VIEWS_MODEL_SDC=$(REPORTS_DIR)/views_model_$(2)_$(3).sdc $(VIEW_ENV) $(PNR) flow/views.tcl \
+	  > $(LOG_DIR)/views_$(2)_$(3).log 2>&1 || { tail -20 $(LOG_DIR)/views_$(2)_$(3).log; rm -f $(VIEWS_DIR)/$(2)_$(3).lib; exit 1; }
+endef
 .SECONDARY: $(VIEW_MODEL_SDCS)
-$(VIEWS_DIR)/$(DESIGN)_func_%.sdc $(REPORTS_DIR)/views_model_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.spef
-	VIEWS_STEP=func VIEWS_CORNER=$* FUNC_SDC=$(FUNC_SDC) VIEWS_MODEL_SDC=$(REPORTS_DIR)/views_model_$*.sdc $(VIEW_ENV) \
-	  $(VIEW_EXTRACTOR) -threads $(THREADS) -no_splash -no_init -exit flow/views.tcl > $(LOG_DIR)/views_func_$*.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/views_func_$*.log; rm -f $(VIEWS_DIR)/$(DESIGN)_func_$*.sdc $(REPORTS_DIR)/views_model_$*.sdc; exit 1; }
-$(VIEWS_DIR)/$(DESIGN)_shift_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.spef
-	VIEWS_STEP=shift VIEWS_CORNER=$* SHIFT_SDC=$(SHIFT_SDC) $(VIEW_ENV) $(VIEW_EXTRACTOR) -threads $(THREADS) -no_splash -no_init \
-	  -exit flow/views.tcl > $(LOG_DIR)/views_shift_$*.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/views_shift_$*.log; rm -f $@; exit 1; }
+$(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call grade_views,$(grade),$(call grade_name,$(grade)),$(corner)))))
+
 # The abstract step writes the LEF and the netlist, and the scan step the chains as wired, in a scan DEF and
 # a table of their ports
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMP_DIR)/views
@@ -210,9 +239,6 @@ $(VIEW_SCAN) &: $(STAMP_DIR)/views
 	@mkdir -p $(VIEWS_DIR)
 	VIEWS_STEP=scan $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_scan.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_scan.log; rm -f $(VIEW_SCAN); exit 1; }
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(REPORTS_DIR)/views_model_%.sdc
-	VIEWS_STEP=$* VIEWS_MODEL_SDC=$(REPORTS_DIR)/views_model_$*.sdc $(VIEW_ENV) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/views_$*.log; rm -f $@; exit 1; }
 $(VIEWS_DIR)/$(DESIGN).odb: $(LAYOUT).def
 	@mkdir -p $(VIEWS_DIR)
 	cp $(LAYOUT).odb $@
@@ -223,17 +249,17 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(DESIGN).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Hand-off views against a sign-off run: each mode and corner timed afresh from the netlist, SPEF and SDC,
-# and the scan chains of the view traced again in the netlist
+# Hand-off views of one speed grade (GRADE) against that grade's sign-off run: each mode and corner timed
+# afresh from the netlist, SPEF and SDC, and the scan chains of the view traced again in the netlist
 .PHONY: check-views selftest-check-views
-SIGNOFF_NAME ?= $(DESIGN)
 SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 CHECK_VIEWS = $(firstword $(wildcard scripts/check_views.*))
 check-views:
-	$(call run_script,$(CHECK_VIEWS),check-views) $(VIEWS_DIR) --design $(DESIGN) --report $(SIGNOFF_REPORT) \
+	$(call run_script,$(CHECK_VIEWS),check-views) $(VIEWS_DIR) --design $(DESIGN) --grade-name $(SIGNOFF_NAME) \
+	  --grade "$(GRADE_TITLE_$(GRADE))" --report $(SIGNOFF_REPORT) \
 	  --modes "func shift" --corners "$(VIEW_CORNERS)" --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
 	  --macro-liberty $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --timer "$(VIEW_TIMER)" --jobs $(THREADS) \
-	  --tolerance $(VIEW_SLACK_TOLERANCE) --chain-list $(BUILD_DIR)/6_scan_chains.tsv --out $(CHECKS_DIR)/views
+	  --tolerance $(VIEW_SLACK_TOLERANCE) --chain-list $(BUILD_DIR)/6_scan_chains.tsv --out $(CHECKS_DIR)/views/$(SIGNOFF_NAME)
 
 # The cases of the two checks that only make signoff runs, the views and the whole-die DRC, take most of
 # the self-test's time, so they run with make signoff alone.
@@ -370,6 +396,8 @@ signoff:
 	bash scripts/signoff.sh
 
 # Routed layout check: constraints in every mode, macros, supplies, routing, router violations and slack
+# The functional mode of each speed grade is a mode of its own (func, func_56g), whose slack items are listed
+# under that grade's sign-off keys.
 .PHONY: check-layout selftest-check-layout
 CHECK_LAYOUT_DIR = build/checklayout
 ROUTE_REPORT ?= $(REPORTS_DIR)/7_route.rpt
@@ -377,9 +405,10 @@ ROUTE_DRC_REPORT ?= $(REPORTS_DIR)/7_route_drc.rpt
 
 check-layout: $(LAYOUT).def
 	python3 scripts/check_layout.py $(LAYOUT).odb --flow-sdc $(FLOW_SDC) \
-	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
+	  $(foreach grade,$(GRADES),--mode func$(call grade_suffix,$(grade))=$(FUNC_SDC_$(grade)) \
+	    --signoff-mode func$(call grade_suffix,$(grade))=$(call grade_name,$(grade)):func) --mode shift=$(SHIFT_SDC) \
 	  --route-report $(ROUTE_REPORT) --drc-report $(ROUTE_DRC_REPORT) \
-	  --pending signoff/pending --design $(SIGNOFF_NAME) --tool "$(PNR)" --spare-split "$(SPARE_SPLIT)" --out $(CHECK_LAYOUT_DIR)
+	  --pending signoff/pending --design $(DESIGN) --tool "$(PNR)" --spare-split "$(SPARE_SPLIT)" --out $(CHECK_LAYOUT_DIR)
 
 # Small routed layouts for its cases, built anew each time
 selftest-checks: selftest-check-layout

@@ -9,6 +9,21 @@ export LANES
 export ASAP7_USE_VT = LVT SLVT
 export NUM_CORES = 8
 
+# Speed grades
+# One routed database signs off at both grades, each with its own functional constraints and sign-off
+# configuration, and shift is one mode for both. A grade's sign-off run, timing views and trunk report take
+# the name of its configuration (eacc, eacc_56g), so the 1.5 GHz grade keeps the names of earlier releases.
+# GRADE picks the grade of make check-views and make trunk-report.
+GRADES = 1500 56g
+GRADE ?= 1500
+GRADE_TITLE_1500 = 1.5 GHz
+GRADE_TITLE_56g = 56 GS/s
+FUNC_SDC_1500 = constraints/eacc_func.sdc
+FUNC_SDC_56g = constraints/eacc_56g_func.sdc
+SIGNOFF_CONFIG_1500 = signoff/eacc.toml
+SIGNOFF_CONFIG_56g = signoff/eacc_56g.toml
+SHIFT_SDC = constraints/eacc_shift.sdc
+
 # Floorplan
 export CORE_UTILIZATION = 62
 # The respin keeps release 1.1's core, so that the die stays 151.2 x 224.64 um under the chip's bumps and
@@ -173,6 +188,10 @@ export VT_SWAP_BATCH_DRIFT = 0.005
 # clock arrival, which its budget refers to, moves with the clock loads of swapped flops (about 0.3 ps
 # at the 56 GS/s grade, where the decision outputs sit under the setup margin).
 export VT_SWAP_PORT_DRIFT = 0.5
+# The stage times the functional mode at the 56 GS/s grade alone. Its shorter period leaves no setup check
+# more slack than at 1.5 GHz, and hold does not depend on the period, so a swap that keeps its margins at
+# 56 GS/s keeps them at 1.5 GHz too.
+VT_FUNC_SDC = $(FUNC_SDC_56g)
 
 # GDS
 # The SRAM has no layout in the kit and is streamed as its LEF pins
@@ -196,8 +215,6 @@ VIEW_CORNERS = SS TT FF
 VIEW_EXTRACTOR = openroad
 VIEW_TIMER = sta
 VIEW_SLACK_TOLERANCE = 2
-FUNC_SDC = constraints/eacc_func.sdc
-SHIFT_SDC = constraints/eacc_shift.sdc
 PICTURE_WIDTH = 600
 PICTURE_PLACEMENT_WIDTH = 1200
 PICTURE_MAX_BYTES = 307200

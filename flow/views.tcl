@@ -9,6 +9,13 @@ set step $::env(VIEWS_STEP)
 set corners $::env(VIEW_CORNERS)
 file mkdir $views
 
+# Speed grade of the timing views
+# The SDC and Liberty views of a grade carry its name (VIEWS_NAME), and their header line names the grade.
+if {$step in {func shift model}} {
+  set grade_name $::env(VIEWS_NAME)
+  set grade $::env(VIEWS_GRADE)
+}
+
 # Libraries of the step's corner
 # The extraction reads the layout first, because OpenROAD sets cells apart only in a linked design, and
 # the slow corner then for the units of the via resistances. The SRAM has a typical view only, used at
@@ -28,8 +35,9 @@ switch $step {
     }
     read_def $::env(LAYOUT).def
   }
+  model { set step_corner $::env(VIEWS_CORNER) }
   abstract - scan { set step_corner SS }
-  default { set step_corner $step }
+  default { error "unknown view step $step" }
 }
 rename read_liberty read_kit_liberty
 proc read_liberty {path} {
@@ -49,11 +57,11 @@ rename read_kit_liberty read_liberty
 # is replaced. The port drivers lose their library name, which the chip's own libraries need not share, and
 # a derate that the writer repeats is written once.
 proc write_mode_sdc {mode corner source} {
-  global views design
+  global views design grade_name grade
   set ::clock_tree_built 1
   read_sdc $source
   set_propagated_clock [all_clocks]
-  set file $views/${design}_${mode}_$corner.sdc
+  set file $views/${grade_name}_${mode}_$corner.sdc
   write_sdc $file.raw
 
   set input [open $file.raw]
@@ -74,7 +82,7 @@ proc write_mode_sdc {mode corner source} {
     error "$file.raw names the path [string trim $path]"
   }
   set output [open $file w]
-  puts $output "# $design constraints, mode $mode, corner $corner, release $::env(VIEW_RELEASE)"
+  puts $output "# $design constraints, $grade grade, mode $mode, corner $corner, release $::env(VIEW_RELEASE)"
   puts $output "set_units -time ps -capacitance fF"
   puts $output $text
   close $output
@@ -228,7 +236,7 @@ switch $step {
     # Constraints of the corner's timing model
     # The port drivers go, because the top's own cells drive these ports and a driver here would be
     # counted into every arc of the model.
-    set sdc $views/${design}_func_$step_corner.sdc
+    set sdc $views/${grade_name}_func_$step_corner.sdc
     set source [open $sdc]
     set text [string map [list "\\\n" " "] [read $source]]
     close $source
@@ -264,13 +272,27 @@ switch $step {
     read_db $::env(LAYOUT).odb
     write_scan_views
   }
-  default {
+  model {
     read_db $::env(LAYOUT).odb
-    read_spef $views/${design}_$step.spef
+    read_spef $views/${design}_$step_corner.spef
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_MODEL_SDC)
-    write_timing_model -library_name ${design}_$step $views/${design}_$step.lib
-    report_checks -path_delay max -group_path_count 1 > $::env(REPORTS_DIR)/views_${step}_setup.rpt
-    report_checks -path_delay min -group_path_count 1 > $::env(REPORTS_DIR)/views_${step}_hold.rpt
+    set library $views/${grade_name}_$step_corner.lib
+    write_timing_model -library_name ${grade_name}_$step_corner $library.raw
+    report_checks -path_delay max -group_path_count 1 > $::env(REPORTS_DIR)/views_${grade_name}_${step_corner}_setup.rpt
+    report_checks -path_delay min -group_path_count 1 > $::env(REPORTS_DIR)/views_${grade_name}_${step_corner}_hold.rpt
+
+    # The writer's comment on its first line gives way to a header that names the grade.
+    set input [open $library.raw]
+    set first [gets $input]
+    set output [open $library w]
+    puts $output "/* $design timing model, $grade grade, corner $step_corner, release $::env(VIEW_RELEASE) */"
+    if {![regexp {^\s*/\*.*\*/\s*$} $first]} {
+      puts $output $first
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    file delete $library.raw
   }
 }

@@ -27,6 +27,9 @@ def parse_arguments():
     parser.add_argument("--flow-sdc", required=True, help="constraints of the flow")
     parser.add_argument("--mode", action="append", default=[], metavar="NAME=SDC",
                         help="a sign-off mode and its constraints")
+    parser.add_argument("--signoff-mode", action="append", default=[], metavar="NAME=DESIGN:MODE",
+                        help="the sign-off design and mode whose slack items list the slack of mode NAME "
+                             "(default: --design and NAME)")
     parser.add_argument("--route-report", required=True, help="summary of the route stage")
     parser.add_argument("--drc-report", required=True, help="the router's violation report")
     parser.add_argument("--pending", required=True, help="list of open sign-off items")
@@ -153,6 +156,13 @@ def main():
         for path in [arguments.database, arguments.pending] + [path for _, path, _ in modes]:
             if not Path(path).is_file():
                 raise CheckError(f"missing {path}")
+        signoff_keys = {}
+        for entry in arguments.signoff_mode:
+            name, _, key = entry.partition("=")
+            design, _, mode = key.partition(":")
+            if name not in [mode_name for mode_name, _, signoff in modes if signoff] or not design or not mode:
+                raise CheckError(f"--signoff-mode {entry}: not NAME=DESIGN:MODE for a mode given")
+            signoff_keys[name] = (design, mode)
         pending = read_pending(arguments.pending)
     except CheckError as error:
         print(f"check_layout: ERROR, {error}")
@@ -219,13 +229,18 @@ def main():
         if status != "FAIL":
             continue
         # Router violations stand under sign-off's routing check (the whole check or its rules items), slack
-        # in a sign-off mode under its own item, and slack in the flow's mode under the project's own key.
+        # in a sign-off mode under its own item of that mode's sign-off design, and slack in the flow's mode
+        # under the project's own key.
         matches = None
         if item == "router_drc":
             matches = lambda key: key_matches(key, arguments.design, "routing", "rules/*")
         elif re.match(r"(setup|hold)/", item):
-            if item.split("/")[1] in signoff_modes:
-                matches = lambda key, item=item: key_matches(key, arguments.design, "slack", item)
+            check, mode, *rest = item.split("/")
+            if mode in signoff_modes:
+                design, signoff_mode = signoff_keys.get(mode, (arguments.design, mode))
+                signoff_item = "/".join([check, signoff_mode] + rest)
+                matches = lambda key, design=design, signoff_item=signoff_item: key_matches(
+                    key, design, "slack", signoff_item)
             else:
                 matches = lambda key, item=item: fnmatch.fnmatchcase(f"check-layout/{item}", key)
         found = listed(pending, matches) if matches else None

@@ -35,14 +35,15 @@ class CheckError(Exception):
     pass
 
 
-def view_files(views, design, modes, corners):
+# The Liberty and SDC views belong to a speed grade and carry its name; the others serve every grade.
+def view_files(views, design, grade_name, modes, corners):
     files = {suffix: os.path.join(views, f"{design}.{suffix}") for suffix in ("odb", "gds", "def", "lef", "v")}
     for corner in corners:
-        files[f"lib/{corner}"] = os.path.join(views, f"{design}_{corner}.lib")
+        files[f"lib/{corner}"] = os.path.join(views, f"{grade_name}_{corner}.lib")
         files[f"spef/{corner}"] = os.path.join(views, f"{design}_{corner}.spef")
     for mode in modes:
         for corner in corners:
-            files[f"sdc/{mode}/{corner}"] = os.path.join(views, f"{design}_{mode}_{corner}.sdc")
+            files[f"sdc/{mode}/{corner}"] = os.path.join(views, f"{grade_name}_{mode}_{corner}.sdc")
     files["scan/def"] = os.path.join(views, f"{design}_scan.def")
     files["scan/table"] = os.path.join(views, f"{design}_scan.tsv")
     return files
@@ -71,20 +72,23 @@ def content_faults(kind, path, design):
     return [] if test() else [message]
 
 
-# Plain SDC of one mode and corner: a title line that names both, known commands only, no variable, helper,
-# script or absolute path; returns faults and the time unit
-def sdc_faults(path, design, mode, corner):
+# Plain SDC of one mode and corner: a title line that names both, and the speed grade where one is given,
+# known commands only, no variable, helper, script or absolute path; returns faults and the time unit
+def sdc_faults(path, design, mode, corner, grade=None):
     faults = []
     unit = None
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
     title = text.split("\n", 1)[0].strip()
-    found = re.match(r"#\s*(\S+) constraints, mode (\S+?), corner (\S+?)(,|$)", title)
+    found = re.match(r"#\s*(\S+) constraints,(?: (.+?) grade,)? mode (\S+?), corner (\S+?)(,|$)", title)
     if not found:
         faults.append(f"title line '{title[:60]}' names no mode and corner")
-    elif found.group(1, 2, 3) != (design, mode, corner):
-        faults.append(f"title line names {found.group(1)} mode {found.group(2)} corner {found.group(3)}, "
-                      f"not {design} mode {mode} corner {corner}")
+    else:
+        if found.group(1, 3, 4) != (design, mode, corner):
+            faults.append(f"title line names {found.group(1)} mode {found.group(3)} corner {found.group(4)}, "
+                          f"not {design} mode {mode} corner {corner}")
+        if grade is not None and found.group(2) != grade:
+            faults.append(f"title line names {'the ' + found.group(2) if found.group(2) else 'no'} grade, not {grade}")
     for number, line in enumerate(text.split("\n"), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -113,6 +117,19 @@ def sdc_faults(path, design, mode, corner):
         faults.append(f"time unit {unit} is neither ps nor ns")
         unit = None
     return faults, unit
+
+
+# Header line of a timing model: the design, speed grade and corner
+def liberty_faults(path, design, corner, grade):
+    with open(path, errors="replace") as handle:
+        title = handle.readline().strip()
+    found = re.match(r"/\*\s*(\S+) timing model, (.+?) grade, corner (\S+?)(,|\s*\*/)", title)
+    if not found:
+        return [f"header line '{title[:60]}' names no grade and corner"]
+    if found.group(1, 2, 3) != (design, grade, corner):
+        return [f"header line names {found.group(1)} grade {found.group(2)} corner {found.group(3)}, "
+                f"not {design} grade {grade} corner {corner}"]
+    return []
 
 
 def clock_periods(path):
@@ -599,7 +616,7 @@ def signoff_figure(figures, name):
 def run(args):
     started = time.monotonic()
     modes, corners = args.modes.split(), args.corners.split()
-    files = view_files(args.views, args.design, modes, corners)
+    files = view_files(args.views, args.design, args.grade_name or args.design, modes, corners)
     missing = [path for path in files.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
         raise CheckError("missing " + ", ".join(missing))
@@ -621,6 +638,10 @@ def run(args):
     failures = []
     for kind, path in files.items():
         failures += [f"{kind} {path}: {fault}" for fault in content_faults(kind, path, args.design)]
+    if args.grade is not None:
+        for corner in corners:
+            failures += [f"lib/{corner} {fault}" for fault in
+                         liberty_faults(files[f"lib/{corner}"], args.design, corner, args.grade)]
 
     # Scan chains of the view against the netlist
     scan_lines, scan_failures = scan_check(files, args.design, args.chain_list)
@@ -631,7 +652,7 @@ def run(args):
     for mode in modes:
         for corner in corners:
             sdc = f"sdc/{mode}/{corner}"
-            faults, unit = sdc_faults(files[sdc], args.design, mode, corner)
+            faults, unit = sdc_faults(files[sdc], args.design, mode, corner, args.grade)
             failures += [f"{sdc} {fault}" for fault in faults]
             if mode != main or unit is None:
                 continue
@@ -682,6 +703,8 @@ def main():
     parser = argparse.ArgumentParser(description="Time the hand-off views against a sign-off report.")
     parser.add_argument("views")
     parser.add_argument("--design", required=True)
+    parser.add_argument("--grade-name", help="name of the speed grade's Liberty and SDC views (default: the design)")
+    parser.add_argument("--grade", help="speed grade that the SDC titles and Liberty headers must name")
     parser.add_argument("--report", required=True)
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="SS TT FF")

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Continuous integration of eacc: sign-off of the function, the flow at full size, the early sign-off of
-# the placed layout and the project's own checks.
+# the placed layout at both speed grades and the project's own checks.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,7 +24,14 @@ step flow make eco gds
 
 wait "$function_runs"
 step function result function
+
+# Early sign-off of the placed layout at each speed grade
+# The 56 GS/s grade's run goes beside the 1.5 GHz grade's, so that CI stays near 30 minutes.
+later early_56g signoff run signoff/eacc_56g.toml --early build/eacc/5a_stitch.def --out "$out/signoff_early_56g" &
+early_56g_run=$!
 step early signoff run signoff/eacc.toml --early build/eacc/5a_stitch.def --out "$out/signoff_early"
+wait "$early_56g_run"
+step early_56g result early_56g
 
 # The project's own checks of the layout
 step layout make check-layout
@@ -32,6 +39,7 @@ step gate_spacing make check-gate-spacing
 step floorplan make check-floorplan
 step gates make check-gates
 step trunk --listed trunk_report make trunk-report
+step trunk_56g --listed trunk_report_56g make trunk-report GRADE=56g
 step slvt make slvt
 
 # Simulations and proofs of the netlists

@@ -2,6 +2,7 @@
 """Clock gates that never close in the bench's runs, and the port clocks' activity, from an RTL simulation."""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -16,7 +17,6 @@ BENCH_FILES = ["model/fakeregfile_128x64.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv", "
                "tb/cells/TIELOx1_ASAP7_75t_L.sv", "model/eacc_model.sv",
                "tb/eacc_tb.sv", "tb/gate_activity.sv"]
 GATES = ["FRONT", "CLASS", "HIST", "READ"] + [f"LANE{lane}" for lane in range(8)]
-SMP_PERIOD_NS = 0.6667
 GATE_LINE = re.compile(r"^GATE (\S+) known (\d+) closed (\d+) window (\d+) edges (\d+)\s*$")
 
 # Gates inside the banks, by the kind of bank, with the bank count of the plan's memory table: the port
@@ -51,14 +51,27 @@ def simulator_command():
 
 
 def power_window(path):
-    """The run and the span (ns) over which the power analysis reads the workload."""
+    """The run and the span (ns) over which the power analysis reads the workload, and the sample clock's
+    period (ns) of the bench that the window was read from."""
     try:
         with open(path, "rb") as handle:
-            power = tomllib.load(handle)["power"]
+            config = tomllib.load(handle)
+        power = config["power"]
         test = re.fullmatch(r"test=(\w+)", power["workload"]).group(1)
-        return test, float(power["from_ns"]), float(power["to_ns"])
+        window = test, float(power["from_ns"]), float(power["to_ns"])
     except (OSError, tomllib.TOMLDecodeError, KeyError, AttributeError, TypeError, ValueError) as error:
         raise CheckError(f"no power window read from {path} ({type(error).__name__}: {error})")
+
+    # The window lies in the bench's time, so the bench runs at the sample clock of the configuration's
+    # design file. The period sets where the window falls, not what the gates do in it.
+    design = str(config.get("design", "no design file"))
+    try:
+        with open(ROOT / design) as handle:
+            clocks = json.load(handle)["clocks"]
+        period = float(next(clock["period_ns"] for clock in clocks if clock["port"] == "smp_clk"))
+    except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
+        raise CheckError(f"no smp_clk period read from {design} ({type(error).__name__}: {error})")
+    return window + (period,)
 
 
 def gate_key(path):
@@ -76,7 +89,7 @@ def gate_key(path):
     raise CheckError(f"activity line from an unknown instance {path}")
 
 
-def simulate(test, files, out_dir, seed, window):
+def simulate(test, files, out_dir, seed, period, window):
     """Run one bench test; return the activity of the regional and of the port gates."""
     words = simulator_command()
     run_dir = out_dir / test
@@ -84,7 +97,7 @@ def simulate(test, files, out_dir, seed, window):
     file_list = run_dir / "files.f"
     file_list.write_text("".join(f"{Path(name).resolve()}\n" for name in files))
     command = words["CHECK_SIM"] + words["CHECK_SIM_TOP"] + ["eacc_tb"] + words["CHECK_SIM_FILES"] + [str(file_list)]
-    command += words["CHECK_SIM_SEED"] + [str(seed), f"+test={test}", f"+period_ns={SMP_PERIOD_NS}"]
+    command += words["CHECK_SIM_SEED"] + [str(seed), f"+test={test}", f"+period_ns={period}"]
     if window:
         command += [f"+window_from_ns={window[0]}", f"+window_to_ns={window[1]}"]
     log = run_dir / "sim.log"
@@ -173,10 +186,10 @@ def main():
             exempt.add((test, gate))
         if PORT_RUN not in args.run:
             raise CheckError(f"the port gates are judged in the {PORT_RUN} run, which no --run names")
-        window_run, window_from, window_to = power_window(args.power_config)
+        window_run, window_from, window_to, period = power_window(args.power_config)
         if window_run not in args.run:
             raise CheckError(f"the power window lies in the {window_run} run, which no --run names")
-        results = {test: simulate(test, files, Path(args.out), args.seed,
+        results = {test: simulate(test, files, Path(args.out), args.seed, period,
                                   (window_from, window_to) if test == window_run else None)
                    for test in args.run}
     except CheckError as error:

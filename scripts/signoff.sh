@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Sign-off of eacc: builds whatever is missing up to the GDS and the hand-off views, runs the whole sign-off
-# command, then the project's own checks of what the command does not measure.
-# SIGNOFF_RECORD=1 adds --record, which writes the run's figures to runs/signoff.csv.
+# command at each speed grade, then the project's own checks of what the command does not measure.
+# SIGNOFF_RECORD=1 adds --record, which writes each run's figures to runs/signoff.csv under its own name.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -17,23 +17,27 @@ threads=${SIGNOFF_THREADS:-8}
 
 step build make eco gds views
 
-# The sign-off command, every check
-# A run takes about 36 GB of the machine's 48. Beside it runs the whole-die DRC of the GDS, six processes of
-# one thread that take most of an hour. A failed build leaves nothing to judge, so the command still runs
-# and fails on the missing files.
+# The sign-off command, every check, at 1.5 GHz and then at 56 GS/s
+# A run takes about 36 GB of the machine's 48, so the two grades never run at once. Beside them runs the
+# whole-die DRC of the GDS, six processes of one thread that take most of an hour. A failed build leaves
+# nothing to judge, so the command still runs and fails on the missing files.
 later drc_full make drc-full THREADS=1 &
 drc_full_run=$!
 step signoff signoff run signoff/eacc.toml -j "$threads" --out "$out/eacc" "${record[@]}"
-wait "$drc_full_run"
 verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)
+step signoff_56g signoff run signoff/eacc_56g.toml -j "$threads" --out "$out/eacc_56g" "${record[@]}"
+verdict_56g=$(grep -E '^SIGNOFF ' "$out/signoff_56g.log" | tail -1)
+wait "$drc_full_run"
 
 # Own checks
 step views --listed check_views make check-views SIGNOFF_REPORT="$out/eacc/report.json"
+step views_56g --listed check_views_56g make check-views GRADE=56g SIGNOFF_REPORT="$out/eacc_56g/report.json"
 step layout make check-layout
 step gate_spacing make check-gate-spacing
 step floorplan make check-floorplan
 step gates make check-gates
 step trunk --listed trunk_report make trunk-report
+step trunk_56g --listed trunk_report_56g make trunk-report GRADE=56g
 step slvt make slvt
 step fourstate make fourstate
 step scan_shift make scan-shift
@@ -48,5 +52,6 @@ step drc_full --listed drc_full result drc_full
 step selftest make selftest-checks selftest-signoff-checks
 
 echo
-echo "sign-off command: ${verdict:-no verdict (see $out/signoff.log)}"
+echo "sign-off command, 1.5 GHz (signoff/eacc.toml): ${verdict:-no verdict (see $out/signoff.log)}"
+echo "sign-off command, 56 GS/s (signoff/eacc_56g.toml): ${verdict_56g:-no verdict (see $out/signoff_56g.log)}"
 summary signoff

@@ -1,5 +1,5 @@
-# Trunk report of eacc: smp_clk insertion and skew per region and at the SRAM clock pins, gate enables and
-# port budgets at SS and FF
+# Trunk report of eacc at one speed grade: smp_clk insertion and skew per region and at the SRAM clock pins,
+# gate enables and port budgets at SS and FF
 
 # Errors
 # The script runs inside a catch, so that an error ends it with exit code 2 and never reads as a missed
@@ -20,6 +20,7 @@ proc setting {name default} {
 set database [setting TRUNK_DB build/eacc/9_eco.odb]
 set parasitics [setting TRUNK_SPEF ""]
 set constraints [setting TRUNK_SDC constraints/eacc_func.sdc]
+set grade [setting TRUNK_GRADE ""]
 set corner [setting TRUNK_CORNER ""]
 set expected_gates {FRONT CLASS}
 for {set lane 0} {$lane < [setting LANES 8]} {incr lane} {
@@ -34,7 +35,6 @@ if {[setting LANES 8] == 8} {
   lappend ungated_banks {*u_lane[0-9].g_bank\[0\].u_bank}
 }
 set ungated_banks [setting TRUNK_UNGATED_BANKS $ungated_banks]
-set port_budget [setting TRUNK_PORT_BUDGET 433]
 
 proc give_up {message} {
   puts "trunk report: ERROR, $message"
@@ -52,6 +52,9 @@ if {$parasitics eq ""} {
   give_up "no SPEF given (TRUNK_SPEF)"
 } elseif {$parasitics ne "placement" && ![file isfile $parasitics]} {
   give_up "no SPEF $parasitics"
+}
+if {$grade eq ""} {
+  give_up "no speed grade given (TRUNK_GRADE)"
 }
 
 # One corner a session
@@ -104,6 +107,15 @@ if {$parasitics eq "placement"} {
   set_propagated_clock [all_clocks]
 }
 set block [ord::get_db_block]
+
+# Period and port budget of the grade
+# The functional constraints derive the sample and decision port budget from the grade's period and leave
+# it in smp_port_budget.
+if {![info exists ::smp_port_budget] || ![string is double -strict $::smp_port_budget]} {
+  give_up "$constraints sets no smp_port_budget"
+}
+set port_budget $::smp_port_budget
+set period [get_property [get_clocks smp_clk] period]
 
 # Clock pins below a net
 # Returns the clock pins, the clock gates and any other load, through buffers and inverters.
@@ -379,7 +391,8 @@ foreach pin [dict get $rows SRAM_PINS] {
   dict set sram_pins [string map {\\ {}} $pin] [dict create region [dict get $region_of $pin] nominal $nominal($pin) \
     early $early($pin) late $late($pin) gated [expr {$pin in $port_sinks}]]
 }
-set figures [dict create corner $corner database $database spef $parasitics rows $row_figures order $row_order \
+set figures [dict create corner $corner database $database spef $parasitics period $period budget $port_budget \
+  rows $row_figures order $row_order \
   regions $region_names gates $gates budgets $budgets strays $strays \
   ports [dict create count $port_count unregistered $unregistered] \
   bank_gates $bank_gates sram_pins $sram_pins srams [llength $sram_banks] sram_banks $sram_banks]
@@ -411,7 +424,8 @@ proc figure {corner args} {
 }
 foreach corner {SS FF} {
   figure $corner complete
-  foreach {key value} [list database $database spef $parasitics order [figure SS order]] {
+  foreach {key value} [list database $database spef $parasitics period $period budget $port_budget \
+    order [figure SS order]] {
     if {[figure $corner $key] ne $value} {
       give_up "the $corner figures are of another $key"
     }
@@ -455,7 +469,8 @@ set max_insertion [setting TRUNK_MAX_INSERTION 380]
 set max_skew [setting TRUNK_MAX_SKEW 60]
 set min_gated [setting TRUNK_MIN_GATED_SHARE 85]
 
-line "eacc trunk report, written by scripts/trunk_report.tcl (make trunk-report) from $database and\
+line "eacc trunk report, $grade grade, smp_clk period [ps $period] ps, port budgets $port_budget ps"
+line "written by scripts/trunk_report.tcl (make trunk-report, GRADE picks the grade) from $database and\
 [expr {$parasitics eq "placement" ? "wires estimated from the placement" : $parasitics}]"
 line "database [hash $database], SPEF [expr {$parasitics eq "placement" ? "none" : [hash $parasitics]}],\
 constraints $constraints (functional mode), one session for each corner"

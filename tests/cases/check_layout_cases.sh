@@ -33,6 +33,17 @@ layout() {
     --pending "tests/cases/$pending" --out "$out/check_layout"
 }
 
+# graded PENDING SIGNOFF_MODE...: the good layout with a second functional mode (func_fast) on the faster
+# case clock, whose slack sign-off lists under the keys that --signoff-mode gives
+graded() {
+  local pending=$1
+  shift
+  python3 scripts/check_layout.py "$layouts/good.odb" --flow-sdc tests/cases/layout_case.sdc \
+    --mode "func=tests/cases/layout_case.sdc" --mode "func_fast=tests/cases/layout_case_fast.sdc" "$@" \
+    --route-report tests/cases/layout_route_clean.rpt --drc-report tests/cases/layout_drc_clean.rpt \
+    --pending "tests/cases/$pending" --out "$out/check_layout"
+}
+
 if [ -z "${LAYOUT_TOOL:-}" ] || [ ! -f "$layouts/good.odb" ]; then
   echo "FAILED: no layout tool or no case layouts in $layouts"
   exit 1
@@ -66,6 +77,14 @@ expect 1 "fail: setup/flow/SS" layout good.odb layout_case_fast.sdc layout_pendi
 expect 1 "fail: hold/flow/SS -" layout good.odb layout_case_early.sdc
 expect 2 "check_layout: ERROR, tests/cases/layout_pending_bad line 1 has no reason" \
   layout good.odb layout_case.sdc layout_pending_bad
+
+# Slack of a second speed grade, listed under that grade's own sign-off design
+expect 0 "note: setup/func_fast/SS is listed in tests/cases/layout_pending_grade as eacc_fast:slack:setup/func/*" \
+  graded layout_pending_grade --signoff-mode func_fast=eacc_fast:func
+expect 1 "fail: setup/func_fast/SS" graded layout_pending_grade
+expect 1 "fail: setup/func_fast/FF" graded layout_pending_slack --signoff-mode func_fast=eacc_fast:func
+expect 2 "check_layout: ERROR, --signoff-mode func_slow=eacc_slow:func: not NAME=DESIGN:MODE for a mode given" \
+  graded layout_pending_grade --signoff-mode func_slow=eacc_slow:func
 
 # Router violations and their open items
 expect 1 "fail: router_drc 1 Short on M4 at 17.9840 20.1600 um" \

@@ -33,7 +33,9 @@ expect() {
 # each corner and the sign-off report given, and one view left out, then the check on it at SS and FF. The
 # scan views and the chain list are those that scan_def, scan_table and chain_list name. The FF SDC refers
 # the port budgets to another register and takes 5 ps off the output delay, so that a swap of the two shows
-# in the timing as well as in the title line.
+# in the timing as well as in the title line. Where grade is set, the Liberty and SDC views are written
+# under view_name with header lines that name lib_grade and sdc_grade (the grade unless set, none if empty),
+# and the check looks for the views of check_name (view_name unless set) and that grade.
 scan_def=views_case_scan.def
 scan_table=views_case_scan.tsv
 chain_list=views_case_chains.tsv
@@ -41,6 +43,9 @@ views() {
   local name=$1 ss_sdc=${2:-views_case_func_SS.sdc} ff_sdc=${3:-views_case_func_FF.sdc}
   local report=${4:-views_case_report.json} left_out=${5:-}
   local folder=$out/$name
+  local view=${view_name:-views_case}
+  local sdc_title=${sdc_grade-${grade:-}}
+  local grade_options=()
   rm -rf "$folder"
   mkdir -p "$folder"
   cp tests/cases/views_case.v tests/cases/views_case.lef tests/cases/views_case.def "$folder/"
@@ -49,15 +54,24 @@ views() {
   printf 'stand-in database\n' > "$folder/views_case.odb"
   printf '\000\006\000\002\002\130' > "$folder/views_case.gds"
   for corner in SS FF; do
-    cp tests/cases/views_case.lib "$folder/views_case_$corner.lib"
+    {
+      [ -n "${grade:-}" ] && echo "/* views_case timing model, ${lib_grade:-$grade} grade, corner $corner */"
+      cat tests/cases/views_case.lib
+    } > "$folder/${view}_$corner.lib"
     cp tests/cases/views_case.spef "$folder/views_case_$corner.spef"
   done
-  cp "tests/cases/$ss_sdc" "$folder/views_case_func_SS.sdc"
-  cp "tests/cases/$ff_sdc" "$folder/views_case_func_FF.sdc"
+  cp "tests/cases/$ss_sdc" "$folder/${view}_func_SS.sdc"
+  cp "tests/cases/$ff_sdc" "$folder/${view}_func_FF.sdc"
+  if [ -n "$sdc_title" ]; then
+    sed -i "1s| constraints, mode | constraints, $sdc_title grade, mode |" "$folder/${view}"_func_*.sdc
+  fi
+  if [ -n "${grade:-}" ]; then
+    grade_options=(--grade-name "${check_name:-$view}" --grade "$grade")
+  fi
   [ -n "$left_out" ] && rm "$folder/$left_out"
-  python3 scripts/check_views.py "$folder" --design views_case --report "tests/cases/$report" --modes func \
-    --corners "SS FF" --liberty-dir "$PLATFORM_DIR/lib/NLDM" --timer "${VIEW_TIMER:-sta}" --jobs 2 --tolerance 1 \
-    --chain-list "tests/cases/$chain_list" --out "$folder/check"
+  python3 scripts/check_views.py "$folder" --design views_case "${grade_options[@]}" --report "tests/cases/$report" \
+    --modes func --corners "SS FF" --liberty-dir "$PLATFORM_DIR/lib/NLDM" --timer "${VIEW_TIMER:-sta}" --jobs 2 \
+    --tolerance 1 --chain-list "tests/cases/$chain_list" --out "$folder/check"
 }
 
 # scan NAME DEF [TABLE [CHAIN_LIST]]: the views with scan views or a chain list of the case's own
@@ -83,6 +97,23 @@ expect 1 "fail: sdc/func/FF title line names views_case mode func corner SS, not
   views corners views_case_func_SS.sdc views_case_func_SS.sdc
 expect 1 "fail: setup/func/FF -5.145 ps from sign-off, over 1.0 ps" \
   views corners views_case_func_SS.sdc views_case_func_SS.sdc
+
+# graded NAME SETTING...: the views of a speed grade, with grade, view_name and the rest as the settings give
+graded() {
+  local name=$1
+  shift
+  (export "$@"; views "$name")
+}
+
+# Views of a speed grade, under its own name and with its header lines
+fast=(grade="56 GS/s" view_name=views_case_56g)
+expect 0 "check_views: PASS" graded grade_good "${fast[@]}"
+expect 1 "fail: sdc/func/SS title line names the 1.5 GHz grade, not 56 GS/s" graded grade_sdc "${fast[@]}" sdc_grade="1.5 GHz"
+expect 1 "fail: sdc/func/FF title line names no grade, not 56 GS/s" graded grade_untitled "${fast[@]}" sdc_grade=
+expect 1 "fail: lib/FF header line names views_case grade 1.5 GHz corner FF, not views_case grade 56 GS/s corner FF" \
+  graded grade_lib "${fast[@]}" lib_grade="1.5 GHz"
+expect 2 "check_views: ERROR, missing $out/grade_name/views_case_56g_SS.lib" \
+  graded grade_name grade="56 GS/s" view_name=views_case check_name=views_case_56g
 
 # Scan views against the netlist's chains
 expect 1 "fail: chain0 position 0: view lists capture, the netlist has launch" scan swapped views_case_scan_swapped.def

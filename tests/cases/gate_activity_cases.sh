@@ -132,6 +132,9 @@ expect 2 "gate_activity: ERROR, the nonexistent run did not pass" \
 expect 2 "gate_activity: ERROR, the port gates are judged in the workload run, which no --run names" \
   python3 scripts/gate_activity.py --out "$out/runs" --run ui_step
 expect 2 "gate_activity: ERROR, no power window read from" activity --power-config "$out/absent.toml"
+sed 's/^design = .*/design = "tests\/cases\/absent.json"/' signoff/eacc.toml > "$out/no_design.toml"
+expect 2 "gate_activity: ERROR, no smp_clk period read from tests/cases/absent.json" \
+  activity --power-config "$out/no_design.toml"
 expect 2 "gate_activity: ERROR, --open workload:LANE9 names no run or no regional gate" activity --open workload:LANE9
 expect 2 "gate_activity: ERROR, --open workload:u_hist.u_level names no run or no regional gate" \
   activity --open workload:u_hist.u_level

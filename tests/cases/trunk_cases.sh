@@ -19,7 +19,8 @@ expect() {
     shift
   done
   shift
-  env TRUNK_DB="$TRUNK_DB" TRUNK_SPEF="$TRUNK_SPEF" TRUNK_REPORT="$out/trunk_report.txt" TRUNK_WORK="$out" "$@" \
+  env TRUNK_DB="$TRUNK_DB" TRUNK_SPEF="$TRUNK_SPEF" TRUNK_GRADE="1.5 GHz" TRUNK_REPORT="$out/trunk_report.txt" \
+    TRUNK_WORK="$out" "$@" \
     $TRUNK_TOOL scripts/trunk_report.tcl >"$out/last.log" 2>&1
   local actual=$?
   local missing=""
@@ -46,6 +47,9 @@ expect 2 "trunk report: ERROR, no SPEF given" -- TRUNK_SPEF=
 expect 2 "trunk report: ERROR, no database tests/cases/missing.odb" -- TRUNK_DB=tests/cases/missing.odb
 expect 2 "trunk report: ERROR, unknown corner TT" -- TRUNK_CORNER=TT
 expect 2 "^trunk report: ERROR, .*trunk_broken.sdc" -- TRUNK_SDC=tests/cases/trunk_broken.sdc
+expect 2 "trunk report: ERROR, no speed grade given" -- TRUNK_GRADE=
+expect 2 "trunk report: ERROR, tests/cases/trunk_no_budget.sdc sets no smp_port_budget" -- \
+  TRUNK_SDC=tests/cases/trunk_no_budget.sdc
 
 # A port window tightened to 5 ps, and a region that the layout lacks
 expect 1 "^port registers \([0-9]+\): .*, window 340 to 345 +FAIL$" "^region LANE8: no gate or no sinks +FAIL$" \
@@ -53,10 +57,15 @@ expect 1 "^port registers \([0-9]+\): .*, window 340 to 345 +FAIL$" "^region LAN
   TRUNK_GATES="FRONT CLASS LANE0 LANE1 LANE2 LANE3 LANE4 LANE5 LANE6 LANE7 LANE8 HIST READ"
 
 # A port gate whose enable misses its clock, more stage gates planned than the banks hold, and every bank
-# planned without stage gates
-expect 1 "^u_hist\.u_level +read +HIST +\|.* FAIL$" "^FAIL: [0-9]+ target\(s\) missed" -- \
-  TRUNK_SDC=tests/cases/trunk_late_port_enable.sdc
-expect 1 "^stage gates: [0-9]+, 90 planned, .*, 18 banks without 5, first .* FAIL$" -- TRUNK_STAGE_GATES_PER_BANK=5
+# planned without stage gates, the first two with the grade, period and port budget that their constraints
+# give in the first line
+expect 1 "^u_hist\.u_level +read +HIST +\|.* FAIL$" "^FAIL: [0-9]+ target\(s\) missed" \
+  "^eacc trunk report, 1\.5 GHz grade, smp_clk period 666\.7 ps, port budgets 433 ps$" \
+  "^Port budgets: 433 ps at the smp_ and dec_ ports" -- TRUNK_SDC=tests/cases/trunk_late_port_enable.sdc
+expect 1 "^stage gates: [0-9]+, 90 planned, .*, 18 banks without 5, first .* FAIL$" \
+  "^eacc trunk report, 56 GS/s grade, smp_clk period 571\.4 ps, port budgets 371 ps$" \
+  "^Port budgets: 371 ps at the smp_ and dec_ ports" -- TRUNK_STAGE_GATES_PER_BANK=5 \
+  TRUNK_SDC=constraints/eacc_56g_func.sdc TRUNK_GRADE="56 GS/s"
 expect 1 "^stage gates: [0-9]+, 0 planned, .*, [0-9]+ in banks planned without, first .* FAIL$" \
   "^  banks planned without stage gates: 27 of 27" -- TRUNK_UNGATED_BANKS="*"
 

@@ -162,11 +162,12 @@ stage runs with 8 threads and gives the same database on every run.
 | Command | What it does | Time |
 |---|---|---|
 | `make synth floorplan pdn scan place stitch cts route final eco vt gds` | one stage each, from the RTL to the ECO'd database, its leakage recovery (`build/eacc/10_vt.*`, the released layout) and its GDS; a stage runs again only when the content of its inputs changes | about 19 minutes in all (18.6 with the views in the release run) |
-| `make views` | the hand-off views in `build/eacc/views/` | about 4 minutes |
+| `make views` | the hand-off views in `build/eacc/views/`: SDC and Liberty for each speed grade (`eacc_*` at 1.5 GHz, `eacc_56g_*` at 56 GS/s), the other views shared | about 4 minutes with one grade; not yet timed with both |
 | `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
-| `make trunk-report` | the trunk report of the routed database, written to `doc/trunk_report.txt` | under a minute |
-| `make ci` | the test command: function sign-off, the full flow, the early sign-off, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 30 minutes (29.5 in a clean clone of e70e6f6 with an empty `HOME`, ending `ci: 17 passed, 0 failed`) |
-| `make signoff` | builds what is missing, runs the whole `signoff run` on `signoff/eacc.toml` with the whole-die DRC of the GDS beside it, then the own checks, the check of the views against the run and the cases of every own check (`SIGNOFF_RECORD=1` records the run's figures) | about 95 minutes and 36 GB (94.6 in the release run of 3481ef5) |
+| `make trunk-report` (`GRADE=56g`) | the trunk report of the routed database at one speed grade, written to `doc/trunk_report.txt` (`doc/trunk_report_56g.txt`) | under a minute |
+| `make ci` | the test command: function sign-off, the full flow, the early sign-off at both speed grades, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 30 minutes (29.5 in a clean clone of e70e6f6 with an empty `HOME`, ending `ci: 17 passed, 0 failed`) |
+| `make signoff` | builds what is missing, runs the whole `signoff run` on `signoff/eacc.toml` and then on `signoff/eacc_56g.toml`, with the whole-die DRC of the GDS beside them, then the own checks, the check of each grade's views against its run and the cases of every own check (`SIGNOFF_RECORD=1` records both runs' figures) | about 95 minutes and 36 GB with one grade (94.6 in the release run of 3481ef5); not yet timed with both |
+| `make check-views` (`GRADE=56g`) | the hand-off views of one speed grade timed afresh against that grade's sign-off run, `build/signoff/eacc/report.json` (`build/signoff/eacc_56g/report.json`), within 2 ps, and the scan chains traced again in the netlist | about 5 minutes with 8 threads |
 | `make drc-full` | the whole-die DRC: every rule of the flow's deck on every window, in tiles on six processes, the latch-up rule cell by placed cell, only the SRAM abstracts' own gaps set apart | about 50 to 72 minutes on six processes beside the command |
 | `make spare-report` | count, area, places and leakage of the spare cells of the routed database, and the cells used and left in each group | under a minute |
 | `make model` | the Murphi models, outside CI | about 4 minutes |
