@@ -243,12 +243,14 @@ Clocks and modes
 =============  ==================  ==================  ==============================================
 Clock          Frequency           Port                Clocks
 =============  ==================  ==================  ==============================================
-``smp_clk``    1.5 GHz (666.7 ps)  west edge, middle   everything but the two below, through 12 gates
+``smp_clk``    1.75 or 1.5 GHz     west edge, middle   everything but the two below, through 12 gates
 ``rd_clk``     1.0 GHz             east edge, middle   FIFO read side, readout port
 ``cfg_clk``    100 MHz             north edge          register file and register port
 =============  ==================  ==================  ==============================================
 
-The clocks are asynchronous to each other. Resets and the crossings are
+``smp_clk`` runs at 1.75 GHz (571.4 ps) in the 56 GS/s grade and at 1.5 GHz
+(666.7 ps) in the 1.5 GHz grade (section Speed grade). The clocks are
+asynchronous to each other. Resets and the crossings are
 described in "Mauchline-EACC interface", section Clocks and resets. There are
 two modes, named ``func`` and ``shift`` in the constraints and in sign-off. In
 ``shift`` all three clock ports run at 100 MHz, ``scan_en`` is 1 and every
@@ -704,7 +706,16 @@ exactly the cycle in which the enable loaded it before and is read only in
 the next, so the forwarding does not change. In the workload the banks of
 planes 1 and 2 hold these registers in about 63% of the cycles and the
 crossing banks in half, while the banks of plane 0 and the level bank load
-them nearly every cycle and pay for their gates. Each gate (ICGx8DC) stands
+them nearly every cycle. Their 36 gates drew 0.92 mW of their own and saved
+nothing (record "Power recovery of release 1.3"), and the level bank's B3
+gate missed its enable by 42.8 ps at the 56 GS/s grade (record "Release
+1.3's layout at the 56 GS/s grade"). These nine banks are therefore built
+without stage gates (``eacc_bank`` with ``STAGE_GATES`` at 0). Their stage
+registers take the bank's clock with the same load conditions as register
+enables, as in release 1.2, so they load in the same cycles and the
+function is the same. That leaves 72 stage gates in the other 18 banks. At
+four lanes plane 0 has two banks, each taking about half the points, and
+both keep their gates, as the crossing banks do. Each gate (ICGx8DC) stands
 amid its registers and drives them directly, through a BUFx6f for every 24 of
 them where they spread over more than 30 um. It hangs directly on the net of
 its region's tree below the taps that lands its registers nearest the mean of
@@ -1024,6 +1035,108 @@ Other budgets
      - about 85,000 placed, flat
      - 87,156 after the ECO round (record "Scan chains in order of clock
        arrival")
+
+
+Speed grade
+-----------
+
+The 56 GS/s ADC option clocks ``smp_clk`` at 1.75 GHz (571.4 ps). The ASIC
+keeps one die for both options and bins it at test, so one database must sign
+off at both grades. We build and close the layout at the faster grade: the
+flow's constraints carry 571.4 ps and the 56 GS/s port budgets (371 ps), and
+the 1.5 GHz grade then has 95.3 ps more on every ``smp_clk`` setup path and
+its port budgets 33 ps more (35% of the longer period). Hold does not depend
+on the period, since every ``smp_clk`` path starts and ends on the same edge,
+and shift is one mode for both grades. The functional constraints take the
+period from one variable per grade, from which the port budgets (65% of the
+period), the scan ports' budget in ``func`` (half the period) and the bound
+on the resets and crossings (one period) follow. Latencies stay 3 and 6
+cycles, one under each limit, at both grades.
+
+Release 1.3's layout timed at 571.4 ps (record "Release 1.3's layout at the 56
+GS/s grade") misses functional setup at SS by 83.7 ps on 6,223 endpoints. The
+misses lie between -67 and -84 ps in every unit, with the interpolators
+worst, because synthesis and every repair had aimed at 666.7 ps and stopped
+with 0 to 15 ps in hand nearly everywhere. So no class stood out that only a
+new pipeline stage could mend, and the first step was the flow at the grade.
+Its result decided the rest.
+
+.. list-table:: Failing classes at 571.4 ps, their fixes and costs
+   :header-rows: 1
+
+   * - Class (release 1.3's layout)
+     - Cause
+     - Fix
+     - Cost
+     - Gain
+   * - logic in every unit, -67 to -84 ps at SS
+     - synthesis and repairs aimed at 666.7 ps
+     - flow constraints at 571.4 ps, from synthesis to the ECO
+     - synthesized area +0.7% (17,676 against 17,553 um\ :sup:`2`), SLVT
+       before the leakage stage 12.7% of cells, power as below; no latency
+     - internal paths +11.8 ps at sign-off (first build at the grade,
+       before the leakage stage)
+   * - sample inputs, -2.3 ps against the neighbors' 340 ps, -20.0 ps at
+       sign-off
+     - 180 ps after budget and uncertainty, less 34 ps of OCV on the two
+       clocks and the register's setup, carry the input buffer, the hold
+       padding and the wire; an input's setup at SS and hold at FF add up
+       to 16 to 26 ps at sign-off
+     - the flow at the grade; the ECO trims the inputs' hold at FF to 10 ps
+       in place of 13, since those with the least setup held 15 to 17 ps
+       at FF at sign-off
+     - fewer delay cells; hold at FF of the trimmed inputs about 3 ps
+       lower
+     - +1.6 ps of setup at sign-off with the flow at the grade, and about
+       4 ps more expected from the trim
+   * - FRONT gate enable, +3.9 ps
+     - the gate takes its clock 87 ps down the trunk, its enable flop the
+       leaves' 340 ps
+     - none beyond the flow at the grade: a flop clocked at the gate's own
+       clock would sit about 250 ps before every other sink, past the 60 ps
+       of skew that counts every sink
+     - none
+     - +38.0 ps at SS in the trunk report of the first build
+   * - level histogram bank's B3 stage gate, -51.3 ps
+     - enable from ``u_hist.clear_valid``, which also drives the clear
+       multiplexers of all three histogram banks
+     - stage gates left out of that bank (below)
+     - as below
+     - the gate goes; the crossing banks' B3 gates had +15.7 ps
+   * - clock skew 42.5 ps, with the latest sinks behind stage gates
+     - a stage gate's registers land up to 27 ps after the other registers
+       of their bank (plane 0 +4.8 to +27.3 ps, plane 2 up to +24.1 ps,
+       plane 1 up to +11.3 ps, in the clock tree stage of the first build
+       at the grade); the banks of plane 0 and the level bank load their
+       stage registers in nearly every cycle, so their 36 gates save
+       nothing and cost 0.92 mW of their own (section Power)
+     - stage gates only in the banks of planes 1 and 2 and the two crossing
+       banks, 72 gates; the other nine banks load those registers through
+       enables
+     - 2,888 more cells and 1.2% more area at synthesis (69,261 cells,
+       17,893 um\ :sup:`2`), mostly enable multiplexers; no latency
+     - a third of the late sinks go, and 0.92 mW less the multiplexers
+   * - leakage stage
+     - it kept 15 ps of setup against the 1.5 GHz constraints, and the
+       decision outputs at the grade sit under that margin
+     - the stage runs on the 56 GS/s constraints, and a port path may lose
+       0.5 ps with no swapped cell on it (its budget's reference register
+       moves with the flops' clock loads)
+     - less leakage recovered than at 1.5 GHz
+     - standard-cell leakage at SS -37% on the first build at the grade
+
+Power follows the clock, so at the workload the 56 GS/s grade draws about
+1.75/1.5 of the 1.5 GHz figure, whose target of 210 mW becomes 245 mW there.
+Release 1.3's 191.6 mW at 1.5 GHz scales to about 224 mW, and the grade's
+larger netlist adds a little to that. The bench runs at 571.4 ps for the
+grade's power, over the same 2,400 accumulation cycles, which last 1,371 ns
+there (``signoff/eacc_56g.toml``).
+
+The clock tree, the gates and the port registers keep their targets at both
+grades: 320 to 360 ps at the port registers, no sink past 380 ps, at most 60
+ps of skew with SRAM pins and stage registers counted, and every regional,
+port and stage gate's enable met against its own clock at SS with hold at
+FF. The trunk report times them at each grade's period.
 
 
 Cells and lane count

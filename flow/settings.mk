@@ -210,7 +210,7 @@ GDS_ABSTRACTS = ^fakeregfile_128x64$$
 # sign-off run. Its tolerance (ps) covers the port budgets, because the router's session and sign-off can
 # pick different smp_clk registers whose clock arrivals, midway between early and late, lie within 0.02 ps
 # of each other, while their late arrivals lay up to 0.9 ps apart on release 1.3's layout.
-VIEW_RELEASE = 1.3
+VIEW_RELEASE = 1.4
 VIEW_CORNERS = SS TT FF
 VIEW_EXTRACTOR = openroad
 VIEW_TIMER = sta
