@@ -176,6 +176,8 @@ if arguments.used_spares:
     with open(arguments.used_spares) as handle:
         used_spares = {line.strip() for line in handle if line.strip()}
 counts = {name: 0 for name, *_ in MARKERS}
+# Each spare group carries one tie cell (spare_*_tie), which is drawn with the spares and counted apart
+spare_ties = 0
 marked = []
 for name, master, x, y, orient, region in cells:
     kind = classes.get(master, [])
@@ -205,6 +207,8 @@ for name, master, x, y, orient, region in cells:
     else:
         continue
     counts[marker] += 1
+    if marker == "spare" and name.endswith("_tie"):
+        spare_ties += 1
     marked.append((marker, x + width / 2, y + height / 2))
 
 for points in trunk_wires:
@@ -293,7 +297,10 @@ labels = {"trunk": "trunk and branch buffers", "gate": "regional gates", "bank g
 for name, _, _, size in MARKERS:
     if name == "used spare" and not used_spares:
         continue
-    entries.append(("marker", f"{labels[name]} ({counts[name]})", (marker_layers[name], size, name)))
+    label = f"{labels[name]} ({counts[name]})"
+    if name == "spare":
+        label = f"spare cells ({counts[name] - spare_ties:,}) and the tie cell of each group ({spare_ties})"
+    entries.append(("marker", label, (marker_layers[name], size, name)))
 entries.append(("gap", "", None))
 for color, legend, groups in PIN_KINDS:
     entries.append(("pin", legend, pin_layers[groups]))
