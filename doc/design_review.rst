@@ -14,7 +14,11 @@ section of the plan of that release, which left the plan with the change's
 own flow), against the change alone, and from the trial runs of its layout
 stage. Cases P1 to P5 come from the review of release 1.3's SRAM port clock
 gates, against the requirements, the plan's section Power and the change
-alone, and cases Q1 onwards from the review of its bank stage gates. High severity
+alone, and cases Q1 onwards from the review of its bank stage gates. Cases G1
+to G7 come from the review of release 1.4's 56 GS/s speed grade, against the
+requirements, the plan's section Speed grade and the change alone; G1 to G3
+were found on an intermediate commit (1eb5595) and were fixed before the
+change was complete. High severity
 means that a requirement fails or the design cannot be built as planned, and medium means a
 target at risk or a large cost. The last column names the runs that cover
 the case and what they show now. Bench runs are the testbench's ``+test=``
@@ -579,3 +583,58 @@ typical-only view are estimates.
      - The plan gives the multiplexers as about 5,100 and the gates' own power
        as measured (16 uW an ICGx8DC, 1.8 mW in all).
      - sign-off ``power`` on the trial layouts and the release
+   * - G1
+     - The leakage stage timed the functional mode with the 1.5 GHz
+       constraints unless its SDC was given by hand, so with its 15 ps margin
+       it could let paths fall to about -80 ps at 571.4 ps; on the grade's
+       second build 7,302 internal endpoints had less than 80 ps at SS.
+     - high
+     - The stage takes the 56 GS/s functional SDC (``VT_FUNC_SDC``), whose
+       period is the shorter and whose hold checks equal the 1.5 GHz ones.
+     - sign-off ``slack`` of both configurations in the release 1.4 run
+   * - G2
+     - The trunk report kept a 433 ps port budget at the 56 GS/s grade and
+       reported -41.9 ps (inputs) and -35.0 ps (outputs) against 340 ps on a
+       layout that met the grade.
+     - medium
+     - The report reads the period and the budget from the grade's SDC and
+       names the grade on its first line.
+     - trunk cases (a missing grade, an SDC without a budget, the first line
+       at each grade); ``doc/trunk_report_56g.txt``
+   * - G3
+     - Neither ``make signoff`` nor CI ran the 56 GS/s configuration.
+     - medium
+     - ``make signoff`` runs both configurations one after the other and
+       checks each grade's views and trunk report; CI runs the grade's early
+       sign-off and trunk report.
+     - the release 1.4 run, ``make ci``
+   * - G4
+     - The ``drc`` tool row of ``signoff/pending`` was keyed ``eacc``, which
+       does not reach the configuration named ``eacc_56g``, so the grade's
+       whole run would have ended FAIL on the same SRAM abstract markers
+       that leave the 1.5 GHz run OPEN.
+     - medium
+     - The row is keyed ``eacc*``.
+     - the release 1.4 run's 56 GS/s verdict
+   * - G5
+     - ``design_56g.json`` named the 1.5 GHz functional SDC as the flow's,
+       which sign-off noted at the grade.
+     - low
+     - It names the grade's SDC.
+     - sign-off ``sdc`` at the grade, without the note
+   * - G6
+     - The plan derived the port, macro and gate-enable budgets at 666.7 ps
+       only, while the layout is closed at 571.4 ps, where they leave 123 ps
+       in and 51 ps out (derated), 269 ps for the macro read and 257 ps of
+       wire after a gate's enable flop.
+     - low
+     - The plan's section Budgets gives both grades.
+     - trunk report at the grade (FRONT enable, output setup)
+   * - G7
+     - The 56 GS/s bench ran ``smp_clk`` at 572 ps, because its 1 ps
+       timescale rounds the 285.7 ps half period, so the grade's power was
+       read about 0.1% low.
+     - low
+     - ``design_56g.json`` gives the bench a timescale of 1ns/100fs; the locked
+       bench is unchanged.
+     - the grade's ``workload`` run reports ``smp_clk`` at 0.571400 ns

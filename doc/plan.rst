@@ -961,26 +961,28 @@ Budgets
 Port paths
 ~~~~~~~~~~
 
-The external delays of 433 ps count from the mean clock arrival at the port
-registers, which leaves 666.7 - 433 - 20 = 214 ps for each path from pin to
-register or register to pin. The flop figures are DFFHQNx1, LVT, SS (0.63 V,
-100 C), at 40 ps clock slew, 20 ps data slew and 2.88 fF of load.
+The external delays, 371 ps at the 56 GS/s grade and 433 ps at 1.5 GHz,
+count from the mean clock arrival at the port registers, which leaves
+571.4 - 371 - 20 = 180 ps, or 666.7 - 433 - 20 = 214 ps, for each path from
+pin to register or register to pin. The flop figures are DFFHQNx1, LVT, SS
+(0.63 V, 100 C), at 40 ps clock slew, 20 ps data slew and 2.88 fF of load.
 
-============================================  ========  ========
-Item                                          Input     Output
-============================================  ========  ========
-period less external delay and uncertainty    213.7 ps  213.7 ps
-OCV on the port register's clock (5% of 340)  -17       -17
-OCV on the mean arrival (5% of 340)           -17       -17
-register spread about the mean                -15       -15
-setup (8.1 ps)                                -8
-clock-to-Q (75.9 ps, +5%)                               -80
-left for wire and port buffer, derated        157 ps    85 ps
-the same, nominal                             149 ps    81 ps
-============================================  ========  ========
+============================================  ========  ========  ========  ========
+Item                                          In, 56G   Out, 56G  In, 1.5G  Out, 1.5G
+============================================  ========  ========  ========  ========
+period less external delay and uncertainty    180.4 ps  180.4 ps  213.7 ps  213.7 ps
+OCV on the port register's clock (5% of 340)  -17       -17       -17       -17
+OCV on the mean arrival (5% of 340)           -17       -17       -17       -17
+register spread about the mean                -15       -15       -15       -15
+setup (8.1 ps)                                -8                  -8
+clock-to-Q (75.9 ps, +5%)                               -80                 -80
+left for wire and port buffer, derated        123 ps    51 ps     157 ps    85 ps
+the same, nominal                             117 ps    49 ps     149 ps    81 ps
+============================================  ========  ========  ========  ========
 
 After the scan swap the port registers are SDFHx1 (clock-to-Q 77.5 ps, setup
-23.0 ps at the same point), which leaves 135 ps in and 79 ps out, nominal. We
+23.0 ps at the same point), which leaves 135 ps in and 79 ps out, nominal, at
+1.5 GHz, and 103 ps in and 47 ps out at the 56 GS/s grade. We
 take no credit for pessimism removal on the shared trunk, which would give
 back part of the 34 ps.
 
@@ -1010,24 +1012,30 @@ Other budgets
      - Plan
      - Measured
    * - decision latency
-     - 3 cycles of the allowed 4
-     - 3 (bench run ``workload``, sign-off bench check on commit d2e9fab)
+     - 3 cycles of the allowed 4, at both grades
+     - 3 (bench run ``workload``, sign-off bench check on commit d2e9fab;
+       3 at 571.4 ps on commit ade54a1)
    * - threshold loop
-     - 6 cycles of the allowed 7
-     - 6 (the same run)
+     - 6 cycles of the allowed 7, at both grades
+     - 6 (the same runs)
    * - macro read
-     - 666.7 - 20 - 240 - 34 (OCV) - 8 (setup) = 365 ps to the B2 register
+     - 571.4 - 20 - 240 - 34 (OCV) - 8 (setup) = 269 ps to the B2 register
+       at the 56 GS/s grade, 365 ps at 1.5 GHz
      - estimate only (typical-only SRAM view)
    * - increment and forward
      - one 32-bit saturating increment and a four-way select in a cycle
      - met, sign-off's setup passes in both modes at every corner (record
        "Clock closure: leaf slew and skew on the routed database")
    * - macro write
-     - about 470 ps after clock-to-Q, setup, OCV and the 10 ps advance
+     - about 375 ps after clock-to-Q, setup, OCV and the 10 ps advance at the
+       56 GS/s grade, about 470 ps at 1.5 GHz
      - estimate only (typical-only SRAM view)
    * - gate enable
-     - about 270 ps of wire after the flop
-     - 195.0 to 334.1 ps of setup slack at SS (trunk report)
+     - 571.4 + 0.95 x 120 - 1.05 x 340 - 20 - 52 = 257 ps of wire after the
+       flop at the 56 GS/s grade for a gate 120 ps down the trunk (about 350
+       ps at 1.5 GHz); FRONT, 82 ps down, has about 220 ps
+     - 195.0 to 334.1 ps of setup slack at SS at 1.5 GHz in release 1.1
+       (trunk report); at 571.4 ps see the release 1.4 record
    * - SLVT
      - at most 28% of cells, LVT elsewhere
      - 9.35% of the ECO netlist's cells (``scripts/slvt_share.py``)
