@@ -299,7 +299,7 @@ for name, _, _, size in MARKERS:
         continue
     label = f"{labels[name]} ({counts[name]})"
     if name == "spare":
-        label = f"spare cells ({counts[name] - spare_ties:,}) and the tie cell of each group ({spare_ties})"
+        label = f"spare cells ({counts[name] - spare_ties:,}), group ties ({spare_ties})"
     entries.append(("marker", label, (marker_layers[name], size, name)))
 entries.append(("gap", "", None))
 for color, legend, groups in PIN_KINDS:
@@ -334,8 +334,9 @@ for kind, label, target in entries:
                 y -= 2.8
             text(", ".join(groups[start:start + 4]), legend_x + 13, y - 3.4, 2.2)
 
-print("picture_placement: " + ", ".join(f"{labels[name]} {count}" for name, count in counts.items())
-      + f", trunk wire segments {len(trunk_wires)}, signal pins {len(pins)}")
+shown = dict(counts, spare=counts["spare"] - spare_ties)
+print("picture_placement: " + ", ".join(f"{labels[name]} {count}" for name, count in shown.items())
+      + f", spare group ties {spare_ties}, trunk wire segments {len(trunk_wires)}, signal pins {len(pins)}")
 if counts["spare"] == 0:
     print("picture_placement: no spare cells (spare_*) in this database")
 if counts["used spare"] != len(used_spares):
