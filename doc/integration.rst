@@ -3,13 +3,13 @@ Mauchline-EACC integration notes
 
 Mauchline-EACC (level ``eacc``) is the eye accumulator of one input channel of
 the acquisition ASIC, and the chip carries four instances, one behind each
-channel's 48 GS/s ADC. It is a hard block in ASAP7 with three clocks of its
+channel's ADC, at 48 GS/s or, in the 56 GS/s option, 56 GS/s. It is a hard block in ASAP7 with three clocks of its
 own, 27 SRAM macros inside and pins on three edges. Every ``smp_clk`` cycle it
 takes 32 samples from the channel's clock recovery and trigger neighbor and
 returns a PAM4 decision for every UI. With accumulation stopped it streams its
 counters out on the readout port. The ports and registers are specified in
 "Mauchline-EACC interface", and these notes give what the chip must provide
-around the block in release 1.0. Measured figures are read from the hand-off
+around the block in release 1.4. Measured figures are read from the hand-off
 views and from the trunk report, which ``make trunk-report`` generates from the
 routed database and its SPEF and which is committed beside these notes.
 
@@ -83,13 +83,16 @@ Clocks
 ===========  ==================  ===================  ========================  ==========================
 Clock        Rate                Source               Pin                       Setup / hold uncertainty
 ===========  ==================  ===================  ========================  ==========================
-``smp_clk``  1.5 GHz (666.7 ps)  channel PLL          west edge, middle, M6     20 / 8 ps
+``smp_clk``  1.75 or 1.5 GHz     channel PLL          west edge, middle, M6     20 / 8 ps
 ``rd_clk``   1.0 GHz (1 ns)      readout fabric       east edge, middle, M4     30 / 8 ps
 ``cfg_clk``  100 MHz (10 ns)     register bus         north edge, M5            300 / 8 ps
 ===========  ==================  ===================  ========================  ==========================
 
-The periods and uncertainties are the specification's limits, and both modes'
-constraints carry them. The three clocks are asynchronous to each other, and
+``smp_clk`` runs at 1.75 GHz (571.4 ps) in the 56 GS/s grade and at 1.5 GHz
+(666.7 ps) in the 1.5 GHz grade. One database serves both, and the chip bins
+each die at test. The periods and uncertainties are the specification's
+limits, each grade's functional constraints carry its period, and the shift
+constraints serve both grades. The three clocks are asynchronous to each other, and
 the block synchronizes every crossing itself. In scan shift the tester drives
 all three clock pins at 100 MHz, with 300 ps setup and 8 ps hold uncertainty.
 Every clock must run while its reset is asserted, and ``smp_clk`` must run for
@@ -115,28 +118,30 @@ The trunk report gives, at SS:
      - Derated, early / late
    * - port registers
      - 320 to 360 ps
-     - 340.1 to 349.7 ps
-     - 310.5 / 367.1 ps
+     - 335.3 to 344.5 ps
+     - 306.1 / 361.7 ps
    * - port registers, mean
      - 340 ps
-     - 342.2 ps
-     - 313.3 / 359.3 ps
+     - 340.1 ps
+     - 310.9 / 357.1 ps
    * - latest ``smp_clk`` sink
      - at most 380 ps
-     - 359.0 ps (CLASS)
-     - 376.9 ps
+     - 370.1 ps (a stage register of LANE1)
+     - 388.6 ps
    * - ``rd_clk`` sinks
      -
-     - 91.9 to 105.6 ps, mean 98.6 ps
+     - 79.6 to 92.7 ps, mean 85.8 ps
      -
    * - ``cfg_clk`` sinks
      -
-     - 119.6 to 150.1 ps, mean 135.7 ps
+     - 103.2 to 125.9 ps, mean 111.6 ps
      -
 
-At FF the port registers see 192.8 to 198.1 ps. These figures come from the
-trunk report of release 1.1 (record "Release 1.1 sign-off run"). The report also lists every
-clock region and the enable slack at each of the 12 regional gates.
+At FF the port registers see 190.2 to 206.0 ps. These figures come from the
+trunk reports of release 1.4 (``doc/trunk_report.txt`` and
+``doc/trunk_report_56g.txt``, which give the same arrivals, since they do
+not depend on the period). The reports also list every clock region and the
+enable slack at each regional, port and stage gate at the grade's period.
 
 
 Port budgets
@@ -152,12 +157,12 @@ side covers its own hold.
 
    * - Ports
      - Clock
-     - Input and output delay, ``func``
+     - Input and output delay, ``func``, 56 GS/s and 1.5 GHz
      - ``shift``
    * - ``smp_data``, ``smp_phase``, ``smp_acc`` in, ``dec_data``,
        ``dec_valid`` out
      - ``smp_clk``
-     - 433 ps
+     - 371 ps and 433 ps
      - 5 ns
    * - ``rd_ready`` in, ``rd_data``, ``rd_valid``, ``rd_last`` out
      - ``rd_clk``
@@ -170,7 +175,7 @@ side covers its own hold.
      - 5 ns
    * - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``
      - ``smp_clk``
-     - 333 ps
+     - 286 ps and 333 ps
      - 5 ns
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``rd_clk``
@@ -191,8 +196,9 @@ side covers its own hold.
 
 The chains are idle in ``func``, and the scan ports keep half of their chain
 clock's period there so that the chain ends stay timed. The reset pins are
-asynchronous and get no input delay. Inside the block each is bounded to
-666.7 ps from the pin to its synchronizers.
+asynchronous and get no input delay. Inside the block each is bounded to one
+``smp_clk`` period of the grade from the pin to its synchronizers, and to
+571.4 ps in ``shift``. The crossings between the clocks take the same bound.
 
 Sign-off counts every budget from the mean clock arrival at the port registers
 of its clock, and derates that arrival like any clock path. The hand-off SDC
@@ -202,22 +208,25 @@ with ``-reference_pin`` on every port delay. The neighbor, however, sees the
 report therefore also times those budgets against a fixed 340 ps without
 derate. Because 340 ps is an SS figure, only the SS rows are judged:
 
-=======  =======  ===========  ================
-Ports    Check    Slack, SS    Worst port
-=======  =======  ===========  ================
-inputs   setup    23.7 ps      ``smp_data[36]``
-inputs   hold     62.2 ps      ``smp_phase[9]``
-outputs  setup    40.6 ps      ``dec_data[9]``
-outputs  hold     65.1 ps      ``dec_data[25]``
-=======  =======  ===========  ================
+=======  =======  ==================  ==================  ==================
+Ports    Check    Slack, 56 GS/s      Slack, 1.5 GHz      Worst port
+=======  =======  ==================  ==================  ==================
+inputs   setup    20.1 ps             53.4 ps             ``smp_data[316]``
+inputs   hold     45.9 ps             45.9 ps             ``smp_data[193]``
+outputs  setup    27.0 ps             60.3 ps             ``dec_data[38]``
+outputs  hold     64.5 ps             64.5 ps             ``dec_data[49]``
+=======  =======  ==================  ==================  ==================
 
-The neighbor must deliver its samples to the block's pins within 433 ps of its
-own clock edge at SS, clock-to-Q and the wire across the die included, and it
-must take the decisions within 433 ps of the block's pins, its setup included.
-Behind the 433 ps the block keeps only about 135 ps (in) and 79 ps (out) for
-its own wire and buffers, an estimate from the kit's flop figures
-("Mauchline-EACC plan", section Budgets), so neither budget can be moved
-towards the block.
+The neighbor must deliver its samples to the block's pins within 371 ps
+(56 GS/s) or 433 ps (1.5 GHz) of its own clock edge at SS, clock-to-Q and the
+wire across the die included, and it must take the decisions within the same
+time of the block's pins, its setup included. Behind that the block keeps only
+about 103 ps (in) and 47 ps (out) for its own wire and buffers at the 56 GS/s
+grade, and 135 ps and 79 ps at 1.5 GHz, an estimate from the kit's flop
+figures ("Mauchline-EACC plan", section Budgets), so neither budget can be
+moved towards the block. Against sign-off's own reference register the
+sample inputs are the tightest paths of the block at the 56 GS/s grade, with
++1.8 ps of setup at SS and +2.2 ps of hold at FF (release record).
 
 
 Register and readout ports
@@ -476,28 +485,31 @@ Hand-off views
    * - ``eacc.v``
      - netlist with the scan chains stitched, without fill, decap and tap
        cells
-   * - ``eacc_SS.lib``, ``eacc_TT.lib``, ``eacc_FF.lib``
-     - timing models, one session each, written from the ``func`` SDC of the
-       same corner without ``set_driving_cell``, because the chip's own cells
-       drive these ports
+   * - ``eacc_SS.lib``, ``eacc_TT.lib``, ``eacc_FF.lib``; ``eacc_56g_SS.lib``,
+       ``eacc_56g_TT.lib``, ``eacc_56g_FF.lib``
+     - timing models of the 1.5 GHz and the 56 GS/s grade, one session each,
+       written from the grade's ``func`` SDC of the same corner without
+       ``set_driving_cell``, because the chip's own cells drive these ports
    * - ``eacc_SS.spef``, ``eacc_TT.spef``, ``eacc_FF.spef``
      - OpenROAD's extraction with the kit's only rule set, so the three files
        hold one extraction
    * - ``eacc_func_SS.sdc``, ``eacc_func_TT.sdc``, ``eacc_func_FF.sdc``,
-       ``eacc_shift_SS.sdc``, ``eacc_shift_TT.sdc``, ``eacc_shift_FF.sdc``
-     - plain SDC of each mode and corner without paths or helper procedures,
-       time in ps, propagated clocks, port delays referenced to one register
-       per clock with ``-reference_pin``
+       ``eacc_shift_SS.sdc``, ``eacc_shift_TT.sdc``, ``eacc_shift_FF.sdc``;
+       the same with ``eacc_56g_`` for the 56 GS/s grade
+     - plain SDC of each grade, mode and corner without paths or helper
+       procedures, time in ps, propagated clocks, port delays referenced to
+       one register per clock with ``-reference_pin``; the two grades' shift
+       SDC differ only in their title
    * - ``eacc_scan.def``, ``eacc_scan.tsv``
      - the scan chains in a DEF ``SCANCHAINS`` section and as a table of
        ports, clock, enable, length and inversion (section Scan view)
 
-Each SDC belongs to one corner, and its title line names the mode and the
-corner. The reference register of each clock is the one nearest the mean
+Each SDC belongs to one grade and corner, and its title line names the
+grade, the mode and the corner. The reference register of each clock is the one nearest the mean
 clock arrival at that corner, as in sign-off, so it differs between the
 corners (for the ``smp_`` and ``dec_`` ports of ``func`` it is a different
-register at each of the three). A chip reads the views of one corner
-together:
+register at each of the three). A chip reads the views of one grade and corner
+together. For the 1.5 GHz grade:
 
 ======  ====================  =====================  ================  ===============
 Corner  Functional SDC        Shift SDC              Parasitics        Timing model
@@ -507,14 +519,17 @@ TT      ``eacc_func_TT.sdc``  ``eacc_shift_TT.sdc``  ``eacc_TT.spef``  ``eacc_TT
 FF      ``eacc_func_FF.sdc``  ``eacc_shift_FF.sdc``  ``eacc_FF.spef``  ``eacc_FF.lib``
 ======  ====================  =====================  ================  ===============
 
-A register chosen at another corner moves the port budgets by a few
+For the 56 GS/s grade the SDC and Liberty files carry ``eacc_56g_`` in
+place of ``eacc_`` (``eacc_56g_func_SS.sdc``, ``eacc_56g_SS.lib``), with the
+same SPEF. A register chosen at another corner moves the port budgets by a few
 picoseconds. In release 1.3 one SDC a mode served all three corners with one
 register per clock, and functional setup at TT came out 2.9 ps away from
 sign-off's.
 
-``make check-views`` times the netlist, SPEF and SDC of every mode and corner
-afresh in OpenSTA, each corner with its own SDC, and compares the worst setup
-and hold with those of a sign-off run, within 2 ps. It also checks that every
+``make check-views`` (``GRADE=56g`` for the 56 GS/s grade) times the netlist,
+SPEF and SDC of every mode and corner afresh in OpenSTA, each corner with its
+own SDC, and compares the worst setup and hold with those of the grade's
+sign-off run, within 2 ps. It also checks that every
 SDC is plain and names its own mode and corner, and it holds the scan view to
 the netlist.
 

@@ -2,10 +2,11 @@ Mauchline-EACC plan
 ===================
 
 Mauchline-EACC (level ``eacc``) builds the eye diagram of one PAM4 channel of
-the oscilloscope's acquisition ASIC. Every cycle of the 1.5 GHz ``smp_clk`` it
-takes 32 ten-bit samples from the ADC, decides the PAM4 level at each UI
-center, tracks the four levels and three thresholds, and adds one eye point per
-lane to 32-bit counters held in 27 SRAM macros. With accumulation stopped the
+the oscilloscope's acquisition ASIC. Every cycle of ``smp_clk`` (1.75 GHz in
+the 56 GS/s grade, 1.5 GHz in the 1.5 GHz grade) it takes 32 ten-bit samples
+from the ADC, decides the PAM4 level at each UI center, tracks the four levels
+and three thresholds, and adds one eye point per lane to 32-bit counters held
+in 27 SRAM macros. With accumulation stopped the
 counters stream out on a 64-bit valid/ready port on ``rd_clk``. The block is
 hardened flat in ASAP7, on a planned trunk for ``smp_clk`` with 12 regional
 clock gates. What is seen at the ports and registers is specified in
@@ -19,7 +20,8 @@ run record under ``runs/`` that gave it, by its title. The RTL was frozen at
 commit efb9679 (record "RTL freeze") for releases 1.0 and 1.1. Release 1.2
 added ``CONTROL.ACC_FORCE`` by metal, and release 1.3, a new base-layer
 spin, takes it into the RTL and adds the clock gates inside the banks (section
-Power). Figures given with a stage report up to scan stitching
+Power). Release 1.4, another base-layer spin, closes the same function at the
+56 GS/s grade as well (section Speed grade). Figures given with a stage report up to scan stitching
 (2_floorplan.rpt, 5_place.rpt, 5a_stitch.rpt) are those of release 1.1 unless
 the release 1.3 record gives new ones. Figures marked "trunk report" are read from the trunk report of
 the routed database, which is committed with "Mauchline-EACC integration
