@@ -209,14 +209,15 @@ $(VIEW_SPEFS) &: $(STAMP_DIR)/views
 	  > $(LOG_DIR)/views_parasitics.log 2>&1 || { tail -20 $(LOG_DIR)/views_parasitics.log; rm -f $(VIEW_SPEFS); exit 1; }
 
 # grade_views GRADE NAME CORNER: the SDC of each mode and the timing model of one grade at one corner
-# The func step also writes the constraints of the corner's timing model, which make keeps.
+# The func step also writes the constraints of the corner's timing model, which make keeps. The shift step
+# takes its reference registers from the func SDC of the same grade and corner.
 define grade_views
 $(VIEWS_DIR)/$(2)_func_$(3).sdc $(REPORTS_DIR)/views_model_$(2)_$(3).sdc &: $(VIEWS_DIR)/$(DESIGN)_$(3).spef
 	VIEWS_STEP=func VIEWS_CORNER=$(3) VIEWS_NAME=$(2) VIEWS_GRADE="$(GRADE_TITLE_$(1))" FUNC_SDC=$(FUNC_SDC_$(1)) \
 	  VIEWS_MODEL_SDC=$(REPORTS_DIR)/views_model_$(2)_$(3).sdc $(VIEW_ENV) $(VIEW_TOOL) flow/views.tcl \
 	  > $(LOG_DIR)/views_$(2)_func_$(3).log 2>&1 || { tail -20 $(LOG_DIR)/views_$(2)_func_$(3).log; \
 	  rm -f $(VIEWS_DIR)/$(2)_func_$(3).sdc $(REPORTS_DIR)/views_model_$(2)_$(3).sdc; exit 1; }
-$(VIEWS_DIR)/$(2)_shift_$(3).sdc: $(VIEWS_DIR)/$(DESIGN)_$(3).spef
+$(VIEWS_DIR)/$(2)_shift_$(3).sdc: $(VIEWS_DIR)/$(DESIGN)_$(3).spef $(VIEWS_DIR)/$(2)_func_$(3).sdc
 	VIEWS_STEP=shift VIEWS_CORNER=$(3) VIEWS_NAME=$(2) VIEWS_GRADE="$(GRADE_TITLE_$(1))" SHIFT_SDC=$(SHIFT_SDC) \
 	  $(VIEW_ENV) $(VIEW_TOOL) flow/views.tcl > $(LOG_DIR)/views_$(2)_shift_$(3).log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/views_$(2)_shift_$(3).log; rm -f $(VIEWS_DIR)/$(2)_shift_$(3).sdc; exit 1; }

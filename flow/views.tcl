@@ -89,6 +89,48 @@ proc write_mode_sdc {mode corner source} {
   file delete $file.raw
 }
 
+# Reference registers of shift
+# Shift holds every gate's test enable at 1, and the timer passes no clock through a gate whose enable is
+# held at 1, so in this session the registers behind the gates have no arrival, and the helper picked an
+# ungated register (u_control.u_link.plane_map[20] at FF on release 1.4, hold 7.3 ps better than sign-off).
+# Sign-off passes the clock through the gates in shift, where the arrivals are those of func, and picks
+# the same register as in func. So each clock takes the register of the func SDC of the grade and corner.
+proc use_func_references {file func_file} {
+  set references [dict create]
+  set input [open $func_file]
+  foreach line [split [read $input] \n] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+        error "$func_file gives clock $clock two reference registers"
+      }
+      dict set references $clock $pin
+    }
+  }
+  close $input
+  set input [open $file]
+  set lines [split [read $input] \n]
+  close $input
+  set changed 0
+  set kept {}
+  foreach line $lines {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      if {![dict exists $references $clock]} {
+        error "$func_file gives clock $clock no reference register"
+      }
+      set func_pin [dict get $references $clock]
+      if {$func_pin ne $pin} {
+        set line [string map [list "-reference_pin \[get_pins \{$pin\}\]" "-reference_pin \[get_pins \{$func_pin\}\]"] $line]
+        incr changed
+      }
+    }
+    lappend kept $line
+  }
+  set output [open $file w]
+  puts -nonewline $output [join $kept \n]
+  close $output
+  puts "shift reference registers from [file tail $func_file]: [dict size $references] clocks, $changed port delays changed"
+}
+
 # Scan chains
 # Each chain is traced back from its scan_out pin through the repeaters and the SI pins of its flops to
 # its scan_in pin, so the view holds the order that is wired, not the order that was planned. Spare cells
@@ -251,6 +293,7 @@ switch $step {
   shift {
     read_spef $views/${design}_$step_corner.spef
     write_mode_sdc shift $step_corner $::env(SHIFT_SDC)
+    use_func_references $views/${grade_name}_shift_$step_corner.sdc $views/${grade_name}_func_$step_corner.sdc
   }
   abstract {
     read_db $::env(LAYOUT).odb
