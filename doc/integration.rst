@@ -406,41 +406,46 @@ Power
 -----
 
 At the workload (sign-off ``power``: the bench's ``workload`` run on the
-routed netlist, mode ``func``, SS, over the 1,590 ns of its accumulation
-window) release 1.3 draws 191.64 mW, against 292.2 mW in release 1.2. The
-figures rest on the SRAM's typical-only view and are estimates. The
-release record ("Release 1.3 sign-off run", its third run of commit 3481ef5) has the run, and
-``scripts/power_breakdown.py`` splits its instance table:
+routed netlist, mode ``func``, SS, over its 2,400 accumulation cycles) release
+1.4 draws 194.47 mW at 1.5 GHz and 226.47 mW at 1.75 GHz, against 191.64 mW
+in release 1.3. The 56 GS/s grade's bench runs at 571.4 ps, so its window is
+1,355 ns of the 1,371 that those cycles take, against 1,590 ns of 1,600 at
+1.5 GHz. The figures rest on the SRAM's typical-only view and are estimates.
+The release record ("Release 1.4 sign-off run") has the runs, and
+``scripts/power_breakdown.py`` splits their instance tables:
 
-=======================================  ============  ============
-Group (workload, SS)                     Release 1.2   Release 1.3
-=======================================  ============  ============
-SRAM clock pins and accesses             218.51 mW     129.09 mW
-SRAM leakage                             3.48 mW       3.48 mW
-clock tree and gates                     15.86 mW      14.61 mW
-registers                                35.13 mW      30.01 mW
-combinational                            17.64 mW      13.68 mW
-standard-cell leakage                    1.62 mW       0.77 mW
-standard cells in all                    70.25 mW      59.07 mW
-total                                    292.23 mW     191.64 mW
-=======================================  ============  ============
+=======================================  ============  ============  ============
+Group (workload, SS)                     1.3, 1.5 GHz  1.4, 1.5 GHz  1.4, 56 GS/s
+=======================================  ============  ============  ============
+SRAM clock pins and accesses             129.09 mW     129.10 mW     151.11 mW
+SRAM leakage                             3.48 mW       3.48 mW       3.48 mW
+clock tree and gates                     14.61 mW      15.53 mW      18.08 mW
+registers                                30.01 mW      30.70 mW      35.76 mW
+combinational                            13.68 mW      14.57 mW      16.95 mW
+standard-cell leakage                    0.77 mW       1.09 mW       1.09 mW
+standard cells in all                    59.07 mW      61.89 mW      71.88 mW
+total                                    191.64 mW     194.47 mW     226.47 mW
+=======================================  ============  ============  ============
 
-Most of the saving is the SRAM clock pins. Each macro's ``rclk`` and
-``wclk`` now sit behind a port gate of their own that passes an edge only in
-a cycle in which the port reads or writes, so the power follows the plane
-table. At its reset value a point goes to 1.75 of its lane's three planes on
-average, and the banks of planes 1 and 2 see about 37% of the edges. A chip
-that maps every class to all three planes draws up to about 10 mW more per
-lane, about 80 mW for the block, and one that maps fewer draws less. The
-stage gates of the banks follow the same shares. Standard-cell leakage is
-half of release 1.2's, since 77% of the cells are now RVT.
+The power follows the clock: everything but leakage rises by 1.75/1.5 at the
+56 GS/s grade, and the grade's limit is 245 mW against 210 mW. Each macro's
+``rclk`` and ``wclk`` sit behind a port gate of their own that passes an
+edge only in a cycle in which the port reads or writes, so the SRAM power
+follows the plane table. At its reset value a point goes to 1.75 of its
+lane's three planes on average, and the banks of planes 1 and 2 see about
+37% of the edges. A chip that maps every class to all three planes draws up
+to about 10 mW more per lane at 1.5 GHz (about 12 mW at 1.75 GHz), and one
+that maps fewer draws less. Standard-cell power is up 2.8 mW at 1.5 GHz on
+release 1.3, because the netlist is built for 571.4 ps and the leakage stage
+keeps its margin at that period.
 
 The block is fed through its M9 straps from the chip's bump array above it.
 The feed model assumes VDD and VSS bumps in a checkerboard 28.8 um apart over
 the whole outline, each with a 16 um pad that lands on the straps of its own
 rail, as derived in "Mauchline-EACC plan", section Power grid. With that feed
-the release run reads 1.12% of static drop on VDD (7.0 mV) and 1.16% on VSS (7.3 mV) at SS over the workload's
-accumulation cycles. Each SRAM is drawn at its view's own power there, 3.1
+the release run reads 1.11% of static drop on VDD (7.0 mV) and 1.15% on VSS
+(7.2 mV) at SS over the workload's accumulation cycles at 1.5 GHz, and
+1.30% on VDD (8.2 mV) and 1.34% on VSS (8.4 mV) at the 56 GS/s grade. Each SRAM is drawn at its view's own power there, 3.1
 to 8.2 mW depending on its ports' activity, above the 3 mW per macro that
 the requirements assume. The chip's bumps must sit on these sites, or the
 drop must be checked again with the chip's own bump map. The static IR limit
@@ -506,8 +511,9 @@ Hand-off views
 
 Each SDC belongs to one grade and corner, and its title line names the
 grade, the mode and the corner. The reference register of each clock is the one nearest the mean
-clock arrival at that corner, as in sign-off, so it differs between the
-corners (for the ``smp_`` and ``dec_`` ports of ``func`` it is a different
+clock arrival at that corner, as in sign-off, and the shift SDC takes the
+func SDC's register of the same corner, since the arrivals do not depend on
+the mode. It differs between the corners (for the ``smp_`` and ``dec_`` ports of ``func`` it is a different
 register at each of the three). A chip reads the views of one grade and corner
 together. For the 1.5 GHz grade:
 
@@ -545,8 +551,8 @@ Open items
 ----------
 
 Every open item is listed in ``signoff/pending`` with its figure. The release
-run of release 1.2 ("Release 1.2 sign-off run") ends SIGNOFF OPEN on both
-configurations with one open check each, so neither release is signed off:
+run of release 1.4 ("Release 1.4 sign-off run") ends SIGNOFF OPEN at both
+grades with one open check each, so the release is not signed off:
 
 - DRC rule M4.S.2 counts 52 signal pins of every SRAM against the VDD or VSS
   bar behind each, which the kit's abstract of ``fakeregfile_128x64`` draws
@@ -557,7 +563,10 @@ The whole-die DRC (``make drc-full``) runs every rule on every window and
 judges no marker outside the SRAM abstracts' own gaps. It stands in for the
 command's DRC, which draws 74 of the 368 windows.
 
-The sample inputs now meet their 433 ps budget with 42.3 ps to spare at SS
-against the constraints' reference near the mean clock arrival (57.8 ps
-against the neighbors' 340 ps), since the ECO sizes their hold padding to what
-each input needs.
+The sample inputs are the block's tightest paths at the 56 GS/s grade. They
+meet their 371 ps budget with 1.8 ps to spare at SS against sign-off's
+reference near the mean clock arrival (20.1 ps against the neighbors' 340 ps),
+and their hold at FF with 2.2 ps, at both grades. A neighbor that delivers
+its samples later than the budget at that grade, or changes them sooner after
+its own edge than the minimum delay of zero allows, takes that margin away
+first.

@@ -1125,7 +1125,10 @@ Its result decided the rest.
        enables
      - 2,888 more cells and 1.2% more area at synthesis (69,261 cells,
        17,893 um\ :sup:`2`), mostly enable multiplexers; no latency
-     - a third of the late sinks go, and 0.92 mW less the multiplexers
+     - measured between the two builds at the grade (record "Closing the
+       56 GS/s grade"): skew 45.9 to 42.7 ps, the largest insertion 365.7
+       to 370.1 ps, still at a stage register; the level bank's enable miss
+       goes; standard-cell power at 571.4 ps about 71.9 mW
    * - leakage stage
      - it kept 15 ps of setup against the 1.5 GHz constraints, and the
        decision outputs at the grade sit under that margin

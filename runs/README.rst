@@ -436,6 +436,47 @@ last column.
      - 78,909
      - `release_1_3`_
 
+   * - release 1.3's routed database at 571.4 ps (``signoff run signoff/eacc_56g.toml --only timing``)
+     - sign-off
+     - -83.7 (sign-off, ``func`` SS)
+     - -267,900
+     - +9.5 (sign-off, FF)
+     -
+     -
+     - 12,630
+     - 78,909
+     - `speed_grade_start`_
+   * - 56 GS/s build 1, release 1.3's RTL with the flow at 571.4 ps (working tree of 42c6bd8)
+     - ECO
+     - +1.6 (sign-off, ``func`` SS, ECO database)
+     - 0
+     - +5.0 (sign-off, FF)
+     - 0
+     - 0
+     - 12,807 (final)
+     - 80,552 (final)
+     - `speed_grade_closure`_
+   * - 56 GS/s build 2, stage gates only where they save power, ECO input target 10 ps (1eb5595)
+     - leakage stage
+     - +1.8 (sign-off, ``func`` SS)
+     - 0
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0
+     - 13,073
+     - 84,291
+     - `speed_grade_closure`_
+   * - release 1.4 (``make signoff`` of ade54a1, clean clone): SIGNOFF OPEN at both grades
+     - sign-off
+     - +35.1 at 1.5 GHz, +1.8 at 56 GS/s (sign-off)
+     -
+     - +2.2 (sign-off, FF, both grades)
+     - 0
+     - 0 (router); 392 M4.S.2 markers (sign-off); none judged over the whole die
+     - 13,073
+     - 84,291
+     - `release_1_4`_
+
 Overflow counts gcell edges over their adjusted capacity after global routing (tracks for the first
 routing row), and DRC the router's own violations after detailed routing, or sign-off's markers where the
 cell says so.
@@ -464,3 +505,6 @@ cell says so.
 .. _input_hold_padding: input_hold_padding.rst
 .. _release_1_3: release_1_3.rst
 .. _outline_held: outline_held.rst
+.. _speed_grade_start: speed_grade_start.rst
+.. _speed_grade_closure: speed_grade_closure.rst
+.. _release_1_4: release_1_4.rst

@@ -225,3 +225,19 @@ still stand for them. The two new ones:
   proof was run for it; it is listed as a weakness of the mutant check.
 
 The release run's own mutant check is in the release 1.3 record.
+
+Release 1.4
+-----------
+
+The release 1.4 run at 1.5 GHz caught 27 of 30 mutants and 18 of the 20 control mutants. Its five
+survivors are five of release 1.3's six under new numbers::
+
+   survivor 6 (all): rtl/eacc_classifier_windows.sv:58: bit 7 of '~down_found[level] & ...' stuck at 0
+   survivor 20 (all): rtl/eacc_clock_gate.sv:9: g_upper_lanes.u_gate_lane7.enable stuck at 1
+   survivor 21 (all): rtl/eacc_sram_clock_gate.sv:9: u_lane3.g_bank[1].u_bank.write_3 stuck at 1 at pin ENA
+   survivor 99 (control): rtl/eacc_control_link.sv:59: u_control.u_link.ack_stage stuck at 0
+   survivor 104 (control): rtl/eacc_interp.sv:193: u_smp_reset.rst stuck at 0 as the condition of 'valid_4 <= 1'b0;'
+
+The ``word_0`` mutant of release 1.3 was not among this run's 50 mutants; the bank's RTL changed (stage
+gates by parameter), and the draw changed with it. The proofs and the gate activity check stand for the
+five as before.
