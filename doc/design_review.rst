@@ -213,8 +213,9 @@ typical-only view are estimates.
        every cycle.
      - high
      - Center flags are forced to zero first, and FRONT closes only after the
-       zero ``dec_valid`` has reached the output registers. The first two
-       cycles after it reopens are not decided.
+       zero ``dec_valid`` has reached the output registers. The samples of
+       the first six cycles after it reopens, or after the copies become
+       valid again, are not decided.
      - bench run ``control`` (channel disabled during RUN with ``smp_acc``
        high, ``dec_valid`` zero, no frozen sample counted): passes
    * - S6

@@ -73,8 +73,8 @@ That is 435 pins on the west edge, 69 on the east and 94 on the north.
 ``cfg_clk`` on the north edge at x = 26.5 um.
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide and
-running the full height of the core, one pair every 14.4 um (10 ``VDD`` and
-11 ``VSS`` straps).
+running the full height of the core, one pair every 7.2 um (21 ``VDD`` and
+21 ``VSS`` straps).
 
 
 Clocks
@@ -236,9 +236,12 @@ A write to a register that the sample domain uses is acknowledged only once
 the sample domain holds the value, and a write during a sample-domain reset
 waits for the reset to end and the refresh to complete. The register master
 must therefore allow an open-ended acknowledge, or a time-out longer than the
-sample reset. It must also hold every request until ``cfg_ack`` rises, because
-a request dropped before the block has taken it is no transfer
-("Mauchline-EACC interface", section Register port).
+sample reset. While ``smp_clk`` runs at its rated frequency and no reset acts,
+``cfg_ack`` rises within ten ``cfg_clk`` cycles after the request is taken
+("Mauchline-EACC interface", section Register port). The master must also hold
+every request until ``cfg_ack`` rises, because a request dropped before the
+block has taken it is no transfer ("Mauchline-EACC interface", section
+Register port).
 
 The readout receiver may hold ``rd_ready`` low for any time. A frame is 3,456
 words with ``rd_last`` on the final one, so it takes at least 3,456 ``rd_clk``
@@ -339,8 +342,9 @@ end. A tool that traces the netlist sees this from the QN pins, but one that
 takes the order from the DEF alone must apply it itself.
 
 ``scan_en`` must be held at 1 for the whole shift. It drives SE of every scan
-flop and the test enable of the 12 regional clock gates, so every gate is open
-and every flop takes SI. Each chain shifts on the rising edge of its own
+flop and the test enable of every clock gate (at eight lanes: 12 regional, 54
+SRAM port and 72 bank stage gates), so every gate is open and every flop takes
+SI. Each chain shifts on the rising edge of its own
 clock, at most 100 MHz, with the 5 ns budgets of the shift SDC of each corner
 (``eacc_shift_SS.sdc`` at SS) on ``scan_in``, ``scan_out`` and ``scan_en``.
 These SDCs are the shift mode's only timing views (they hold ``scan_en`` at 1
@@ -352,8 +356,7 @@ must be timed by the chip.
 a scan flop of the netlist is missing from the view or listed twice, when an
 order, a port, a length, a clock, the enable or the inversion differs from the
 netlist, or when the netlist does not hold the order that the clock stage
-recorded. Spare flops (``spare_*``) sit on no chain and are only counted,
-except the two that release 1.2 uses, which join chains 2 and 7.
+recorded. Spare flops (``spare_*``) sit on no chain and are only counted.
 
 
 Spare cells and metal-only changes
@@ -541,10 +544,11 @@ the netlist.
 
 Two limits are known. The Liberty models leave out the exceptions given with
 ``-through`` or ``-to``, so they can be tighter than the block's own timing.
-In ``shift`` the pin ``scan_en`` holds the test enable of all 12 regional
-clock gates at 1, and OpenSTA passes no clock through a gate whose enable is
-held at 1, so the check holds those pins at 0 in its own sessions. A chip that
-times ``shift`` in OpenSTA must do the same.
+In ``shift`` the pin ``scan_en`` holds the test enable of every clock gate
+at 1 (at eight lanes: 12 regional, 54 SRAM port and 72 bank stage gates), and
+OpenSTA passes no clock through a gate whose enable is held at 1, so the check
+holds the test enable pins of all of them at 0 in its own sessions. A chip
+that times ``shift`` in OpenSTA must do the same.
 
 
 Open items

@@ -116,7 +116,10 @@ What a reset of one domain alone does:
   any register transfer. A run, clear or readout under way in the sample
   domain goes on. When the reset ends, the register file sends a full refresh
   of the copies, carrying the defaults, and accepts no register access
-  (``cfg_ack`` stays zero) until that refresh has completed.
+  (``cfg_ack`` stays zero) until that refresh has completed. If ``smp_clk``
+  is stopped while ``cfg_rst_n`` is asserted, the sample domain does not see
+  the reset, and the refresh brings its copies to the defaults once
+  ``smp_clk`` runs.
 
 No port accepts a transfer while the logic behind it is in reset: the sample
 inputs are not decided or counted, ``rd_valid`` is zero, and ``cfg_ack`` is
@@ -297,9 +300,9 @@ Latency: samples captured at clock edge ``k`` appear on ``dec_data`` and
 
 Decisions are held off (``dec_valid`` = 0, no level update, no accumulation)
 while the sample domain's register copies are invalid or ``CONTROL.CHAN_EN`` is
-0. When decisions resume, samples of the first two cycles after the FRONT
-clock gate opens are not decided, so that ``p(-1)`` always comes from a real
-sample.
+0. When decisions resume, the samples of the first six cycles after the
+FRONT clock gate opens, or after the copies become valid again, are not
+decided.
 
 Disabling the channel (``CHAN_EN`` written to 0) first forces every UI-center
 flag to zero. The FRONT clock gate closes only after the zero ``dec_valid`` has
@@ -341,14 +344,16 @@ The LOAD_LEVELS command sets ``L0`` to ``L3`` to ``LEVEL_INIT0`` to
 ``LEVEL_INIT3`` times 64. It takes effect at one cycle boundary for all four
 levels, and the thresholds follow on the same schedule as an update. While the
 channel is disabled the load is held and takes effect when the channel is
-enabled again, before decisions resume. Its write is acknowledged once the
-sample domain has taken the command, whether or not the load has acted yet. Software
-uses it when the signal is much smaller than full scale: with fixed reset
-levels the tracker can settle with two levels never decided (for example
-levels 360, 460, 560 and 660 against the reset values). The capture range is
-about half the spacing of the starting levels on either side of each one, so
-software reads the level histogram or the sample range, writes starting levels
-near the true ones and issues LOAD_LEVELS.
+enabled again, before decisions resume. A held load takes the ``LEVEL_INIT``
+values of the cycle in which it acts, and the first decided samples are sliced
+against its thresholds. ``smp_rst_n`` drops a held load. Its write is
+acknowledged once the sample domain has taken the command, whether or not the
+load has acted yet. Software uses it when the signal is much smaller than full
+scale: with fixed reset levels the tracker can settle with two levels never
+decided (for example levels 360, 460, 560 and 660 against the reset values).
+The capture range is about half the spacing of the starting levels on either
+side of each one, so software reads the level histogram or the sample range,
+writes starting levels near the true ones and issues LOAD_LEVELS.
 
 
 Accumulation
@@ -397,7 +402,7 @@ a pair of consecutive centers ``a < b`` in the buffer. Its class is
 
 Updates are made only in RUN. The cycle's state is sampled with the samples, so
 the first and last cycles of a run are known only to within the crossing
-latency of the command (a few ``cfg_clk`` cycles). Software that needs an exact
+latency of the command (section Register port). Software that needs an exact
 set of samples keeps ``smp_acc`` low around RUN and STOP.
 
 From revision 2 on, ``CONTROL.ACC_FORCE`` set makes the sample domain take the
@@ -408,13 +413,12 @@ clock-recovery and trigger neighbor is not yet running. ``ACC_FORCE`` is a
 register copy like ``CHAN_EN``, and a change of it acts from one cycle on,
 within the write's crossing latency. While it is set the qualifier cannot be
 held low around RUN and STOP, and the first and last counted cycles are known
-only to within the crossing latency of the command. In a RUN cycle whose
-decisions are held off, a forced qualifier still steps the level-histogram
-pointer, although nothing is counted.
+only to within the crossing latency of the command.
 
 A 15-bit LFSR ``R`` chooses among windows, so that periodic patterns do not
 lock a class to a time bin. It resets to ``0x0001`` with the sample domain and
-steps only in cycles in which the lanes make an update:
+steps only in cycles in which the lanes make an update (every RUN cycle with
+a lane candidate, also when its class's plane mask is empty):
 ``R <- {R[13:0], R[14] ^ R[13]}`` (polynomial x\ :sup:`15` + x\ :sup:`14` + 1).
 The values used in a cycle are those before the step.
 
@@ -656,7 +660,8 @@ A 5-bit slot pointer resets to 0 and steps by one in every RUN cycle whose own
 cycle the histogram takes the first decided slot at or after the pointer,
 wrapping from 31 to 0, among the 32 slots of that cycle, and increments the
 counter (decision ``d``, amplitude bin ``x[9:4]``) of its sample. A cycle with
-no decided slot makes no update.
+no decided slot makes no update. While decisions are held off in RUN, the
+pointer's steps are free.
 
 Counters
 ~~~~~~~~
@@ -731,15 +736,22 @@ first rising edge of ``cfg_clk`` at which ``cfg_req`` is high, ``cfg_ack`` is lo
 and no reset or refresh holds the port; a request dropped before that is no
 transfer and gets no acknowledge.
 
-A read completes in a few ``cfg_clk`` cycles. A write to a register that the
-sample domain uses (``CONTROL``, ``COMMAND``, ``UI_STEP``, ``UI_LENGTH``,
-``LOOP_GAIN``, ``PLANE_MAP0``, ``PLANE_MAP1``, ``LEVEL_INIT0`` to ``3``,
-``CLEAR_VALUE``) is acknowledged only once the sample domain holds the new
-value, and a command write only once the sample domain has taken or ignored
-the command and ``STATUS`` shows the result. Every such write sends the whole
-set of copies, so the copies always equal the register file once the
-acknowledge has risen. A write that arrives while the sample domain is in
-reset waits for the reset to end and the refresh to complete.
+``cfg_ack`` rises in the cycle after a read is taken, or a write that the
+sample domain does not take (another register, or a ``COMMAND`` value with none
+or several bits set), and within ten ``cfg_clk`` cycles after any other write
+is taken while ``smp_clk`` runs at its rated frequency and no reset acts. A
+write to a register that the sample domain uses (``CONTROL``, ``COMMAND``,
+``UI_STEP``, ``UI_LENGTH``, ``LOOP_GAIN``, ``PLANE_MAP0``, ``PLANE_MAP1``,
+``LEVEL_INIT0`` to ``3``, ``CLEAR_VALUE``) is acknowledged only once the sample
+domain holds the new value, and a command write only once the sample domain has
+taken or ignored the command and ``STATUS`` shows the result. Every such write
+sends the whole set of copies, so the copies always equal the register file
+once the acknowledge has risen. A write that arrives while the sample domain is
+in reset waits for the reset to end and the refresh to complete. A register
+that two units use (``UI_STEP``, ``CONTROL``) may switch at a different cycle
+in each. At the rated ``smp_clk`` frequency a write or a command acts on no
+sample captured before the request is taken, and a write acts on every sample
+captured after ``cfg_ack`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -846,10 +858,11 @@ The default plane masks put every class in plane 0 (the whole eye), the rising
 classes (``d(b) > d(a)``) in plane 1, and the falling classes in plane 2:
 class ``n`` has mask ``1 + 2 * (d(b) > d(a)) + 4 * (d(b) < d(a))``.
 
-``STATUS`` follows the sample domain through synchronizers, so it may lag it
-by a few ``cfg_clk`` cycles, but never behind the acknowledge of the command
-that changed it. After READOUT, ``READING`` falls when the frame's last word
-has entered the FIFO; the last words leave on the readout port afterwards.
+``STATUS`` follows the sample domain through synchronizers: it shows the sample
+domain as it was at most two ``cfg_clk`` cycles before the read is taken, and
+never behind the acknowledge of the command that changed it. After READOUT,
+``READING`` falls when the frame's last word has entered the FIFO; the last
+words leave on the readout port afterwards.
 
 
 Where requests meet
@@ -878,8 +891,10 @@ Where requests meet
    * - LOAD_LEVELS against a level update in the same cycle
      - the load wins; that cycle's votes are dropped
    * - a register write while accumulating
-     - taken; the new value acts from one cycle on, within the write's
-       crossing latency, and the counts mix the two settings
+     - taken; the new value acts from one cycle on in each unit that uses
+       it, between the cycle in which the request is taken and the rise of
+       ``cfg_ack`` (section Register port), and the counts mix the two
+       settings
    * - a command while another command's write is still unacknowledged
      - not possible: the port takes one transfer at a time
    * - a reset of one domain during a transfer between domains

@@ -145,9 +145,10 @@ Weak points that are not sign-off items:
 - The bench cannot tell at the ports which cycle a change of `ACC_FORCE`
   lands in, since it moves the counts but no decision, and it checks the
   level histogram's pointer after a register reset only modulo 32.
-- With the channel disabled in RUN and `smp_acc` high, the RTL steps the
-  level histogram's pointer on the frozen qualifier, as stated in the
-  interface document.
+- With the channel disabled in RUN, the RTL steps the level histogram's
+  pointer on the qualifier that FRONT held when it stopped, in every held
+  cycle or in none; the interface leaves the pointer's steps free while
+  decisions are held off.
 - Five mutants survive the mutant check (record `runs/mutants_surviving.rst`),
   five of release 1.3's six; the sixth was not drawn this time. Two are
   proved to leave their unit's outputs unchanged, two hold a clock gate open
