@@ -286,12 +286,12 @@ Chain  Pins                               Clock        Flops
 =====  =================================  ===========  ====================
 0-5    ``scan_in[n]`` to ``scan_out[n]``  ``smp_clk``  2,857 or 2,858 each
 6      ``scan_in[6]`` to ``scan_out[6]``  ``rd_clk``   90
-7      ``scan_in[7]`` to ``scan_out[7]``  ``cfg_clk``  251
+7      ``scan_in[7]`` to ``scan_out[7]``  ``cfg_clk``  252
 =====  =================================  ===========  ====================
 
 Each chain stays inside one clock domain. The kit's scan flop has only an
-inverting output, so a chain with an odd number of flops (chains 0, 2, 4 and
-7) returns its data inverted. The clock stage stitches the chains in order of
+inverting output, so a chain with an odd number of flops (chains 1 and 4)
+returns its data inverted. The clock stage stitches the chains in order of
 clock arrival, and the scan view below gives that order as it is wired in the
 routed database.
 
@@ -310,14 +310,14 @@ planned one.
 ======  ==============  ===============  ===========  ===========  =====  ========
 Chain   Scan in         Scan out         Clock        Enable       Flops  Inverted
 ======  ==============  ===============  ===========  ===========  =====  ========
-chain0  ``scan_in[0]``  ``scan_out[0]``  ``smp_clk``  ``scan_en``  2,857  yes
-chain1  ``scan_in[1]``  ``scan_out[1]``  ``smp_clk``  ``scan_en``  2,858  no
-chain2  ``scan_in[2]``  ``scan_out[2]``  ``smp_clk``  ``scan_en``  2,857  yes
+chain0  ``scan_in[0]``  ``scan_out[0]``  ``smp_clk``  ``scan_en``  2,858  no
+chain1  ``scan_in[1]``  ``scan_out[1]``  ``smp_clk``  ``scan_en``  2,857  yes
+chain2  ``scan_in[2]``  ``scan_out[2]``  ``smp_clk``  ``scan_en``  2,858  no
 chain3  ``scan_in[3]``  ``scan_out[3]``  ``smp_clk``  ``scan_en``  2,858  no
 chain4  ``scan_in[4]``  ``scan_out[4]``  ``smp_clk``  ``scan_en``  2,857  yes
 chain5  ``scan_in[5]``  ``scan_out[5]``  ``smp_clk``  ``scan_en``  2,858  no
 chain6  ``scan_in[6]``  ``scan_out[6]``  ``rd_clk``   ``scan_en``  90     no
-chain7  ``scan_in[7]``  ``scan_out[7]``  ``cfg_clk``  ``scan_en``  251    yes
+chain7  ``scan_in[7]``  ``scan_out[7]``  ``cfg_clk``  ``scan_en``  252    no
 ======  ==============  ===============  ===========  ===========  =====  ========
 
 ``eacc_scan.def`` holds the same chains in a DEF ``SCANCHAINS`` section, the

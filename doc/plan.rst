@@ -923,7 +923,7 @@ Chains     Clock         Flops                                            Length
 =========  ============  ===============================================  ==========================
 0 to 5     ``smp_clk``   all sample-domain flops, equal lengths           2,857 or 2,858 each
 6          ``rd_clk``    FIFO read side and readout port                  90
-7          ``cfg_clk``   register file and register port                  251
+7          ``cfg_clk``   register file and register port                  252
 =========  ============  ===============================================  ==========================
 
 ASAP7's scan flop (SDFHx1) has only the QN output, so every stage inverts and a
@@ -931,8 +931,7 @@ chain returns its data inverted when its length is odd. Synthesis maps plain
 flops only to types that have a scan twin, and the flops are swapped after the
 floorplan and stitched by location after placement, in west-to-east stripes
 (record "Scan chains"). No chain ends on a synchronizer's first stage. Each of
-the 22 first stages is stitched right ahead of its own second stage, and none
-of the 17,486 flops is left off a chain (5a_stitch.rpt). In ``shift`` every
+the 22 first stages is stitched right ahead of its own second stage, and none of the 17,488 flops is left off a chain (5a_stitch.rpt). In ``shift`` every
 gate is open and the clocks run at 100 MHz.
 
 A location order knows nothing of the clock tree, so many hops joined a flop
