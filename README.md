@@ -119,7 +119,14 @@ What is open is listed in `signoff/pending`, with its figure and reason:
 - `drc` at both grades: M4.S.2 between 52 signal pins of every SRAM and the
   supply bar behind each, 24 nm apart in the kit's own abstract. No layout
   change clears it, so the row's reason starts with `tool:`, and
-  `make drc-full` stands in for the command over the whole die.
+  `make drc-full` stands in for the command over the whole die. The
+  check was tried again alone (`signoff run --only drc`, signoff 1.6d) on
+  release 1.4's database rebuilt from b714fb8, whose 10_vt.def equals the
+  release run's: the same 392 markers on its 74 windows.
+- The lock also holds the limits of a four-lane derivative
+  (`signoff/eacc4.limits.toml`, `LANES` = 4 at 1.5 GHz). No four-lane
+  configuration has a sign-off configuration, a layout or a run: the
+  project builds and signs off the eight-lane block only.
 
 Weak points that are not sign-off items:
 
