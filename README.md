@@ -180,7 +180,7 @@ stage runs with 8 threads and gives the same database on every run.
 | `make views` | the hand-off views in `build/eacc/views/`: SDC and Liberty for each speed grade (`eacc_*` at 1.5 GHz, `eacc_56g_*` at 56 GS/s), the other views shared | about 31 minutes for both grades, one session at a time (release run of ade54a1) |
 | `make picture-placement picture-routed` | the two layout pictures in `doc/`, from the routed database | under a minute |
 | `make trunk-report` (`GRADE=56g`) | the trunk report of the routed database at one speed grade, written to `doc/trunk_report.txt` (`doc/trunk_report_56g.txt`) | under a minute |
-| `make ci` | the test command: function sign-off, the full flow, the early sign-off at both speed grades, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 30 to 35 minutes (33.9 in a clean clone of 55e2dd7 with an empty `HOME`, beside the release run's own checks, ending `ci: 19 passed, 0 failed`) |
+| `make ci` | the test command: function sign-off, the full flow, the early sign-off at both speed grades, the own checks and the equivalence proofs, ending `ci: N passed, M failed` | about 30 to 35 minutes (29.2 in a clean clone of 6449ba8 with an empty `HOME`, ending `ci: 19 passed, 0 failed`) |
 | `make signoff` | builds what is missing, runs the whole `signoff run` on `signoff/eacc.toml` and then on `signoff/eacc_56g.toml`, with the whole-die DRC of the GDS beside them, then the own checks, the check of each grade's views against its run and the cases of every own check (`SIGNOFF_RECORD=1` records both runs' figures) | about 3 hours and 36 GB: build 19 and views 31 minutes, the 1.5 GHz run 59 and the 56 GS/s run 53 minutes, then the own checks and their cases (3 hours 11 minutes in the release run of ade54a1) |
 | `make check-views` (`GRADE=56g`) | the hand-off views of one speed grade timed afresh against that grade's sign-off run, `build/signoff/eacc/report.json` (`build/signoff/eacc_56g/report.json`), within 2 ps, and the scan chains traced again in the netlist | about 5 minutes with 8 threads |
 | `make drc-full` | the whole-die DRC: every rule of the flow's deck on every window, in tiles on six processes, the latch-up rule cell by placed cell, only the SRAM abstracts' own gaps set apart | about 50 to 72 minutes on six processes beside the command |
